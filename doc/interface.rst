@@ -1,0 +1,214 @@
+======================================
+Glaze-BRX Interface Specification
+======================================
+
+1 Ports
+=======
+
+The macro's ports are listed below by edge. Bus bits are numbered from 0 at
+the least significant bit. The clock of each port and its budget are given
+in section 5 of the Glaze-BRX Burst Receiver Specification and in the
+constraints.
+
+==================  =====  =====  =====================================================
+Port                Dir    Width  Function
+==================  =====  =====  =====================================================
+rx_clk              in     1      Datapath clock, 143.36 MHz
+cfg_clk             in     1      Register chain clock, 50 MHz
+rx_rst_n            in     1      rx_clk domain reset, active low
+cfg_rst_n           in     1      cfg_clk domain reset, active low
+scan_en             in     1      Scan shift enable
+test_mode           in     1      Test mode: clock gates open, resets from pins
+scan_in             in     8      Scan chain inputs
+scan_out            out    8      Scan chain outputs
+smpN_valid          in     1      Sample valid (N = 0, 1)
+smpN_ready          out    1      Sample ready
+smpN_i, smpN_q      in     12     Sample, two's complement
+smpN_start          in     1      First sample of a burst
+smpN_end            in     1      Last sample of a burst
+smpN_profile        in     4      Burst profile, read with start
+byteN_valid         out    1      Byte valid
+byteN_ready         in     1      Byte ready
+byteN_data          out    8      Byte
+byteN_erasure       out    1      Byte is erased
+byteN_cw_start      out    1      First byte of a codeword
+byteN_cw_end        out    1      Last byte of a codeword
+byteN_timestamp     out    24     Burst timestamp
+w_req_valid         in     1      Request strobe from the west
+w_req_write         in     1      1 for a write
+w_req_hop           in     3      Hop count
+w_req_addr          in     8      Word address
+w_req_wdata         in     32     Write data
+w_rsp_valid         in     1      Response strobe from the west
+w_rsp_error         in     1      Response error
+w_rsp_rdata         in     32     Read data
+e_req_*, e_rsp_*    out    as w   Chain outputs to the east
+w_ts                in     24     Mini-slot timestamp from the west
+e_ts                out    24     Timestamp to the east
+==================  =====  =====  =====================================================
+
+2 Sample Streams
+================
+
+A sample is transferred in a cycle of rx_clk with ``smpN_valid`` and
+``smpN_ready`` both high. ``start`` marks a burst's first sample and ``end``
+its last, and a one-sample burst carries both. ``profile`` is read with
+``start``. Each channel holds up to two samples and issues one per 28-cycle
+symbol period. ``smpN_ready`` is low while the buffer is full, which happens
+only when samples arrive faster than one per symbol period, or during the M
+flush slots after a burst end. A front end that delivers at most one sample
+per symbol period and leaves M symbol periods between bursts therefore never
+sees ``smpN_ready`` low outside reset. A sample without ``start`` outside a
+burst is accepted and discarded. A ``start`` inside an open burst is ignored.
+
+3 Byte Streams
+==============
+
+A byte is transferred in a cycle of rx_clk with ``byteN_valid`` and
+``byteN_ready`` both high. While ``byteN_valid`` is high and ``byteN_ready``
+low, every output of the stream holds its value. The bytes of a burst are
+the burst's decided bits, most significant bit first, with the last byte
+padded with zero bits, cut into codewords of the profile's length, of which
+the last may be shorter. ``cw_start`` and ``cw_end`` mark each codeword's
+first and last byte (both on a one-byte codeword), ``erasure`` marks a byte
+with any bit from an erased symbol, and ``timestamp`` is the burst
+timestamp on every byte. Bytes leave one codeword at a time, once the whole
+codeword has been packed.
+
+The burst timestamp is the value of ``e_ts`` in the cycle in which the
+burst's first sample is issued. That cycle lies between the sample's
+acceptance and the end of the channel's next slot after the previous burst's
+flush, so a testbench that keeps ``w_ts`` steady over that window knows the
+value exactly.
+
+When a burst overflows the symbol store (section 6.4), the stream carries a
+prefix of the burst's bytes, and the codeword that was open when symbols were
+dropped is completed to its full length with every byte erased. How many
+symbols precede the drop depends on when ``byteN_ready`` was low.
+
+4 Register Chain
+================
+
+4.1 Requests and responses
+--------------------------
+
+A request is a one-cycle strobe on ``w_req_valid`` with its fields. It
+leaves on ``e_req_`` two cfg_clk cycles later with the hop count decremented,
+unless the hop count was 0, in which case this instance takes it and nothing
+leaves on ``e_req_``. A response is a one-cycle strobe on ``w_rsp_valid`` and
+leaves on ``e_rsp_`` one cycle later. This instance sends its own response on
+``e_rsp_`` in the first cycle in which no response from the west leaves, so
+a passing response is never lost and never reordered behind a local one.
+
+The controller at the west end keeps one request outstanding and receives
+responses at the east end. A request whose hop count reaches past the last
+instance leaves the row on ``e_req_`` and is never answered, so the
+controller must keep the hop count below the row length and use a response
+timeout.
+
+A taken request is answered after the clock crossing, within 16 cfg_clk
+cycles. A request taken while this instance's cfg_clk logic is in reset or
+still busy with an earlier request is answered at once with ``error`` set,
+and has no effect. A request that reaches the registers while the rx_clk
+domain is in reset, or is about to enter it, is answered with ``error`` set
+and has no effect. An access to an unmapped address, a write to a read-only
+register and a read of a coefficient beyond TAPS are answered with ``error``
+set and have no effect. Read data of an erroneous response is 0.
+
+4.2 Registers
+-------------
+
+Registers are 32-bit words at 8-bit word addresses. Bits not listed read 0
+and ignore writes. No register has a read side effect. The rx_clk reset sets
+every register to its reset value. The channel registers are given for
+channel c at base B = 0x10 + 0x10 c.
+
+=========  ==========  ======  =======  =============================================
+Address    Name        Access  Reset    Fields
+=========  ==========  ======  =======  =============================================
+0x00       ID          RO      see      [31:16] 0x4252, [15:8] 0x01, [7:0] TAPS
+0x01       STATUS      W1C     0        [0] channel 0 overflow, [1] channel 1 overflow
+0x02       SCRATCH     RW      0        [31:0] free for software
+B+0        CTRL        RW      see      [2:0] M, [7:4] step, [11:8] shift_P, [15:12] shift_V, [16] enable_P, [17] enable_V
+B+1        GUARD       RW      see      [7:0] leading guard L, [23:16] trailing guard T
+B+2        THRESH      RW      see      [7:0] thr_P, [15:8] thr_V, unsigned 4.4
+B+3        AVGINIT     RW      see      [15:0] initial A_P, [31:16] initial A_V
+0x30+p     PROFILE     RW      0xFF00   [2:0] modulation, [15:8] codeword length
+0x40+k     COEF0       RO      see      channel 0 tap k: [15:0] I, [31:16] Q
+0x60+k     COEF1       RO      see      channel 1 tap k: [15:0] I, [31:16] Q
+=========  ==========  ======  =======  =============================================
+
+The reset values are CTRL 0x0003_4482 (M = 2, step 8, shift_P 4, shift_V 4,
+both enables set), GUARD 0x0004_0004, THRESH 0x0000_3040 (thr_P 4.0, thr_V
+3.0) and AVGINIT 0x0400_0100. The coefficient reset value is that of a burst
+start with M = 2.
+
+Some writes are limited as they are stored, and read back as stored: a guard
+above 200 is stored as 200, a threshold below 17 as 17, a modulation above 4
+as 4, and a codeword length below 16 as 16.
+
+4.3 When writes take effect
+---------------------------
+
+CTRL, GUARD, THRESH, AVGINIT and the profile entry are latched for each
+burst when its first sample is issued, so a write takes effect at the next
+burst of that channel and never changes a burst in progress. A write whose
+response has returned before the burst's first sample is accepted on
+``smpN_`` applies to that burst. A write that completes after the first
+sample is issued applies to the next burst. In between, either outcome is
+allowed.
+
+4.4 Coefficient reads
+---------------------
+
+A coefficient read returns the I and Q pair of one completed slot, read in a
+cycle in which the channel's lanes write no coefficient. While the channel
+adapts, the value returned is any one that the coefficient held while the
+request was pending, and a testbench must accept exactly that set.
+
+5 Timestamp Chain
+=================
+
+``e_ts`` is ``w_ts`` registered once on rx_clk. The register has no reset,
+so the chain runs through either reset.
+
+6 Resets
+========
+
+6.1 rx_clk domain reset
+-----------------------
+
+While ``rx_rst_n`` is asserted, and for three rx_clk cycles after it is
+released, ``smpN_ready`` and ``byteN_valid`` are low, samples are not
+accepted, and every burst, stored symbol and byte in flight is discarded.
+The registers return to their reset values. ``e_ts`` keeps following
+``w_ts``. Requests are still taken and answered with ``error`` set. The
+first sample accepted after the reset must carry ``start``. An access in the
+first cycle after the reset has been released behaves as any access: it is
+answered with ``error`` set only if it reached the registers while the
+domain was still in reset.
+
+6.2 cfg_clk domain reset
+------------------------
+
+While ``cfg_rst_n`` is asserted, and for three cfg_clk cycles after it is
+released, the chain keeps forwarding requests and responses, and a request
+for this instance is answered at once with ``error`` set. A request pending
+at the reset is abandoned without a response, and its access may or may not
+have taken effect, so the controller's timeout covers it. The registers and the
+datapath are not affected. After the release the instance takes requests
+again once any handshake in flight has returned to idle.
+
+6.3 Both resets
+---------------
+
+Each reset acts on its own domain as above. A reset pulse must last at least
+three cycles of its clock.
+
+6.4 Overflow
+------------
+
+If a channel's symbol store is full when a symbol must be written, the
+channel drops that symbol and the rest of the burst, completes the open
+codeword with erased bytes, and sets its STATUS bit, which stays set until
+software writes 1 to it. The next burst is processed normally.

@@ -1,0 +1,318 @@
+=====================================
+Glaze-BRX Burst Receiver Specification
+=====================================
+
+1 Design
+========
+
+Glaze-BRX is the back end of a two-channel DOCSIS ATDMA upstream burst
+receiver. It is hardened as one flat macro, ``glaze_brx``, on IHP SG13G2 and
+placed six times in a row on the chip. Each channel takes equalizer-ready I/Q
+symbols from the front end in the south-east notch, equalizes them with
+sign-error LMS, slices them, marks impulse-noise erasures and packs the
+decided bits into bytes for the Reed-Solomon decoder to the north. A register
+port on its own clock and a mini-slot timestamp are chained through the row.
+
+The ports, the register map and the behaviour seen at the ports are given in
+the interface specification (Glaze-BRX Interface Specification). This document
+gives the processing, its arithmetic and schedule, the memories, the floorplan
+and the clocking.
+
+2 Clocks, Resets and Modes
+==========================
+
+The macro has two clocks and two resets, and it is timed in two modes, as
+listed in the following table.
+
+============  ======  ====================  =========================================
+Name          Kind    Value                 Use
+============  ======  ====================  =========================================
+rx_clk        clock   6.975 ns (143.36 MHz) Datapath, memories, registers, timestamp
+cfg_clk       clock   20 ns (50 MHz)        Register chain, asynchronous to rx_clk
+rx_rst_n      reset   active low            rx_clk domain
+cfg_rst_n     reset   active low            cfg_clk domain
+func          mode    both clocks at speed  scan_en = 0, test_mode = 0
+shift         mode    both clocks at 40 ns  scan_en = 1, test_mode = 1
+============  ======  ====================  =========================================
+
+Each reset pin is sampled by a two-stage synchronizer on its own clock, and a
+third stage drives the domain's flops. Assertion and release both pass the
+synchronizer, so the internal reset is a timed signal of its clock. The
+second stage gives an in-reset flag one cycle before the reset acts, which
+the logic without reset (the chain stage and the responder) uses to stop
+trusting the domain it reads. In ``test_mode`` every flop's reset comes
+straight from its pin. A reset pulse must last at least three cycles of its
+clock to be seen.
+
+3 Data Path
+===========
+
+3.1 Slot schedule
+-----------------
+
+A free-running counter counts the rx_clk phase from 0 to 27. Channel 0 owns
+the slot that starts at phase 0 and channel 1 the slot that starts at phase
+14. A sample waits in its channel's staging buffer and is issued at the
+channel's next slot start. That issue cycle, s, is the sample's arrival for
+the latency rule. One sample is issued per slot at most, which is
+5.12 Msym/s per channel.
+
+The two complex MAC lanes are shared by the channels. Lane 0 takes the even
+taps and lane 1 the odd taps, one complex tap per lane per cycle, so a slot
+issues for TAPS/2 cycles. In each issue cycle a lane reads a coefficient and
+two samples from flops. In the next cycle it applies the update that the
+previous output's error drives, unless that output froze adaptation, and
+registers the result into the coefficient bank and into the lane's
+multiplier input register. Each 12x16 product has a full cycle between flops,
+and an accumulate never shares a cycle with a multiply. The cycle budget for
+TAPS = 24, with TAPS = 28 in parentheses, is given below.
+
+=========================================  ================================
+Step                                       Registered at
+=========================================  ================================
+Issue of the last tap pair                 s+11 (s+13)
+Last coefficient update written            s+12 (s+14)
+Last product, last accumulate              s+13, s+14 (s+15, s+16)
+Lane sum, then round and saturate          s+15, s+16 (s+17, s+18)
+Slicer decision, error, envelope           s+17 (s+19)
+Error power                                s+19 (s+21)
+Hit and freeze decision                    s+20 (s+22), limit s+28
+Last coefficient write gated by the freeze s+40 (s+42), limit s+44
+=========================================  ================================
+
+The freeze decision of a sample is due within 28 cycles of its issue and
+the last coefficient write that it gates within 44. The equalizer asserts
+both limits in every slot.
+
+3.2 Burst control
+-----------------
+
+A sample with ``start`` opens a burst and latches the channel's
+configuration (main tap position M, LMS step, detector settings, guards and
+the profile entry that ``profile`` selects) together with the burst
+timestamp, which is the registered ``w_ts`` value in the cycle in which the
+burst's first sample is issued. Register writes therefore take effect at the
+next burst start. A sample with ``end`` closes the burst. The issue count p
+runs from 0 at the burst's first sample.
+
+A burst of N samples is followed by M flush slots that issue zero samples, so
+exactly N + M issues are made. The output of issue p belongs to symbol
+p - M. Outputs with p < M are discarded, so exactly N symbols are decided.
+The next burst's first sample waits in staging during the flush.
+
+A sample accepted outside a burst without ``start`` is discarded. A
+``start`` flag on a sample inside an open burst is ignored, and that sample
+belongs to the open burst.
+
+3.3 Equalizer arithmetic
+------------------------
+
+Samples and outputs are 12-bit two's complement. Coefficients are 16-bit two's
+complement with 14 fraction bits, so 1.0 is 16384. The delay line holds
+TAPS + 1 complex samples x[0] to x[TAPS], where x[0] is the sample issued in
+the current slot and x[k] the one issued k slots earlier in the burst. At a
+burst start the delay line is cleared, every coefficient is set to 0 except
+the main tap c[M], which is set to 1.0 (I = 16384, Q = 0), and any pending
+update is dropped.
+
+The output of issue p is computed with the coefficients after this slot's
+update::
+
+   A_I = sum over k < TAPS of  c_I[k] x_I[k] - c_Q[k] x_Q[k]
+   A_Q = sum over k < TAPS of  c_I[k] x_Q[k] + c_Q[k] x_I[k]
+   y_I = sat12((A_I + 8192) >> 14)
+   y_Q = sat12((A_Q + 8192) >> 14)
+
+The shift is arithmetic (floor), so the rounding is half-up, and sat12 limits
+to -2048 and 2047. The accumulation is exact.
+
+The update applied in the slot of issue p uses the error (e_I, e_Q) of the
+output of issue p - 1 and the samples that produced it, which are now
+x[k+1]. With s_I = -1 if e_I < 0 and +1 otherwise, and s_Q likewise::
+
+   g_I = s_I x_I[k+1] + s_Q x_Q[k+1]
+   g_Q = s_Q x_I[k+1] - s_I x_Q[k+1]
+   c_I[k] = sat16(c_I[k] - (g_I >> step))
+   c_Q[k] = sat16(c_Q[k] - (g_Q >> step))
+
+The shift is arithmetic and sat16 limits to -32768 and 32767. The update is
+applied only if the output of issue p - 1 was decided (p - 1 >= M), was made
+from a burst sample and not a flush sample (p - 1 < N), and its symbol is not
+frozen (section 3.5). No update is applied at the burst's first issue.
+
+3.4 Slicer
+----------
+
+The profile's modulation sets the number of bits on each axis, n_I and n_Q,
+as given in the following table. The constellations are rectangular grids of
+odd multiples of 2048 / 2^n on each axis.
+
+==========  ======  ======  ===============
+Modulation  n_I     n_Q     Bits per symbol
+==========  ======  ======  ===============
+0 QPSK      1       1       2
+1 8-QAM     2       1       3
+2 16-QAM    2       2       4
+3 32-QAM    3       2       5
+4 64-QAM    3       3       6
+==========  ======  ======  ===============
+
+On an axis with n bits, the decision index m is the top n bits of y + 2048
+(the top n bits of y with the sign bit inverted). The decided level d keeps
+the top n bits of y, sets the next bit and clears the rest, and the error is
+e = y - d, which lies in -2^(11-n) to 2^(11-n) - 1. The symbol's bits are
+the Gray code of m_I (m xor m >> 1, most significant bit first) followed by
+the Gray code of m_Q. The envelope is |y_I| + |y_Q|.
+
+3.5 Impulse detector
+--------------------
+
+For every decided symbol the detector forms the error power
+P = e_I^2 + e_Q^2 and the envelope V. It keeps two running averages, A_P and
+A_V, each loaded at the burst start with max(16, initial value) from the
+channel's AVGINIT register. The limits are computed from the averages before
+the symbol, with thresholds in unsigned 4.4 format::
+
+   L_P = (A_P * thr_P) >> 4
+   L_V = (A_V * thr_V) >> 4
+   hit = (enable_P and P > L_P) or (enable_V and V > L_V)
+
+After the comparison both averages are updated, hit or not, with the sample
+clamped to its limit::
+
+   X = min(P, L_P)
+   A_P = max(16, A_P + ceil((X - A_P) / 2^shift_P))
+
+and likewise for A_V. Because a hit symbol moves its average towards the
+limit, and a threshold is at least 17/16, an average rises after repeated
+hits until the detector releases. The floor of 16 keeps an average from
+settling at 0, where every symbol would hit.
+
+A hit at symbol h freezes adaptation for the symbols h to h + T of its burst,
+where T is the burst's trailing guard. Symbol i of a burst is erased when a
+hit h of the same burst lies in h - L <= i <= h + T, where L is the burst's
+leading guard.
+
+3.6 Symbol store
+----------------
+
+Each channel's symbol memory is a circular buffer of 256 words. A header
+word (modulation, codeword length, burst timestamp) is written at each burst
+start, then one word per decided symbol (bits, burst-end flag). The erasure
+bit of every stored word is kept in a 256-bit register beside the memory, so
+a symbol's erasure never depends on when it leaves. A hit at symbol h sets
+the bits of the up to L stored symbols before it in its burst, and the hit
+symbol and symbols h + 1 to h + T are written with the bit set. A symbol is released to the
+packer once the symbol L places later in its burst has been decided, or its
+burst has ended, so its bit is final when it is read. A burst is treated as
+ended once a later burst's header stands in the store. Symbol indices are
+counts within the burst, never memory addresses.
+
+If the store is full when a symbol must be written, the channel drops
+symbols up to the next burst start, the packer finishes the open codeword
+with every byte erased, and a sticky overflow status bit is set.
+
+3.7 Byte packer and output stage
+--------------------------------
+
+The packer appends each symbol's bits to the burst's bit string and cuts it
+into bytes, most significant bit first. The last byte of a burst is padded
+with zero bits. A byte is erased when any symbol with a bit in it is erased.
+The bytes of a burst form codewords of the profile's length, and the last
+codeword of a burst may be shorter. Every byte of a burst carries the burst
+timestamp.
+
+The byte memory holds two halves of 128 words, each one codeword of up to
+255 bytes, two 9-bit bytes (data and erasure) per word. The packer fills one
+half while the output stage drains the other. A half is drained only when its
+codeword is complete. If both halves are full when a codeword must start, the
+packer stops taking symbols and the symbol store fills.
+
+3.8 Unit boundaries
+-------------------
+
+The units and their owners in the RTL are given in the following table.
+
+=====================  ============  ==========================================
+Module                 Instances     Function
+=====================  ============  ==========================================
+brx_frame_counter      1             Phase 0 to 27, slot start strobes
+brx_staging            2             Skid buffer, burst control, configuration snapshot
+brx_equalizer          1             Coefficient banks, delay lines, two MAC lanes, LMS
+brx_slicer             2             Decision, error, envelope
+brx_detector           2             Averages, hit, freeze, update command
+brx_symbol_store       2             Symbol memory, erasure register, release
+brx_packer             2             Bytes, codewords, byte memory writes
+brx_output_stage       2             Byte memory reads, byte stream
+brx_chain              1             Register chain stage and cfg_clk request side
+brx_responder          1             rx_clk side of the register handshake
+brx_regfile            1             Registers, profile table, coefficient reads
+brx_sram               4             Memory wrapper
+brx_clock_gate         many          Clock gate wrapper
+brx_sync               several       Synchronizer wrapper
+brx_reset_sync         2             Reset synchronizer
+=====================  ============  ==========================================
+
+The staging unit presents each issue as a one-cycle strobe with the sample
+and four flags: the burst's first issue, a discarded output (p < M), a flush
+sample (p >= N) and the burst's last issue. With the strobe of a burst's
+first issue it loads the burst snapshot, which holds until the next burst's
+first issue. The detector passes each decided symbol to the store as a
+one-cycle strobe with its bits, its hit flag and the burst's first and last
+flags, and it returns to the equalizer one update command per output (apply,
+and the signs of e_I and e_Q) before the channel's next slot.
+
+4 Memories
+==========
+
+All four memories are ``RM_IHPSG13_1P_256x32_c2_bm_bist`` behind the
+``brx_sram`` wrapper, with the BIST port tied off and ``A_DLY`` tied to 1.
+
+==========================  =============================================
+Instance                    Holds
+==========================  =============================================
+u_sym0, u_sym1              Header and symbol words of channel 0 and 1
+u_byte0, u_byte1            Bytes and erasure flags, two codeword halves
+==========================  =============================================
+
+The slow-corner clock-to-output of these memories is 5.1 ns, so read data is
+captured two cycles after the read and no access to the same memory is made
+in between. The constraints state this as a two-cycle path from each
+memory's outputs, and the wrapper asserts the rule. The memories' input hold
+is 0.33 to 0.94 ns, so their clock pins are taken from the tree about 0.6 ns
+(slow corner) ahead of the wrapper's flops.
+
+5 Register Port
+===============
+
+The register chain runs on cfg_clk, and the registers live in the rx_clk
+domain. A request enters on ``w_req_`` and is registered. If its hop count is
+0 this instance takes it, otherwise it leaves on ``e_req_`` with the hop
+count decremented. Responses pass from ``w_rsp_`` to ``e_rsp_`` through one
+register, where this instance merges its own. The chain stage has no reset,
+so it keeps forwarding while this instance's cfg_clk logic is in reset.
+
+A taken request is held on the cfg_clk side, which raises a request level.
+The level is synchronized into rx_clk, where the responder performs the
+access, holds the read data and the error bit, and raises an acknowledge
+level, which is synchronized back. Both levels return to 0 before the next
+request. The request fields and the response are stable while they are
+sampled. The responder has no reset, because it only follows the
+synchronized request level, and it answers with ``error`` set while the
+rx_clk domain is in reset, so the outcome always travels in the handshake.
+The timestamp chain is one rx_clk register with no reset.
+
+6 Floorplan
+===========
+
+The floorplan figures are given in the run records and are entered here once
+the outline is fixed by the first full synthesis.
+
+7 Power Grid and Clock Tree
+===========================
+
+The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps, which are the macro's supply pins. Metal5 straps cross each memory's
+Metal4 supply pins. TopMetal2 is left to the chip. Signals route on Metal2
+to Metal5. The rx_clk tree is rooted at its south pin and reaches the four
+memories and every flop within 2.7 ns at the slow corner.
