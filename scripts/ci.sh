@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh
+# Landing checks: function, flow to placement, early sign-off
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+jobs=${JOBS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# function
+step signoff-function signoff run signoff/glaze_brx.toml -j "$jobs" \
+  --only lock,design,bench,mutants --out build/signoff/ci-function
+step row-bench make row-bench
+step four-state make fourstate
+
+# flow through global placement
+step place make ci-place
+step signoff-early signoff run signoff/glaze_brx.toml -j "$jobs" \
+  --early build/flow/results/ihp-sg13g2/glaze_brx/base/3_3_place_gp.odb \
+  --out build/signoff/ci-early
+step floorplan-check make check-floorplan
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
