@@ -1,0 +1,115 @@
+# ==============================================================================
+# config.mk
+# ORFS settings for the glaze_brx macro
+# ==============================================================================
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME     = glaze_brx
+export DESIGN_NICKNAME = glaze_brx
+export PLATFORM        = ihp-sg13g2
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+DESIGN_JSON ?= $(PROJECT_DIR)/design.json
+export VERILOG_FILES := $(shell python3 $(FLOW_DIR)/scripts/design_files.py $(DESIGN_JSON))
+
+# The flow SDC leaves scan_en and test_mode free, so shift paths get hold
+# repair. The sign-off modes pin them in func.sdc and shift.sdc.
+export SDC_FILE        = $(FLOW_DIR)/constraints/glaze_brx.sdc
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+SRAM_NAME = RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_LIBS      = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+
+# Corners
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+# Pin placement runs as the footprint script, so the pad ring views that the
+# platform attaches to a footprint must stay out.
+export LOAD_ADDITIONAL_FILES = 0
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND    = slang
+export SYNTH_HIERARCHICAL    = 0
+export ABC_AREA              = 1
+export ABC_CLOCK_PERIOD_IN_PS = 6975
+export REMOVE_ABC_BUFFERS    = 1
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The outline is sized from one area figure: standard cells with every flop
+# counted as its scan flop. outline.tcl derives W, H and the notch from it.
+export OUTLINE_CELL_AREA   = 532000
+export OUTLINE_UTILIZATION = 53
+export OUTLINE_MARGIN      = 3.78
+
+OUTLINE = tclsh $(FLOW_DIR)/scripts/outline.tcl $(OUTLINE_CELL_AREA) $(OUTLINE_UTILIZATION) $(OUTLINE_MARGIN)
+export DIE_AREA  := $(shell $(OUTLINE) die)
+export CORE_AREA := $(shell $(OUTLINE) core)
+
+export FOOTPRINT_TCL        = $(FLOW_DIR)/scripts/pins.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scripts/floorplan.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/scripts/macros.tcl
+export MACRO_PLACE_HALO     = 20 20
+export TAPCELL_TCL          = $(FLOW_DIR)/scripts/rows.tcl
+export PDN_TCL              = $(FLOW_DIR)/scripts/pdn.tcl
+export MAKE_TRACKS          = $(FLOW_DIR)/scripts/tracks.tcl
+export FASTROUTE_TCL        = $(FLOW_DIR)/scripts/fastroute.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# Standard cells take about 47% of the rows left beside the memory strips
+# and their halos. The target density is that lower bound plus a fifth of the
+# remaining room, near 0.58, so the cells spread over the L.
+export PLACE_DENSITY_LB_ADDON = 0.20
+
+# Timing-driven placement removes and resizes buffers, which breaks the scan
+# flops swapped in before the power grid.
+export GPL_TIMING_DRIVEN = 0
+
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The Liberty fanout limit of 8 binds the tree too.
+export CTS_CLUSTER_SIZE  = 8
+export CTS_BUF_DISTANCE  = 200
+
+# Port budgets count from the built tree, so the SDC is read again after it
+# and the timing repair runs from there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
+
+export HOLD_SLACK_MARGIN = 0.10
+
+# ------------------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Decap cells break rule M1.b, so fill uses fill cells alone.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

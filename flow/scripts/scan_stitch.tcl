@@ -1,0 +1,123 @@
+# ==============================================================================
+# scan_stitch.tcl
+# Scan chains stitched by placed location
+# ==============================================================================
+
+# Chains 0 to 6 take the rx_clk flops and chain 7 the cfg_clk flops, each
+# ordered along a serpentine of horizontal bands, so chain wires stay short.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {int(40.0 * $dbu)}]
+
+proc stitch_net {block name} {
+  set term [$block findBTerm $name]
+  if {$term eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $term connect $net
+  }
+  return $net
+}
+
+# Scan flops of one clock, in serpentine order
+proc scan_flops {block clock band} {
+  set flops {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    # Memories and clock gates are no scan flops.
+    if {[$master isBlock] || [$master findMTerm GCLK] ne "NULL"} {
+      continue
+    }
+    if {[$inst findITerm SCE] eq "NULL"} {
+      error "[$inst getName] is clocked by $clock but has no scan twin"
+    }
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend flops [list $row $key $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+# Synchronizer ends
+# A chain never ends on a synchronizer's first stage, whose output would
+# then reach a port outside the synchronizer. Such a flop moves to the front.
+proc settle_end {chain} {
+  set last [lindex $chain end]
+  if {[string match *stage1* [$last getName]]} {
+    set chain [linsert [lrange $chain 0 end-1] 0 $last]
+  }
+  return $chain
+}
+
+proc output_net {block inst} {
+  set q [$inst findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+    $q connect $net
+  }
+  return $net
+}
+
+proc stitch_chain {block index chain scan_enable} {
+  set previous [stitch_net $block "scan_in\[$index\]"]
+  foreach inst $chain {
+    [$inst findITerm SCE] connect $scan_enable
+    [$inst findITerm SCD] connect $previous
+    set previous [output_net $block $inst]
+  }
+
+  # The RTL ties each scan output low until stitching: the tie cell goes and
+  # the port joins the last flop's output net.
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set tied [$port getNet]
+  $port disconnect
+  $port connect $previous
+  if {$tied ne "NULL"} {
+    foreach iterm [$tied getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+        odb::dbInst_destroy $inst
+      } else {
+        error "scan_out\[$index\] is driven by [$inst getName]"
+      }
+    }
+    odb::dbNet_destroy $tied
+  }
+}
+
+set scan_enable [stitch_net $block scan_en]
+
+# rx_clk chains 0 to 6
+set rx_flops [scan_flops $block rx_clk $band]
+set rx_chains 7
+set length [expr {int(ceil([llength $rx_flops] / double($rx_chains)))}]
+for {set index 0} {$index < $rx_chains} {incr index} {
+  set chain [lrange $rx_flops [expr {$index * $length}] [expr {($index + 1) * $length - 1}]]
+  stitch_chain $block $index [settle_end $chain] $scan_enable
+}
+
+# cfg_clk chain 7
+stitch_chain $block 7 [settle_end [scan_flops $block cfg_clk $band]] $scan_enable
+
+# Flops on no chain
+set loose {}
+foreach inst [$block getInsts] {
+  set enable [$inst findITerm SCE]
+  if {$enable ne "NULL" && [$enable getNet] eq "NULL"} {
+    lappend loose [$inst getName]
+  }
+}
+if {[llength $loose]} {
+  error "scan flops on no chain: [lrange $loose 0 9]"
+}
+puts "Scan chains stitched: [llength $rx_flops] rx_clk flops in $rx_chains chains, cfg_clk flops in chain 7"
