@@ -14,7 +14,9 @@
   ],
   "reset": {"port": "rx_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {"top": "glaze_brx_tb", "files": ["tb/glaze_brx_tb.sv"], "inc": [], "data": ["tests/cases"],
+            "seconds": 30, "timescale": "1ns/1ps",
+            "plusargs": ["+test=workload", "+test=profiles", "+test=erasure", "+test=detector", "+test=midwrite", "+test=coef", "+test=rxreset", "+test=cfgreset", "+test=overflow", "+test=stall"]},
   "spec": "doc/plan.rst",
   "model": "model/brx_model.py",
   "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist"],
