@@ -219,8 +219,8 @@ module glaze_brx_tb;
   int  epoch;
   int  ops_done;
 
-  // rx reset tracking, in rx_clk edges seen with the pin low or high
-  int  rx_low_edges;
+  // rx reset tracking, in rx_clk edges since the pin fell or rose
+  int  rx_since_assert;
   int  rx_high_edges;
   bit  rx_was_reset;
 
@@ -442,8 +442,11 @@ module glaze_brx_tb;
   // rx_clk domain: drivers, byte checkers, timestamp and reset checks
   // --------------------------------------------------------------------------
 
+  // The reset pin passes a synchronizer before it acts, so the streams are
+  // judged quiet from the fifth edge after it falls until the third edge
+  // after it rises.
   function automatic bit rx_quiet();
-    return (!rx_rst_n && rx_low_edges >= 4) || (rx_rst_n && rx_was_reset && rx_high_edges <= 3);
+    return rx_was_reset && rx_since_assert >= 5 && (!rx_rst_n || rx_high_edges <= 3);
   endfunction
 
   function automatic bit rx_usable();
@@ -612,13 +615,12 @@ module glaze_brx_tb;
   always @(posedge rx_clk) begin
     rx_cycle++;
 
+    rx_since_assert++;
     if (!rx_rst_n) begin
-      rx_low_edges++;
       rx_high_edges = 0;
       rx_was_reset = 1'b1;
     end else begin
       rx_high_edges++;
-      rx_low_edges = 0;
     end
 
     // timestamp chain, which has no reset
@@ -639,7 +641,7 @@ module glaze_brx_tb;
             fail($sformatf("byte%0d_valid high in rx reset", c));
           end
         end
-        if (!rx_rst_n && rx_low_edges == 4) begin
+        if (rx_was_reset && rx_since_assert == 5) begin
           cut_bursts(c);
         end
 
@@ -848,6 +850,7 @@ module glaze_brx_tb;
         width_ns = 3.0 * period_ns + 0.1;
       end
       rx_rst_n = 1'b0;
+      rx_since_assert = 0;
       epoch++;
       #(width_ns);
       rx_rst_n = 1'b1;
@@ -1103,7 +1106,7 @@ module glaze_brx_tb;
     cfg_cycle = 0;
     epoch = 0;
     ops_done = 0;
-    rx_low_edges = 0;
+    rx_since_assert = 0;
     rx_high_edges = 0;
     rx_was_reset = 1'b0;
     watchdog_cycles = 0;
