@@ -265,14 +265,25 @@ module brx_packer (
     .gated_clk   (half1_clk)
   );
 
-  always_ff @(posedge half0_clk) begin
-    half0_length    <= close_length;
-    half0_timestamp <= burst_timestamp;
+  // reset so that byte_timestamp is known before the first codeword
+  always_ff @(posedge half0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half0_length    <= 8'd0;
+      half0_timestamp <= 24'd0;
+    end else begin
+      half0_length    <= close_length;
+      half0_timestamp <= burst_timestamp;
+    end
   end
 
-  always_ff @(posedge half1_clk) begin
-    half1_length    <= close_length;
-    half1_timestamp <= burst_timestamp;
+  always_ff @(posedge half1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half1_length    <= 8'd0;
+      half1_timestamp <= 24'd0;
+    end else begin
+      half1_length    <= close_length;
+      half1_timestamp <= burst_timestamp;
+    end
   end
 
 endmodule

@@ -165,8 +165,10 @@ module brx_staging (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+    end else if (issue_sample && head.end_flag && main_tap == 3'd0) begin
+      state <= IDLE;
     end else if (issue_sample && head.end_flag) begin
-      state <= (main_tap == 3'd0) ? IDLE : FLUSH;
+      state <= FLUSH;
     end else if (issue_sample) begin
       state <= OPEN;
     end else if (issue_flush && flush_left == 3'd1) begin

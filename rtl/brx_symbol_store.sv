@@ -164,9 +164,9 @@ module brx_symbol_store (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-    end else if (sym_valid) begin
-      state <= sym_first ? HEADER : SYMBOL;
-    end else if (header_step) begin
+    end else if (sym_valid && sym_first) begin
+      state <= HEADER;
+    end else if (sym_valid || header_step) begin
       state <= SYMBOL;
     end else if (symbol_step) begin
       state <= IDLE;
