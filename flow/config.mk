@@ -88,6 +88,7 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN = 0
 
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supplies.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree

@@ -20,7 +20,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/glaze_brx/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/glaze_brx/$(FLOW_VARIANT)
 FLOW_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/glaze_brx/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts-trial ci-place flow-clean
+.PHONY: synth floorplan place cts-trial ci-place check-floorplan check-floorplan-bad
 
 # Each stage starts from the database that the stage before it saved, and
 # ORFS reruns a stage only when its inputs are newer than its result.
@@ -32,3 +32,39 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+# ------------------------------------------------------------------------------
+# Trial clock tree
+# ------------------------------------------------------------------------------
+
+# Builds a tree on the placed database and reports insertion delay and
+# memory input hold, without touching the flow's own CTS stage.
+cts-trial: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts_trial.tcl RUN_LOG_NAME_STEM=cts_trial
+
+# ------------------------------------------------------------------------------
+# Landing checks
+# ------------------------------------------------------------------------------
+
+CI_SDCS = glaze_brx func shift
+
+# Through placement, then every mode's SDC against the placed database:
+# check_setup, names that match nothing, macro legality and supplies.
+ci-place: place
+	set -e; for sdc in $(CI_SDCS); do \
+	  CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_SDC=flow/constraints/$$sdc.sdc \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$$sdc; \
+	done
+
+check-floorplan:
+	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG=flow/config.mk \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# The floorplan check on its two bad cases: a sample pin moved to the north
+# edge and settings that route signals up to TopMetal2. Both runs must fail.
+check-floorplan-bad:
+	! CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG=flow/config.mk \
+	  CHECK_PREPARE=$(CURDIR)/tests/cases/floorplan_wrong_side.tcl \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_wrong_side
+	! CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG=tests/cases/floorplan_wrong_layers.mk \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_wrong_layers
