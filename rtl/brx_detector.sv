@@ -1,0 +1,254 @@
+// ============================================================================
+// brx_detector.sv
+// Impulse detector, adaptation freeze and update command
+// ============================================================================
+
+module brx_detector (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // burst settings, loaded at the first issue
+  input  logic        burst_start,
+  input  logic        enable_p,
+  input  logic        enable_v,
+  input  logic [7:0]  threshold_p,
+  input  logic [7:0]  threshold_v,
+  input  logic [3:0]  shift_p,
+  input  logic [3:0]  shift_v,
+  input  logic [15:0] init_p,
+  input  logic [15:0] init_v,
+  input  logic [7:0]  trail,
+
+  // slicer output, held from the strobe to the next output
+  input  logic        in_valid,
+  input  logic [5:0]  in_bits,
+  input  logic [10:0] in_error_i,
+  input  logic [10:0] in_error_q,
+  input  logic [12:0] in_envelope,
+  input  logic        in_discard,
+  input  logic        in_flush,
+  input  logic        in_last,
+
+  // decided symbols
+  output logic        sym_valid,
+  output logic [5:0]  sym_bits,
+  output logic        sym_hit,
+  output logic        sym_first,
+  output logic        sym_last,
+
+  // update command, held until the next output
+  output logic        command_valid,
+  output logic        command_apply,
+  output logic        command_sign_i,
+  output logic        command_sign_q
+);
+
+  // Error power reaches 2^21 at a QPSK error of -1024 on both axes. An
+  // average never exceeds the larger of its initial value and its largest
+  // sample, which sets the widths below.
+  localparam int SQUARE_BITS   = 21;
+  localparam int POWER_BITS    = 22;
+  localparam int ENVELOPE_BITS = 13;
+  localparam int AVG_P_BITS    = 22;
+  localparam int AVG_V_BITS    = 16;
+  localparam int LIMIT_P_BITS  = AVG_P_BITS + 4;
+  localparam int LIMIT_V_BITS  = AVG_V_BITS + 4;
+  localparam int DELTA_P_BITS  = AVG_P_BITS + 2;
+  localparam int DELTA_V_BITS  = AVG_V_BITS + 2;
+  localparam int FLOOR         = 16;
+
+  // --------------------------------------------------------------------------
+  // Error power
+  // --------------------------------------------------------------------------
+
+  // One squarer serves both axes, I in the strobe cycle and Q in the next.
+  logic                   square_valid;
+  logic                   power_valid;
+  logic signed [10:0]     square_input;
+  logic [SQUARE_BITS-1:0] square;
+  logic [SQUARE_BITS-1:0] square_prev;
+  logic [POWER_BITS-1:0]  power;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_valid <= 1'b0;
+      power_valid  <= 1'b0;
+    end else begin
+      square_valid <= in_valid;
+      power_valid  <= square_valid;
+    end
+  end
+
+  assign square_input = signed'(square_valid ? in_error_q : in_error_i);
+
+  always_ff @(posedge clk) begin
+    square      <= SQUARE_BITS'(square_input * square_input);
+    square_prev <= square;
+  end
+
+  assign power = POWER_BITS'(square_prev) + POWER_BITS'(square);
+
+  // --------------------------------------------------------------------------
+  // Decision
+  // --------------------------------------------------------------------------
+  logic [AVG_P_BITS-1:0]   average_p;
+  logic [AVG_V_BITS-1:0]   average_v;
+  logic [LIMIT_P_BITS-1:0] limit_p;
+  logic [LIMIT_V_BITS-1:0] limit_v;
+  logic [7:0]              freeze_count;
+  logic                    first_pending;
+
+  logic over_p;
+  logic over_v;
+  logic hit;
+  logic decided;
+  logic frozen;
+
+  assign over_p  = LIMIT_P_BITS'(power) > limit_p;
+  assign over_v  = LIMIT_V_BITS'(in_envelope) > limit_v;
+  assign hit     = (enable_p & over_p) | (enable_v & over_v);
+  assign decided = power_valid & ~in_discard;
+  assign frozen  = hit | (freeze_count != 8'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_valid     <= 1'b0;
+      sym_hit       <= 1'b0;
+      sym_first     <= 1'b0;
+      sym_last      <= 1'b0;
+      command_valid <= 1'b0;
+      command_apply <= 1'b0;
+      freeze_count  <= '0;
+      first_pending <= 1'b0;
+    end else begin
+      sym_valid     <= decided;
+      sym_hit       <= decided & hit;
+      sym_first     <= decided & first_pending;
+      sym_last      <= decided & in_last;
+      command_valid <= power_valid;
+      if (power_valid) begin
+        command_apply <= decided & ~in_flush & ~frozen;
+      end
+
+      // a hit freezes its own symbol and the trailing guard after it
+      if (burst_start) begin
+        freeze_count <= '0;
+      end else if (decided && hit) begin
+        freeze_count <= trail;
+      end else if (decided && freeze_count != 8'd0) begin
+        freeze_count <= freeze_count - 8'd1;
+      end
+
+      if (burst_start) begin
+        first_pending <= 1'b1;
+      end else if (decided) begin
+        first_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (power_valid) begin
+      command_sign_i <= in_error_i[10];
+      command_sign_q <= in_error_q[10];
+    end
+  end
+
+  // the slicer holds the bits past the strobe
+  assign sym_bits = in_bits;
+
+  // --------------------------------------------------------------------------
+  // Running averages
+  // --------------------------------------------------------------------------
+
+  // samples clamped to their limits
+  logic                     clamp_valid;
+  logic [POWER_BITS-1:0]    clamp_p;
+  logic [ENVELOPE_BITS-1:0] clamp_v;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clamp_valid <= 1'b0;
+    end else begin
+      clamp_valid <= decided;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clamp_p <= over_p ? POWER_BITS'(limit_p) : power;
+    clamp_v <= over_v ? ENVELOPE_BITS'(limit_v) : in_envelope;
+  end
+
+  // difference rounded up before the shift, so the shift gives the ceiling
+  logic                           delta_valid;
+  logic signed [DELTA_P_BITS-1:0] delta_p;
+  logic signed [DELTA_V_BITS-1:0] delta_v;
+  logic [15:0]                    round_p;
+  logic [15:0]                    round_v;
+
+  assign round_p = ~(16'hffff << shift_p);
+  assign round_v = ~(16'hffff << shift_v);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delta_valid <= 1'b0;
+    end else begin
+      delta_valid <= clamp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delta_p <= signed'(DELTA_P_BITS'(clamp_p)) - signed'(DELTA_P_BITS'(average_p)) + signed'(DELTA_P_BITS'(round_p));
+    delta_v <= signed'(DELTA_V_BITS'(clamp_v)) - signed'(DELTA_V_BITS'(average_v)) + signed'(DELTA_V_BITS'(round_v));
+  end
+
+  // The new average never falls below the clamped sample or the old
+  // average, so it is never negative.
+  logic [AVG_P_BITS-1:0] next_p;
+  logic [AVG_V_BITS-1:0] next_v;
+
+  assign next_p = AVG_P_BITS'(signed'(DELTA_P_BITS'(average_p)) + (delta_p >>> shift_p));
+  assign next_v = AVG_V_BITS'(signed'(DELTA_V_BITS'(average_v)) + (delta_v >>> shift_v));
+
+  always_ff @(posedge clk) begin
+    if (burst_start) begin
+      average_p <= (init_p[15:4] == '0) ? AVG_P_BITS'(FLOOR) : AVG_P_BITS'(init_p);
+      average_v <= (init_v[15:4] == '0) ? AVG_V_BITS'(FLOOR) : init_v;
+    end else if (delta_valid) begin
+      average_p <= (next_p[AVG_P_BITS-1:4] == '0) ? AVG_P_BITS'(FLOOR) : next_p;
+      average_v <= (next_v[AVG_V_BITS-1:4] == '0) ? AVG_V_BITS'(FLOOR) : next_v;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Limits
+  // --------------------------------------------------------------------------
+
+  // One multiplier refreshes the two limits on alternate cycles. The next
+  // compare is at least 20 cycles after any change of an average.
+  logic                  limit_select;
+  logic [AVG_P_BITS-1:0] scale_average;
+  logic [7:0]            scale_threshold;
+  logic [AVG_P_BITS+7:0] scaled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limit_select <= 1'b0;
+    end else begin
+      limit_select <= ~limit_select;
+    end
+  end
+
+  assign scale_average   = limit_select ? AVG_P_BITS'(average_v) : average_p;
+  assign scale_threshold = limit_select ? threshold_v : threshold_p;
+  assign scaled          = scale_average * scale_threshold;
+
+  always_ff @(posedge clk) begin
+    if (limit_select) begin
+      limit_v <= LIMIT_V_BITS'(scaled >> 4);
+    end else begin
+      limit_p <= LIMIT_P_BITS'(scaled >> 4);
+    end
+  end
+
+endmodule
