@@ -1,0 +1,76 @@
+==========================
+Glaze-BRX Design Review
+==========================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements before design work, in three
+reviews that looked for faults of one kind each: ordinary operation, limits
+and mode changes, and budgets. A second review of the plan worked five more
+cases through it. Every finding that held is listed below with its
+severity, the fix now in the specification (Glaze-BRX Burst Receiver
+Specification, Glaze-BRX Interface Specification), and the test or run that
+covers it. Bench runs are named by their plusarg (``test=erasure``), and the
+row testbench is ``make row-bench``.
+
+2 First Review
+==============
+
+The findings of the first review are given in the following table.
+
+====  ========================================  ========  ===========================================  ==========================
+Case  Failing case                              Severity  Fix                                          Covered by
+====  ========================================  ========  ===========================================  ==========================
+R1    An erasure window crossed a burst         high      Erasure bits per stored symbol, symbol       test=erasure
+      boundary, and an 8-bit index wrapped at             indices counted within the burst
+      L = 200
+R2    The packer had no burst context, so a     high      Header word per burst with profile and       test=profiles
+      short burst was packed with the next                timestamp, read by the packer
+      burst's profile and timestamp
+R3    A guard write moved the read pointer      medium    Guards, profile and channel settings         test=midwrite
+                                                          latched at the burst start
+R4    No flush at a burst end, so the last M    medium    M flush slots of zero samples, first M       test=profiles
+      symbols were lost                                   outputs discarded
+R5    A coefficient read raced the LMS          medium    Read in a cycle without a coefficient        test=coef
+      write-back                                          write, any value held while pending
+R6    A cfg reset of one instance broke the     high      Chain stage without reset, error answer      make row-bench
+      chain for the row                                   while in reset or busy
+R7    An rx reset pulse gave a wrong error      medium    Responder answers error while the rx         test=rxreset
+      answer through a separate status path               domain is in reset, inside the handshake
+R8    A hop count past the row was never        medium    Stated in the interface, controller uses a   test=cfgreset, make row-bench
+      answered                                            timeout
+R9    The outline was sized before scan         high      Outline sized with every flop as a scan      floorplan check in CI
+      replacement, giving 58% utilization                 flop
+R10   Memory input hold needed about 300        medium    Memory clock pins taken early from the tree  trial clock tree run
+      delay cells
+R11   The stage budget left out flop overhead   medium    5.6 ns stage budget, coefficient registered  placed timing run
+                                                          at the multiplier input
+R12   The insertion delay estimate did not      medium    Itemized budget, trunk buffers 200 um apart  trial clock tree run
+      fit the distances
+====  ========================================  ========  ===========================================  ==========================
+
+3 Second Review
+===============
+
+The cases of the second review are given in the following table. Each was
+fixed in the specification and the reference model before the RTL was
+written.
+
+====  ========================================  ========  ===========================================  ==========================
+Case  Failing case                              Severity  Fix                                          Covered by
+====  ========================================  ========  ===========================================  ==========================
+S1    The detector locked up after a            high      Averages loaded from AVGINIT at each burst   test=detector
+      converged burst, because hits froze the             start with a floor of 16, and updated on
+      error and kept the averages unchanged               hits with the sample clamped to the limit
+S2    A symbol released late lost its erasure   high      Erasure bit per stored symbol, set when      test=stall
+      once a newer hit replaced the stored                hits are decided
+      hit index
+S3    One parity bit could not separate three   high      No per-parity window state, bursts counted   test=stall
+      bursts in the symbol store                          by headers in the store
+S4    An asynchronous reset assertion could     medium    Reset assertion also passes the              test=rxreset, test=cfgreset
+      corrupt data captured by logic without              synchronizer, and an in-reset flag leads
+      reset                                               the internal reset by one cycle
+S5    A write of M in mid-burst added or        medium    M latched at the burst start with the        test=midwrite
+      removed symbols                                     other channel settings
+====  ========================================  ========  ===========================================  ==========================
