@@ -155,8 +155,13 @@ module brx_chain (
 
   // A passing response goes first, then a reject, then a completed access.
   // The reject flag has no reset because it must answer while the holder is
-  // in reset.
+  // in reset. A completed access is dropped from the cycle in which the early
+  // flag falls, so no answer to an abandoned request leaves once the reset
+  // has been seen.
   logic reject_valid;
+  logic done_send;
+
+  assign done_send = done_valid & ~in_reset;
 
   always_ff @(posedge clk) begin
     reject_valid <= reject | (reject_valid & w_rsp_valid);
@@ -166,12 +171,12 @@ module brx_chain (
     if (!rst_n) begin
       done_valid <= 1'b0;
     end else begin
-      done_valid <= capture | (done_valid & (w_rsp_valid | reject_valid));
+      done_valid <= ~in_reset & (capture | (done_valid & (w_rsp_valid | reject_valid)));
     end
   end
 
   always_ff @(posedge clk) begin
-    e_rsp_valid <= w_rsp_valid | reject_valid | done_valid;
+    e_rsp_valid <= w_rsp_valid | reject_valid | done_send;
     if (w_rsp_valid) begin
       e_rsp_error <= w_rsp_error;
       e_rsp_rdata <= w_rsp_rdata;
