@@ -5,6 +5,22 @@
     "rtl/brx_reset_sync.sv",
     "rtl/brx_clock_gate.sv",
     "rtl/brx_sram.sv",
+    "rtl/brx_frame_counter.sv",
+    "rtl/brx_coef_bank.sv",
+    "rtl/brx_delay_line.sv",
+    "rtl/brx_mac_lane.sv",
+    "rtl/brx_equalizer.sv",
+    "rtl/brx_slicer.sv",
+    "rtl/brx_detector.sv",
+    "rtl/brx_core.sv",
+    "rtl/brx_staging.sv",
+    "rtl/brx_symbol_store.sv",
+    "rtl/brx_packer.sv",
+    "rtl/brx_output_stage.sv",
+    "rtl/brx_byte_path.sv",
+    "rtl/brx_chain.sv",
+    "rtl/brx_responder.sv",
+    "rtl/brx_regfile.sv",
     "rtl/glaze_brx.sv"
   ],
   "inc": [],
