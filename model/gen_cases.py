@@ -270,8 +270,16 @@ class Scenario:
             gap = 0
             wait = -1
 
+        # Flush slots that may still stand between this burst's first
+        # acceptance and its first issue: the previous burst's, and the one
+        # before it when the previous burst is a single sample waiting in
+        # staging. Discarded samples are counted as slots too.
         previous = [b for b in self.bursts[channel] if b["epoch"] == self.epoch]
-        main_prev = previous[-1]["config"].main_tap if previous else 0
+        flush_ahead = lead_in
+        if previous:
+            flush_ahead += previous[-1]["config"].main_tap
+            if previous[-1]["count"] == 1 and len(previous) > 1:
+                flush_ahead += previous[-2]["config"].main_tap + 1
         burst_id = len(self.bursts[channel])
         base = self.gidx[channel]
         for index, (s_i, s_q) in enumerate(samples):
@@ -289,7 +297,7 @@ class Scenario:
 
         self.bursts[channel].append(dict(id=burst_id, base=base, count=count, config=config,
                                          epoch=self.epoch, overflow=overflow, result=result,
-                                         main_prev=main_prev))
+                                         flush_ahead=flush_ahead))
         return burst_id, base
 
     def after_last(self, channel, delay=0):
@@ -360,13 +368,13 @@ class Scenario:
 
             with open("{}.exp{}".format(stem, channel), "w") as handle:
                 handle.write(BANNER + "\n")
-                handle.write("// burst: 1 id bytes epoch overflow main cw_length main_prev\n")
+                handle.write("// burst: 1 id bytes epoch overflow main cw_length flush_ahead\n")
                 handle.write("// byte:  0 data erasure cw_start cw_end 0 0 0\n")
                 for b in self.bursts[channel]:
                     out = b["result"].out_bytes
                     handle.write("1 {} {} {} {} {} {} {}\n".format(
                         b["id"], len(out), b["epoch"], int(b["overflow"]),
-                        b["config"].main_tap, b["config"].cw_length, b["main_prev"]))
+                        b["config"].main_tap, b["config"].cw_length, b["flush_ahead"]))
                     for o in out:
                         handle.write("0 {:02x} {} {} {} 0 0 0\n".format(
                             o.data, o.erasure, o.cw_start, o.cw_end))

@@ -180,7 +180,7 @@ module glaze_brx_tb;
   bit          burst_overflow  [2][MAX_BURSTS];
   int          burst_main      [2][MAX_BURSTS];
   int          burst_cw_length [2][MAX_BURSTS];
-  int          burst_main_prev [2][MAX_BURSTS];
+  int          burst_flush_ahead [2][MAX_BURSTS];
 
   logic [7:0]  exp_data  [2][MAX_BYTES];
   logic [2:0]  exp_flags [2][MAX_BYTES];
@@ -368,7 +368,7 @@ module glaze_brx_tb;
           burst_overflow[c][bursts]  = field[3][0];
           burst_main[c][bursts]      = field[4];
           burst_cw_length[c][bursts] = field[5];
-          burst_main_prev[c][bursts] = field[6];
+          burst_flush_ahead[c][bursts] = field[6];
           bursts++;
         end else begin
           exp_data[c][bytes]  = hex[0][7:0];
@@ -457,7 +457,7 @@ module glaze_brx_tb;
     int low;
     int high;
     low = burst_open_cycle[c][b] - 1;
-    high = burst_open_cycle[c][b] + SYMBOL * (burst_main_prev[c][b] + 3);
+    high = burst_open_cycle[c][b] + SYMBOL * (burst_flush_ahead[c][b] + 3);
     for (int cycle = low; cycle <= high; cycle += TS_STEP) begin
       if (ts_at(cycle) == value) begin
         return 1'b1;
