@@ -46,16 +46,18 @@ module brx_detector (
   // Error power reaches 2^21 at a QPSK error of -1024 on both axes. An
   // average never exceeds the larger of its initial value and its largest
   // sample, which sets the widths below.
-  localparam int SQUARE_BITS   = 21;
-  localparam int POWER_BITS    = 22;
-  localparam int ENVELOPE_BITS = 13;
-  localparam int AVG_P_BITS    = 22;
-  localparam int AVG_V_BITS    = 16;
-  localparam int LIMIT_P_BITS  = AVG_P_BITS + 4;
-  localparam int LIMIT_V_BITS  = AVG_V_BITS + 4;
-  localparam int DELTA_P_BITS  = AVG_P_BITS + 2;
-  localparam int DELTA_V_BITS  = AVG_V_BITS + 2;
-  localparam int FLOOR         = 16;
+  localparam int SQUARE_BITS    = 21;
+  localparam int POWER_BITS     = 22;
+  localparam int ENVELOPE_BITS  = 13;
+  localparam int AVG_P_BITS     = 22;
+  localparam int AVG_V_BITS     = 16;
+  localparam int PRODUCT_P_BITS = AVG_P_BITS + 8;
+  localparam int PRODUCT_V_BITS = AVG_V_BITS + 8;
+  localparam int LIMIT_P_BITS   = AVG_P_BITS + 4;
+  localparam int LIMIT_V_BITS   = AVG_V_BITS + 4;
+  localparam int DELTA_P_BITS   = AVG_P_BITS + 1;
+  localparam int DELTA_V_BITS   = AVG_V_BITS + 1;
+  localparam int FLOOR          = 16;
 
   // --------------------------------------------------------------------------
   // Error power
@@ -93,8 +95,10 @@ module brx_detector (
   // --------------------------------------------------------------------------
   logic [AVG_P_BITS-1:0]   average_p;
   logic [AVG_V_BITS-1:0]   average_v;
-  logic [LIMIT_P_BITS-1:0] limit_p;
-  logic [LIMIT_V_BITS-1:0] limit_v;
+  logic [PRODUCT_P_BITS-1:0] product_p;
+  logic [PRODUCT_V_BITS-1:0] product_v;
+  logic [LIMIT_P_BITS-1:0]   limit_p;
+  logic [LIMIT_V_BITS-1:0]   limit_v;
   logic [7:0]              freeze_count;
   logic                    first_pending;
 
@@ -179,15 +183,11 @@ module brx_detector (
     clamp_v <= over_v ? ENVELOPE_BITS'(limit_v) : in_envelope;
   end
 
-  // difference rounded up before the shift, so the shift gives the ceiling
+  // The shift of A - X rounds down, so subtracting it moves the average by
+  // the ceiling of (X - A) / 2^shift.
   logic                           delta_valid;
   logic signed [DELTA_P_BITS-1:0] delta_p;
   logic signed [DELTA_V_BITS-1:0] delta_v;
-  logic [15:0]                    round_p;
-  logic [15:0]                    round_v;
-
-  assign round_p = ~(16'hffff << shift_p);
-  assign round_v = ~(16'hffff << shift_v);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -198,8 +198,8 @@ module brx_detector (
   end
 
   always_ff @(posedge clk) begin
-    delta_p <= signed'(DELTA_P_BITS'(clamp_p)) - signed'(DELTA_P_BITS'(average_p)) + signed'(DELTA_P_BITS'(round_p));
-    delta_v <= signed'(DELTA_V_BITS'(clamp_v)) - signed'(DELTA_V_BITS'(average_v)) + signed'(DELTA_V_BITS'(round_v));
+    delta_p <= signed'(DELTA_P_BITS'(average_p)) - signed'(DELTA_P_BITS'(clamp_p));
+    delta_v <= signed'(DELTA_V_BITS'(average_v)) - signed'(DELTA_V_BITS'(clamp_v));
   end
 
   // The new average never falls below the clamped sample or the old
@@ -207,8 +207,8 @@ module brx_detector (
   logic [AVG_P_BITS-1:0] next_p;
   logic [AVG_V_BITS-1:0] next_v;
 
-  assign next_p = AVG_P_BITS'(signed'(DELTA_P_BITS'(average_p)) + (delta_p >>> shift_p));
-  assign next_v = AVG_V_BITS'(signed'(DELTA_V_BITS'(average_v)) + (delta_v >>> shift_v));
+  assign next_p = AVG_P_BITS'(signed'(DELTA_P_BITS'(average_p)) - (delta_p >>> shift_p));
+  assign next_v = AVG_V_BITS'(signed'(DELTA_V_BITS'(average_v)) - (delta_v >>> shift_v));
 
   always_ff @(posedge clk) begin
     if (burst_start) begin
@@ -224,30 +224,56 @@ module brx_detector (
   // Limits
   // --------------------------------------------------------------------------
 
-  // One multiplier refreshes the two limits on alternate cycles. The next
-  // compare is at least 20 cycles after any change of an average.
-  logic                  limit_select;
-  logic [AVG_P_BITS-1:0] scale_average;
-  logic [7:0]            scale_threshold;
-  logic [AVG_P_BITS+7:0] scaled;
+  // Each product is formed by shift and add over eight cycles, most
+  // significant threshold bit first, starting the cycle after an average is
+  // written. It is done at least eleven cycles before the next compare, so
+  // the product register doubles as the limit.
+  logic       limit_start;
+  logic       limit_busy;
+  logic [2:0] limit_bit;
+  logic       take_p;
+  logic       take_v;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      limit_select <= 1'b0;
+      limit_start <= 1'b0;
+      limit_busy  <= 1'b0;
+      limit_bit   <= '0;
     end else begin
-      limit_select <= ~limit_select;
+      limit_start <= burst_start | delta_valid;
+      if (limit_start) begin
+        limit_busy <= 1'b1;
+        limit_bit  <= 3'd6;
+      end else if (limit_busy) begin
+        if (limit_bit == 3'd0) begin
+          limit_busy <= 1'b0;
+        end else begin
+          limit_bit <= limit_bit - 3'd1;
+        end
+      end
     end
   end
 
-  assign scale_average   = limit_select ? AVG_P_BITS'(average_v) : average_p;
-  assign scale_threshold = limit_select ? threshold_v : threshold_p;
-  assign scaled          = scale_average * scale_threshold;
+  assign take_p = limit_start ? threshold_p[7] : threshold_p[limit_bit];
+  assign take_v = limit_start ? threshold_v[7] : threshold_v[limit_bit];
 
   always_ff @(posedge clk) begin
-    if (limit_select) begin
-      limit_v <= LIMIT_V_BITS'(scaled >> 4);
-    end else begin
-      limit_p <= LIMIT_P_BITS'(scaled >> 4);
+    if (limit_start) begin
+      product_p <= take_p ? PRODUCT_P_BITS'(average_p) : '0;
+      product_v <= take_v ? PRODUCT_V_BITS'(average_v) : '0;
+    end else if (limit_busy) begin
+      product_p <= {product_p[PRODUCT_P_BITS-2:0], 1'b0} + (take_p ? PRODUCT_P_BITS'(average_p) : '0);
+      product_v <= {product_v[PRODUCT_V_BITS-2:0], 1'b0} + (take_v ? PRODUCT_V_BITS'(average_v) : '0);
+    end
+  end
+
+  assign limit_p = product_p[PRODUCT_P_BITS-1:4];
+  assign limit_v = product_v[PRODUCT_V_BITS-1:4];
+
+  always_ff @(posedge clk) begin
+    if (power_valid) begin
+      assert (!limit_start && !limit_busy)
+        else $error("brx_detector: compare while a limit is being formed");
     end
   end
 
