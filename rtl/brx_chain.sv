@@ -73,11 +73,12 @@ module brx_chain (
   // --------------------------------------------------------------------------
 
   logic ack_sync;
+  logic in_reset_last;
   logic pending;
   logic done_valid;
   logic take;
   logic in_reset;
-  logic busy;
+  logic refuse;
   logic accept;
   logic reject;
   logic waiting;
@@ -89,13 +90,19 @@ module brx_chain (
     .q   (ack_sync)
   );
 
+  always_ff @(posedge clk) begin
+    in_reset_last <= in_reset;
+  end
+
   // The early flag leads rst_n by one cycle, so a request is never placed in
-  // a holder that the next edge clears.
+  // a holder that the next edge clears. A request is judged one cycle after
+  // it reached the pin, so the refusal window is stretched by that cycle to
+  // match the pin cycles in reset.
   assign take     = in_valid & (in_hop == 3'd0);
   assign in_reset = ~(rst_early_n & rst_n);
-  assign busy     = pending | req_level | done_valid;
-  assign accept   = take & ~in_reset & ~busy;
-  assign reject   = take & (in_reset | busy);
+  assign refuse   = in_reset | in_reset_last | pending | req_level | done_valid;
+  assign accept   = take & ~refuse;
+  assign reject   = take & refuse;
   assign waiting  = accept | pending;
   assign capture  = req_level & ack_sync;
 
