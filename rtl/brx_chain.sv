@@ -110,9 +110,9 @@ module brx_chain (
   // Request holder
   // --------------------------------------------------------------------------
 
-  logic request_clk;
-  logic response_clk;
-  logic done_error;
+  logic        request_clk;
+  logic        response_clk;
+  logic        done_error;
   logic [31:0] done_rdata;
 
   // A taken request waits until the acknowledge of the previous handshake
