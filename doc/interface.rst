@@ -113,7 +113,15 @@ and has no effect. A request that reaches the registers while the rx_clk
 domain is in reset, or is about to enter it, is answered with ``error`` set
 and has no effect. An access to an unmapped address, a write to a read-only
 register and a read of a coefficient beyond TAPS are answered with ``error``
-set and have no effect. Read data of an erroneous response is 0.
+set and have no effect. Read data of an erroneous response, and of every
+write response, is 0.
+
+A request that arrives while the acknowledge of the previous one is still
+returning to idle is held and performed once the handshake is idle, not
+refused. At the specified clock rates this cannot happen with one request
+outstanding, but it can after a cfg_clk reset. A coefficient read abandoned
+by a cfg_clk reset still completes on the rx_clk side, and the next request
+waits for it. The abandoned read is never answered.
 
 4.2 Registers
 -------------
@@ -127,7 +135,7 @@ channel c at base B = 0x10 + 0x10 c.
 Address    Name        Access  Reset    Fields
 =========  ==========  ======  =======  =============================================
 0x00       ID          RO      see      [31:16] 0x4252, [15:8] 0x01, [7:0] TAPS
-0x01       STATUS      W1C     0        [0] channel 0 overflow, [1] channel 1 overflow
+0x01       STATUS      W1C     0        [0] channel 0 overflow, [1] channel 1 overflow (set wins over a clear in the same cycle)
 0x02       SCRATCH     RW      0        [31:0] free for software
 B+0        CTRL        RW      see      [2:0] M, [7:4] step, [11:8] shift_P, [15:12] shift_V, [16] enable_P, [17] enable_V
 B+1        GUARD       RW      see      [7:0] leading guard L, [23:16] trailing guard T
@@ -208,7 +216,13 @@ three cycles of its clock.
 6.4 Overflow
 ------------
 
-If a channel's symbol store is full when a symbol must be written, the
-channel drops that symbol and the rest of the burst, completes the open
-codeword with erased bytes, and sets its STATUS bit, which stays set until
-software writes 1 to it. The next burst is processed normally.
+The symbol store holds at most 255 words. A burst's header word is written
+only if 252 words or fewer are stored, and otherwise the whole burst is
+dropped and produces no bytes. A symbol is written only if 253 words or fewer
+are stored. Otherwise a truncation marker takes its place, which always
+fits, and the rest of the burst is dropped. The bytes of a truncated burst
+are packed as usual up to the marker. A partial last byte is padded with
+zero bits and marked erased, and the open codeword is then completed to the
+profile's length with erased zero bytes. In both cases the channel's STATUS
+bit is set, and it stays set until software writes 1 to it. The next burst
+is processed normally.
