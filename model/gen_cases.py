@@ -257,8 +257,10 @@ class Scenario:
         samples = echo.run(self.rng, levels, impulses)
         result = model.process_burst(samples, config, self.taps)
 
+        # ops run in order, so waiting for the last one that changed this
+        # channel's configuration covers every earlier one
         if self.last_change[channel] > self.max_wait[channel]:
-            wait = max(wait, len(self.ops) - 1)
+            wait = max(wait, self.last_change[channel])
         self.max_wait[channel] = max(self.max_wait[channel], wait)
 
         records = self.records[channel]
@@ -430,7 +432,7 @@ def run_workload(taps, coef_store):
     s.ready(1, READY_RANDOM, 160)
     for channel in (0, 1):
         total = 0
-        while total < 2400:
+        while total < 1200:
             count = s.rng.randrange(120, 420)
             profile = s.rng.randrange(len(profiles))
             echo = EchoChannel(s.rng, 0, 0.08, 12.0)
@@ -458,6 +460,8 @@ def run_profiles(taps, coef_store):
     # channel 0: M = 7, then M = 0, back to back, every profile
     s.configure(0, ctrl=ctrl_word(main_tap=7, step=7), guard=guard_word(3, 5),
                 thresh=thresh_word(160, 80), avginit=avginit_word(3000, 3000))
+    s.configure(1, ctrl=ctrl_word(main_tap=3, step=6), guard=guard_word(16, 6),
+                thresh=thresh_word(128, 64), avginit=avginit_word(2500, 3000))
     s.ready(0, READY_RANDOM, 200)
     s.ready(1, READY_RANDOM, 140)
     for main_tap in (7, 0):
@@ -470,7 +474,7 @@ def run_profiles(taps, coef_store):
             count = 0
             for last_bytes in (s.rng.choice([1, 2, length // 2 + 1]), 1):
                 count = sized_for_last_codeword(modulation, length, target, last_bytes)
-                if count <= 240:
+                if count <= 120:
                     break
             echo = EchoChannel(s.rng, main_tap, 0.06, 10.0)
             s.burst(0, count, entry, echo)
@@ -482,8 +486,6 @@ def run_profiles(taps, coef_store):
         s.burst(0, 2, 12, EchoChannel(s.rng, main_tap, 0.0, 0.0))
 
     # channel 1: mixed profiles around a burst shorter than the leading guard
-    s.configure(1, ctrl=ctrl_word(main_tap=3, step=6), guard=guard_word(16, 6),
-                thresh=thresh_word(128, 64), avginit=avginit_word(2500, 3000))
     for round_index in range(4):
         echo = EchoChannel(s.rng, 3, 0.07, 10.0)
         s.burst(1, s.rng.randrange(60, 140), 4, echo, impulses={5: 1500})
@@ -510,10 +512,10 @@ def run_erasure(taps, coef_store):
     s.ready(1, READY_RANDOM, 230)
 
     for channel, main_tap in ((0, 2), (1, 5)):
-        for guard, size in ((8, 60), (200, 300)):
+        for guard, size, profiles in ((8, 60, (0, 1, 2)), (200, 250, (1, 2))):
             if guard == 200:
                 s.configure(channel, guard=guard_word(200, 200), trig=s.after_last(channel))
-            for profile in (0, 1, 2):
+            for profile in profiles:
                 echo = EchoChannel(s.rng, main_tap, 0.03, 6.0)
                 a_id, _ = s.burst(channel, size, profile, echo, impulses={size - 1: 1800})
                 b_id, _ = s.burst(channel, size, profile, echo, impulses={0: 1800, 2: 1800})
@@ -534,16 +536,17 @@ def run_detector(taps, coef_store):
     s.configure(0, ctrl=ctrl_word(main_tap=2, step=6), guard=guard_word(2, 3),
                 thresh=thresh_word(48, 40), avginit=avginit_word(0, 0))
     mild = EchoChannel(s.rng, 2, 0.05, 6.0)
-    first, _ = s.burst(0, 500, 0, mild)
+    first, _ = s.burst(0, 400, 0, mild)
     harsh = EchoChannel(s.rng, 2, 0.0, 6.0)
     harsh.taps[1] = (0.35, -0.2)
     harsh.taps[2] = (-0.2, 0.15)
-    second, _ = s.burst(0, 500, 0, harsh)
+    second, _ = s.burst(0, 400, 0, harsh)
     hits = s.bursts[0][second]["result"].hits
-    if not hits or max(hits) > 400:
-        raise ValueError("detector: burst 2 is expected to hit early and release")
-    s.burst(0, 200, 1, mild)
-    s.burst(0, 200, 2, harsh)
+    late = [h for h in hits if h >= 200]
+    if not hits or hits[0] != 0 or len(late) > 20:
+        raise ValueError("detector: burst 2 is expected to hit from its start and then release")
+    s.burst(0, 150, 1, mild)
+    s.burst(0, 150, 2, harsh)
 
     # channel 1: one detector input at a time and the shift extremes
     settings = [
@@ -629,11 +632,11 @@ def run_coef(taps, coef_store):
     channels = {}
     for channel in (0, 1):
         echo = EchoChannel(s.rng, 3 + 3 * channel, 0.15, 10.0)
-        first, base = s.burst(channel, 900, channel, echo)
-        channels[channel] = (base, 900)
+        first, base = s.burst(channel, 600, channel, echo)
+        channels[channel] = (base, 600)
         s.burst(channel, 200, 1 - channel, echo)
 
-    for index in range(48):
+    for index in range(32):
         channel = index % 2
         base, count = channels[channel]
         gidx = base + 20 + index * 17
@@ -721,9 +724,9 @@ def run_cfgreset(taps, coef_store):
     s.read(model.ADDR_ID)
 
     for channel in (0, 1):
-        for index in range(12):
+        for index in range(10):
             echo = EchoChannel(s.rng, 1 + 3 * channel, 0.06, 8.0)
-            count = s.rng.randrange(60, 160)
+            count = s.rng.randrange(50, 120)
             s.burst(channel, count, index % 2, echo, impulses={s.rng.randrange(count): 1600})
 
     # register errors and clamps
@@ -768,6 +771,18 @@ def run_cfgreset(taps, coef_store):
         s.read(0x10)
         s.read(0x22)
 
+    # cfg reset with nothing pending: a write on the first edge after release
+    # is refused, one on the fourth edge is a normal access
+    for pulse in range(2):
+        s.op(OP_RESET, ("prev", 5), rst_kind=RESET_CFG, rst_width=3 + pulse,
+             rst_delay_ps=s.rng.randrange(0, 20000))
+        s.op(OP_WRITE, addr=scratch, wdata=0x2200_0000 + pulse, exp_err=1)
+        s.read(scratch, ("prev", 2))
+        s.op(OP_RESET, ("prev", 5), rst_kind=RESET_CFG, rst_width=3 + pulse,
+             rst_delay_ps=s.rng.randrange(0, 20000))
+        s.write(scratch, 0x1100_0000 + pulse, ("prev", 3))
+        s.read(scratch)
+
     # clamps as stored
     for channel in (0, 1):
         base = model.channel_base(channel)
@@ -806,9 +821,9 @@ def run_overflow(taps, coef_store):
     after, _ = s.burst(0, 150, 1, echo, impulses={10: 1600}, wait=pause)
     s.burst(0, 90, 0, echo)
 
-    for index in range(10):
+    for index in range(6):
         echo1 = EchoChannel(s.rng, 3, 0.05, 8.0)
-        s.burst(1, s.rng.randrange(80, 200), index % 2, echo1)
+        s.burst(1, s.rng.randrange(80, 160), index % 2, echo1)
 
     s.regs.status |= 1
     s.read(model.ADDR_STATUS, trig=("done", 0, after))

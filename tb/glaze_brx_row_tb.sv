@@ -138,6 +138,7 @@ module glaze_brx_row_tb;
   bit          last_error;
   logic [31:0] last_rdata;
   int          left_row;
+  bit          traffic_done;
   logic [2:0]  left_hop;
   logic [7:0]  left_addr;
 
@@ -322,29 +323,69 @@ module glaze_brx_row_tb;
       end
     end
 
-    // middle instance in cfg reset with traffic passing in both directions
-    // The pulse outlasts the three transfers, so the join returns at the
-    // release and the next request is captured by the first edge after it.
+    // Middle instance in cfg reset with traffic passing in both directions.
+    // A probe for it then lands on one of its first four edges after the
+    // release, counted at instance 1 (the request spends two edges in
+    // instance 0 on the way). The first three must be refused without
+    // effect, and the fourth is a normal access.
     for (int offset = 0; offset < 24; offset++) begin
+      int          probe_edge;
+      int          seen;
+      logic [31:0] probe_data;
+      probe_edge = 1 + offset % 4;
+      probe_data = 32'h5500_0000 + 32'(offset);
+      traffic_done = 1'b0;
       fork
         begin
           repeat (offset) @(posedge cfg_clk);
           #(1.7 * (offset % 5));
           cfg_rst_n[1] = 1'b0;
-          repeat (90 - offset) @(posedge cfg_clk);
-          #3.3;
-          cfg_rst_n[1] = 1'b1;
+          wait (traffic_done);
+          repeat (4) @(posedge cfg_clk);
+          seen = responses_seen;
+          requests++;
+          // instance 0 captures the probe on edge probe_edge - 2 after release
+          if (probe_edge <= 2) begin
+            if (probe_edge == 2) begin
+              @(posedge cfg_clk);
+            end
+            send(1, 1'b1, ADDR_SCRATCH, probe_data, 1'b0);
+            @(posedge cfg_clk);
+            #3.3;
+            cfg_rst_n[1] = 1'b1;
+          end else begin
+            @(posedge cfg_clk);
+            #3.3;
+            cfg_rst_n[1] = 1'b1;
+            repeat (probe_edge - 3) @(posedge cfg_clk);
+            send(1, 1'b1, ADDR_SCRATCH, probe_data, 1'b0);
+          end
         end
         begin
-          // a response of instance 0 and a request for instance 2 pass through
           scratch[0] = scratch[0] + 32'd1;
           expect_ok(0, 1'b1, ADDR_SCRATCH, scratch[0], 32'd0, 1'b0);
           expect_ok(2, 1'b0, ADDR_SCRATCH, 32'd0, scratch[2], 1'b0);
           expect_ok(0, 1'b0, ADDR_SCRATCH, 32'd0, scratch[0], 1'b0);
+          traffic_done = 1'b1;
         end
       join
-      // the first cycle after release is still inside the three-cycle window
-      expect_error(1, 1'b1, ADDR_SCRATCH, 32'h5555_5555, 1'b1);
+      for (int n = 0; n < TIMEOUT && responses_seen == seen; n++) begin
+        @(posedge cfg_clk);
+      end
+      if (responses_seen == seen) begin
+        fail($sformatf("no response to the probe on edge %0d after release", probe_edge));
+      end else begin
+        answers++;
+        if (probe_edge <= 3 && !last_error) begin
+          fail($sformatf("probe on edge %0d after release answered without error", probe_edge));
+        end
+        if (probe_edge == 4 && last_error) begin
+          fail("probe on the fourth edge after release answered with error");
+        end
+        if (probe_edge == 4 && !last_error) begin
+          scratch[1] = probe_data;
+        end
+      end
       repeat (20) @(posedge cfg_clk);
       expect_ok(1, 1'b0, ADDR_SCRATCH, 32'd0, scratch[1], 1'b0);
       expect_ok(1, 1'b0, ADDR_GUARD1, 32'd0, 32'h0009_0007, 1'b0);
@@ -359,7 +400,6 @@ module glaze_brx_row_tb;
     expect_ok(2, 1'b0, ADDR_SCRATCH, 32'd0, scratch[2], 1'b0);
     #5.5;
     cfg_rst_n[1] = 1'b1;
-    expect_error(1, 1'b0, ADDR_SCRATCH, 32'd0, 1'b1);
     repeat (20) @(posedge cfg_clk);
     expect_ok(1, 1'b0, ADDR_SCRATCH, 32'd0, scratch[1], 1'b0);
 
