@@ -477,6 +477,15 @@ module glaze_brx_tb;
     return exp_data[c][index] == data && exp_flags[c][index] == flags;
   endfunction
 
+  function automatic bit zero_padded_prefix(logic [7:0] data, logic [7:0] expected);
+    for (int kept = 0; kept <= 8; kept++) begin
+      if (data == (expected & 8'(16'hFF00 >> kept))) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // One byte leaves channel c.
   function automatic void take_byte(int c, logic [7:0] data, logic [2:0] flags, logic [23:0] ts);
     int b;
@@ -495,10 +504,11 @@ module glaze_brx_tb;
       return;
     end
 
-    // overflow burst that ends on a codeword boundary, next burst follows
+    // an overflow burst that was dropped whole or ends on a codeword
+    // boundary, and the next burst follows
     cw_length = burst_cw_length[c][b];
     index = burst_first[c][b] + cur_pos[c];
-    if (burst_overflow[c][b] && !diverged[c] && cur_pos[c] > 0 && cur_pos[c] % cw_length == 0
+    if (burst_overflow[c][b] && !diverged[c] && cur_pos[c] % cw_length == 0
         && !byte_matches(c, index, data, flags) && b + 1 < burst_total[c]
         && byte_matches(c, burst_first[c][b + 1], data, flags)) begin
       finish_burst(c);
@@ -519,9 +529,18 @@ module glaze_brx_tb;
                      c, b, cur_pos[c], ts, burst_ts[c][b]));
     end
 
+    // The byte at the truncation keeps the bits packed before it, padded
+    // with zeros, and every byte after it is an erased zero byte.
     if (burst_overflow[c][b] && !diverged[c] && !byte_matches(c, index, data, flags)) begin
       diverged[c] = 1'b1;
       $display("NOTE ch%0d burst %0d overflow prefix of %0d bytes", c, b, cur_pos[c]);
+      if (!zero_padded_prefix(data, exp_data[c][index])) begin
+        fail($sformatf("ch%0d burst %0d truncated byte %02h is not a zero-padded prefix of %02h",
+                       c, b, data, exp_data[c][index]));
+      end
+    end else if (diverged[c] && data != 8'd0) begin
+      fail($sformatf("ch%0d burst %0d byte %0d after overflow has data %02h, expected 00",
+                     c, b, cur_pos[c], data));
     end
 
     if (diverged[c]) begin
@@ -953,6 +972,9 @@ module glaze_brx_tb;
         if (got && rsp_error != op_exp_err[k][0]) begin
           fail($sformatf("op %0d: write %02h error %b, expected %0d", k, op_addr[k][7:0],
                          rsp_error, op_exp_err[k]));
+        end
+        if (got && rsp_data != 32'd0) begin
+          fail($sformatf("op %0d: write response carries data %08h", k, rsp_data));
         end
       end
 
