@@ -83,8 +83,8 @@ export FASTROUTE_TCL        = $(FLOW_DIR)/scripts/fastroute.tcl
 # remaining room, near 0.58, so the cells spread over the L.
 export PLACE_DENSITY_LB_ADDON = 0.20
 
-# Timing-driven placement removes and resizes buffers, which breaks the scan
-# flops swapped in before the power grid.
+# Timing-driven placement stays off because the scan flops' test inputs are
+# still open during global placement. The chains are stitched right after it.
 export GPL_TIMING_DRIVEN = 0
 
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl

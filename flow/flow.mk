@@ -20,7 +20,8 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/glaze_brx/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/glaze_brx/$(FLOW_VARIANT)
 FLOW_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/glaze_brx/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts-trial ci-place check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place floorplan-again place-again
+.PHONY: cts-trial place-report ci-place check-floorplan check-floorplan-bad
 
 # Each stage starts from the database that the stage before it saved, and
 # ORFS reruns a stage only when its inputs are newer than its result.
@@ -32,6 +33,14 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+# ORFS does not track the hook scripts, so after editing one, these rerun a
+# stage from the saved database of the stage before it.
+floorplan-again:
+	$(ORFS) do-floorplan
+
+place-again:
+	$(ORFS) do-place
 
 # ------------------------------------------------------------------------------
 # Trial clock tree
@@ -68,3 +77,7 @@ check-floorplan-bad:
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_wrong_side
 	! CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG=tests/cases/floorplan_wrong_layers.mk \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_wrong_layers
+
+# Cell counts, area and slow-corner timing of the placed database.
+place-report: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=place_report

@@ -27,9 +27,9 @@ set_input_delay  {*}$cfg_outside -min 0.0            $cfg_scan_inputs
 set_output_delay {*}$cfg_outside -max $cfg_pin_delay $cfg_scan_outputs
 set_output_delay {*}$cfg_outside -min 0.0            $cfg_scan_outputs
 
-# Scan enable and test mode reach flops of both clocks
+# Scan enable and test mode
+# Both reach flops of either clock but are static in every mode, so they
+# take the budget of rx_clk, which clocks most of their loads.
 set test_inputs [brx_ports input {scan_en test_mode}]
-set_input_delay {*}$rx_outside  -max $rx_pin_delay  $test_inputs
-set_input_delay {*}$rx_outside  -min 0.0            $test_inputs
-set_input_delay {*}$cfg_outside -max $cfg_pin_delay $test_inputs -add_delay
-set_input_delay {*}$cfg_outside -min 0.0            $test_inputs -add_delay
+set_input_delay {*}$rx_outside -max $rx_pin_delay $test_inputs
+set_input_delay {*}$rx_outside -min 0.0           $test_inputs
