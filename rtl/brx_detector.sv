@@ -185,21 +185,26 @@ module brx_detector (
 
   // The shift of A - X rounds down, so subtracting it moves the average by
   // the ceiling of (X - A) / 2^shift.
-  logic                           delta_valid;
+  logic                           step_valid;
   logic signed [DELTA_P_BITS-1:0] delta_p;
   logic signed [DELTA_V_BITS-1:0] delta_v;
+  logic signed [DELTA_P_BITS-1:0] step_p;
+  logic signed [DELTA_V_BITS-1:0] step_v;
+
+  assign delta_p = signed'(DELTA_P_BITS'(average_p)) - signed'(DELTA_P_BITS'(clamp_p));
+  assign delta_v = signed'(DELTA_V_BITS'(average_v)) - signed'(DELTA_V_BITS'(clamp_v));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      delta_valid <= 1'b0;
+      step_valid <= 1'b0;
     end else begin
-      delta_valid <= clamp_valid;
+      step_valid <= clamp_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    delta_p <= signed'(DELTA_P_BITS'(average_p)) - signed'(DELTA_P_BITS'(clamp_p));
-    delta_v <= signed'(DELTA_V_BITS'(average_v)) - signed'(DELTA_V_BITS'(clamp_v));
+    step_p <= delta_p >>> shift_p;
+    step_v <= delta_v >>> shift_v;
   end
 
   // The new average never falls below the clamped sample or the old
@@ -207,14 +212,14 @@ module brx_detector (
   logic [AVG_P_BITS-1:0] next_p;
   logic [AVG_V_BITS-1:0] next_v;
 
-  assign next_p = AVG_P_BITS'(signed'(DELTA_P_BITS'(average_p)) - (delta_p >>> shift_p));
-  assign next_v = AVG_V_BITS'(signed'(DELTA_V_BITS'(average_v)) - (delta_v >>> shift_v));
+  assign next_p = AVG_P_BITS'(signed'(DELTA_P_BITS'(average_p)) - step_p);
+  assign next_v = AVG_V_BITS'(signed'(DELTA_V_BITS'(average_v)) - step_v);
 
   always_ff @(posedge clk) begin
     if (burst_start) begin
       average_p <= (init_p[15:4] == '0) ? AVG_P_BITS'(FLOOR) : AVG_P_BITS'(init_p);
       average_v <= (init_v[15:4] == '0) ? AVG_V_BITS'(FLOOR) : init_v;
-    end else if (delta_valid) begin
+    end else if (step_valid) begin
       average_p <= (next_p[AVG_P_BITS-1:4] == '0) ? AVG_P_BITS'(FLOOR) : next_p;
       average_v <= (next_v[AVG_V_BITS-1:4] == '0) ? AVG_V_BITS'(FLOOR) : next_v;
     end
@@ -240,7 +245,7 @@ module brx_detector (
       limit_busy  <= 1'b0;
       limit_bit   <= '0;
     end else begin
-      limit_start <= burst_start | delta_valid;
+      limit_start <= burst_start | step_valid;
       if (limit_start) begin
         limit_busy <= 1'b1;
         limit_bit  <= 3'd6;

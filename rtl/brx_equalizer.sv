@@ -61,7 +61,6 @@ module brx_equalizer #(
   logic                 read_busy;
   logic                 read_channel;
   logic [PAIR_BITS-1:0] read_pair;
-  logic [PAIR_BITS:0]   read_next;
   logic                 read_first_pair;
   logic                 read_valid;
   logic                 slot_issued;
@@ -84,8 +83,25 @@ module brx_equalizer #(
     end
   end
 
+  // The read multiplexers take a one-hot copy of channel and pair, bit
+  // c * PAIRS + j. A binary select fans out to every bank and line bit
+  // before the first multiplexer level and does not fit beside the
+  // gradient adder.
+  logic [TAPS-1:0] read_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_select <= '0;
+    end else if (slot_start0) begin
+      read_select <= TAPS'(1);
+    end else if (slot_start1) begin
+      read_select <= TAPS'(1) << PAIRS;
+    end else begin
+      read_select <= (read_select << 1) & ~(TAPS'(1) << PAIRS);
+    end
+  end
+
   assign read_first_pair = (read_pair == '0);
-  assign read_next       = {1'b0, read_pair} + 1'b1;
   assign read_valid      = read_busy & (read_first_pair ? iss_valid[read_channel] : slot_issued);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -158,42 +174,57 @@ module brx_equalizer #(
   // Read stage
   // --------------------------------------------------------------------------
 
-  // lane views of the banks and lines
-  logic [1:0][PAIRS-1:0][31:0] even_coef;
-  logic [1:0][PAIRS-1:0][31:0] odd_coef;
-  logic [1:0][PAIRS:0][24:0]   even_entry;
-  logic [1:0][PAIRS-1:0][24:0] odd_entry;
+  // Sources of x[2j], x[2j+1] and x[2j+2] and of the two coefficients for
+  // each channel and pair. The first pair is read in the issue cycle itself,
+  // before the line shifts, so x[0] comes from staging and x[1], x[2] sit one
+  // entry lower. At a burst start those two belong to the previous burst
+  // and read as 0.
+  logic [TAPS-1:0][24:0] source_even;
+  logic [TAPS-1:0][24:0] source_odd;
+  logic [TAPS-1:0][24:0] source_next;
+  logic [TAPS-1:0][31:0] source_even_coef;
+  logic [TAPS-1:0][31:0] source_odd_coef;
 
-  for (genvar c = 0; c < 2; c++) begin : g_view
-    for (genvar j = 0; j < PAIRS; j++) begin : g_pair
-      assign even_coef[c][j]  = coef[c][2*j];
-      assign odd_coef[c][j]   = coef[c][2*j+1];
-      assign even_entry[c][j] = line[c][2*j];
-      assign odd_entry[c][j]  = line[c][2*j+1];
+  for (genvar c = 0; c < 2; c++) begin : g_source
+    logic keep_old;
+
+    assign keep_old = ~iss_first[c];
+
+    assign source_even[c*PAIRS] = {1'b1, iss_q[c], iss_i[c]};
+    assign source_odd[c*PAIRS]  = line[c][0] & {keep_old, 24'hff_ffff};
+    assign source_next[c*PAIRS] = line[c][1] & {keep_old, 24'hff_ffff};
+
+    for (genvar j = 1; j < PAIRS; j++) begin : g_pair
+      assign source_even[c*PAIRS+j] = line[c][2*j];
+      assign source_odd[c*PAIRS+j]  = line[c][2*j+1];
+      assign source_next[c*PAIRS+j] = line[c][2*j+2];
     end
-    assign even_entry[c][PAIRS] = line[c][TAPS];
+
+    for (genvar j = 0; j < PAIRS; j++) begin : g_coef
+      assign source_even_coef[c*PAIRS+j] = coef[c][2*j];
+      assign source_odd_coef[c*PAIRS+j]  = coef[c][2*j+1];
+    end
   end
 
-  // samples x[2j], x[2j+1] and x[2j+2]
+  // and-or multiplexers
   logic [24:0] entry_even;
   logic [24:0] entry_odd;
   logic [24:0] entry_next;
-  logic        keep_old;
-
-  // The first pair is read in the issue cycle itself, before the line
-  // shifts, so x[0] comes from staging and x[1], x[2] sit one entry lower.
-  // At a burst start those two belong to the previous burst and read as 0.
-  assign keep_old = ~iss_first[read_channel];
+  logic [31:0] read_even_coef;
+  logic [31:0] read_odd_coef;
 
   always_comb begin
-    if (read_first_pair) begin
-      entry_even = {1'b1, iss_q[read_channel], iss_i[read_channel]};
-      entry_odd  = line[read_channel][0] & {keep_old, 24'hff_ffff};
-      entry_next = line[read_channel][1] & {keep_old, 24'hff_ffff};
-    end else begin
-      entry_even = even_entry[read_channel][read_pair];
-      entry_odd  = odd_entry[read_channel][read_pair];
-      entry_next = even_entry[read_channel][read_next];
+    entry_even     = '0;
+    entry_odd      = '0;
+    entry_next     = '0;
+    read_even_coef = '0;
+    read_odd_coef  = '0;
+    for (int k = 0; k < TAPS; k++) begin
+      entry_even     = entry_even     | (source_even[k]      & {25{read_select[k]}});
+      entry_odd      = entry_odd      | (source_odd[k]       & {25{read_select[k]}});
+      entry_next     = entry_next     | (source_next[k]      & {25{read_select[k]}});
+      read_even_coef = read_even_coef | (source_even_coef[k] & {32{read_select[k]}});
+      read_odd_coef  = read_odd_coef  | (source_odd_coef[k]  & {32{read_select[k]}});
     end
   end
 
@@ -205,18 +236,13 @@ module brx_equalizer #(
   assign sample_odd  = entry_odd[24]  ? entry_odd[23:0]  : '0;
   assign sample_next = entry_next[24] ? entry_next[23:0] : '0;
 
-  logic [31:0] read_even_coef;
-  logic [31:0] read_odd_coef;
-
-  assign read_even_coef = even_coef[read_channel][read_pair];
-  assign read_odd_coef  = odd_coef[read_channel][read_pair];
-
   // --------------------------------------------------------------------------
   // Update stage control
   // --------------------------------------------------------------------------
   logic                 update_valid;
   logic                 update_channel;
   logic [PAIR_BITS-1:0] update_pair;
+  logic [3:0]           update_step;
   logic                 update_first;
   logic                 update_apply;
   logic                 update_write;
@@ -232,9 +258,11 @@ module brx_equalizer #(
     end
   end
 
+  // the step is registered here to keep the port off the shifter select
   always_ff @(posedge clk) begin
     update_channel <= read_channel;
     update_pair    <= read_pair;
+    update_step    <= step[read_channel];
   end
 
   // a burst start drops the update pending from the previous burst
@@ -297,7 +325,7 @@ module brx_equalizer #(
     .update_first     (update_first),
     .update_main      (update_main_even),
     .update_apply     (update_apply),
-    .update_step      (step[update_channel]),
+    .update_step      (update_step),
     .write_coef       (write_even),
     .accumulate_clear (accumulate_first_pair),
     .acc_i            (lane0_acc_i),
@@ -314,7 +342,7 @@ module brx_equalizer #(
     .update_first     (update_first),
     .update_main      (update_main_odd),
     .update_apply     (update_apply),
-    .update_step      (step[update_channel]),
+    .update_step      (update_step),
     .write_coef       (write_odd),
     .accumulate_clear (accumulate_first_pair),
     .acc_i            (lane1_acc_i),
