@@ -3,6 +3,13 @@
 # Signal pin placement by port group and edge
 # ==============================================================================
 
+# The die is the L-shaped polygon itself (initialize_floorplan in polygon
+# mode), so the notch's two inner edges are die boundary and the sample pins
+# sit on the boundary, not inside a rectangle. The pin placer's regions name
+# only the left, right, top and bottom sides, so every pin is placed here
+# with place_pin at a computed location, and running this file as the
+# footprint script makes the flow skip its own pin placement.
+
 source [file join [file dirname [info script]] geometry.tcl]
 
 set geometry [brx_geometry]
