@@ -242,7 +242,6 @@ module brx_equalizer #(
   logic                 update_valid;
   logic                 update_channel;
   logic [PAIR_BITS-1:0] update_pair;
-  logic [3:0]           update_step;
   logic                 update_first;
   logic                 update_apply;
   logic                 update_write;
@@ -258,11 +257,9 @@ module brx_equalizer #(
     end
   end
 
-  // the step is registered here to keep the port off the shifter select
   always_ff @(posedge clk) begin
     update_channel <= read_channel;
     update_pair    <= read_pair;
-    update_step    <= step[read_channel];
   end
 
   // a burst start drops the update pending from the previous burst
@@ -274,19 +271,19 @@ module brx_equalizer #(
   assign update_main_even = (update_tap == 5'(main_tap[update_channel]));
   assign update_main_odd  = ((update_tap | 5'd1) == 5'(main_tap[update_channel]));
 
-  for (genvar c = 0; c < 2; c++) begin : g_write
-    for (genvar j = 0; j < PAIRS; j++) begin : g_pair
-      assign write_pair[c][j] = update_write & (update_channel == 1'(c)) & (update_pair == PAIR_BITS'(j));
-    end
-  end
-
   // --------------------------------------------------------------------------
   // MAC lanes
   // --------------------------------------------------------------------------
   logic                 multiply_valid;
+  logic                 multiply_write;
   logic                 multiply_channel;
+  logic [PAIR_BITS-1:0] multiply_pair;
   logic                 multiply_first_pair;
   logic                 multiply_last_pair;
+  logic                 combine_valid;
+  logic                 combine_channel;
+  logic                 combine_first_pair;
+  logic                 combine_last_pair;
   logic                 accumulate_valid;
   logic                 accumulate_channel;
   logic                 accumulate_first_pair;
@@ -299,20 +296,37 @@ module brx_equalizer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       multiply_valid   <= 1'b0;
+      multiply_write   <= 1'b0;
+      combine_valid    <= 1'b0;
       accumulate_valid <= 1'b0;
     end else begin
       multiply_valid   <= update_valid;
-      accumulate_valid <= multiply_valid;
+      multiply_write   <= update_write;
+      combine_valid    <= multiply_valid;
+      accumulate_valid <= combine_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     multiply_channel      <= update_channel;
+    multiply_pair         <= update_pair;
     multiply_first_pair   <= (update_pair == '0);
     multiply_last_pair    <= (update_pair == PAIR_BITS'(PAIRS - 1));
-    accumulate_channel    <= multiply_channel;
-    accumulate_first_pair <= multiply_first_pair;
-    accumulate_last_pair  <= multiply_last_pair;
+    combine_channel       <= multiply_channel;
+    combine_first_pair    <= multiply_first_pair;
+    combine_last_pair     <= multiply_last_pair;
+    accumulate_channel    <= combine_channel;
+    accumulate_first_pair <= combine_first_pair;
+    accumulate_last_pair  <= combine_last_pair;
+  end
+
+  // The banks take the updated pair from the multiplier input registers one
+  // cycle after the update, so the update stage drives only those registers
+  // and not every bank flop of its lane.
+  for (genvar c = 0; c < 2; c++) begin : g_write
+    for (genvar j = 0; j < PAIRS; j++) begin : g_pair
+      assign write_pair[c][j] = multiply_write & (multiply_channel == 1'(c)) & (multiply_pair == PAIR_BITS'(j));
+    end
   end
 
   brx_mac_lane u_lane0 (
@@ -325,7 +339,7 @@ module brx_equalizer #(
     .update_first     (update_first),
     .update_main      (update_main_even),
     .update_apply     (update_apply),
-    .update_step      (update_step),
+    .read_step        (step[read_channel]),
     .write_coef       (write_even),
     .accumulate_clear (accumulate_first_pair),
     .acc_i            (lane0_acc_i),
@@ -342,7 +356,7 @@ module brx_equalizer #(
     .update_first     (update_first),
     .update_main      (update_main_odd),
     .update_apply     (update_apply),
-    .update_step      (update_step),
+    .read_step        (step[read_channel]),
     .write_coef       (write_odd),
     .accumulate_clear (accumulate_first_pair),
     .acc_i            (lane1_acc_i),
@@ -406,15 +420,15 @@ module brx_equalizer #(
   // Coefficient readback
   // --------------------------------------------------------------------------
 
-  // A request waits while the update stage works on its channel, so the
-  // value read is never one that a write in the same cycle replaces.
+  // A request waits while its channel's bank is written, so the value read
+  // is never one that a write in the same cycle replaces.
   logic       request_pending;
   logic       request_channel;
   logic [4:0] request_tap;
   logic       request_blocked;
   logic       request_take;
 
-  assign request_blocked = update_valid & (update_channel == request_channel);
+  assign request_blocked = |write_pair[request_channel];
   assign request_take    = request_pending & ~request_blocked;
 
   always_ff @(posedge clk or negedge rst_n) begin

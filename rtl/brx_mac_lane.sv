@@ -12,12 +12,12 @@ module brx_mac_lane (
   input  logic [23:0]        update_sample,
   input  logic               sign_i,
   input  logic               sign_q,
+  input  logic [3:0]         read_step,
 
-  // update stage
+  // update stage, and the updated coefficient one cycle later
   input  logic               update_first,
   input  logic               update_main,
   input  logic               update_apply,
-  input  logic [3:0]         update_step,
   output logic [31:0]        write_coef,
 
   // accumulate stage
@@ -46,12 +46,14 @@ module brx_mac_lane (
   logic        [23:0] read_sample_reg;
   logic signed [13:0] grad_i_reg;
   logic signed [13:0] grad_q_reg;
+  logic        [3:0]  step_reg;
 
   always_ff @(posedge clk) begin
     read_coef_reg   <= read_coef;
     read_sample_reg <= read_sample;
     grad_i_reg      <= grad_i;
     grad_q_reg      <= grad_q;
+    step_reg        <= read_step;
   end
 
   // --------------------------------------------------------------------------
@@ -75,49 +77,95 @@ module brx_mac_lane (
   assign coef_i = signed'(read_coef_reg[15:0]);
   assign coef_q = signed'(read_coef_reg[31:16]);
 
-  assign step_i = grad_i_reg >>> update_step;
-  assign step_q = grad_q_reg >>> update_step;
+  assign step_i = grad_i_reg >>> step_reg;
+  assign step_q = grad_q_reg >>> step_reg;
 
   assign next_i = 17'(coef_i) - 17'(step_i);
   assign next_q = 17'(coef_q) - 17'(step_q);
 
   // burst start loads 1.0 on the main tap and 0 elsewhere
+  logic [31:0] next_coef;
+
   always_comb begin
     if (update_first) begin
-      write_coef = {16'h0000, update_main ? 16'h4000 : 16'h0000};
+      next_coef = {16'h0000, update_main ? 16'h4000 : 16'h0000};
     end else if (update_apply) begin
-      write_coef = {sat16(next_q), sat16(next_i)};
+      next_coef = {sat16(next_q), sat16(next_i)};
     end else begin
-      write_coef = read_coef_reg;
+      next_coef = read_coef_reg;
     end
   end
 
   // multiplier inputs
-  logic signed [15:0] mul_coef_i;
-  logic signed [15:0] mul_coef_q;
+  logic        [31:0] mul_coef;
   logic signed [11:0] mul_sample_i;
   logic signed [11:0] mul_sample_q;
+  logic signed [15:0] mul_coef_i;
+  logic signed [15:0] mul_coef_q;
 
   always_ff @(posedge clk) begin
-    mul_coef_i   <= signed'(write_coef[15:0]);
-    mul_coef_q   <= signed'(write_coef[31:16]);
+    mul_coef     <= next_coef;
     mul_sample_i <= signed'(read_sample_reg[11:0]);
     mul_sample_q <= signed'(read_sample_reg[23:12]);
   end
 
+  assign mul_coef_i = signed'(mul_coef[15:0]);
+  assign mul_coef_q = signed'(mul_coef[31:16]);
+  assign write_coef = mul_coef;
+
   // --------------------------------------------------------------------------
   // Multiply stage
   // --------------------------------------------------------------------------
-  logic signed [27:0] product_ii;
-  logic signed [27:0] product_qq;
-  logic signed [27:0] product_iq;
-  logic signed [27:0] product_qi;
+
+  // A full 16x12 product does not fit one stage, so each sample is split
+  // into a signed high and an unsigned low six bits and the halves are
+  // multiplied here and combined in the next stage.
+  function automatic logic signed [21:0] part_product(input logic signed [15:0] coef,
+                                                       input logic signed [6:0]  part);
+    return coef * part;
+  endfunction
+
+  logic signed [6:0] high_i;
+  logic signed [6:0] high_q;
+  logic signed [6:0] low_i;
+  logic signed [6:0] low_q;
+
+  assign high_i = 7'(signed'(mul_sample_i[11:6]));
+  assign high_q = 7'(signed'(mul_sample_q[11:6]));
+  assign low_i  = signed'({1'b0, mul_sample_i[5:0]});
+  assign low_q  = signed'({1'b0, mul_sample_q[5:0]});
+
+  logic signed [21:0] high_ii;
+  logic signed [21:0] high_qq;
+  logic signed [21:0] high_iq;
+  logic signed [21:0] high_qi;
+  logic signed [21:0] low_ii;
+  logic signed [21:0] low_qq;
+  logic signed [21:0] low_iq;
+  logic signed [21:0] low_qi;
 
   always_ff @(posedge clk) begin
-    product_ii <= mul_coef_i * mul_sample_i;
-    product_qq <= mul_coef_q * mul_sample_q;
-    product_iq <= mul_coef_i * mul_sample_q;
-    product_qi <= mul_coef_q * mul_sample_i;
+    high_ii <= part_product(mul_coef_i, high_i);
+    high_qq <= part_product(mul_coef_q, high_q);
+    high_iq <= part_product(mul_coef_i, high_q);
+    high_qi <= part_product(mul_coef_q, high_i);
+    low_ii  <= part_product(mul_coef_i, low_i);
+    low_qq  <= part_product(mul_coef_q, low_q);
+    low_iq  <= part_product(mul_coef_i, low_q);
+    low_qi  <= part_product(mul_coef_q, low_i);
+  end
+
+  // --------------------------------------------------------------------------
+  // Combine stage
+  // --------------------------------------------------------------------------
+
+  // complex tap product, at most 2^27 in magnitude
+  logic signed [28:0] term_i;
+  logic signed [28:0] term_q;
+
+  always_ff @(posedge clk) begin
+    term_i <= (29'(high_ii) <<< 6) + 29'(low_ii) - (29'(high_qq) <<< 6) - 29'(low_qq);
+    term_q <= (29'(high_iq) <<< 6) + 29'(low_iq) + (29'(high_qi) <<< 6) + 29'(low_qi);
   end
 
   // --------------------------------------------------------------------------
@@ -130,8 +178,8 @@ module brx_mac_lane (
   assign base_q = accumulate_clear ? 32'sd0 : acc_q;
 
   always_ff @(posedge clk) begin
-    acc_i <= base_i + 32'(product_ii) - 32'(product_qq);
-    acc_q <= base_q + 32'(product_iq) + 32'(product_qi);
+    acc_i <= base_i + 32'(term_i);
+    acc_q <= base_q + 32'(term_q);
   end
 
 endmodule
