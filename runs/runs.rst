@@ -1,0 +1,16 @@
+================================================================================
+Runs
+================================================================================
+
+Each run that decided something is listed in the following table with the
+stage it reached. Timing is at the slow corner with placement parasitics.
+Hold, overflow and DRC figures come only from routed runs, so none is given
+yet.
+
+==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
+Netlist         Stage   WNS (ns)  TNS (ns)     Hold    Overflow  DRC  Area (um2)     Record
+==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
+4c9f55f         place   -10.430   -19,155      n/a     n/a       n/a  1,028,407      first_placement.rst
+4c9f55f         check   n/a       n/a          n/a     n/a       n/a  n/a            floorplan_check_bad_cases.rst
+pre-landing     place   -9.748    -77,835      n/a     n/a       n/a  1,030,611      sdc_fixes.rst
+==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
