@@ -101,8 +101,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supplies.tcl
 export CTS_CLUSTER_SIZE  = 8
 export CTS_BUF_DISTANCE  = 200
 
-# Port budgets count from the built tree, so the SDC is read again after it
-# and the timing repair runs from there.
+# The memories come off the tree before it is built and join it 0.6 ns
+# early afterwards. Port budgets count from the built tree, so the SDC is
+# read again after it and the timing repair runs from there.
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 

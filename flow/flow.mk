@@ -20,7 +20,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/glaze_brx/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/glaze_brx/$(FLOW_VARIANT)
 FLOW_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/glaze_brx/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place floorplan-again place-again
+.PHONY: synth floorplan place cts floorplan-again place-again
 .PHONY: cts-trial place-report ci-place check-floorplan check-floorplan-bad
 
 # Each stage starts from the database that the stage before it saved, and
@@ -33,6 +33,9 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+cts:
+	$(ORFS) cts
 
 # ORFS does not track the hook scripts, so after editing one, these rerun a
 # stage from the saved database of the stage before it.

@@ -5,28 +5,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set report_dir $::env(REPORTS_DIR)
 
-# The memories' input hold (0.33 to 0.94 ns) is met by clocking them about
-# 0.6 ns ahead of the wrapper flops at the slow corner.
-set memory_lead 0.6
-
-# ------------------------------------------------------------------------------
-# Memory clock pins off the tree
-# ------------------------------------------------------------------------------
-
-# The tree builder would balance the memories with the flops. Their clock
-# pins leave the net here and join an earlier tap once the tree stands.
-set memories {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set clock_pin [$inst findITerm A_CLK]
-    lappend memories [list $inst [$clock_pin getNet]]
-    $clock_pin disconnect
-  }
-}
+source [file join [file dirname [info script]] memory_clock.tcl]
+memory_clock_detach
 
 # ------------------------------------------------------------------------------
 # Tree
@@ -39,7 +21,15 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Mean flop arrival at the slow corner
+set taps [memory_clock_attach rx_clk 0.6 500.0]
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
 proc flop_arrivals {clock} {
   set arrivals {}
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -51,66 +41,6 @@ proc flop_arrivals {clock} {
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
-set rx_arrivals [flop_arrivals rx_clk]
-set target [expr {[mean $rx_arrivals] - $memory_lead}]
-
-# ------------------------------------------------------------------------------
-# Early taps for the memories
-# ------------------------------------------------------------------------------
-
-# Each memory joins the tree net, within 500 um of its clock pin, whose
-# driver output arrives nearest the target. Later the tree can get a
-# dedicated branch; the trial only measures what the lead costs.
-proc clock_tree_nets {root} {
-  set nets {}
-  set queue [list $root]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    # Dummy loads from the tree builder drive no net.
-    if {$net eq "NULL"} continue
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match *buf* [[$inst getMaster] getName]]} {
-        lappend queue [[$inst findITerm X] getNet]
-      }
-    }
-  }
-  return $nets
-}
-
-set taps {}
-foreach entry $memories {
-  lassign $entry inst root
-  lassign [[$inst findITerm A_CLK] getAvgXY] found pin_x pin_y
-  set best ""
-  set best_error 1e9
-  foreach net [clock_tree_nets $root] {
-    set source [$net getFirstOutput]
-    if {$source eq "NULL"} continue
-    lassign [$source getAvgXY] found x y
-    if {hypot($x - $pin_x, $y - $pin_y) > 500.0 * $dbu} continue
-    set arrival [get_property [get_pins [$source getName]] arrival_max_rise]
-    set error [expr {abs($arrival - $target)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
-    }
-  }
-  if {$best eq ""} {
-    set best $root
-  }
-  [$inst findITerm A_CLK] connect $best
-  lappend taps [list [$inst getName] [$best getName]]
-}
-
-detailed_placement
-global_connect
-estimate_parasitics -placement
-
-# ------------------------------------------------------------------------------
-# Reports
-# ------------------------------------------------------------------------------
 
 set rx_arrivals [flop_arrivals rx_clk]
 set cfg_arrivals [flop_arrivals cfg_clk]
@@ -129,7 +59,7 @@ foreach tap $taps {
 }
 
 # Memory input hold by corner
-set memory_cells [get_cells -hierarchical -filter "ref_name == [[[lindex [lindex $memories 0] 0] getMaster] getName]"]
+set memory_cells [get_cells -hierarchical -filter "ref_name == [[[lindex [lindex $::memory_clock_roots 0] 0] getMaster] getName]"]
 set memory_inputs [get_pins -of_objects $memory_cells -filter "direction == input"]
 puts $summary ""
 foreach corner {slow fast} {

@@ -1,7 +1,17 @@
 # ==============================================================================
 # post_cts.tcl
-# Constraints on the built tree, then timing repair
+# Memory taps, constraints on the built tree, then timing repair
 # ==============================================================================
+
+source [file join [file dirname [info script]] memory_clock.tcl]
+
+# Memories 0.6 ns ahead of the flops, from within 500 um of their pins
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach tap [memory_clock_attach rx_clk 0.6 500.0] {
+  puts "Memory clock tap: $tap"
+}
+detailed_placement
 
 # Port budgets count from the mean arrival of the built tree, so the SDC is
 # read again once the tree exists. ORFS has dropped SDC_FILE by now, hence
