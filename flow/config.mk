@@ -45,11 +45,19 @@ export LOAD_ADDITIONAL_FILES = 0
 # Synthesis
 # ------------------------------------------------------------------------------
 
-export SYNTH_HDL_FRONTEND    = slang
-export SYNTH_HIERARCHICAL    = 0
-export ABC_AREA              = 1
+# Flat synthesis keeps each flop's RTL path in its instance name.
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 0
+export ABC_AREA               = 1
+export REMOVE_ABC_BUFFERS     = 1
+
+# The clock is created in a file that the SDC sources, where the platform's
+# search for the period does not look.
 export ABC_CLOCK_PERIOD_IN_PS = 6975
-export REMOVE_ABC_BUFFERS    = 1
+
+# sg13g2_slgcp_1 is on the platform's dont-use list, which only steers
+# mapping and repair. The gates that brx_clock_gate instantiates pass
+# through, and ci_checks.tcl counts them on the placed database.
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -81,9 +89,9 @@ export FASTROUTE_TCL        = $(FLOW_DIR)/scripts/fastroute.tcl
 # Placement
 # ------------------------------------------------------------------------------
 
-# Standard cells take about 47% of the rows left beside the memory strips
+# Standard cells take about 54% of the rows left beside the memory strips
 # and their halos. The target density is that lower bound plus a fifth of the
-# remaining room, near 0.58, so the cells spread over the L.
+# remaining room, near 0.64, so the cells spread over the whole L.
 export PLACE_DENSITY_LB_ADDON = 0.20
 
 # Timing-driven placement stays off because the scan flops' test inputs are

@@ -120,5 +120,23 @@ foreach net {VDD VSS} {
   }
 }
 
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# Every hand-instantiated gate of the netlist is still in the database.
+set handle [open $::env(RESULTS_DIR)/1_2_yosys.v]
+set synthesized [regexp -all {\msg13g2_slgcp_1\s} [read $handle]]
+close $handle
+set placed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    incr placed
+  }
+}
+if {$placed != $synthesized} {
+  failure "$placed clock gates placed, $synthesized synthesized"
+}
+
 puts "ci_checks: [expr {[llength $failures] == 0 ? {pass} : {fail}}] ([llength $failures] problems)"
 exit [expr {[llength $failures] > 0}]

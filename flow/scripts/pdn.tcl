@@ -18,7 +18,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 
 # Pitch
-# About 50 mW at 1.2 V spread over 1.38 mm2 draws 30 nA/um2, which is
+# A budget of 50 mW at 1.2 V over 1.38 mm2 draws 30 nA/um2, which is
 # 0.12 uA per um of Metal1 rail (3.78 um of row per rail). A 0.44 um rail
 # has 0.31 ohm/um, so a rail fed every P um drops 0.31 * 0.12e-6 * P^2 / 8.
 # At P = 100.8 um that is 0.05 mV, and each Metal1 to TopMetal1 stack carries
