@@ -18,11 +18,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 
 # Pitch
-# A budget of 50 mW at 1.2 V over 1.38 mm2 draws 30 nA/um2, which is
-# 0.12 uA per um of Metal1 rail (3.78 um of row per rail). A 0.44 um rail
-# has 0.31 ohm/um, so a rail fed every P um drops 0.31 * 0.12e-6 * P^2 / 8.
-# At P = 100.8 um that is 0.05 mV, and each Metal1 to TopMetal1 stack carries
-# about 12 uA. The 3% limit (32 mV at 1.08 V) is therefore far off, and the
+# A budget of 50 mW at 1.2 V over the 1.84 mm2 core draws 23 nA/um2, which
+# is 0.085 uA per um of Metal1 rail (3.78 um of row per rail). A 0.44 um rail
+# has 0.31 ohm/um, so a rail fed every P um drops 0.31 * 0.085e-6 * P^2 / 8.
+# At P = 100.8 um that is 0.03 mV, and each Metal1 to TopMetal1 stack carries
+# about 9 uA. The 3% limit (32 mV at 1.08 V) is therefore far off, and the
 # TopMetal1 pitch is set by the chip's bump rows and by the via stacks that
 # every strap costs Metal2 to Metal5 routing, not by drop. Metal5 straps tie
 # the TopMetal1 straps across and run every 40 rows.
