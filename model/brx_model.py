@@ -9,7 +9,7 @@ from dataclasses import dataclass, field
 # Constants
 # ----------------------------------------------------------------------------
 
-DEFAULT_TAPS = 24
+DEFAULT_TAPS = 16
 ID_MAGIC = 0x4252
 ID_VERSION = 0x01
 

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module glaze_brx #(
-  parameter int TAPS = 24
+  parameter int TAPS = 16
 ) (
   // clocks, resets, test
   input  logic        rx_clk,
