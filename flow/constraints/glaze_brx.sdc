@@ -17,3 +17,8 @@ source flow/constraints/cfg_ports.sdc
 source flow/constraints/test_ports.sdc
 source flow/constraints/memories.sdc
 source flow/constraints/crossings.sdc
+
+# scan_en and test_mode hold one value in each sign-off mode, so their own
+# setup and recovery paths are never timed there. The flow drops them and
+# keeps their hold checks, so repair builds no fast trees for static pins.
+set_false_path -setup -from [brx_ports input {scan_en test_mode}]
