@@ -171,33 +171,83 @@ module brx_equalizer #(
   end
 
   // --------------------------------------------------------------------------
-  // Read stage
+  // Fetch stage
   // --------------------------------------------------------------------------
 
-  // Sources of x[2j], x[2j+1] and x[2j+2] and of the two coefficients for
-  // each channel and pair. The first pair is read in the issue cycle itself,
-  // before the line shifts, so x[0] comes from staging and x[1], x[2] sit one
-  // entry lower. At a burst start those two belong to the previous burst
-  // and read as 0.
-  logic [TAPS-1:0][24:0] source_even;
-  logic [TAPS-1:0][24:0] source_odd;
-  logic [TAPS-1:0][24:0] source_next;
-  logic [TAPS-1:0][31:0] source_even_coef;
-  logic [TAPS-1:0][31:0] source_odd_coef;
+  // The samples that feed the gradients, x[2j+1] and x[2j+2], are fetched
+  // one cycle ahead of the read, so the gradient adder starts from a flop
+  // and not from the end of the multiplexer. Pair 0 is fetched with the slot
+  // start and pair j while pair j-1 is read. Until the line shifts at the
+  // end of the issue cycle, x[k] sits in entry k-1, which covers pairs 0
+  // and 1. Entries from before a burst start read as 0, which for pair 0 is
+  // applied in the read stage because its first flag is not yet known.
+  logic [TAPS-1:0]       fetch_select;
+  logic [TAPS-1:0][24:0] fetch_odd;
+  logic [TAPS-1:0][24:0] fetch_next;
 
-  for (genvar c = 0; c < 2; c++) begin : g_source
+  assign fetch_select[0]     = slot_start0;
+  assign fetch_select[PAIRS] = slot_start1;
+
+  for (genvar c = 0; c < 2; c++) begin : g_fetch
     logic keep_old;
 
     assign keep_old = ~iss_first[c];
 
+    assign fetch_odd[c*PAIRS]    = line[c][0];
+    assign fetch_next[c*PAIRS]   = line[c][1];
+    assign fetch_odd[c*PAIRS+1]  = line[c][2] & {keep_old, 24'hff_ffff};
+    assign fetch_next[c*PAIRS+1] = line[c][3] & {keep_old, 24'hff_ffff};
+
+    for (genvar j = 1; j < PAIRS; j++) begin : g_select
+      assign fetch_select[c*PAIRS+j] = read_select[c*PAIRS+j-1];
+    end
+
+    for (genvar j = 2; j < PAIRS; j++) begin : g_pair
+      assign fetch_odd[c*PAIRS+j]  = line[c][2*j+1];
+      assign fetch_next[c*PAIRS+j] = line[c][2*j+2];
+    end
+  end
+
+  // and-or multiplexers, one reduction per bit so that the or is a tree
+  logic [24:0] fetch_odd_entry;
+  logic [24:0] fetch_next_entry;
+
+  for (genvar b = 0; b < 25; b++) begin : g_fetch_bit
+    logic [TAPS-1:0] odd_column;
+    logic [TAPS-1:0] next_column;
+
+    for (genvar k = 0; k < TAPS; k++) begin : g_tap
+      assign odd_column[k]  = fetch_odd[k][b];
+      assign next_column[k] = fetch_next[k][b];
+    end
+
+    assign fetch_odd_entry[b]  = |(odd_column  & fetch_select);
+    assign fetch_next_entry[b] = |(next_column & fetch_select);
+  end
+
+  logic [23:0] fetched_odd;
+  logic [23:0] fetched_next;
+
+  always_ff @(posedge clk) begin
+    fetched_odd  <= fetch_odd_entry[24]  ? fetch_odd_entry[23:0]  : '0;
+    fetched_next <= fetch_next_entry[24] ? fetch_next_entry[23:0] : '0;
+  end
+
+  // --------------------------------------------------------------------------
+  // Read stage
+  // --------------------------------------------------------------------------
+
+  // x[2j] and the two coefficients. The first pair is read in the issue
+  // cycle itself, so x[0] comes straight from staging.
+  logic [TAPS-1:0][24:0] source_even;
+  logic [TAPS-1:0][31:0] source_even_coef;
+  logic [TAPS-1:0][31:0] source_odd_coef;
+
+  for (genvar c = 0; c < 2; c++) begin : g_source
     assign source_even[c*PAIRS] = {1'b1, iss_q[c], iss_i[c]};
-    assign source_odd[c*PAIRS]  = line[c][0] & {keep_old, 24'hff_ffff};
-    assign source_next[c*PAIRS] = line[c][1] & {keep_old, 24'hff_ffff};
 
     for (genvar j = 1; j < PAIRS; j++) begin : g_pair
       assign source_even[c*PAIRS+j] = line[c][2*j];
-      assign source_odd[c*PAIRS+j]  = line[c][2*j+1];
-      assign source_next[c*PAIRS+j] = line[c][2*j+2];
     end
 
     for (genvar j = 0; j < PAIRS; j++) begin : g_coef
@@ -206,35 +256,43 @@ module brx_equalizer #(
     end
   end
 
-  // and-or multiplexers
   logic [24:0] entry_even;
-  logic [24:0] entry_odd;
-  logic [24:0] entry_next;
   logic [31:0] read_even_coef;
   logic [31:0] read_odd_coef;
 
-  always_comb begin
-    entry_even     = '0;
-    entry_odd      = '0;
-    entry_next     = '0;
-    read_even_coef = '0;
-    read_odd_coef  = '0;
-    for (int k = 0; k < TAPS; k++) begin
-      entry_even     = entry_even     | (source_even[k]      & {25{read_select[k]}});
-      entry_odd      = entry_odd      | (source_odd[k]       & {25{read_select[k]}});
-      entry_next     = entry_next     | (source_next[k]      & {25{read_select[k]}});
-      read_even_coef = read_even_coef | (source_even_coef[k] & {32{read_select[k]}});
-      read_odd_coef  = read_odd_coef  | (source_odd_coef[k]  & {32{read_select[k]}});
+  for (genvar b = 0; b < 25; b++) begin : g_sample_bit
+    logic [TAPS-1:0] even_column;
+
+    for (genvar k = 0; k < TAPS; k++) begin : g_tap
+      assign even_column[k] = source_even[k][b];
     end
+
+    assign entry_even[b] = |(even_column & read_select);
   end
 
+  for (genvar b = 0; b < 32; b++) begin : g_coef_bit
+    logic [TAPS-1:0] even_column;
+    logic [TAPS-1:0] odd_column;
+
+    for (genvar k = 0; k < TAPS; k++) begin : g_tap
+      assign even_column[k] = source_even_coef[k][b];
+      assign odd_column[k]  = source_odd_coef[k][b];
+    end
+
+    assign read_even_coef[b] = |(even_column & read_select);
+    assign read_odd_coef[b]  = |(odd_column  & read_select);
+  end
+
+  logic        keep_fetched;
   logic [23:0] sample_even;
   logic [23:0] sample_odd;
   logic [23:0] sample_next;
 
+  assign keep_fetched = ~(read_first_pair & iss_first[read_channel]);
+
   assign sample_even = entry_even[24] ? entry_even[23:0] : '0;
-  assign sample_odd  = entry_odd[24]  ? entry_odd[23:0]  : '0;
-  assign sample_next = entry_next[24] ? entry_next[23:0] : '0;
+  assign sample_odd  = fetched_odd  & {24{keep_fetched}};
+  assign sample_next = fetched_next & {24{keep_fetched}};
 
   // --------------------------------------------------------------------------
   // Update stage control

@@ -39,8 +39,10 @@ module brx_mac_lane (
   assign update_i = 14'(signed'(update_sample[11:0]));
   assign update_q = 14'(signed'(update_sample[23:12]));
 
-  assign grad_i = (sign_i ? -update_i : update_i) + (sign_q ? -update_q : update_q);
-  assign grad_q = (sign_q ? -update_i : update_i) + (sign_i ? update_q : -update_q);
+  // Each conditional negation is an inversion plus a carry-in, so the
+  // gradient takes one carry chain instead of three.
+  assign grad_i = (update_i ^ {14{sign_i}}) + (update_q ^ {14{sign_q}}) + 14'(sign_i) + 14'(sign_q);
+  assign grad_q = (update_i ^ {14{sign_q}}) + (update_q ^ {14{~sign_i}}) + 14'(sign_q) + {13'd0, ~sign_i};
 
   logic        [31:0] read_coef_reg;
   logic        [23:0] read_sample_reg;
