@@ -21,7 +21,7 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/glaze_brx/$(FLOW_VARIANT)
 FLOW_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/glaze_brx/$(FLOW_VARIANT)
 
 .PHONY: synth floorplan place cts floorplan-again place-again
-.PHONY: cts-trial place-report ci-place check-floorplan check-floorplan-bad
+.PHONY: cts-trial place-report cts-report ci-place check-floorplan check-floorplan-bad
 
 # Each stage starts from the database that the stage before it saved, and
 # ORFS reruns a stage only when its inputs are newer than its result.
@@ -81,6 +81,9 @@ check-floorplan-bad:
 	! CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_CONFIG=tests/cases/floorplan_wrong_layers.mk \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_wrong_layers
 
-# Cell counts, area and slow-corner timing of the placed database.
+# Cell counts, area and timing of the placed database and of the tree.
 place-report: place
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=place_report
+	REPORT_STAGE=3_place $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=place_report
+
+cts-report: cts
+	REPORT_STAGE=4_1_cts $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=cts_report

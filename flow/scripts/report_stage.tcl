@@ -1,13 +1,19 @@
 # ==============================================================================
-# report_place.tcl
-# Cell, area and slow-corner timing summary of the placement
+# report_stage.tcl
+# Cell, area and timing summary of a stage's database
 # ==============================================================================
 
+# REPORT_STAGE names the database and its SDC: 3_place or 4_1_cts.
+set stage $::env(REPORT_STAGE)
+set sdc [dict get {3_place 3_place.sdc 4_1_cts 4_cts.sdc} $stage]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design $stage.odb $sdc
+if {$stage ne "3_place"} {
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 set block [ord::get_db_block]
-set report [open $::env(REPORTS_DIR)/place_summary.rpt w]
+set report [open $::env(REPORTS_DIR)/${stage}_summary.rpt w]
 
 # Cells by kind
 set counts [dict create cells 0 buffers 0 ties 0 flops 0 scan_flops 0 clock_gates 0 memories 0]
@@ -29,7 +35,7 @@ foreach inst [$block getInsts] {
   if {[$master findMTerm GCLK] ne "NULL"} { dict incr counts clock_gates }
 }
 
-puts $report "Placed database summary\n"
+puts $report "$stage summary\n"
 puts $report [format "%-32s %10d" "standard cells" [dict get $counts cells]]
 puts $report [format "%-32s %10d" "  without buffers" [expr {[dict get $counts cells] - [dict get $counts buffers]}]]
 puts $report [format "%-32s %10d" "  without buffers and ties" [expr {[dict get $counts cells] - [dict get $counts buffers] - [dict get $counts ties]}]]
@@ -41,7 +47,7 @@ puts $report [format "%-32s %10d" "memories" [dict get $counts memories]]
 puts $report [format "%-32s %10.0f um2" "standard cell area" [dict get $area cells]]
 puts $report [format "%-32s %10.0f um2" "memory area" [dict get $area memories]]
 
-# Slow corner timing
+# Timing by corner
 puts $report "\nSlow corner, placement parasitics\n"
 foreach clock {rx_clk cfg_clk} {
   set paths [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 1 -corner slow]
@@ -51,10 +57,16 @@ foreach clock {rx_clk cfg_clk} {
 }
 puts $report [format "%-32s %10.3f ns" "WNS" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $report [format "%-32s %10.3f ns" "TNS" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+foreach corner {slow fast} {
+  set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1 -corner $corner]
+  if {[llength $paths]} {
+    puts $report [format "%-32s %10.3f ns" "worst hold slack, $corner" [get_property [lindex $paths 0] slack]]
+  }
+}
 close $report
 
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end \
-  > $::env(REPORTS_DIR)/place_worst_endpoints.rpt
+  > $::env(REPORTS_DIR)/${stage}_worst_endpoints.rpt
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap input_pins} -digits 3 > $::env(REPORTS_DIR)/place_worst_paths.rpt
-puts [exec cat $::env(REPORTS_DIR)/place_summary.rpt]
+  -fields {slew cap input_pins} -digits 3 > $::env(REPORTS_DIR)/${stage}_worst_paths.rpt
+puts [exec cat $::env(REPORTS_DIR)/${stage}_summary.rpt]
