@@ -4,12 +4,14 @@ Runs
 
 Each run that decided something is listed in the following table with the
 stage it reached. Timing is at the slow corner with placement parasitics.
-Hold, overflow and DRC figures come only from routed runs, so none is given
-yet.
+Hold is the worst slack at the fast corner after the tree stage. Overflow
+and DRC figures come only from routed runs, so none is given yet.
 
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
 Netlist         Stage   WNS (ns)  TNS (ns)     Hold    Overflow  DRC  Area (um2)     Record
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
+459d367         place   -7.194    -18,464      n/a     n/a       n/a  1,044,480      tree_stage.rst
+459d367         cts     -1.529    -536         +0.099  n/a       n/a  1,156,044      tree_stage.rst
 4c9f55f         place   -10.430   -19,155      n/a     n/a       n/a  1,028,407      first_placement.rst
 4c9f55f         check   n/a       n/a          n/a     n/a       n/a  n/a            floorplan_check_bad_cases.rst
 pre-landing     place   -9.748    -77,835      n/a     n/a       n/a  1,030,611      sdc_fixes.rst
