@@ -12,7 +12,7 @@ module brx_core #(
   output logic        slot_start0,
   output logic        slot_start1,
 
-  // channel 0 issues
+  // channel 0 issues, sample and flags read only in the strobe cycle
   input  logic        iss0_valid,
   input  logic [11:0] iss0_i,
   input  logic [11:0] iss0_q,
@@ -35,7 +35,7 @@ module brx_core #(
   input  logic [15:0] brst0_init_v,
   input  logic [2:0]  brst0_modulation,
 
-  // channel 1 issues
+  // channel 1 issues, sample and flags read only in the strobe cycle
   input  logic        iss1_valid,
   input  logic [11:0] iss1_i,
   input  logic [11:0] iss1_q,
@@ -72,7 +72,8 @@ module brx_core #(
   output logic        sym1_first,
   output logic        sym1_last,
 
-  // coefficient readback
+  // Coefficient readback. Channel and tap are taken with the request
+  // strobe, and the data holds from the done pulse until the next one.
   input  logic        coef_rd_valid,
   input  logic        coef_rd_channel,
   input  logic [4:0]  coef_rd_tap,

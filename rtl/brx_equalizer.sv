@@ -174,13 +174,12 @@ module brx_equalizer #(
   // Fetch stage
   // --------------------------------------------------------------------------
 
-  // The samples that feed the gradients, x[2j+1] and x[2j+2], are fetched
-  // one cycle ahead of the read, so the gradient adder starts from a flop
-  // and not from the end of the multiplexer. Pair 0 is fetched with the slot
-  // start and pair j while pair j-1 is read. Until the line shifts at the
-  // end of the issue cycle, x[k] sits in entry k-1, which covers pairs 0
-  // and 1. Entries from before a burst start read as 0, which for pair 0 is
-  // applied in the read stage because its first flag is not yet known.
+  // x[2j+1] and x[2j+2] feed the gradient, so they are fetched one cycle
+  // ahead of their read and the gradient adder starts from a flop. Pair 0 is
+  // fetched with the slot start, and pair j while pair j-1 is read. Before
+  // the line shifts at the end of the issue cycle, x[k] sits in entry k-1.
+  // Entries from before a burst start read as 0. For pair 0 that mask is
+  // applied in the read stage, because the first flag comes with the issue.
   logic [TAPS-1:0]       fetch_select;
   logic [TAPS-1:0][24:0] fetch_odd;
   logic [TAPS-1:0][24:0] fetch_next;
