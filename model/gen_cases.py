@@ -627,12 +627,14 @@ def run_coef(taps, coef_store):
     s.ready(1, READY_HIGH)
     s.read(model.ADDR_ID)
     s.read(model.ADDR_COEF[0] + 2)
-    s.read(model.ADDR_COEF[1] + 0)
+    reset_read = s.read(model.ADDR_COEF[1] + 0)
 
+    # The reset coefficients are read before either channel's first burst
+    # loads its own main tap, so both first bursts wait for those reads.
     channels = {}
     for channel in (0, 1):
         echo = EchoChannel(s.rng, 3 + 3 * channel, 0.15, 10.0)
-        first, base = s.burst(channel, 600, channel, echo)
+        first, base = s.burst(channel, 600, channel, echo, wait=reset_read)
         channels[channel] = (base, 600)
         s.burst(channel, 200, 1 - channel, echo)
 

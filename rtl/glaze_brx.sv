@@ -86,6 +86,8 @@ module glaze_brx #(
   logic cfg_rst_early_n;
   logic cfg_rst_sync_n;
   logic test_enable;
+  logic rx_gate_force;
+  logic cfg_gate_force;
 
   brx_reset_sync u_rx_reset (
     .clk         (rx_clk),
@@ -104,6 +106,12 @@ module glaze_brx #(
   );
 
   assign test_enable = scan_en | test_mode;
+
+  // Clock gates open during reset, so that gated banks with an asynchronous
+  // reset also see clock edges while the reset is held. A reset that is
+  // already low when simulation starts has no falling edge to act on.
+  assign rx_gate_force  = test_enable | ~rx_rst_sync_n;
+  assign cfg_gate_force = test_enable | ~cfg_rst_sync_n;
 
   // Scan chains are stitched by the flow, which rewires scan_out.
   assign scan_out = 8'h00;
@@ -143,7 +151,7 @@ module glaze_brx #(
     .clk         (cfg_clk),
     .rst_early_n (cfg_rst_early_n),
     .rst_n       (cfg_rst_sync_n),
-    .test_enable (test_enable),
+    .test_enable (cfg_gate_force),
     .w_req_valid (w_req_valid),
     .w_req_write (w_req_write),
     .w_req_hop   (w_req_hop),
@@ -461,7 +469,7 @@ module glaze_brx #(
   ) u_core (
     .clk              (rx_clk),
     .rst_n            (rx_rst_sync_n),
-    .test_enable      (test_enable),
+    .test_enable      (rx_gate_force),
     .slot_start0      (slot_start0),
     .slot_start1      (slot_start1),
     .iss0_valid       (iss0_valid),
@@ -539,7 +547,7 @@ module glaze_brx #(
   brx_byte_path u_byte_path0 (
     .clk             (rx_clk),
     .rst_n           (rx_rst_sync_n),
-    .test_enable     (test_enable),
+    .test_enable     (rx_gate_force),
     .sym_valid       (sym0_valid),
     .sym_bits        (sym0_bits),
     .sym_hit         (sym0_hit),
@@ -612,7 +620,7 @@ module glaze_brx #(
   brx_byte_path u_byte_path1 (
     .clk             (rx_clk),
     .rst_n           (rx_rst_sync_n),
-    .test_enable     (test_enable),
+    .test_enable     (rx_gate_force),
     .sym_valid       (sym1_valid),
     .sym_bits        (sym1_bits),
     .sym_hit         (sym1_hit),
