@@ -488,6 +488,11 @@ module brx_equalizer #(
   assign request_blocked = |write_pair[request_channel];
   assign request_take    = request_pending & ~request_blocked;
 
+  // Bank first, then a part-select, which every simulator in the flow accepts
+  logic [TAPS*32-1:0] read_bank;
+
+  assign read_bank = request_channel ? coef[1] : coef[0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_pending <= 1'b0;
@@ -505,7 +510,7 @@ module brx_equalizer #(
         request_pending <= 1'b0;
       end
       if (request_take) begin
-        coef_rd_data <= coef[request_channel][request_tap];
+        coef_rd_data <= read_bank[{request_tap, 5'd0} +: 32];
       end
     end
   end
