@@ -60,25 +60,25 @@ the latency rule. One sample is issued per slot at most, which is
 The two complex MAC lanes are shared by the channels. Lane 0 takes the even
 taps and lane 1 the odd taps, one complex tap per lane per cycle, so a slot
 issues for TAPS/2 cycles. In each issue cycle a lane reads a coefficient and
-two samples from flops. In the next cycle it applies the update that the
-previous output's error drives, unless that output froze adaptation, and
-registers the result into the coefficient bank and into the lane's
-multiplier input register. Each 12x16 product has a full cycle between flops,
-and an accumulate never shares a cycle with a multiply. The cycle budget for
-TAPS = 24, with TAPS = 28 in parentheses, is given below.
+the samples for the product from flops, and the samples for the update are
+fetched one cycle ahead. In the next cycle the lane applies the update that
+the previous output's error drives, unless that output froze adaptation, and
+registers the result into the lane's multiplier input register, from which
+the coefficient bank is written one cycle later. Each 12x16 product takes two
+stages between flops, because one stage does not close at the slow corner,
+and an accumulate never shares a cycle with a multiply. TAPS is set to 16
+(section 6). The cycle budget is given below for TAPS = 16, with TAPS = 24 and
+28 in parentheses.
 
-=========================================  ================================
-Step                                       Registered at
-=========================================  ================================
-Issue of the last tap pair                 s+11 (s+13)
-Last coefficient update written            s+12 (s+14)
-Last product, last accumulate              s+13, s+14 (s+15, s+16)
-Lane sum, then round and saturate          s+15, s+16 (s+17, s+18)
-Slicer decision, error, envelope           s+17 (s+19)
-Error power                                s+19 (s+21)
-Hit and freeze decision                    s+20 (s+22), limit s+28
-Last coefficient write gated by the freeze s+40 (s+42), limit s+44
-=========================================  ================================
+==========================================  ================================
+Step                                        Registered at
+==========================================  ================================
+Issue of the last tap pair                  s+7 (s+11, s+13)
+Last coefficient write                      s+9 (s+13, s+15)
+Hit and freeze decision                     s+17 (s+21, s+23), limit s+28
+Last coefficient write gated by the freeze  s+37 (s+41, s+43), limit s+44
+Symbol passed to the store                  s+18 (s+22, s+24)
+==========================================  ================================
 
 The freeze decision of a sample is due within 28 cycles of its issue and
 the last coefficient write that it gates within 44. The equalizer asserts
