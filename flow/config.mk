@@ -66,9 +66,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 6975
 # The outline is sized from one area figure: standard cells with every flop
 # counted as its scan flop, tie cells included and synthesis buffers left
 # out. The value is the floorplan stage's area after scan replacement on the
-# first full synthesis (978351 um2 less the four memories). outline.tcl
+# synthesis with TAPS = 16 (907593 um2 less the four memories). outline.tcl
 # derives W, H and the notch from it.
-export OUTLINE_CELL_AREA   = 780400
+export OUTLINE_CELL_AREA   = 709640
 export OUTLINE_UTILIZATION = 53
 export OUTLINE_MARGIN      = 3.78
 
