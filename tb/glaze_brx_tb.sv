@@ -15,7 +15,7 @@ module glaze_brx_tb;
   localparam int MAX_BURSTS  = 256;
   localparam int MAX_BYTES   = 8192;
   localparam int MAX_OPS     = 512;
-  localparam int MAX_COEF    = 4096;
+  localparam int MAX_COEF    = 8192;
 
   localparam real CFG_HALF_NS  = 10.0;
   localparam real CFG_PHASE_NS = 3.137;
@@ -332,6 +332,14 @@ module glaze_brx_tb;
     $fclose(fd);
     if (count != 11) begin
       $display("BENCH FAIL bad run file");
+      $finish;
+    end
+
+    // A case that does not fit is refused, because an index past the end
+    // of an array wraps in the simulator and overwrites the first entries.
+    if (op_total > MAX_OPS || coef_total > MAX_COEF || record_total[0] > MAX_RECORDS
+        || record_total[1] > MAX_RECORDS || burst_total[0] > MAX_BURSTS || burst_total[1] > MAX_BURSTS) begin
+      $display("BENCH FAIL case too large for the testbench arrays");
       $finish;
     end
 
@@ -846,13 +854,41 @@ module glaze_brx_tb;
     join_none
   endtask
 
+  // A request for an instance further east, presented on the cfg_clk edge
+  // right after a local one. Its fields must never reach the held request.
+  task automatic send_request_and_pass(bit write, logic [7:0] addr, logic [31:0] wdata, int hop);
+    if (drive_now) begin
+      drive_now = 1'b0;
+    end else begin
+      @(negedge cfg_clk);
+    end
+    w_req_valid = 1'b1;
+    w_req_write = write;
+    w_req_hop   = 3'd0;
+    w_req_addr  = addr;
+    w_req_wdata = wdata;
+    @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    w_req_write = 1'b1;
+    w_req_hop   = 3'(hop);
+    w_req_addr  = addr ^ 8'h80;
+    w_req_wdata = ~wdata;
+    @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    w_req_valid = 1'b0;
+  endtask
+
   task automatic access(int k, bit write, output bit got);
     int answered_at_send;
     answered_at_send = local_answered;
     if (op_west_at[k] > 0) begin
       west_response_later(k);
     end
-    send_request(write, 0, op_addr[k][7:0], op_wdata[k]);
+    if (op_hop[k] > 0) begin
+      send_request_and_pass(write, op_addr[k][7:0], op_wdata[k], op_hop[k]);
+    end else begin
+      send_request(write, 0, op_addr[k][7:0], op_wdata[k]);
+    end
     wait_response(answered_at_send, 40, got);
     if (!got) begin
       fail($sformatf("op %0d: no response to %s of %02h", k, write ? "write" : "read", op_addr[k][7:0]));
