@@ -324,10 +324,10 @@ class Scenario:
 
     # ---- coefficient reads ----------------------------------------------
 
-    def coef_read(self, channel, tap, trig, coef_store):
+    def coef_read(self, channel, tap, trig, coef_store, hop=0):
         addr = model.ADDR_COEF[channel] + tap
         if tap >= self.taps:
-            return self.read(addr, trig)
+            return self.read(addr, trig, hop=hop)
         gidx = trig[2]
         low = max(0, gidx - 8)
         high = min(len(self.history[channel]) - 1, gidx + 40)
@@ -335,7 +335,7 @@ class Scenario:
         for g in range(low, high + 1):
             coef_i, coef_q = self.history[channel][g]
             coef_store.append(model.pack_coefficient(coef_i[tap], coef_q[tap]))
-        return self.op(OP_COEF, trig, addr=addr, coef_base=base,
+        return self.op(OP_COEF, trig, addr=addr, coef_base=base, hop=hop,
                        coef_count=high - low + 1, coef_g0=low, trig_ch=channel)
 
     # ---- output ----------------------------------------------------------
@@ -568,6 +568,13 @@ def run_detector(taps, coef_store):
             echo = EchoChannel(s.rng, setting["ctrl"] & 7, 0.1, 25.0)
             impulses = {s.rng.randrange(120): 1700 for _ in range(3)}
             s.burst(1, 120, profile, echo, impulses)
+
+    # initial power average above 4096, held by the slowest shift
+    s.configure(1, ctrl=ctrl_word(main_tap=2, step=9, shift_p=15, enable_p=1, enable_v=0),
+                guard=guard_word(0, 0), thresh=thresh_word(17, 17), avginit=avginit_word(0x1800, 3000),
+                trig=s.after_last(1))
+    for profile in (0, 2):
+        s.burst(1, 120, profile, EchoChannel(s.rng, 2, 0.02, 40.0))
     return s
 
 
@@ -705,8 +712,9 @@ def run_rxreset(taps, coef_store):
         s.read(0x10)
         s.read(0x21)
         s.read(model.ADDR_PROFILE + 3)
-        s.read(model.ADDR_COEF[0] + 2)
-        s.read(model.ADDR_COEF[1] + 5)
+        for channel in (0, 1):
+            for tap in range(taps):
+                s.read(model.ADDR_COEF[channel] + tap)
         setup()
         traffic(2)
     return s
@@ -874,8 +882,81 @@ def run_stall(taps, coef_store):
     return s
 
 
+def run_guards(taps, coef_store):
+    s = Scenario("guards", 1212, taps, "leading guards that wrap the symbol ring during decoder stalls")
+    s.set_profile(0, 4, 16)
+    for channel in (0, 1):
+        s.configure(channel, ctrl=ctrl_word(main_tap=2 + channel, step=8, enable_v=0), guard=guard_word(9, 2),
+                    thresh=thresh_word(255, 100), avginit=avginit_word(1500, 4000))
+
+    # Each round stalls the decoder through one long burst. The packer stops
+    # about 45 symbols in, so the store still holds nearly the whole ring
+    # when the hit lands just past address 255 and its leading guard wraps.
+    # Store addresses are tracked here from the header and symbol counts.
+    rounds = [(4, 9, 2), (11, 40, 0), (12, 100, 3), (2, 3, 1), (8, 60, 1), (14, 129, 0)]
+    pointer = [0, 0]
+    for round_index, (wrap_at, lead, trail) in enumerate(rounds):
+        lows = []
+        for channel in (0, 1):
+            shift = 3 * channel
+            s.configure(channel, guard=guard_word(lead + shift, trail))
+            lows.append(s.ready(channel, READY_LOW))
+        lasts = []
+        for channel in (0, 1):
+            shift = 3 * channel
+            start = pointer[channel]
+            if start > 24:
+                raise ValueError("guards: round {} starts at store address {}".format(round_index, start))
+            hit = 255 - start + wrap_at + shift
+            count = hit + trail + 1 + s.rng.randrange(3)
+            echo = EchoChannel(s.rng, 2 + channel, 0.03, 6.0)
+            burst_id, base = s.burst(channel, count, 0, echo, impulses={hit: 1800}, wait=lows[channel])
+            hits = s.bursts[channel][burst_id]["result"].hits
+            if not hits or min(hits) < hit - 2 or max(hits) > hit + 3:
+                raise ValueError("guards: channel {} round {} hits {}".format(channel, round_index, hits))
+            pointer[channel] = (start + 1 + count) % 256
+            lasts.append((burst_id, base + count - 1))
+        for channel in (0, 1):
+            s.ready(channel, READY_HIGH, trig=("smp", channel, lasts[channel][1], 60))
+        for channel in (0, 1):
+            s.op(OP_DELAY, ("done", channel, lasts[channel][0]))
+    return s
+
+
+class JitterChannel:
+    """Exact constellation points with the I sample moved by at most one LSB."""
+
+    def run(self, rng, levels, impulses=()):
+        return [(model.sat(i + rng.randrange(-1, 2), 12), q) for i, q in levels]
+
+
+def run_adapt(taps, coef_store):
+    s = Scenario("adapt", 1313, taps, "long clean QPSK bursts, error at the rounding edge, tap reads")
+    s.set_profile(0, 0, 64)
+    for channel in (0, 1):
+        s.configure(channel, ctrl=ctrl_word(main_tap=2 + 3 * channel, step=9, enable_p=0, enable_v=0),
+                    guard=guard_word(0, 0))
+    s.ready(0, READY_HIGH)
+    s.ready(1, READY_HIGH)
+
+    # Sign-error LMS holds the error at 0 or -1 on clean points, so a single
+    # LSB of y moves the coefficient path, and only tap reads can see it.
+    count = 2600
+    bases = []
+    for channel in (0, 1):
+        _, base = s.burst(channel, count, 0, JitterChannel())
+        bases.append(base)
+    for index in range(120):
+        channel = index % 2
+        gidx = bases[channel] + 30 + index * 21
+        tap = s.rng.randrange(taps)
+        hop = 1 + s.rng.randrange(6) if index % 5 == 0 else 0
+        s.coef_read(channel, tap, ("smp", channel, gidx, s.rng.randrange(0, 20)), coef_store, hop=hop)
+    return s
+
+
 RUNS = [run_workload, run_profiles, run_erasure, run_detector, run_midwrite,
-        run_coef, run_rxreset, run_cfgreset, run_overflow, run_stall]
+        run_coef, run_rxreset, run_cfgreset, run_overflow, run_stall, run_guards, run_adapt]
 
 
 def main():
