@@ -892,8 +892,9 @@ def run_guards(taps, coef_store):
     # Each round stalls the decoder through one long burst. The packer stops
     # about 45 symbols in, so the store still holds nearly the whole ring
     # when the hit lands just past address 255 and its leading guard wraps.
-    # Store addresses are tracked here from the header and symbol counts.
-    rounds = [(4, 9, 2), (11, 40, 0), (12, 100, 3), (2, 3, 1), (8, 60, 1), (14, 129, 0)]
+    # The last guard is shorter than the hit address, so only the stored
+    # words wrap. Store addresses are tracked from header and symbol counts.
+    rounds = [(4, 9, 2), (11, 40, 0), (12, 100, 3), (2, 3, 1), (8, 60, 1), (14, 129, 0), (20, 9, 1)]
     pointer = [0, 0]
     for round_index, (wrap_at, lead, trail) in enumerate(rounds):
         lows = []
