@@ -7,7 +7,7 @@ SHELL   := /bin/bash
 CONFIG  := signoff/glaze_brx.toml
 JOBS    ?= 8
 
-.PHONY: all ci check-function check-early signoff signoff-function cases
+.PHONY: all ci check-function signoff cases picture
 
 all: ci
 
@@ -20,6 +20,17 @@ all: ci
 
 cases:
 	python3 model/gen_cases.py
+
+# ----------------------------------------------------------------------------
+# Layout picture for the README
+# ----------------------------------------------------------------------------
+
+PICTURE_STAGE ?= 3_place
+
+picture:
+	PICTURE_ODB=build/flow/results/ihp-sg13g2/glaze_brx/base/$(PICTURE_STAGE).odb \
+	PICTURE_PNG=doc/images/glaze_brx_$(PICTURE_STAGE).png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/scripts/picture.tcl
 
 # ----------------------------------------------------------------------------
 # Sign-off
