@@ -91,7 +91,28 @@ Memory input hold, slow          -0.010 ns worst, 1 of 180 negative
 Memory input hold, fast          -0.030 ns worst, 11 of 180 negative
 ===============================  ==================================
 
-5 Checks
+5 Clock tree stage
+=================
+
+The flow's own tree stage (``make cts``) was also run on this placement.
+Repair after the tree started from 3,550 failing endpoints at -5.273 ns and
+inserted 527 hold buffers. The result is given in the following table.
+
+===============================  ============================================
+Figure                           Value
+===============================  ============================================
+rx_clk flop arrival (5,587)      1.616 min, 1.792 mean, 1.896 max ns
+Memory clock arrival             1.217 to 1.260 ns (0.53 to 0.58 ahead)
+rx_clk worst setup slack         -1.739 ns (accumulate_first_pair to acc_q[3])
+Recovery worst slack             -0.85 ns (rx_rst_n through test mode)
+Crossing bound worst slack       -0.69 ns (responder read data)
+TNS                              -546 ns
+Worst hold slack, slow and fast  +0.286 ns, +0.100 ns
+Standard cells                   53,200 (7,874 buffers)
+Standard cell area               844,442 um2 (60.9% of the core)
+===============================  ============================================
+
+6 Checks
 ========
 
 The landing checks passed on all three SDCs, the floorplan check passed 34
