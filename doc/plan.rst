@@ -302,17 +302,76 @@ synchronized request level, and it answers with ``error`` set while the
 rx_clk domain is in reset, so the outcome always travels in the handshake.
 The timestamp chain is one rx_clk register with no reset.
 
-6 Floorplan
-===========
+6 Size and Floorplan
+====================
 
-The floorplan figures are given in the run records and are entered here once
-the outline is fixed by the first full synthesis.
+6.1 Size
+--------
+
+TAPS is the sizing parameter, allowed from 16 to 28. The first full
+synthesis at TAPS = 24 gave 43,334 cells in the flow's netlist (buffers and
+tie cells aside), against a planned 30,000. A tap costs about 270 cells
+over both channels, because the MAC lanes, the detectors and the byte path
+do not scale with it, so TAPS = 16 comes nearest the planned size. At
+TAPS = 16 the placed netlist holds 41,199 cells and 5,857 flops (run record
+"Placement of the TAPS = 16 netlist").
+
+6.2 Outline
+-----------
+
+The outline is a 3:2 rectangle W by H less a south-east notch of W/4 by
+H/3. The die is drawn as the L-shaped polygon itself, so the notch lies
+outside the macro and holds no row, cell, wire, strap or fill. The outline
+is sized from the standard-cell area with every flop counted as its scan
+flop, plus the four memories, at 53% utilization of the L-shaped core. The
+core area is (W - 2m_x)(H - 2m_y) - WH/12 with W = 1.5H, which is solved for
+H and snapped to rows (3.78 um) and sites (0.48 um). The figures for
+TAPS = 16 are given in the following table.
+
+==================================  ======================
+Figure                              Value
+==================================  ======================
+Cell area, scan flops, no buffers   709,640 um2
+Memory area (4 x 416.64 x 118.78)   197,954 um2
+L-shaped core area                  1,711,554 um2
+Die, W x H                          1683.84 x 1122.66 um
+Notch                               420.96 x 374.22 um
+Utilization at floorplan            53.2%
+==================================  ======================
+
+6.3 Regions and pins
+--------------------
+
+The regions follow the data flow. The symbol memories form one strip flush
+with the south edge at the west end, mirrored so that their pins face
+north. The byte memories form one strip flush with the north edge at the
+west end, with their pins facing south. Each memory has a 20 um halo, and
+at least 40 um of rows lie along each strip's pin edge for the wrappers'
+registers. The sample pins of channel 0 lie on the notch's west edge and
+those of channel 1 on its north edge. The byte pins lie on the north edge
+east of the byte strip. The chained pins lie on the west and east edges
+between H/3 and about 0.75H, and every east output has the same offset,
+layer and width as its west input. Clock, reset and scan pins lie on the
+south edge between the symbol strip and the notch. Pins on vertical edges
+use Metal3 and pins on horizontal edges Metal2.
 
 7 Power Grid and Clock Tree
 ===========================
 
 The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
-straps, which are the macro's supply pins. Metal5 straps cross each memory's
-Metal4 supply pins. TopMetal2 is left to the chip. Signals route on Metal2
-to Metal5. The rx_clk tree is rooted at its south pin and reaches the four
-memories and every flop within 2.7 ns at the slow corner.
+straps, which are the macro's supply pins. TopMetal2 is left to the chip.
+Signals route on Metal2 to Metal5. A budget of 50 mW at 1.2 V over the core
+draws 0.085 uA per um of Metal1 rail, so a rail fed every 100.8 um by the
+TopMetal1 straps drops about 0.03 mV, far inside the 3% limit. The
+TopMetal1 pitch is therefore set by the via stacks that each strap costs
+the routing layers below. Metal5 straps every 151.2 um tie the TopMetal1
+straps across. Over each memory, Metal5 straps every 20 um cross its Metal4
+supply pins (VDD!, VDDARRAY!, VSS!) and join TopMetal1.
+
+The rx_clk tree is rooted at its south pin and reaches the four memories and
+every flop. The memories' clock pins are taken from the tree about 0.6 ns
+ahead of the wrappers' flops, because the memories' input hold is 0.33 to
+0.94 ns. The trial tree on the placed database of the TAPS = 16 netlist gave
+flop arrivals of 1.616 to 1.896 ns at the slow corner, within the 2.7 ns
+cap, and a memory lead of 0.53 to 0.58 ns (run record "Placement of the
+TAPS = 16 netlist").
