@@ -53,40 +53,6 @@ module brx_symbol_store (
   } write_state_t;
 
   // ==========================================================================
-  // Range masks
-  // ==========================================================================
-
-  // Bits at and above an address, from a 16 x 16 split of the address so
-  // that each bit is one AND-OR of two small decodes.
-  function automatic logic [255:0] at_or_above(input logic [7:0] address);
-    logic [15:0] row_above;
-    logic [15:0] row_equal;
-    logic [15:0] column_from;
-    for (int n = 0; n < 16; n++) begin
-      row_above[n]   = n[3:0] > address[7:4];
-      row_equal[n]   = n[3:0] == address[7:4];
-      column_from[n] = n[3:0] >= address[3:0];
-    end
-    for (int j = 0; j < 256; j++) begin
-      at_or_above[j] = row_above[j / 16] | (row_equal[j / 16] & column_from[j % 16]);
-    end
-  endfunction
-
-  function automatic logic [255:0] at_or_below(input logic [7:0] address);
-    logic [15:0] row_below;
-    logic [15:0] row_equal;
-    logic [15:0] column_to;
-    for (int n = 0; n < 16; n++) begin
-      row_below[n] = n[3:0] < address[7:4];
-      row_equal[n] = n[3:0] == address[7:4];
-      column_to[n] = n[3:0] <= address[3:0];
-    end
-    for (int j = 0; j < 256; j++) begin
-      at_or_below[j] = row_below[j / 16] | (row_equal[j / 16] & column_to[j % 16]);
-    end
-  endfunction
-
-  // ==========================================================================
   // Symbol capture
   // ==========================================================================
 
@@ -147,6 +113,7 @@ module brx_symbol_store (
   logic         write_symbol;
   logic         write_marker;
   logic         read_grant;
+  logic         marking;
   logic         erased;
   logic [7:0]   lead_span;
 
@@ -215,7 +182,10 @@ module brx_symbol_store (
   // Pointers and release
   // ==========================================================================
 
-  assign read_grant = word_request & (read_pointer != release_pointer) & (state == IDLE) & port_free;
+  // A read waits while a leading-guard marking is in flight. The release
+  // pointer moves with the hit's write, two cycles before the marking reaches
+  // the erasure register.
+  assign read_grant = word_request & (read_pointer != release_pointer) & (state == IDLE) & port_free & ~marking;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -251,30 +221,85 @@ module brx_symbol_store (
   // Erasure register
   // ==========================================================================
 
+  // The symbols of a burst sit at consecutive addresses, so the leading guard
+  // of a hit is one circular address range ending at the hit itself. The
+  // range is set over three cycles: end points, row and column masks of a
+  // 16 x 16 split, then the OR into the register.
   logic         erasure_clk;
   logic [255:0] erasure;
   logic [255:0] write_select;
+  logic [255:0] from_first;
+  logic [255:0] to_last;
   logic [255:0] lead_range;
+  logic [8:0]   lead_difference;
   logic [7:0]   range_first;
+  logic [7:0]   range_last;
+  logic         range_wraps;
+  logic         mark_points;
+  logic         mark_masks;
+  logic [15:0]  first_row_above;
+  logic [15:0]  first_row_equal;
+  logic [15:0]  first_column_from;
+  logic [15:0]  last_row_below;
+  logic [15:0]  last_row_equal;
+  logic [15:0]  last_column_to;
+  logic         masks_wrap;
 
-  // The symbols of a burst sit at consecutive addresses, so the leading
-  // guard of a hit is one circular address range ending at the hit itself.
-  assign range_first  = write_pointer - lead_span;
+  // The borrow is set exactly when the range wraps past address 0.
+  assign lead_difference = {1'b0, write_pointer} - {1'b0, lead_span};
+  assign marking         = mark_points | mark_masks;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_points <= 1'b0;
+      mark_masks  <= 1'b0;
+    end else begin
+      mark_points <= write_symbol & pending_hit;
+      mark_masks  <= mark_points;
+    end
+  end
+
+  // end points
+  always_ff @(posedge clk) begin
+    range_first <= lead_difference[7:0];
+    range_last  <= write_pointer;
+    range_wraps <= lead_difference[8];
+  end
+
+  // row and column masks
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 16; n++) begin
+      first_row_above[n]   <= n[3:0] > range_first[7:4];
+      first_row_equal[n]   <= n[3:0] == range_first[7:4];
+      first_column_from[n] <= n[3:0] >= range_first[3:0];
+      last_row_below[n]    <= n[3:0] < range_last[7:4];
+      last_row_equal[n]    <= n[3:0] == range_last[7:4];
+      last_column_to[n]    <= n[3:0] <= range_last[3:0];
+    end
+    masks_wrap <= range_wraps;
+  end
+
+  // range from the masks
+  always_comb begin
+    for (int j = 0; j < 256; j++) begin
+      from_first[j] = first_row_above[j / 16] | (first_row_equal[j / 16] & first_column_from[j % 16]);
+      to_last[j]    = last_row_below[j / 16] | (last_row_equal[j / 16] & last_column_to[j % 16]);
+      lead_range[j] = masks_wrap ? (from_first[j] | to_last[j]) : (from_first[j] & to_last[j]);
+    end
+  end
+
   assign write_select = 256'd1 << write_pointer;
-  assign lead_range   = (range_first <= write_pointer)
-                      ? (at_or_above(range_first) & at_or_below(write_pointer))
-                      : (at_or_above(range_first) | at_or_below(write_pointer));
 
   brx_clock_gate u_erasure_gate (
     .clk         (clk),
-    .enable      (write_symbol),
+    .enable      (write_symbol | mark_masks),
     .test_enable (test_enable),
     .gated_clk   (erasure_clk)
   );
 
   always_ff @(posedge erasure_clk) begin
     for (int j = 0; j < 256; j++) begin
-      erasure[j] <= (write_select[j] ? erased : erasure[j]) | (pending_hit & lead_range[j]);
+      erasure[j] <= (write_select[j] ? erased : erasure[j]) | (mark_masks & lead_range[j]);
     end
   end
 
