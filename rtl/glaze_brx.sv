@@ -137,6 +137,9 @@ module glaze_brx #(
   logic [31:0] rsp_rdata;
 
   logic        access_valid;
+  logic        access_write;
+  logic [7:0]  access_addr;
+  logic [31:0] access_wdata;
   logic        access_done;
   logic        access_error;
   logic [31:0] access_rdata;
@@ -183,10 +186,16 @@ module glaze_brx #(
     .rst_n        (rx_rst_sync_n),
     .test_enable  (test_enable),
     .req_level    (req_level),
+    .req_write    (req_write),
+    .req_addr     (req_addr),
+    .req_wdata    (req_wdata),
     .ack_level    (ack_level),
     .rsp_error    (rsp_error),
     .rsp_rdata    (rsp_rdata),
     .access_valid (access_valid),
+    .access_write (access_write),
+    .access_addr  (access_addr),
+    .access_wdata (access_wdata),
     .access_done  (access_done),
     .access_error (access_error),
     .access_rdata (access_rdata)
@@ -239,9 +248,9 @@ module glaze_brx #(
     .rst_n            (rx_rst_sync_n),
     .test_enable      (test_enable),
     .access_valid     (access_valid),
-    .access_write     (req_write),
-    .access_addr      (req_addr),
-    .access_wdata     (req_wdata),
+    .access_write     (access_write),
+    .access_addr      (access_addr),
+    .access_wdata     (access_wdata),
     .access_done      (access_done),
     .access_error     (access_error),
     .access_rdata     (access_rdata),
