@@ -202,7 +202,9 @@ start, then one word per decided symbol (bits, burst-end flag). The erasure
 bit of every stored word is kept in a 256-bit register beside the memory, so
 a symbol's erasure never depends on when it leaves. A hit at symbol h sets
 the bits of the up to L stored symbols before it in its burst, and the hit
-symbol and symbols h + 1 to h + T are written with the bit set. A symbol is released to the
+symbol and symbols h + 1 to h + T are written with the bit set. The range
+set takes three cycles, and no symbol is read while one is in flight. A
+symbol is released to the
 packer once the symbol L places later in its burst has been decided, or its
 burst has ended, so its bit is final when it is read. A burst is treated as
 ended once a later burst's header stands in the store. Symbol indices are

@@ -29,7 +29,7 @@ step() {
 
 # function
 step signoff-function signoff run signoff/glaze_brx.toml -j "$jobs" \
-  --only lock,design,bench,mutants --out build/signoff/ci-function
+  --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step row-bench make row-bench
 step four-state make fourstate
 
