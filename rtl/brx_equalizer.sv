@@ -488,10 +488,21 @@ module brx_equalizer #(
   assign request_blocked = |write_pair[request_channel];
   assign request_take    = request_pending & ~request_blocked;
 
-  // Bank first, then a part-select, which every simulator in the flow accepts
+  // Bank first, then one tap by a plain multiplexer. A variable part-select
+  // here would be built as a 512-bit shifter.
   logic [TAPS*32-1:0] read_bank;
+  logic [31:0]        read_word;
 
   assign read_bank = request_channel ? coef[1] : coef[0];
+
+  always_comb begin
+    read_word = '0;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      if (request_tap == 5'(tap)) begin
+        read_word = read_bank[tap*32 +: 32];
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -510,7 +521,7 @@ module brx_equalizer #(
         request_pending <= 1'b0;
       end
       if (request_take) begin
-        coef_rd_data <= read_bank[{request_tap, 5'd0} +: 32];
+        coef_rd_data <= read_word;
       end
     end
   end

@@ -21,5 +21,33 @@ read_sdc $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper
+
+# Rebuffer chains
+# repair_timing can string dozens of rebuffer cells along one side path and
+# then fail on it. Every rebuffer driven by another rebuffer is removed, and
+# setup is repaired again without buffering, then hold.
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver != "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+      lappend chained [$inst getName]
+    }
+  }
+}
+puts "Rebuffer chain cells removed: [llength $chained]"
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing -setup -skip_buffering -repair_tns 100
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
+
 detailed_placement
 global_connect
