@@ -1,0 +1,93 @@
+# Glaze-BRX
+
+Glaze-BRX is the back end of a two-channel DOCSIS ATDMA upstream burst
+receiver, hardened as one flat macro (`glaze_brx`) on IHP SG13G2 at
+143.36 MHz. Each channel takes 12-bit I/Q symbols from the front end in the
+macro's south-east notch, equalizes them with a 16-tap sign-error LMS
+equalizer on two shared complex MAC lanes, slices QPSK to 64-QAM, marks
+impulse-noise erasures with leading and trailing guards, and packs the
+decided bits into codewords for the Reed-Solomon decoder to the north. A
+register port on its own 50 MHz clock and a 24-bit mini-slot timestamp are
+chained west to east through a row of six macros. Four 256x32 SRAMs hold
+the symbols and the bytes.
+
+![Placed glaze_brx](doc/images/glaze_brx_4_cts.png)
+
+The picture shows the database after the clock tree stage of commit
+3de9a37: the L-shaped die with the notch outside it, the symbol memory
+strip on the south edge, the byte memory strip on the north edge, and the
+Metal5 and TopMetal1 straps.
+
+## Status
+
+The macro is **not signed off**. The specification, reference model, RTL,
+testbench, constraints and the flow through placement and the clock tree
+stage are in place. Routing, GDS, the hand-off views and the whole
+sign-off run have not been run yet, so every timing figure below rests on
+placement parasitics. Open items stand in `signoff/pending`.
+
+## Targets and results
+
+The following table compares the specification's targets with the latest
+measurements. Timing is at the slow corner (1.08 V, 125 C) unless stated.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| rx_clk setup | 6.975 ns, 0.21 ns uncertainty, 5% OCV | -3.246 ns WNS at placement, -0.067 ns after the tree stage (placement parasitics) | runs/closing_placement.rst |
+| Hold at the fast corner | 0.05 ns uncertainty | +0.098 ns worst after the tree stage | runs/closing_placement.rst |
+| rx_clk insertion delay | at most 2.7 ns | 1.995 ns, latest flop | runs/closing_placement.rst |
+| Throughput | at most 28 cycles per symbol | 27.97 cycles (bench run test=workload) | signoff, function checks |
+| Size | about 30,000 cells | 41,159 cells at TAPS = 16 (buffers and ties aside) | runs/closing_placement.rst |
+| Starting utilization | 53% | 53.2% at floorplan | runs/taps16_placement.rst |
+| Outline | 3:2, notch W/4 x H/3 | 1683.84 x 1122.66 um, notch 420.96 x 374.22 um | runs/taps16_placement.rst |
+| Pin match, pin edges | chained east pins match west pins | passes (floorplan check) | make check-floorplan |
+| Coverage | 90% lines and branches | 99.4% lines, 97.9% branches | signoff, function checks |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (pending), control passes | signoff, function checks |
+| Static IR drop | 3% per rail | not run | |
+| DRC, LVS, antennas | clean | not run | |
+| Liberty models | within 50 ps or 5% | not built | |
+
+Figures come from commit 3de9a37 unless the run record names another.
+
+## Tools
+
+The project needs the `signoff` command of this machine, which is the
+project's sign-off: only its SIGNOFF PASS counts. It also needs
+OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys, Verilator,
+Icarus Verilog, KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. CI installs
+`make`, `tcl`, `python3` and `bc` from Debian's packages.
+
+## Use
+
+The test command is `make ci`, which `.ci/run` calls. It runs the function
+checks of `signoff` (lock, design, bench, coverage, mutants), the row
+testbench, the four-state check, the flow through placement with its
+constraint checks, `signoff run --early` on the placed database, and the
+floorplan check.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The landing checks |
+| `make bench` | The twelve testbench runs in Verilator |
+| `make row-bench` | Three chained instances, register chain and resets |
+| `make fourstate` | Icarus run in which no control output may be unknown after reset |
+| `make cases` | Regenerates `tests/cases/` from the reference model |
+| `make synth`, `floorplan`, `place`, `cts` | Flow stages, each from the saved database of the one before |
+| `make cts-trial` | Trial clock tree with insertion delay and memory hold |
+| `make place-report`, `cts-report` | Cells, area, slack and the worst paths of a stage |
+| `make check-floorplan` | Floorplan and scan targets on the placed database |
+| `make picture` | The layout picture above |
+| `make signoff` | The whole sign-off run |
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | Testbench and row testbench |
+| `model/` | Reference model and the generator of `tests/cases/` |
+| `flow/` | Flow settings, constraints by mode, and the flow's Tcl hooks |
+| `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `scripts/` | CI script, floorplan check, four-state check |
+| `doc/` | Specification, interface, design review |
+| `runs/` | Table of runs and the record of each run that decided something |
