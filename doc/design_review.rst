@@ -12,7 +12,11 @@ cases through it. Every finding that held is listed below with its
 severity, the fix now in the specification (Glaze-BRX Burst Receiver
 Specification, Glaze-BRX Interface Specification), and the test or run that
 covers it. Bench runs are named by their plusarg (``test=erasure``), and the
-row testbench is ``make row-bench``.
+row testbench is ``make row-bench``. "Closing" is the run record "Placement
+and tree stage of netlist 3de9a37", and "trial tree" its trial clock tree.
+The second review's cases were worked into the specification before the RTL
+was written, so no failing run of them exists. Each case was then run on the
+RTL in its listed bench run, and each passes.
 
 2 First Review
 ==============
@@ -22,8 +26,8 @@ The findings of the first review are given in the following table.
 ====  ========================================  ========  ===========================================  ==========================
 Case  Failing case                              Severity  Fix                                          Covered by
 ====  ========================================  ========  ===========================================  ==========================
-R1    An erasure window crossed a burst         high      Erasure bits per stored symbol, symbol       test=erasure
-      boundary, and an 8-bit index wrapped at             indices counted within the burst
+R1    An erasure window crossed a burst         high      Erasure bits per stored symbol, symbol       test=erasure,
+      boundary, and an 8-bit index wrapped at             indices counted within the burst             test=guards
       L = 200
 R2    The packer had no burst context, so a     high      Header word per burst with profile and       test=profiles
       short burst was packed with the next                timestamp, read by the packer
@@ -32,7 +36,7 @@ R3    A guard write moved the read pointer      medium    Guards, profile and ch
                                                           latched at the burst start
 R4    No flush at a burst end, so the last M    medium    M flush slots of zero samples, first M       test=profiles
       symbols were lost                                   outputs discarded
-R5    A coefficient read raced the LMS          medium    Read in a cycle without a coefficient        test=coef
+R5    A coefficient read raced the LMS          medium    Read in a cycle without a coefficient        test=coef, test=adapt
       write-back                                          write, any value held while pending
 R6    A cfg reset of one instance broke the     high      Chain stage without reset, error answer      make row-bench
       chain for the row                                   while in reset or busy
@@ -42,11 +46,11 @@ R8    A hop count past the row was never        medium    Stated in the interfac
       answered                                            timeout
 R9    The outline was sized before scan         high      Outline sized with every flop as a scan      floorplan check in CI
       replacement, giving 58% utilization                 flop
-R10   Memory input hold needed about 300        medium    Memory clock pins taken early from the tree  trial clock tree run
+R10   Memory input hold needed about 300        medium    Memory clock pins taken early from the tree  trial tree, closing
       delay cells
-R11   The stage budget left out flop overhead   medium    5.6 ns stage budget, coefficient registered  placed timing run
+R11   The stage budget left out flop overhead   medium    5.6 ns stage budget, coefficient registered  tree stage, closing
                                                           at the multiplier input
-R12   The insertion delay estimate did not      medium    Itemized budget, trunk buffers 200 um apart  trial clock tree run
+R12   The insertion delay estimate did not      medium    Itemized budget, trunk buffers 200 um apart  trial tree, closing
       fit the distances
 ====  ========================================  ========  ===========================================  ==========================
 
@@ -66,10 +70,10 @@ S1    The detector locked up after a            high      Averages loaded from A
 S2    A symbol released late lost its erasure   high      Erasure bit per stored symbol, set when      test=stall
       once a newer hit replaced the stored                hits are decided
       hit index
-S3    One parity bit could not separate three   high      No per-parity window state, bursts counted   test=stall
+S3    One parity bit could not separate three   high      No per-parity window state, bursts counted   test=stall, test=guards
       bursts in the symbol store                          by headers in the store
-S4    An asynchronous reset assertion could     medium    Reset assertion also passes the              test=rxreset, test=cfgreset
-      corrupt data captured by logic without              synchronizer, and an in-reset flag leads
+S4    An asynchronous reset assertion could     medium    Reset assertion also passes the              test=rxreset, test=cfgreset,
+      corrupt data captured by logic without              synchronizer, and an in-reset flag leads     make row-bench
       reset                                               the internal reset by one cycle
 S5    A write of M in mid-burst added or        medium    M latched at the burst start with the        test=midwrite
       removed symbols                                     other channel settings

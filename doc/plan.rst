@@ -1,6 +1,6 @@
-=====================================
+======================================
 Glaze-BRX Burst Receiver Specification
-=====================================
+======================================
 
 1 Design
 ========
@@ -24,16 +24,16 @@ and the clocking.
 The macro has two clocks and two resets, and it is timed in two modes, as
 listed in the following table.
 
-============  ======  ====================  =========================================
-Name          Kind    Value                 Use
-============  ======  ====================  =========================================
-rx_clk        clock   6.975 ns (143.36 MHz) Datapath, memories, registers, timestamp
-cfg_clk       clock   20 ns (50 MHz)        Register chain, asynchronous to rx_clk
-rx_rst_n      reset   active low            rx_clk domain
-cfg_rst_n     reset   active low            cfg_clk domain
-func          mode    both clocks at speed  scan_en = 0, test_mode = 0
-shift         mode    both clocks at 40 ns  scan_en = 1, test_mode = 1
-============  ======  ====================  =========================================
+============  ======  =====================  =========================================
+Name          Kind    Value                  Use
+============  ======  =====================  =========================================
+rx_clk        clock   6.975 ns (143.36 MHz)  Datapath, memories, registers, timestamp
+cfg_clk       clock   20 ns (50 MHz)         Register chain, asynchronous to rx_clk
+rx_rst_n      reset   active low             rx_clk domain
+cfg_rst_n     reset   active low             cfg_clk domain
+func          mode    both clocks at speed   scan_en = 0, test_mode = 0
+shift         mode    both clocks at 40 ns   scan_en = 1, test_mode = 1
+============  ======  =====================  =========================================
 
 Each reset pin is sampled by a two-stage synchronizer on its own clock, and a
 third stage drives the domain's flops. Assertion and release both pass the
@@ -162,7 +162,7 @@ On an axis with n bits, the decision index m is the top n bits of y + 2048
 the top n bits of y, sets the next bit and clears the rest, and the error is
 e = y - d, which lies in -2^(11-n) to 2^(11-n) - 1. The symbol's bits are
 the Gray code of m_I (m xor m >> 1, most significant bit first) followed by
-the Gray code of m_Q. The envelope is |y_I| + |y_Q|.
+the Gray code of m_Q. The envelope is abs(y_I) + abs(y_Q).
 
 3.5 Impulse detector
 --------------------

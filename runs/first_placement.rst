@@ -43,21 +43,21 @@ Utilization after placement   not run             55.9%
 The placed database contains the following, as counted by
 ``flow/scripts/report_place.tcl``.
 
-===================================  =============
-Item                                 Count or area
-===================================  =============
-Standard cells                       53,679
-Without buffers                      47,217
-Without buffers and tie cells        43,334
-Repair buffers                       6,462
-Tie cells                            3,883
-Scan flops                           6,463
-Clock gates (sg13g2_slgcp_1)         70
-Memories                             4
-Standard cell area, placed           830,453 um2
-Standard cell area, scan, unbuffered 780,397 um2
-Memory area                          197,954 um2
-===================================  =============
+====================================  =============
+Item                                  Count or area
+====================================  =============
+Standard cells                        53,679
+Without buffers                       47,217
+Without buffers and tie cells         43,334
+Repair buffers                        6,462
+Tie cells                             3,883
+Scan flops                            6,463
+Clock gates (sg13g2_slgcp_1)          70
+Memories                              4
+Standard cell area, placed            830,453 um2
+Standard cell area, scan, unbuffered  780,397 um2
+Memory area                           197,954 um2
+====================================  =============
 
 Synthesis alone gave 87,711 cells, of which 44,362 were buffers from the
 technology mapper that the floorplan stage removes. The netlist is about 1.45

@@ -36,22 +36,22 @@ fresh clone took 10 min 50 s for synthesis, placement and the landing checks.
 
 The placed database contains the following.
 
-===================================  =============
-Item                                 Count or area
-===================================  =============
-Cells after synthesis                52,026
-Synthesis buffers removed            10,821
-Standard cells, placed               50,499
-Without buffers                      44,995
-Without buffers and tie cells        41,199
-Repair buffers                       5,504
-Tie cells                            3,796
-Scan flops                           5,857
-Clock gates                          62
-Standard cell area, placed           754,616 um2
-Standard cell area, scan, unbuffered 713,123 um2
-Memory area                          197,954 um2
-===================================  =============
+====================================  =============
+Item                                  Count or area
+====================================  =============
+Cells after synthesis                 52,026
+Synthesis buffers removed             10,821
+Standard cells, placed                50,499
+Without buffers                       44,995
+Without buffers and tie cells         41,199
+Repair buffers                        5,504
+Tie cells                             3,796
+Scan flops                            5,857
+Clock gates                           62
+Standard cell area, placed            754,616 um2
+Standard cell area, scan, unbuffered  713,123 um2
+Memory area                           197,954 um2
+====================================  =============
 
 3 Timing at placement
 =====================
@@ -92,7 +92,7 @@ Memory input hold, fast          -0.030 ns worst, 11 of 180 negative
 ===============================  ==================================
 
 5 Clock tree stage
-=================
+==================
 
 The flow's own tree stage (``make cts``) was also run on this placement.
 Repair after the tree started from 3,550 failing endpoints at -5.273 ns and
