@@ -13,6 +13,7 @@ set config_path [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) 
 # Targets
 set target_utilization    53.0
 set utilization_tolerance 3.0
+set placed_limit          65.0
 set halo                  20.0
 set logic_band            40.0
 set chain_clocks          {rx_clk rx_clk rx_clk rx_clk rx_clk rx_clk rx_clk cfg_clk}
@@ -138,6 +139,11 @@ foreach inst [$block getInsts] {
 }
 
 # Utilization over the L-shaped core
+# The 53% target is the starting utilization, which counts the cells that
+# synthesis and scan replacement give, and the memories. Buffers and delay
+# cells from repair and the tie cells that the flow adds are counted apart,
+# and the placed total is only bounded, since repair and the tree add
+# several points to it.
 check "utilization" {
   set core [$block getCoreAreaPolygon]
   set core_points [$core getPoints]
@@ -149,18 +155,29 @@ check "utilization" {
     set area [expr {$area + [um [$p getX]] * [um [$q getY]] - [um [$q getX]] * [um [$p getY]]}]
   }
   set area [expr {abs($area) / 2.0}]
-  set used 0.0
+  set starting 0.0
+  set added 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] in {CORE_SPACER} || [string match *fill* [$master getName]]} {
+    set name [$master getName]
+    if {[$master getType] in {CORE_SPACER} || [string match *fill* $name]} {
       continue
     }
-    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set cell_area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name] || [string match sg13g2_tie* $name]} {
+      set added [expr {$added + $cell_area}]
+    } else {
+      set starting [expr {$starting + $cell_area}]
+    }
   }
-  set utilization [expr {100.0 * $used / $area}]
-  puts "  utilization [format %.1f $utilization]% of [format %.0f $area] um2"
+  set utilization [expr {100.0 * $starting / $area}]
+  set placed [expr {100.0 * ($starting + $added) / $area}]
+  puts "  starting utilization [format %.1f $utilization]%, placed [format %.1f $placed]% of [format %.0f $area] um2"
   if {abs($utilization - $target_utilization) > $utilization_tolerance} {
     error "[format %.1f $utilization]%, target $target_utilization% within $utilization_tolerance"
+  }
+  if {$placed > $placed_limit} {
+    error "placed [format %.1f $placed]% over $placed_limit%"
   }
 }
 
