@@ -1,0 +1,50 @@
+# ============================================================================
+# scan.mk
+# Scan shift simulation and insertion delay check
+# ============================================================================
+
+SCAN_BUILD   ?= build/scan
+SCAN_ODB     ?= build/flow/results/ihp-sg13g2/glaze_brx/base/4_cts.odb
+SCAN_JOBS    ?= 4
+SCAN_TIMEOUT ?= 3600
+KIT_CELLS    ?= $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v
+SRAM_DIR     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_MODELS  ?= $(SRAM_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+                $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: scan-sim scan-sim-bad
+
+# ----------------------------------------------------------------------------
+# Scan shift on the stage netlist
+# ----------------------------------------------------------------------------
+
+SCAN_SOURCES   := scripts/scan_shift/scan_shift_tb.sv scripts/scan_shift/reset_nets.sv
+SCAN_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+                  --timescale 1ns/1ps -j $(SCAN_JOBS) --top-module scan_shift_tb
+
+# $(call scan_shift,FOLDER,EDIT): netlist and chain table, build, one run
+define scan_shift
+	mkdir -p $(1)
+	SCAN_ODB=$(SCAN_ODB) SCAN_OUT=$(1) SCAN_EDIT=$(2) timeout $(SCAN_TIMEOUT) \
+	    openroad -no_init -exit scripts/scan_shift/netlist.tcl > $(1)/netlist.log 2>&1 \
+	    || (tail -20 $(1)/netlist.log; exit 1)
+	grep '^chain' $(1)/netlist.log
+	timeout $(SCAN_TIMEOUT) $(SCAN_VERILATOR) --Mdir $(1)/obj -o Vscan_shift_tb \
+	    $(SCAN_SOURCES) $(1)/glaze_brx.v $(KIT_CELLS) $(SRAM_MODELS) > $(1)/build.log 2>&1 \
+	    || (tail -30 $(1)/build.log; exit 1)
+	timeout $(SCAN_TIMEOUT) $(1)/obj/Vscan_shift_tb +chains=$(1)/chains.txt > $(1)/shift.log 2>&1 \
+	    || (tail -30 $(1)/shift.log; exit 1)
+	grep -v '^- ' $(1)/shift.log
+endef
+
+scan-sim:
+	$(call scan_shift,$(SCAN_BUILD)/shift,)
+	@test "$$(grep -v '^- ' $(SCAN_BUILD)/shift/shift.log | tail -1)" = "SCAN PASS"
+
+# Chain 3 with one flop bypassed in the netlist, against the length traced
+# before the edit. The run must end in SCAN FAIL with chain 3 one short.
+scan-sim-bad:
+	$(call scan_shift,$(SCAN_BUILD)/bypass,$(CURDIR)/tests/cases/scan_shift_bypass.tcl)
+	@grep -q '^chain 3 .*FAIL.*pattern seen after' $(SCAN_BUILD)/bypass/shift.log
+	@grep -v '^- ' $(SCAN_BUILD)/bypass/shift.log | tail -1 | grep -q '^SCAN FAIL'
+
