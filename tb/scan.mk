@@ -12,7 +12,7 @@ SRAM_DIR     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SRAM_MODELS  ?= $(SRAM_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
                 $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: scan-sim scan-sim-bad
+.PHONY: scan-sim scan-sim-bad check-insertion check-insertion-bad
 
 # ----------------------------------------------------------------------------
 # Scan shift on the stage netlist
@@ -48,3 +48,24 @@ scan-sim-bad:
 	@grep -q '^chain 3 .*FAIL.*pattern seen after' $(SCAN_BUILD)/bypass/shift.log
 	@grep -v '^- ' $(SCAN_BUILD)/bypass/shift.log | tail -1 | grep -q '^SCAN FAIL'
 
+# ----------------------------------------------------------------------------
+# rx_clk insertion delay
+# ----------------------------------------------------------------------------
+
+INSERTION_ODB ?= $(SCAN_ODB)
+INSERTION_RUN  = INSERTION_ODB=$(INSERTION_ODB) timeout $(SCAN_TIMEOUT) \
+                 openroad -no_init -exit -threads $(SCAN_JOBS) scripts/check_insertion.tcl
+
+check-insertion:
+	mkdir -p $(SCAN_BUILD)/insertion
+	$(INSERTION_RUN) > $(SCAN_BUILD)/insertion/check.log 2>&1 || (tail -20 $(SCAN_BUILD)/insertion/check.log; exit 1)
+	grep -A 20 '^Clock arrival' $(SCAN_BUILD)/insertion/check.log
+	@grep -q '^INSERTION PASS' $(SCAN_BUILD)/insertion/check.log
+
+# The same database against a cap of 1.0 ns, below every flop's arrival. The
+# run must end in INSERTION FAIL after a full report.
+check-insertion-bad:
+	mkdir -p $(SCAN_BUILD)/insertion
+	! INSERTION_LIMIT=1.0 $(INSERTION_RUN) > $(SCAN_BUILD)/insertion/low_limit.log 2>&1
+	grep -A 20 '^Clock arrival' $(SCAN_BUILD)/insertion/low_limit.log
+	@grep -q '^INSERTION FAIL' $(SCAN_BUILD)/insertion/low_limit.log
