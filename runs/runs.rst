@@ -10,6 +10,7 @@ and DRC figures come only from routed runs, so none is given yet.
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
 Netlist         Stage   WNS (ns)  TNS (ns)     Hold    Overflow  DRC  Area (um2)     Record
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
+3de9a37         check   n/a       n/a          n/a     n/a       n/a  n/a            scan_shift_check.rst
 3de9a37         place   -3.246    -634         n/a     n/a       n/a  969,756        closing_placement.rst
 3de9a37         cts     -0.067    -0.219       +0.098  n/a       n/a  1,063,385      closing_placement.rst
 db96535         cts     -1.739    -546         +0.100  n/a       n/a  1,042,396      taps16_placement.rst

@@ -53,7 +53,7 @@ scan-sim-bad:
 # ----------------------------------------------------------------------------
 
 INSERTION_ODB ?= $(SCAN_ODB)
-INSERTION_RUN  = INSERTION_ODB=$(INSERTION_ODB) timeout $(SCAN_TIMEOUT) \
+INSERTION_RUN  = INSERTION_ODB=$(INSERTION_ODB) FLOW_HOME=$(FLOW_HOME) timeout $(SCAN_TIMEOUT) \
                  openroad -no_init -exit -threads $(SCAN_JOBS) scripts/check_insertion.tcl
 
 check-insertion:
