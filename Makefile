@@ -12,6 +12,7 @@ JOBS    ?= 8
 all: ci
 
 -include tb/bench.mk
+-include tb/scan.mk
 -include flow/flow.mk
 
 # ----------------------------------------------------------------------------

@@ -35,7 +35,8 @@ measurements. Timing is at the slow corner (1.08 V, 125 C) unless stated.
 |---|---|---|---|
 | rx_clk setup | 6.975 ns, 0.21 ns uncertainty, 5% OCV | -3.246 ns WNS at placement, -0.067 ns after the tree stage (placement parasitics) | runs/closing_placement.rst |
 | Hold at the fast corner | 0.05 ns uncertainty | +0.098 ns worst after the tree stage | runs/closing_placement.rst |
-| rx_clk insertion delay | at most 2.7 ns | 1.995 ns, latest flop | runs/closing_placement.rst |
+| rx_clk insertion delay | at most 2.7 ns | 1.995 ns, latest flop (passes make check-insertion) | runs/closing_placement.rst |
+| Scan | 8 chains, full scan | 8 chains of 836 to 208 flops shift correctly (make scan-sim) | runs/scan_shift_check.rst |
 | Throughput | at most 28 cycles per symbol | 27.97 cycles (bench run test=workload) | signoff, function checks |
 | Size | about 30,000 cells | 41,159 cells at TAPS = 16 (buffers and ties aside) | runs/closing_placement.rst |
 | Starting utilization | 53% | 53.2% at floorplan | runs/taps16_placement.rst |
@@ -76,6 +77,8 @@ floorplan check.
 | `make cts-trial` | Trial clock tree with insertion delay and memory hold |
 | `make place-report`, `cts-report` | Cells, area, slack and the worst paths of a stage |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
+| `make scan-sim` | Shift simulation through all eight scan chains of a stage's netlist |
+| `make check-insertion` | rx_clk insertion delay against the 2.7 ns cap |
 | `make picture` | The layout picture above |
 | `make signoff` | The whole sign-off run |
 
@@ -88,6 +91,6 @@ floorplan check.
 | `model/` | Reference model and the generator of `tests/cases/` |
 | `flow/` | Flow settings, constraints by mode, and the flow's Tcl hooks |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
-| `scripts/` | CI script, floorplan check, four-state check |
+| `scripts/` | CI script, floorplan check, four-state check, scan shift simulation, insertion check |
 | `doc/` | Specification, interface, design review |
 | `runs/` | Table of runs and the record of each run that decided something |
