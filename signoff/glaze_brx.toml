@@ -7,9 +7,13 @@ include = "signoff/glaze_brx.limits.toml"
 design  = "design.json"
 patience = 4
 
+# stage = "4_cts" judges an earlier database with -D, while working
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/glaze_brx/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/glaze_brx/base/6_final.odb"
+odb   = "build/flow/results/ihp-sg13g2/glaze_brx/base/$stage.odb"
 gds   = "build/flow/results/ihp-sg13g2/glaze_brx/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
@@ -40,3 +44,22 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement, so the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Clock crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_chain.req_level", "u_responder.ack_level"]
+reason = "four-phase request and acknowledge levels, each through brx_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_chain.req_write", "u_chain.req_wdata", "u_chain.req_addr"]
+reason = "request fields held on the cfg_clk side until the acknowledge returns, captured under the synchronized request level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_responder.rsp_rdata", "u_responder.rsp_error"]
+reason = "response held by the responder while its acknowledge is high, captured under the synchronized acknowledge"
