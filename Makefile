@@ -26,7 +26,7 @@ cases:
 # Layout picture for the README
 # ----------------------------------------------------------------------------
 
-PICTURE_STAGE ?= 3_place
+PICTURE_STAGE ?= 6_final
 
 picture:
 	PICTURE_ODB=build/flow/results/ihp-sg13g2/glaze_brx/base/$(PICTURE_STAGE).odb \

@@ -20,7 +20,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/glaze_brx/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/glaze_brx/$(FLOW_VARIANT)
 FLOW_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/glaze_brx/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts floorplan-again place-again
+.PHONY: synth floorplan place cts floorplan-again place-again route finish final-views gds
 .PHONY: cts-trial place-report cts-report ci-place check-floorplan check-floorplan-bad
 
 # Each stage starts from the database that the stage before it saved, and
@@ -36,6 +36,22 @@ place:
 
 cts:
 	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+# The flow's final report stops before it writes the DEF (see
+# final_views.tcl), so the final database is written out here and the GDS
+# merged from it.
+finish:
+	-$(ORFS) finish
+	test -f $(FLOW_RESULTS)/6_final.odb
+
+final-views: finish
+	RESULTS_DIR=$(FLOW_RESULTS) openroad -no_init -exit flow/scripts/final_views.tcl
+
+gds: final-views
+	$(ORFS) do-gds
 
 # ORFS does not track the hook scripts, so after editing one, these rerun a
 # stage from the saved database of the stage before it.

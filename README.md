@@ -11,12 +11,12 @@ register port on its own 50 MHz clock and a 24-bit mini-slot timestamp are
 chained west to east through a row of six macros. Four 256x32 SRAMs hold
 the symbols and the bytes.
 
-![Placed glaze_brx](doc/images/glaze_brx_4_cts.png)
+![Routed glaze_brx](doc/images/glaze_brx_6_final.png)
 
-The picture shows the database after the clock tree stage of commit
-3de9a37: the L-shaped die with the notch outside it, the symbol memory
-strip on the south edge, the byte memory strip on the north edge, and the
-Metal5 and TopMetal1 straps.
+The picture shows the routed and filled database of netlist 3de9a37: the
+L-shaped die with the notch outside it, the symbol memory strip on the
+south edge, the byte memory strip on the north edge, and the Metal5 and
+TopMetal1 straps (make picture PICTURE_STAGE=6_final).
 
 ## Status
 
