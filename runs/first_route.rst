@@ -53,3 +53,38 @@ and the antenna check then found nothing:
 
 The total wire length is 2,667,373 um, and the stage took 78 minutes on six
 threads.
+
+3 Sign-off on the routed database
+=================================
+
+The routed database was streamed to GDS (``make gds``) and judged with
+``signoff run signoff/glaze_brx.toml --only timing,routing,antenna``, which
+extracts parasitics itself and times both modes at the slow, typical and
+fast corners. The results are given in the following table.
+
+============  ========  ====================================================
+Check         Verdict   Figure or worst item
+============  ========  ====================================================
+routing       pass      no router marker, open or short
+antenna       pass      no violation
+parasitics    pass      every loaded net annotated
+corners       pass      both modes at three corners
+sdc           pass      no name that matches nothing, limits held
+constrained   pass      no unconstrained endpoint
+exceptions    pass      every exception has a reason and matches paths
+slack         fail      setup -0.944 ns (func, slow), 72 of 12,416 endpoints
+                        in the coefficient readback, output setup -0.072 ns
+                        at byte1_timestamp[10], hold +0.033 ns worst
+clocks        fail      clock pin slew 175.7 ps at typical on 3 of 6,057 pins
+electrical    fail      slew at 17 pins, capacitance at 7 pins, 9 scan ports
+                        without a port buffer
+============  ========  ====================================================
+
+The setup miss is new with extracted parasitics: the tree stage's -0.067 ns
+with placement parasitics hid a long readback path from
+``u_core.u_equalizer.request_channel`` into ``coef_rd_data``, which selects
+one of 32 coefficients of 32 bits in one cycle. The readback has no latency
+bound, so it can take a second cycle. The misses are listed in
+``signoff/pending``. The exceptions check notes that the two multicycle paths
+of the memories need the project's proof, which the assertion in
+``brx_sram`` gives in every bench run.

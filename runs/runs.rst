@@ -3,14 +3,17 @@ Runs
 ================================================================================
 
 Each run that decided something is listed in the following table with the
-stage it reached. Timing is at the slow corner with placement parasitics.
-Hold is the worst slack at the fast corner after the tree stage. Overflow
-and DRC figures come only from routed runs, so none is given yet.
+stage it reached. Timing is at the slow corner, with placement parasitics
+before routing and with sign-off's extracted parasitics after it. Hold is
+the worst slack at the fast corner after the tree stage, and over every
+corner after routing. Overflow and DRC come from the global and detailed
+router.
 
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
 Netlist         Stage   WNS (ns)  TNS (ns)     Hold    Overflow  DRC  Area (um2)     Record
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
 3de9a37         check   n/a       n/a          n/a     n/a       n/a  n/a            scan_shift_check.rst
+3de9a37         route   -0.944    -12.97       +0.033  0         0    1,073,890      first_route.rst
 3de9a37         place   -3.246    -634         n/a     n/a       n/a  969,756        closing_placement.rst
 3de9a37         cts     -0.067    -0.219       +0.098  n/a       n/a  1,063,385      closing_placement.rst
 db96535         cts     -1.739    -546         +0.100  n/a       n/a  1,042,396      taps16_placement.rst

@@ -21,10 +21,10 @@ TopMetal1 straps (make picture PICTURE_STAGE=6_final).
 ## Status
 
 The macro is **not signed off**. The specification, reference model, RTL,
-testbench, constraints and the flow through placement and the clock tree
-stage are in place. Routing, GDS, the hand-off views and the whole
-sign-off run have not been run yet, so every timing figure below rests on
-placement parasitics. Open items stand in `signoff/pending`.
+testbench, constraints and the flow to a routed GDS are in place. A first
+routed database of netlist 3de9a37 was judged by `signoff` for timing,
+routing and antennas; power, IR drop, equivalence, the hand-off views and
+a whole sign-off run are still open. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -33,8 +33,10 @@ measurements. Timing is at the slow corner (1.08 V, 125 C) unless stated.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| rx_clk setup | 6.975 ns, 0.21 ns uncertainty, 5% OCV | -3.246 ns WNS at placement, -0.067 ns after the tree stage (placement parasitics) | runs/closing_placement.rst |
-| Hold at the fast corner | 0.05 ns uncertainty | +0.098 ns worst after the tree stage | runs/closing_placement.rst |
+| rx_clk setup | 6.975 ns, 0.21 ns uncertainty, 5% OCV | -0.944 ns routed (sign-off extraction, 72 endpoints in the coefficient readback); -0.067 ns after the tree stage with placement parasitics | runs/first_route.rst, runs/closing_placement.rst |
+| Hold | 0.05 ns uncertainty, every corner | +0.033 ns worst, routed | runs/first_route.rst |
+| Routing and antennas | clean | 0 router markers, 0 antenna violations, global overflow 0 | runs/first_route.rst |
+| Slew, capacitance, port buffers | Liberty and SDC limits | 17 slew and 7 capacitance misses, 9 scan ports unbuffered (pending) | runs/first_route.rst |
 | rx_clk insertion delay | at most 2.7 ns | 1.995 ns, latest flop (passes make check-insertion) | runs/closing_placement.rst |
 | Scan | 8 chains, full scan | 8 chains of 836 to 208 flops shift correctly (make scan-sim) | runs/scan_shift_check.rst |
 | Throughput | at most 28 cycles per symbol | 27.97 cycles (bench run test=workload) | signoff, function checks |
@@ -42,10 +44,12 @@ measurements. Timing is at the slow corner (1.08 V, 125 C) unless stated.
 | Starting utilization | 53% | 53.2% at floorplan | runs/taps16_placement.rst |
 | Outline | 3:2, notch W/4 x H/3 | 1683.84 x 1122.66 um, notch 420.96 x 374.22 um | runs/taps16_placement.rst |
 | Pin match, pin edges | chained east pins match west pins | passes (floorplan check) | make check-floorplan |
+| Gate-level simulation | every bench run on both netlists | 24 of 24 pass on the synthesized and tree-stage netlists | signoff --only gatesim -D stage=4_cts |
+| Clock crossings | listed schemes | 5 of 5 pass on the tree-stage netlist | signoff --only crossings -D stage=4_cts |
 | Coverage | 90% lines and branches | 99.4% lines, 97.9% branches | signoff, function checks |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (pending), control passes | signoff, function checks |
 | Static IR drop | 3% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| DRC, LVS | clean | @@DECKS@@ | |
 | Liberty models | within 50 ps or 5% | not built | |
 
 Figures come from commit 3de9a37 unless the run record names another.
