@@ -88,3 +88,11 @@ bound, so it can take a second cycle. The misses are listed in
 ``signoff/pending``. The exceptions check notes that the two multicycle paths
 of the memories need the project's proof, which the assertion in
 ``brx_sram`` gives in every bench run.
+
+A second run, ``signoff run signoff/glaze_brx.toml --only drc,lvs``, passed
+LVS (10 of 10 items) with the memories as the kit's black boxes. Its DRC
+ran the kit's main deck and the extra rules in groups. The main, well,
+front-end and back-end groups and five of the six extra groups finished
+with no marker, and the sixth extra group, which runs flat on one thread,
+had not finished after 35 minutes when the session ended. DRC therefore has
+no verdict yet.

@@ -49,7 +49,7 @@ measurements. Timing is at the slow corner (1.08 V, 125 C) unless stated.
 | Coverage | 90% lines and branches | 99.4% lines, 97.9% branches | signoff, function checks |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (pending), control passes | signoff, function checks |
 | Static IR drop | 3% per rail | not run | |
-| DRC, LVS | clean | @@DECKS@@ | |
+| DRC, LVS | clean | LVS passes (10 of 10). DRC: the main, well, front-end, back-end and five of six extra rule groups found no marker; one extra group had not finished, so DRC has no verdict yet | runs/first_route.rst |
 | Liberty models | within 50 ps or 5% | not built | |
 
 Figures come from commit 3de9a37 unless the run record names another.
