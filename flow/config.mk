@@ -108,6 +108,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supplies.tcl
 # The Liberty fanout limit of 8 binds the tree too.
 export CTS_CLUSTER_SIZE  = 8
 export CTS_BUF_DISTANCE  = 200
+# Leaf clusters at most 40 um across: three east chain flops on a long
+# cfg_clk leaf saw 175.7 ps of clock slew at the typical corner (limit 150).
+export CTS_CLUSTER_DIAMETER = 40
 
 # The memories come off the tree before it is built and join it 0.6 ns
 # early afterwards. Port budgets count from the built tree, so the SDC is
@@ -117,6 +120,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 
 export HOLD_SLACK_MARGIN = 0.10
+
+# Repair works on estimated wires, and detailed routing lengthens them: on
+# the first routed database, 17 pins were over the slow corner's slew limit
+# (3.19 ns against 2.51) and 7 outputs over their capacitance limit (389 fF
+# against 300). Repair aims 20% under both limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 
 # ------------------------------------------------------------------------------
 # Routing and fill

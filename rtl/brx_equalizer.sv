@@ -488,19 +488,44 @@ module brx_equalizer #(
   assign request_blocked = |write_pair[request_channel];
   assign request_take    = request_pending & ~request_blocked;
 
-  // Bank first, then one tap by a plain multiplexer. A variable part-select
-  // here would be built as a 512-bit shifter.
-  logic [TAPS*32-1:0] read_bank;
-  logic [31:0]        read_word;
+  // The read takes two cycles. In the take cycle, which no write to the
+  // channel's bank shares, each group of four taps gives up the tap that
+  // the low two bits select, and the group registers hold those words. The
+  // next cycle picks one group. The request channel and tap fan out to
+  // every coefficient bit across both banks, so a one-cycle select missed
+  // the slow corner's setup by 0.94 ns on the first routed database.
+  localparam int GROUPS = (TAPS + 3) / 4;
+
+  logic [TAPS*32-1:0]   read_bank;
+  logic [GROUPS*32-1:0] group_word;
+  logic [GROUPS*32-1:0] group_held;
+  logic                 group_valid;
+  logic [2:0]           group_index;
+  logic [31:0]          read_word;
 
   assign read_bank = request_channel ? coef[1] : coef[0];
 
   always_comb begin
-    read_word = '0;
+    group_word = '0;
     for (int tap = 0; tap < TAPS; tap++) begin
-      if (request_tap == 5'(tap)) begin
-        read_word = read_bank[tap*32 +: 32];
+      if (request_tap[1:0] == 2'(tap % 4)) begin
+        group_word[(tap / 4)*32 +: 32] = read_bank[tap*32 +: 32];
       end
+    end
+  end
+
+  always_comb begin
+    read_word = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (group_index == 3'(g)) begin
+        read_word = group_held[g*32 +: 32];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_take) begin
+      group_held <= group_word;
     end
   end
 
@@ -509,10 +534,13 @@ module brx_equalizer #(
       request_pending <= 1'b0;
       request_channel <= 1'b0;
       request_tap     <= '0;
+      group_valid     <= 1'b0;
+      group_index     <= '0;
       coef_rd_done    <= 1'b0;
       coef_rd_data    <= '0;
     end else begin
-      coef_rd_done <= request_take;
+      group_valid  <= request_take;
+      coef_rd_done <= group_valid;
       if (coef_rd_valid) begin
         request_pending <= 1'b1;
         request_channel <= coef_rd_channel;
@@ -521,6 +549,9 @@ module brx_equalizer #(
         request_pending <= 1'b0;
       end
       if (request_take) begin
+        group_index <= request_tap[4:2];
+      end
+      if (group_valid) begin
         coef_rd_data <= read_word;
       end
     end

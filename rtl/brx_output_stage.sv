@@ -185,19 +185,24 @@ module brx_output_stage (
       byte_cw_start <= 1'b0;
       byte_cw_end   <= 1'b0;
       output_half   <= 1'b0;
+      byte_timestamp <= 24'd0;
     end else if (load) begin
       byte_valid    <= 1'b1;
       {byte_erasure, byte_data} <= lane ? head.upper : head.lower;
       byte_cw_start <= head.first & ~lane;
       byte_cw_end   <= head.last & (lane | head.single);
       output_half   <= head.half;
+      byte_timestamp <= head.half ? half1_timestamp : half0_timestamp;
     end else if (byte_ready) begin
       byte_valid    <= 1'b0;
     end
   end
 
-  // The half keeps its timestamp until its last byte has left.
-  assign byte_timestamp  = output_half ? half1_timestamp : half0_timestamp;
+  // The timestamp is registered with the byte. A half is complete, and its
+  // timestamp written, before its first word is read, and it keeps that
+  // timestamp until its last byte has left. The port is then driven from a
+  // flop: through the half select, byte1_timestamp missed its output budget
+  // by 0.07 ns on the first routed database.
   assign half_free       = byte_valid & byte_ready & byte_cw_end;
   assign half_free_index = output_half;
 

@@ -109,6 +109,50 @@ for {set index 0} {$index < $rx_chains} {incr index} {
 # cfg_clk chain 7
 stitch_chain $block 7 [settle_end [scan_flops $block cfg_clk $band]] $scan_enable
 
+# Port buffers
+# The flow buffers the ports before this script runs, when the scan inputs
+# have no load and the scan outputs are tied, so each scan port gets its
+# buffer here, placed inside the core at the pin. Detailed placement
+# legalizes it.
+proc port_buffer {block name direction} {
+  set port [$block findBTerm $name]
+  set inner [$port getNet]
+  if {$inner eq "NULL"} {
+    error "$name has no net"
+  }
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  if {$master eq "NULL"} {
+    error "no sg13g2_buf_2"
+  }
+  set base [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block $master "${base}_port_buffer"]
+  set outer [odb::dbNet_create $block "${base}_port"]
+  $port disconnect
+  $port connect $outer
+  if {$direction eq "input"} {
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm X] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $outer
+  }
+  # inside the core, level with the pin
+  set core [$block getCoreArea]
+  set pin [lindex [$port getBPins] 0]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+for {set index 0} {$index < 8} {incr index} {
+  port_buffer $block "scan_in\[$index\]" input
+  port_buffer $block "scan_out\[$index\]" output
+}
+
 # Flops on no chain
 set loose {}
 foreach inst [$block getInsts] {
