@@ -14,6 +14,7 @@ all: ci
 -include tb/bench.mk
 -include tb/scan.mk
 -include flow/flow.mk
+-include flow/views.mk
 
 # ----------------------------------------------------------------------------
 # Test cases
