@@ -20,7 +20,7 @@ FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/glaze_brx/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/glaze_brx/$(FLOW_VARIANT)
 FLOW_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/glaze_brx/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts floorplan-again place-again route finish final-views gds
+.PHONY: synth floorplan place cts grt floorplan-again place-again route finish final-views gds
 .PHONY: cts-trial place-report cts-report ci-place check-floorplan check-floorplan-bad
 
 # Each stage starts from the database that the stage before it saved, and
@@ -36,6 +36,10 @@ place:
 
 cts:
 	$(ORFS) cts
+
+# Global route alone, to judge a run before detailed routing
+grt:
+	$(ORFS) grt
 
 route:
 	$(ORFS) route

@@ -126,16 +126,25 @@ proc port_buffer {block name direction} {
   }
   set base [string map {[ _ ] {}} $name]
   set buffer [odb::dbInst_create $block $master "${base}_port_buffer"]
-  set outer [odb::dbNet_create $block "${base}_port"]
-  $port disconnect
-  $port connect $outer
+
+  # An input keeps its net, whose name is the port's, and the loads move
+  # behind the buffer. An output moves to a net of its own.
   if {$direction eq "input"} {
-    [$buffer findITerm A] connect $outer
-    [$buffer findITerm X] connect $inner
+    set loads [odb::dbNet_create $block "${base}_loads"]
+    foreach iterm [$inner getITerms] {
+      $iterm disconnect
+      $iterm connect $loads
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $loads
   } else {
+    set outer [odb::dbNet_create $block "${base}_port"]
+    $port disconnect
+    $port connect $outer
     [$buffer findITerm A] connect $inner
     [$buffer findITerm X] connect $outer
   }
+
   # inside the core, level with the pin
   set core [$block getCoreArea]
   set pin [lindex [$port getBPins] 0]
