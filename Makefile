@@ -15,6 +15,7 @@ all: ci
 -include tb/scan.mk
 -include flow/flow.mk
 -include flow/views.mk
+-include flow/eco.mk
 
 # ----------------------------------------------------------------------------
 # Test cases

@@ -1,0 +1,272 @@
+# ==============================================================================
+# eco.tcl
+# Post-route repair, reroute and fill
+# ==============================================================================
+
+set results $::env(RESULTS_DIR)
+set step    $::env(ECO_STEP)
+
+# ------------------------------------------------------------------------------
+# Shared procedures
+# ------------------------------------------------------------------------------
+
+proc eco_load {odb} {
+  read_db $odb
+
+  define_corners slow fast
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+  set_dont_use $::env(DONT_USE_CELLS)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # The SDC times port budgets from the built tree only when this is set.
+  set ::clock_tree_built 1
+  read_sdc $::env(CONSTRAINTS_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# Cut resistances and the 12% capacitance spread between corners follow the
+# sign-off extraction. The cut values are put back afterwards so that they
+# do not reach the saved database.
+proc eco_extract {spef} {
+  set tech [ord::get_db_tech]
+  set cuts {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+  set saved {}
+  dict for {name ohms} $cuts {
+    set layer [$tech findLayer $name]
+    dict set saved $name [$layer getResistance]
+    $layer setResistance $ohms
+  }
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef.raw
+
+  dict for {name ohms} $saved {
+    [$tech findLayer $name] setResistance $ohms
+  }
+
+  set channel [open $spef.raw r]
+  set text [read $channel]
+  close $channel
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled] != 1} {
+      error "no capacitance unit line in $spef.raw"
+    }
+    set channel [open $spef.$corner w]
+    puts -nonewline $channel $scaled
+    close $channel
+    read_spef -corner $corner $spef.$corner
+  }
+}
+
+proc eco_figures {label} {
+  set setup_wns [sta::worst_slack -corner slow -max]
+  set setup_tns [sta::total_negative_slack -corner slow -max]
+  set hold_wns  [sta::worst_slack -corner fast -min]
+  set slew      [sta::max_slew_violation_count]
+  set cap       [sta::max_capacitance_violation_count]
+  puts [format "ECO %-7s setup WNS %7.3f ns  TNS %9.3f ns  hold WNS %7.3f ns  slew %4d  cap %4d" \
+    $label $setup_wns $setup_tns $hold_wns $slew $cap]
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  report_checks -path_delay max -scenes slow -group_path_count 3 -format end -digits 3
+  report_checks -path_delay min -scenes fast -group_path_count 3 -format end -digits 3
+}
+
+proc eco_elapsed {label start} {
+  puts [format "ECO time %-22s %6.1f min" $label [expr {([clock seconds] - $start) / 60.0}]]
+}
+
+# ==============================================================================
+# Extraction before repair
+# ==============================================================================
+
+# Extraction reorders every wire of the session's database, and the router
+# then misreads them (DRT-1010 on wires that are not there, and shorts
+# everywhere). The repair therefore reads these files in a session of its
+# own.
+if {$step eq "before"} {
+  set start [clock seconds]
+  eco_load $::env(ECO_ODB)
+  eco_extract $results/6_eco_before.spef
+  eco_figures before
+  eco_elapsed "load and extract" $start
+  exit
+}
+
+# ==============================================================================
+# Repair
+# ==============================================================================
+
+if {$step eq "repair"} {
+  eco_load $::env(ECO_ODB)
+  set block [ord::get_db_block]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results/6_eco_before.spef.$corner
+  }
+
+  # Snapshot of cells and connections
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set connections {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set connections [$net getName] [lsort $pins]
+  }
+
+  remove_fillers
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+
+  set start [clock seconds]
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  eco_elapsed "repair_design" $start
+
+  set start [clock seconds]
+  repair_timing -setup -repair_tns 100 -verbose
+  eco_elapsed "repair_timing -setup" $start
+
+  set start [clock seconds]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  eco_elapsed "repair_timing -hold" $start
+
+  # Legalize new and resized cells only
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} {
+      continue
+    }
+    if {[lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "ECO cells locked for legalization: [llength $locked]"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets whose pins changed or moved
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq \
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    set name [$net getName]
+    if {![dict exists $connections $name] || [dict get $connections $name] ne [lsort $pins]} {
+      dict set touched $name 1
+    }
+  }
+  set destroyed 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "ECO nets touched: [dict size $touched], wires destroyed: $destroyed"
+
+  set start [clock seconds]
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+  eco_elapsed "global_route -end_incremental" $start
+
+  write_db $results/6_eco_1_repair.odb
+  exit
+}
+
+# ==============================================================================
+# Detailed route
+# ==============================================================================
+
+if {$step eq "route"} {
+  read_db $results/6_eco_1_repair.odb
+  source $::env(FASTROUTE_TCL)
+
+  set start [clock seconds]
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
+    -droute_end_iter 64 -verbose 1
+  eco_elapsed "detailed_route" $start
+
+  # Antenna repair
+  # Rerouted long nets can break the antenna rule again, so each round of
+  # diodes is followed by another detailed route, two rounds at most.
+  set rounds 0
+  while {[check_antennas] > 0 && $rounds < 2} {
+    set start [clock seconds]
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
+      -droute_end_iter 64 -verbose 1
+    incr rounds
+    eco_elapsed "antenna round $rounds" $start
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+  set markers 0
+  set channel [open $::env(REPORTS_DIR)/6_eco_route_drc.rpt r]
+  foreach line [split [read $channel] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $channel
+  puts "ECO router violations: $markers"
+
+  write_db $results/6_eco_2_route.odb
+  exit
+}
+
+# ==============================================================================
+# Fill and final timing
+# ==============================================================================
+
+if {$step eq "fill"} {
+  set start [clock seconds]
+  eco_load $results/6_eco_2_route.odb
+
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+
+  write_db $results/6_1_fill.odb
+  write_sdc -no_timestamp $results/6_1_fill.sdc
+
+  eco_extract $results/6_eco_after.spef
+  eco_figures after
+  eco_elapsed "fill and extract" $start
+  exit
+}
+
+error "ECO_STEP must be before, repair, route or fill, not '$step'"
