@@ -42,8 +42,10 @@ picture:
 check-function:
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
 
+# From a clean checkout: the flow to GDS, the ECO, the hand-off views, the
+# whole sign-off run and the project's own checks
 signoff:
-	signoff run $(CONFIG) -j $(JOBS)
+	JOBS=$(JOBS) bash scripts/signoff.sh
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -7,14 +7,27 @@ include = "signoff/glaze_brx.limits.toml"
 design  = "design.json"
 patience = 4
 
-# stage = "4_cts" judges an earlier database with -D, while working
+# The final layout is the routed ECO's. -D variant=base -D stage=4_cts
+# judges an earlier database of the main flow while working.
 [vars]
-stage = "6_final"
+variant = "eco"
+stage   = "6_final"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/glaze_brx/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/glaze_brx/base/$stage.odb"
-gds   = "build/flow/results/ihp-sg13g2/glaze_brx/base/6_final.gds"
+odb   = "build/flow/results/ihp-sg13g2/glaze_brx/$variant/$stage.odb"
+gds   = "build/flow/results/ihp-sg13g2/glaze_brx/$variant/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# The post-route ECO only sizes cells, adds or removes buffers and reroutes
+# the nets that it touched, on the main flow's routed database.
+[frozen]
+start  = "build/flow/results/ihp-sg13g2/glaze_brx/base/6_final.odb"
+keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "post-route ECO of timing and electrical repair"
 
 # ----------------------------------------------------------------------------
 # Modes
