@@ -121,6 +121,11 @@ export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 
 export HOLD_SLACK_MARGIN = 0.10
 
+# Detailed routing and extraction lengthened the equalizer's select fanout
+# paths by about 0.5 ns against the global route's estimate on the second
+# routed database, so setup is repaired to 0.3 ns of slack.
+export SETUP_SLACK_MARGIN = 0.3
+
 # Repair works on estimated wires, and detailed routing lengthens them: on
 # the first routed database, 17 pins were over the slow corner's slew limit
 # (3.19 ns against 2.51) and 7 outputs over their capacitance limit (389 fF

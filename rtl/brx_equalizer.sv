@@ -490,26 +490,28 @@ module brx_equalizer #(
 
   // The read takes two cycles. In the take cycle, which no write to the
   // channel's bank shares, each group of four taps gives up the tap that
-  // the low two bits select, and the group registers hold those words. The
-  // next cycle picks one group. The request channel and tap fan out to
-  // every coefficient bit across both banks, so a one-cycle select missed
-  // the slow corner's setup by 0.94 ns on the first routed database.
+  // the channel and the low two tap bits select, and the group registers
+  // hold those words. The next cycle picks one group. The selects fan out
+  // to every coefficient bit of both banks, so they are decoded into a
+  // one-hot register when the request arrives: a one-cycle select missed
+  // setup by 0.94 ns at the slow corner on the first routed database, and
+  // the encoded two-cycle select by 0.51 ns on the second.
   localparam int GROUPS = (TAPS + 3) / 4;
 
-  logic [TAPS*32-1:0]   read_bank;
+  logic [7:0]           request_select;
   logic [GROUPS*32-1:0] group_word;
   logic [GROUPS*32-1:0] group_held;
   logic                 group_valid;
   logic [2:0]           group_index;
   logic [31:0]          read_word;
 
-  assign read_bank = request_channel ? coef[1] : coef[0];
-
   always_comb begin
     group_word = '0;
-    for (int tap = 0; tap < TAPS; tap++) begin
-      if (request_tap[1:0] == 2'(tap % 4)) begin
-        group_word[(tap / 4)*32 +: 32] = read_bank[tap*32 +: 32];
+    for (int c = 0; c < 2; c++) begin
+      for (int tap = 0; tap < TAPS; tap++) begin
+        if (request_select[c*4 + tap % 4]) begin
+          group_word[(tap / 4)*32 +: 32] = group_word[(tap / 4)*32 +: 32] | coef[c][tap];
+        end
       end
     end
   end
@@ -534,6 +536,7 @@ module brx_equalizer #(
       request_pending <= 1'b0;
       request_channel <= 1'b0;
       request_tap     <= '0;
+      request_select  <= '0;
       group_valid     <= 1'b0;
       group_index     <= '0;
       coef_rd_done    <= 1'b0;
@@ -545,6 +548,7 @@ module brx_equalizer #(
         request_pending <= 1'b1;
         request_channel <= coef_rd_channel;
         request_tap     <= coef_rd_tap;
+        request_select  <= 8'(1) << {coef_rd_channel, coef_rd_tap[1:0]};
       end else if (request_take) begin
         request_pending <= 1'b0;
       end

@@ -45,7 +45,7 @@ puts "Rebuffer chain cells removed: [llength $chained]"
 if {[llength $chained] > 0} {
   remove_buffers {*}$chained
   estimate_parasitics -placement
-  repair_timing -setup -skip_buffering -repair_tns 100
+  repair_timing -setup -skip_buffering -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 }
 
