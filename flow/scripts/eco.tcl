@@ -134,6 +134,35 @@ if {$step eq "repair"} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
   eco_elapsed "repair_design" $start
 
+  # Memory outputs over their limits
+  # repair_design leaves a net that a memory drives as it is, so each memory
+  # output still over its capacitance or slew limit gets a buffer at the pin.
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_slew -violators
+  set violators [sta::redirect_string_end]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffered {}
+  foreach line [split $violators \n] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name pin]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getIoType] ne "OUTPUT" || [lsearch -exact $buffered $name/$pin] >= 0} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set index [llength $buffered]
+    insert_buffer -buffer_cell sg13g2_buf_4 -buffer_name eco_memory_buffer_$index \
+      -net_name eco_memory_net_$index -net [sta::find_net [[$iterm getNet] getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    lappend buffered $name/$pin
+  }
+  puts "ECO memory outputs buffered: [llength $buffered] $buffered"
+
   set start [clock seconds]
   repair_timing -setup -repair_tns 100 -verbose
   eco_elapsed "repair_timing -setup" $start
