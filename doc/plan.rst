@@ -377,3 +377,27 @@ ahead of the wrappers' flops, because the memories' input hold is 0.33 to
 flop arrivals of 1.616 to 1.896 ns at the slow corner, within the 2.7 ns
 cap, and a memory lead of 0.53 to 0.58 ns (run record "Placement of the
 TAPS = 16 netlist").
+
+8 RTL Freeze
+============
+
+The RTL is frozen at commit 62449ff. Its last changes came from the routed
+databases of netlists 3de9a37 and 3e263c9. The coefficient readback became
+a two-cycle read with a one-hot select register, because its one-cycle
+select missed setup by 0.944 ns and its encoded two-cycle select by
+0.508 ns at the slow corner. The byte timestamp is registered with the byte,
+because its output path missed its budget by 0.072 ns. Line and branch
+coverage (99.4% and 97.9%) is checked on every landing. A later RTL change
+must cite a failing test, a review finding or a sign-off report.
+
+The outline at 53% utilization of the L-shaped core is given in the
+following table.
+
+==================================  ======================
+Figure                              Value
+==================================  ======================
+Die, W x H                          1683.84 x 1122.66 um
+Notch (south-east, outside)         420.96 x 374.22 um
+Die area of the L                   1,732,848 um2
+Core area of the L                  1,711,554 um2
+==================================  ======================

@@ -12,6 +12,8 @@ router.
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
 Netlist         Stage   WNS (ns)  TNS (ns)     Hold    Overflow  DRC  Area (um2)     Record
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
+3e263c9         eco     -0.535    -11.44       +0.039  0         0    n/a            second_route.rst
+3e263c9         route   -0.508    -20.17       +0.041  0         0    1,104,773      second_route.rst
 3de9a37         check   n/a       n/a          n/a     n/a       n/a  n/a            scan_shift_check.rst
 3de9a37         route   -0.944    -12.97       +0.033  0         0    1,073,890      first_route.rst
 3de9a37         place   -3.246    -634         n/a     n/a       n/a  969,756        closing_placement.rst

@@ -13,46 +13,72 @@ the symbols and the bytes.
 
 ![Routed glaze_brx](doc/images/glaze_brx_6_final.png)
 
-The picture shows the routed and filled database of netlist 3de9a37: the
+The picture shows the routed and filled database of netlist 3e263c9: the
 L-shaped die with the notch outside it, the symbol memory strip on the
 south edge, the byte memory strip on the north edge, and the Metal5 and
 TopMetal1 straps (make picture PICTURE_STAGE=6_final).
 
 ## Status
 
-The macro is **not signed off**. The specification, reference model, RTL,
-testbench, constraints and the flow to a routed GDS are in place. A first
-routed database of netlist 3de9a37 was judged by `signoff` for timing,
-routing and antennas; power, IR drop, equivalence, the hand-off views and
-a whole sign-off run are still open. Open items stand in `signoff/pending`.
+The macro is **not signed off**. The RTL is frozen at commit 62449ff, with
+the outline given in section 8 of the specification (1683.84 x 1122.66 um,
+a 420.96 x 374.22 um notch, 1,732,848 um2 of die).
+
+The latest whole sign-off run (`signoff run signoff/glaze_brx.toml
+--record`, 26 checks passed) judged the post-route ECO database of netlist
+3e263c9, one RTL change before the freeze. It failed on setup (-0.535 ns
+in the equalizer's select fanout paths) and on one memory output's load
+(65.4 fF against 64 fF), and mutants stay open at 25 of 30. Each miss
+stands in `signoff/pending` with its figure and cause. The freeze commit
+removes the worst readback path in the RTL and repairs setup with 0.3 ns of
+margin; its layout had not been judged by a whole run when these figures
+were written.
 
 ## Targets and results
 
 The following table compares the specification's targets with the latest
-measurements. Timing is at the slow corner (1.08 V, 125 C) unless stated.
+measurements, all on the ECO database of netlist 3e263c9 unless stated.
+Timing is at the slow corner (1.08 V, 125 C) with sign-off's extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| rx_clk setup | 6.975 ns, 0.21 ns uncertainty, 5% OCV | -0.944 ns routed (sign-off extraction, 72 endpoints in the coefficient readback); -0.067 ns after the tree stage with placement parasitics | runs/first_route.rst, runs/closing_placement.rst |
-| Hold | 0.05 ns uncertainty, every corner | +0.033 ns worst, routed | runs/first_route.rst |
-| Routing and antennas | clean | 0 router markers, 0 antenna violations, global overflow 0 | runs/first_route.rst |
-| Slew, capacitance, port buffers | Liberty and SDC limits | 17 slew and 7 capacitance misses, 9 scan ports unbuffered (pending) | runs/first_route.rst |
-| rx_clk insertion delay | at most 2.7 ns | 1.995 ns, latest flop (passes make check-insertion) | runs/closing_placement.rst |
-| Scan | 8 chains, full scan | 8 chains of 836 to 208 flops shift correctly (make scan-sim) | runs/scan_shift_check.rst |
-| Throughput | at most 28 cycles per symbol | 27.97 cycles (bench run test=workload) | signoff, function checks |
-| Size | about 30,000 cells | 41,159 cells at TAPS = 16 (buffers and ties aside) | runs/closing_placement.rst |
-| Starting utilization | 53% | 53.2% at floorplan | runs/taps16_placement.rst |
-| Outline | 3:2, notch W/4 x H/3 | 1683.84 x 1122.66 um, notch 420.96 x 374.22 um | runs/taps16_placement.rst |
-| Pin match, pin edges | chained east pins match west pins | passes (floorplan check) | make check-floorplan |
-| Gate-level simulation | every bench run on both netlists | 24 of 24 pass on the synthesized and tree-stage netlists | signoff --only gatesim -D stage=4_cts |
-| Clock crossings | listed schemes | 5 of 5 pass on the tree-stage netlist | signoff --only crossings -D stage=4_cts |
-| Coverage | 90% lines and branches | 99.4% lines, 97.9% branches | signoff, function checks |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (pending), control passes | signoff, function checks |
-| Static IR drop | 3% per rail | not run | |
-| DRC, LVS | clean | LVS passes (10 of 10). DRC: the main, well, front-end, back-end and five of six extra rule groups found no marker; one extra group had not finished, so DRC has no verdict yet | runs/first_route.rst |
-| Liberty models | within 50 ps or 5% | not built | |
+| rx_clk setup | 6.975 ns, 0.21 ns uncertainty, 5% OCV | -0.535 ns after the ECO (45 endpoints, TNS -11.44 ns), -0.508 ns before it (pending) | runs/second_route.rst |
+| Hold | 0.05 ns uncertainty, every corner | +0.039 ns worst (fast corner) | runs/second_route.rst |
+| Routing and antennas | clean | 0 router markers, 0 antenna violations, global overflow 0 | runs/second_route.rst |
+| Slew, capacitance, port buffers | Liberty and SDC limits | slew and port buffers pass; one memory output at 65.4 fF against 64 fF (pending) | runs/second_route.rst |
+| Clock pin slew | 150 ps at typical | 113.5 ps | signoff, whole run |
+| rx_clk insertion delay | at most 2.7 ns | 2.016 ns latest flop, 1.867 ns mean, memories 1.319 to 1.381 ns (with the 5% late derate) | make check-insertion |
+| Scan | 8 chains, full scan | 8 chains of 862 to 208 flops (6,237 scan flops) shift correctly | make scan-sim |
+| Throughput | at most 28 cycles per symbol | 27.97 cycles (bench run test=workload) | signoff, whole run |
+| Size | about 30,000 cells | 41,809 cells (buffers and ties aside), 53,232 in the synthesized netlist | signoff, whole run |
+| Utilization | 53% at the start | 53.4% at the start, 58.0% placed | make check-floorplan |
+| Outline | 3:2, notch W/4 x H/3 | 1683.84 x 1122.66 um, notch 420.96 x 374.22 um | doc/plan.rst, section 8 |
+| Pin match, pin edges | chained east pins match west pins | passes | make check-floorplan |
+| Gate-level simulation | every bench run on both netlists | 24 of 24 on the synthesized and final netlists | signoff, whole run |
+| Equivalence, RTL match | every register and output | equiv and rtl pass (6,237 and 6,258 registers) | signoff, whole run |
+| Clock crossings | listed schemes | 5 of 5 pass on the final netlist | signoff, whole run |
+| Coverage | 90% lines and branches | 99.4% lines, 97.9% branches | signoff, whole run |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (pending), control passes | signoff, whole run |
+| Power | none set | 57.67 mW at typical on test=workload (27.8 mW clock) | signoff, whole run |
+| Static IR drop | 3% per rail | 0.091% VDD, 0.084% VSS | signoff, whole run |
+| DRC, LVS | clean | DRC passes (862 KLayout rules, no marker), LVS passes | signoff, whole run |
+| ECO scope | sizes, buffers, rerouting | frozen passes (ports, logic, clock tree, pins, outline) | signoff, whole run |
+| Liberty models | within 50 ps or 5% | 1,086 arcs a corner, worst 6.2 ps (slow), 5.7 ps (typical), 5.9 ps (fast) | make check-models |
+| Abstract | notch outside the macro | OVERLAP covers the L (1,732,848 um2), nothing in the notch, 366 signal pins | make check-abstract |
 
-Figures come from commit 3de9a37 unless the run record names another.
+## Views
+
+`make views` writes the hand-off views to `build/views/` from the final
+database: `glaze_brx.gds`, the LEF abstract `glaze_brx.lef` (OVERLAP
+shapes cover the L, so the notch lies outside the macro), the netlist
+`glaze_brx.v` without fill, SPEF at the slow, typical and fast corners,
+the SDC of each mode, a Liberty model per corner written in a session with
+that corner alone, and `glaze_brx_insertion.txt` with the measured clock
+arrivals at each corner. The SPEF comes from one OpenRCX extraction with
+the kit's nominal rules, scaled by 1.12 and 0.88 in capacitance for the
+slow and fast corners. A model holds one clock-to-output per edge, its
+latest, so hold at the chip level read from it is optimistic by up to the
+spread of the macro's output arrivals.
 
 ## Tools
 
@@ -73,18 +99,26 @@ floorplan check.
 | Command | What it does |
 |---|---|
 | `make ci` | The landing checks |
+| `make signoff` | From a clean checkout: flow to GDS, ECO, views, the whole sign-off run and the project's checks with their bad cases (hours) |
 | `make bench` | The twelve testbench runs in Verilator |
 | `make row-bench` | Three chained instances, register chain and resets |
 | `make fourstate` | Icarus run in which no control output may be unknown after reset |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
-| `make synth`, `floorplan`, `place`, `cts` | Flow stages, each from the saved database of the one before |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `gds` | Flow stages, each from the saved database of the one before |
+| `make eco` | Post-route repair, reroute, fill and GDS as the `eco` variant |
+| `make views` | The hand-off views |
+| `make check-models`, `check-abstract` | Models against the macro's own timing, and the abstract against the database |
 | `make cts-trial` | Trial clock tree with insertion delay and memory hold |
 | `make place-report`, `cts-report` | Cells, area, slack and the worst paths of a stage |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
 | `make scan-sim` | Shift simulation through all eight scan chains of a stage's netlist |
 | `make check-insertion` | rx_clk insertion delay against the 2.7 ns cap |
 | `make picture` | The layout picture above |
-| `make signoff` | The whole sign-off run |
+
+Each project check has a target with a bad input that must fail
+(`scan-sim-bad`, `check-insertion-bad`, `check-floorplan-bad`,
+`check-models-bad`, `check-abstract-bad`, and the second case of
+`fourstate`).
 
 ## Contents
 
@@ -93,8 +127,8 @@ floorplan check.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Testbench and row testbench |
 | `model/` | Reference model and the generator of `tests/cases/` |
-| `flow/` | Flow settings, constraints by mode, and the flow's Tcl hooks |
+| `flow/` | Flow settings, constraints by mode, the flow's Tcl hooks, the ECO stage and the hand-off views |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
-| `scripts/` | CI script, floorplan check, four-state check, scan shift simulation, insertion check |
+| `scripts/` | CI and sign-off scripts, floorplan check, four-state check, scan shift simulation, insertion check |
 | `doc/` | Specification, interface, design review |
 | `runs/` | Table of runs and the record of each run that decided something |
