@@ -499,18 +499,21 @@ module brx_equalizer #(
   localparam int GROUPS = (TAPS + 3) / 4;
 
   logic [7:0]           request_select;
+  logic [2*TAPS*32-1:0] coef_word;
   logic [GROUPS*32-1:0] group_word;
   logic [GROUPS*32-1:0] group_held;
   logic                 group_valid;
   logic [2:0]           group_index;
   logic [31:0]          read_word;
 
+  assign coef_word = coef;
+
   always_comb begin
     group_word = '0;
     for (int c = 0; c < 2; c++) begin
       for (int tap = 0; tap < TAPS; tap++) begin
         if (request_select[c*4 + tap % 4]) begin
-          group_word[(tap / 4)*32 +: 32] = group_word[(tap / 4)*32 +: 32] | coef[c][tap];
+          group_word[(tap / 4)*32 +: 32] = group_word[(tap / 4)*32 +: 32] | coef_word[(c*TAPS + tap)*32 +: 32];
         end
       end
     end
