@@ -381,14 +381,15 @@ TAPS = 16 netlist").
 8 RTL Freeze
 ============
 
-The RTL is frozen at commit 62449ff. Its last changes came from the routed
+The RTL is frozen at commit 48251ee. Its last changes came from the routed
 databases of netlists 3de9a37 and 3e263c9. The coefficient readback became
 a two-cycle read with a one-hot select register, because its one-cycle
 select missed setup by 0.944 ns and its encoded two-cycle select by
 0.508 ns at the slow corner. The byte timestamp is registered with the byte,
-because its output path missed its budget by 0.072 ns. Line and branch
-coverage (99.4% and 97.9%) is checked on every landing. A later RTL change
-must cite a failing test, a review finding or a sign-off report.
+because its output path missed its budget by 0.072 ns. The last commit
+only rewrote the select's indexing for Icarus, with the same logic. Line
+and branch coverage (99.4% and 97.9%) is checked on every landing. A later
+RTL change must cite a failing test, a review finding or a sign-off report.
 
 The outline at 53% utilization of the L-shaped core is given in the
 following table.

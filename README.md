@@ -20,7 +20,7 @@ TopMetal1 straps (make picture PICTURE_STAGE=6_final).
 
 ## Status
 
-The macro is **not signed off**. The RTL is frozen at commit 62449ff, with
+The macro is **not signed off**. The RTL is frozen at commit 48251ee, with
 the outline given in section 8 of the specification (1683.84 x 1122.66 um,
 a 420.96 x 374.22 um notch, 1,732,848 um2 of die).
 
