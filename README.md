@@ -13,10 +13,10 @@ the symbols and the bytes.
 
 ![Routed glaze_brx](doc/images/glaze_brx_6_final.png)
 
-The picture shows the routed and filled database of netlist 3e263c9: the
-L-shaped die with the notch outside it, the symbol memory strip on the
-south edge, the byte memory strip on the north edge, and the Metal5 and
-TopMetal1 straps (make picture PICTURE_STAGE=6_final).
+The picture shows the routed, filled and ECO-repaired database of netlist
+62449ff: the L-shaped die with the notch outside it, the symbol memory
+strip on the south edge, the byte memory strip on the north edge, and the
+Metal5 and TopMetal1 straps.
 
 ## Status
 
@@ -24,46 +24,47 @@ The macro is **not signed off**. The RTL is frozen at commit 48251ee, with
 the outline given in section 8 of the specification (1683.84 x 1122.66 um,
 a 420.96 x 374.22 um notch, 1,732,848 um2 of die).
 
-The latest whole sign-off run (`signoff run signoff/glaze_brx.toml
---record`, 26 checks passed) judged the post-route ECO database of netlist
-3e263c9, one RTL change before the freeze. It failed on setup (-0.535 ns
-in the equalizer's select fanout paths) and on one memory output's load
-(65.4 fF against 64 fF), and mutants stay open at 25 of 30. Each miss
-stands in `signoff/pending` with its figure and cause. The freeze commit
-removes the worst readback path in the RTL and repairs setup with 0.3 ns of
-margin; its layout had not been judged by a whole run when these figures
-were written.
+The whole sign-off run on the ECO database of the frozen netlist (62449ff,
+whose RTL differs from the freeze commit only in how one select is
+written) misses setup at the slow corner by 0.713 ns in the equalizer's
+select fanout, and mutants stay at 25 of 30. Three routed netlists have
+missed this setup target, and the best figure (-0.508 ns, netlist 3e263c9)
+is in `signoff/pending` with the cause. Every other check of that run that
+had finished when these figures were written passed, as did the project's
+own checks.
 
 ## Targets and results
 
 The following table compares the specification's targets with the latest
-measurements, all on the ECO database of netlist 3e263c9 unless stated.
+measurements, all on the ECO database of netlist 62449ff unless stated.
 Timing is at the slow corner (1.08 V, 125 C) with sign-off's extraction.
+"Whole run" is `signoff run signoff/glaze_brx.toml --record` on that
+database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| rx_clk setup | 6.975 ns, 0.21 ns uncertainty, 5% OCV | -0.535 ns after the ECO (45 endpoints, TNS -11.44 ns), -0.508 ns before it (pending) | runs/second_route.rst |
-| Hold | 0.05 ns uncertainty, every corner | +0.039 ns worst (fast corner) | runs/second_route.rst |
-| Routing and antennas | clean | 0 router markers, 0 antenna violations, global overflow 0 | runs/second_route.rst |
-| Slew, capacitance, port buffers | Liberty and SDC limits | slew and port buffers pass; one memory output at 65.4 fF against 64 fF (pending) | runs/second_route.rst |
-| Clock pin slew | 150 ps at typical | 113.5 ps | signoff, whole run |
-| rx_clk insertion delay | at most 2.7 ns | 2.016 ns latest flop, 1.867 ns mean, memories 1.319 to 1.381 ns (with the 5% late derate) | make check-insertion |
-| Scan | 8 chains, full scan | 8 chains of 862 to 208 flops (6,237 scan flops) shift correctly | make scan-sim |
-| Throughput | at most 28 cycles per symbol | 27.97 cycles (bench run test=workload) | signoff, whole run |
-| Size | about 30,000 cells | 41,809 cells (buffers and ties aside), 53,232 in the synthesized netlist | signoff, whole run |
+| rx_clk setup | 6.975 ns, 0.21 ns uncertainty, 5% OCV | -0.713 ns (28 endpoints, TNS -7.28 ns), -0.689 ns before the ECO; best of three netlists -0.508 ns (3e263c9) (pending) | runs/third_route.rst |
+| Hold | 0.05 ns uncertainty, every corner | met; +0.069 ns worst in the ECO's own extraction | runs/third_route.rst |
+| Routing and antennas | clean | 0 router markers, 0 antenna violations, global overflow 0 | whole run |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass (27 slew and 2 memory-output misses before the ECO) | whole run |
+| Clock pin slew, port skew | 150 ps at typical | pass | whole run |
+| rx_clk insertion delay | at most 2.7 ns | 2.014 ns latest flop, 1.831 ns mean, memories 1.279 to 1.397 ns (with the 5% late derate) | make check-insertion |
+| Scan | 8 chains, full scan | 8 chains of 863 to 208 flops (6,243 scan flops) shift correctly | make scan-sim |
+| Throughput | at most 28 cycles per symbol | 27.97 cycles (bench run test=workload) | whole run |
+| Size | about 30,000 cells | 41,809 cells (buffers and ties aside) on netlist 3e263c9; this run's figure was not yet reported | whole run |
 | Utilization | 53% at the start | 53.4% at the start, 58.0% placed | make check-floorplan |
 | Outline | 3:2, notch W/4 x H/3 | 1683.84 x 1122.66 um, notch 420.96 x 374.22 um | doc/plan.rst, section 8 |
 | Pin match, pin edges | chained east pins match west pins | passes | make check-floorplan |
-| Gate-level simulation | every bench run on both netlists | 24 of 24 on the synthesized and final netlists | signoff, whole run |
-| Equivalence, RTL match | every register and output | equiv and rtl pass (6,237 and 6,258 registers) | signoff, whole run |
-| Clock crossings | listed schemes | 5 of 5 pass on the final netlist | signoff, whole run |
-| Coverage | 90% lines and branches | 99.4% lines, 97.9% branches | signoff, whole run |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (pending), control passes | signoff, whole run |
-| Power | none set | 57.67 mW at typical on test=workload (27.8 mW clock) | signoff, whole run |
-| Static IR drop | 3% per rail | 0.091% VDD, 0.084% VSS | signoff, whole run |
-| DRC, LVS | clean | DRC passes (862 KLayout rules, no marker), LVS passes | signoff, whole run |
-| ECO scope | sizes, buffers, rerouting | frozen passes (ports, logic, clock tree, pins, outline) | signoff, whole run |
-| Liberty models | within 50 ps or 5% | 1,086 arcs a corner, worst 6.2 ps (slow), 5.7 ps (typical), 5.9 ps (fast) | make check-models |
+| Gate-level simulation | every bench run on both netlists | 24 of 24 | whole run |
+| Equivalence, RTL match | every register and output | equiv and rtl pass (every register and output proved) | whole run |
+| Clock crossings | listed schemes | 5 of 5 pass on the final netlist | whole run |
+| Coverage | 90% lines and branches | 99.4% lines, 97.9% branches (netlist 3e263c9 whole run); this run passed coverage | whole run |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (pending), control passes | whole run |
+| Power | none set | 57.67 mW at typical on test=workload on netlist 3e263c9; this run passed power | whole run |
+| Static IR drop | 3% per rail | 0.08% VDD, 0.10% VSS (the ir check's own logs of this run) | whole run |
+| DRC, LVS | clean | LVS passes; DRC had not finished when these figures were written (it passed on netlist 3e263c9) | whole run |
+| ECO scope | sizes, buffers, rerouting | frozen passes (ports, logic, clock tree, pins, outline) | whole run |
+| Liberty models | within 50 ps or 5% | 1,086 arcs a corner, worst 5.5 ps (slow), 5.2 ps (typical), 4.8 ps (fast) | make check-models |
 | Abstract | notch outside the macro | OVERLAP covers the L (1,732,848 um2), nothing in the notch, 366 signal pins | make check-abstract |
 
 ## Views
