@@ -110,3 +110,16 @@ cases of all four checks failed as they must: a model with one output 200
 ps late (MODELS FAIL on exactly its two arcs), an obstruction moved into
 the notch (ABSTRACT FAIL), a chain with one flop bypassed (SCAN FAIL) and a
 cap of 1.0 ns (INSERTION FAIL).
+
+7 Whole sign-off run on the ECO database
+========================================
+
+``signoff run signoff/glaze_brx.toml -j 8 --record`` on the ECO database
+took 49 minutes, most of it in DRC. It ended in SIGNOFF FAIL with 27
+checks passed, DRC (no marker, density not checked), LVS, rtl, equiv,
+gatesim (24 of 24), power (59.56 mW at typical), IR drop (0.081% on VDD,
+0.104% on VSS), frozen, clocks and routing among them. Setup stayed open at
+-0.713 ns (28 of 12,788 endpoints) with hold at +0.069 ns, and mutants at
+25 of 30. The electrical check met every limit and failed only on the
+pending row of the memory output load, which no longer matched a miss and
+was removed. runs/signoff.csv holds this run's figures.

@@ -29,9 +29,9 @@ whose RTL differs from the freeze commit only in how one select is
 written) misses setup at the slow corner by 0.713 ns in the equalizer's
 select fanout, and mutants stay at 25 of 30. Three routed netlists have
 missed this setup target, and the best figure (-0.508 ns, netlist 3e263c9)
-is in `signoff/pending` with the cause. Every other check of that run that
-had finished when these figures were written passed, as did the project's
-own checks.
+is in `signoff/pending` with the cause. Every other check of that run
+passed (27 in all, DRC and LVS among them), as did the project's own
+checks.
 
 ## Targets and results
 
@@ -44,25 +44,25 @@ database.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | rx_clk setup | 6.975 ns, 0.21 ns uncertainty, 5% OCV | -0.713 ns (28 endpoints, TNS -7.28 ns), -0.689 ns before the ECO; best of three netlists -0.508 ns (3e263c9) (pending) | runs/third_route.rst |
-| Hold | 0.05 ns uncertainty, every corner | met; +0.069 ns worst in the ECO's own extraction | runs/third_route.rst |
+| Hold | 0.05 ns uncertainty, every corner | +0.069 ns worst (fast corner) | whole run |
 | Routing and antennas | clean | 0 router markers, 0 antenna violations, global overflow 0 | whole run |
 | Slew, capacitance, port buffers | Liberty and SDC limits | pass (27 slew and 2 memory-output misses before the ECO) | whole run |
 | Clock pin slew, port skew | 150 ps at typical | pass | whole run |
 | rx_clk insertion delay | at most 2.7 ns | 2.014 ns latest flop, 1.831 ns mean, memories 1.279 to 1.397 ns (with the 5% late derate) | make check-insertion |
 | Scan | 8 chains, full scan | 8 chains of 863 to 208 flops (6,243 scan flops) shift correctly | make scan-sim |
 | Throughput | at most 28 cycles per symbol | 27.97 cycles (bench run test=workload) | whole run |
-| Size | about 30,000 cells | 41,809 cells (buffers and ties aside) on netlist 3e263c9; this run's figure was not yet reported | whole run |
+| Size | about 30,000 cells | 41,358 cells (buffers and ties aside), 52,748 in the synthesized netlist | whole run |
 | Utilization | 53% at the start | 53.4% at the start, 58.0% placed | make check-floorplan |
 | Outline | 3:2, notch W/4 x H/3 | 1683.84 x 1122.66 um, notch 420.96 x 374.22 um | doc/plan.rst, section 8 |
 | Pin match, pin edges | chained east pins match west pins | passes | make check-floorplan |
 | Gate-level simulation | every bench run on both netlists | 24 of 24 | whole run |
-| Equivalence, RTL match | every register and output | equiv and rtl pass (every register and output proved) | whole run |
+| Equivalence, RTL match | every register and output | equiv and rtl pass | whole run |
 | Clock crossings | listed schemes | 5 of 5 pass on the final netlist | whole run |
-| Coverage | 90% lines and branches | 99.4% lines, 97.9% branches (netlist 3e263c9 whole run); this run passed coverage | whole run |
+| Coverage | 90% lines and branches | 99.4% lines, 97.9% branches | whole run |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (pending), control passes | whole run |
-| Power | none set | 57.67 mW at typical on test=workload on netlist 3e263c9; this run passed power | whole run |
-| Static IR drop | 3% per rail | 0.08% VDD, 0.10% VSS (the ir check's own logs of this run) | whole run |
-| DRC, LVS | clean | LVS passes; DRC had not finished when these figures were written (it passed on netlist 3e263c9) | whole run |
+| Power | none set | 59.56 mW at typical on test=workload (29.5 mW clock) | whole run |
+| Static IR drop | 3% per rail | 0.081% VDD, 0.104% VSS | whole run |
+| DRC, LVS | clean | DRC passes (KLayout deck, no marker; density not checked), LVS passes | whole run |
 | ECO scope | sizes, buffers, rerouting | frozen passes (ports, logic, clock tree, pins, outline) | whole run |
 | Liberty models | within 50 ps or 5% | 1,086 arcs a corner, worst 5.5 ps (slow), 5.2 ps (typical), 4.8 ps (fast) | make check-models |
 | Abstract | notch outside the macro | OVERLAP covers the L (1,732,848 um2), nothing in the notch, 366 signal pins | make check-abstract |
