@@ -99,3 +99,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 28.0
+
+# Outline frozen with the RTL: 1683.84 x 1122.66 um around the L-shaped die,
+# 53% starting utilization. The figure is the bounding box, notch included.
+[[goal]]
+figure = "die_area_um2"
+max = 1890380.0
