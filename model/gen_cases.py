@@ -41,6 +41,7 @@ TRIG_DONE = 2
 
 RESET_RX = 1
 RESET_CFG = 2
+RESET_TEST = 3
 
 READY_LOW = 0
 READY_HIGH = 1
@@ -717,6 +718,29 @@ def run_rxreset(taps, coef_store):
                 s.read(model.ADDR_COEF[channel] + tap)
         setup()
         traffic(2)
+
+    # The same pin pulsed in test mode with rx_clk stopped, mid-burst on both
+    # channels. Every channel 0 tap has left its reset value around the
+    # pulse, so the reads after it show that each of its flops clears from
+    # the pin alone.
+    gidx = s.bursts[0][-1]["base"] + 24
+    reset = model.reset_coefficients(taps)
+    for g in range(gidx - 4, gidx + 3):
+        coef_i, coef_q = s.history[0][g]
+        kept = [tap for tap in range(taps) if (coef_i[tap], coef_q[tap]) == reset[tap]]
+        if kept:
+            raise ValueError("rxreset: channel 0 taps {} at their reset value at issue {}".format(kept, g))
+    s.op(OP_RESET, ("smp", 0, gidx, 0), rst_kind=RESET_TEST, rst_width=3,
+         rst_delay_ps=s.rng.randrange(0, 20000))
+    s.rx_reset()
+    s.read(scratch)
+    s.read(0x10)
+    s.read(0x21)
+    for channel in (0, 1):
+        for tap in range(taps):
+            s.read(model.ADDR_COEF[channel] + tap)
+    setup()
+    traffic(1)
     return s
 
 

@@ -39,8 +39,9 @@ module glaze_brx_tb;
   localparam int TRIG_SAMPLE = 1;
   localparam int TRIG_DONE   = 2;
 
-  localparam int RESET_RX  = 1;
-  localparam int RESET_CFG = 2;
+  localparam int RESET_RX   = 1;
+  localparam int RESET_CFG  = 2;
+  localparam int RESET_TEST = 3;
 
   localparam int OUTCOME_OK    = 0;
   localparam int OUTCOME_ERROR = 1;
@@ -54,6 +55,7 @@ module glaze_brx_tb;
   logic        cfg_clk;
   logic        rx_rst_n;
   logic        cfg_rst_n;
+  logic        test_mode;
   logic [7:0]  scan_out;
 
   logic        smp_valid [2];
@@ -97,7 +99,7 @@ module glaze_brx_tb;
     .rx_rst_n        (rx_rst_n),
     .cfg_rst_n       (cfg_rst_n),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_in         (8'd0),
     .scan_out        (scan_out),
     .smp0_valid      (smp_valid[0]),
@@ -269,6 +271,7 @@ module glaze_brx_tb;
   int  cfg_reset_assert_cycle;
   bit  cfg_in_reset;
   bit  drive_now;
+  bit  rx_clock_held;
 
   // --------------------------------------------------------------------------
   // Reporting
@@ -433,6 +436,9 @@ module glaze_brx_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
+      if (!rx_clk) begin
+        wait (!rx_clock_held);
+      end
       rx_clk = ~rx_clk;
     end
   end
@@ -895,15 +901,68 @@ module glaze_brx_tb;
     end
   endtask
 
+  // rx_rst_n is pulsed in test mode while rx_clk stands low. Every flop then
+  // takes its reset straight from the pin (Burst Receiver Specification,
+  // Clocks, Resets and Modes) with no clock edge, so a flop that clears only
+  // by clocking in its reset value keeps its old state. The pin is released
+  // before test mode falls, because the synchronizer never saw the pulse
+  // and would release the flops while the pin is still low.
+  task automatic test_mode_reset(real width_ns);
+    // stop where a stream is active, so that its drop is seen
+    for (int n = 0; n < 2 * SYMBOL; n++) begin
+      @(posedge rx_clk);
+      #0.1;
+      if (smp_ready[0] || smp_ready[1] || byte_valid[0] || byte_valid[1]) begin
+        break;
+      end
+    end
+    rx_clock_held = 1'b1;
+    wait (!rx_clk);
+    #(period_ns);
+    test_mode = 1'b1;
+    #(period_ns);
+    rx_rst_n = 1'b0;
+
+    // streams drop at once
+    #1.0;
+    for (int c = 0; c < 2; c++) begin
+      if (smp_ready[c] !== 1'b0 || byte_valid[c] !== 1'b0) begin
+        fail($sformatf("ch%0d ready %b, byte valid %b in a test mode reset", c, smp_ready[c],
+                       byte_valid[c]));
+      end
+    end
+
+    #(width_ns - 1.0);
+    rx_rst_n = 1'b1;
+    #(period_ns);
+    test_mode = 1'b0;
+
+    // bursts in flight are lost, and the next sample must carry start
+    epoch++;
+    for (int c = 0; c < 2; c++) begin
+      cut_bursts(c);
+      presenting[c] = 1'b0;
+      smp_valid[c] = 1'b0;
+      hold_pending[c] = 1'b0;
+    end
+
+    #(period_ns);
+    rx_clock_held = 1'b0;
+  endtask
+
   task automatic pulse_reset(int kind, int width_cycles);
     real width_ns;
     width_ns = width_cycles * 2.0 * CFG_HALF_NS;
-    if (kind == RESET_RX) begin
-      // a one-cycle cfg_clk pulse is stretched to the three rx_clk cycles that
-      // the specification needs before a reset is seen
-      if (width_ns < 3.0 * period_ns + 0.1) begin
-        width_ns = 3.0 * period_ns + 0.1;
-      end
+
+    // a one-cycle cfg_clk pulse is stretched to the three rx_clk cycles that
+    // the specification needs before a reset is seen
+    if (kind != RESET_CFG && width_ns < 3.0 * period_ns + 0.1) begin
+      width_ns = 3.0 * period_ns + 0.1;
+    end
+
+    if (kind == RESET_TEST) begin
+      test_mode_reset(width_ns);
+    end else if (kind == RESET_RX) begin
       rx_rst_n = 1'b0;
       rx_since_assert = 0;
       epoch++;
@@ -1175,6 +1234,7 @@ module glaze_brx_tb;
     loose_outcome = OUTCOME_OK;
     cfg_in_reset = 1'b0;
     drive_now = 1'b0;
+    rx_clock_held = 1'b0;
     ersp_due = 1'b0;
     for (int n = 0; n < 8; n++) begin
       ereq_due[n] = 1'b0;
@@ -1207,6 +1267,7 @@ module glaze_brx_tb;
     // quiet inputs, both resets asserted
     rx_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
+    test_mode = 1'b0;
     w_ts = 24'd0;
     w_req_valid = 1'b0;
     w_req_write = 1'b0;
