@@ -3,7 +3,8 @@
 # LEF abstract of the L-shaped macro
 # ==============================================================================
 
-# Inputs by environment: VIEWS_ODB, VIEWS_LEF
+# Inputs by environment: VIEWS_ODB, VIEWS_LEF, VIEWS_CELL_LEFS (the cell and
+# memory LEFs that the flow reads)
 
 read_db $::env(VIEWS_ODB)
 
@@ -123,6 +124,55 @@ proc outline_rectangles {cutouts} {
 }
 
 # ------------------------------------------------------------------------------
+# Antenna areas of the cells
+# ------------------------------------------------------------------------------
+
+# odb holds these areas too, but its Tcl interface cannot return them, so
+# they are read from the cell LEFs. A cell pin that gives its gate area on
+# several layers counts its largest entry, as OpenROAD's antenna checker does.
+set cell_areas {}
+foreach path $::env(VIEWS_CELL_LEFS) {
+  set cell_lef [open $path]
+  set macro ""
+  set pin ""
+  while {[gets $cell_lef line] >= 0} {
+    if {[regexp {^MACRO\s+(\S+)} $line -> macro]} {
+      dict set cell_areas $macro {}
+      set pin ""
+    }
+    regexp {^\s+PIN\s+(\S+)} $line -> pin
+    if {$pin ne "" && [regexp {^\s+ANTENNA(GATE|DIFF)AREA\s+(\S+)} $line -> kind value]} {
+      set kind [string tolower $kind]
+      set known [expr {[dict exists $cell_areas $macro $pin $kind] ? [dict get $cell_areas $macro $pin $kind] : 0.0}]
+      dict set cell_areas $macro $pin $kind [expr {max($known, $value)}]
+    }
+    if {[regexp {^\s+END\s+(\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    }
+  }
+  close $cell_lef
+}
+
+# Gate and diffusion area that a port's net reaches inside the macro
+proc port_antenna {bterm} {
+  global cell_areas
+  set areas {gate 0.0 diff 0.0}
+  foreach iterm [[$bterm getNet] getITerms] {
+    set cell [[[$iterm getInst] getMaster] getName]
+    set cell_pin [[$iterm getMTerm] getName]
+    if {![dict exists $cell_areas $cell]} {
+      error "$cell on port [$bterm getName] is in none of the cell LEFs"
+    }
+    foreach kind {gate diff} {
+      if {[dict exists $cell_areas $cell $cell_pin $kind]} {
+        dict set areas $kind [expr {[dict get $areas $kind] + [dict get $cell_areas $cell $cell_pin $kind]}]
+      }
+    }
+  }
+  return $areas
+}
+
+# ------------------------------------------------------------------------------
 # Pins and layers in use
 # ------------------------------------------------------------------------------
 
@@ -141,7 +191,15 @@ foreach bterm [$block getBTerms] {
   if {[llength $shapes] == 0} {
     error "port [$bterm getName] has no pin shape"
   }
-  lappend pins [list [$bterm getName] [$bterm getIoType] [$bterm getSigType] $shapes]
+  set antenna {}
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    set antenna [port_antenna $bterm]
+    set needed [expr {[$bterm getIoType] eq "INPUT" ? "gate" : "diff"}]
+    if {[dict get $antenna $needed] <= 0.0} {
+      error "port [$bterm getName] reaches no $needed area"
+    }
+  }
+  lappend pins [list [$bterm getName] [$bterm getIoType] [$bterm getSigType] $shapes $antenna]
 }
 
 # Obstructed layers run from the lowest routing layer to the highest one that
@@ -198,11 +256,25 @@ puts $lef "  SIZE [um [expr {$die_x2 - $die_x1}]] BY [um [expr {$die_y2 - $die_y
 puts $lef "  SYMMETRY X Y ;"
 
 set uses {SIGNAL SIGNAL CLOCK CLOCK POWER POWER GROUND GROUND RESET SIGNAL SCAN SIGNAL TIEOFF SIGNAL ANALOG ANALOG}
+set antenna_ranges {}
 foreach pin [lsort -index 0 -dictionary $pins] {
-  lassign $pin name direction type shapes
+  lassign $pin name direction type shapes antenna
   puts $lef "  PIN $name"
   puts $lef "    DIRECTION $direction ;"
   puts $lef "    USE [dict get $uses $type] ;"
+
+  # Antenna areas given on the pin's own layer
+  set pin_layer [lindex $shapes 0 0]
+  if {[dict exists $antenna diff] && [dict get $antenna diff] > 0.0} {
+    puts $lef [format "    ANTENNADIFFAREA %.6f LAYER %s ;" [dict get $antenna diff] $pin_layer]
+    dict lappend antenna_ranges "$direction diff" [dict get $antenna diff]
+  }
+  if {[dict exists $antenna gate] && [dict get $antenna gate] > 0.0} {
+    puts $lef "    ANTENNAMODEL OXIDE1 ;"
+    puts $lef [format "      ANTENNAGATEAREA %.6f LAYER %s ;" [dict get $antenna gate] $pin_layer]
+    dict lappend antenna_ranges "$direction gate" [dict get $antenna gate]
+  }
+
   puts $lef "    PORT"
   set last ""
   foreach shape [lsort -index 0 $shapes] {
@@ -252,3 +324,7 @@ puts $lef "END LIBRARY"
 close $lef
 
 puts "pins [llength $pins]"
+dict for {kind values} $antenna_ranges {
+  puts [format "antenna %-11s %4d pins %9.4f to %9.4f um2" $kind [llength $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}

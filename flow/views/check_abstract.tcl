@@ -3,9 +3,10 @@
 # LEF abstract against the database outline and ports
 # ==============================================================================
 
-# Inputs by environment: VIEWS_ODB, VIEWS_LEF
+# Inputs by environment: VIEWS_ODB, VIEWS_LEF, VIEWS_CELL_LEFS (the cell and
+# memory LEFs that the flow reads)
 
-foreach path [list $::env(VIEWS_ODB) $::env(VIEWS_LEF)] {
+foreach path [list $::env(VIEWS_ODB) $::env(VIEWS_LEF) {*}$::env(VIEWS_CELL_LEFS)] {
   if {![file readable $path]} {
     puts "ABSTRACT FAIL cannot read $path"
     exit 1
@@ -160,11 +161,19 @@ while {[gets $lef_file line] >= 0} {
       if {[dict exists $pins $pin]} {
         fail "LEF pin $pin appears twice"
       }
-      dict set pins $pin {direction {} use {} shapes {}}
+      dict set pins $pin {direction {} use {} shapes {} antenna {}}
       lappend context pin
     }
     {^pin\|DIRECTION (\S+) ;$} { dict set pins $pin direction [lindex $match 1] }
     {^pin\|USE (\S+) ;$} { dict set pins $pin use [lindex $match 1] }
+    {^pin\|ANTENNAMODEL OXIDE1 ;$} {}
+    {^pin\|ANTENNA(GATE|DIFF)AREA (\S+) LAYER (\S+) ;$} {
+      set kind [string tolower [lindex $match 1]]
+      if {[dict exists $pins $pin antenna $kind]} {
+        fail "LEF pin $pin gives its $kind area twice"
+      }
+      dict set pins $pin antenna $kind [list [lindex $match 2] [lindex $match 3]]
+    }
     {^pin\|PORT$} { lappend context port }
     {^(port|obs)\|LAYER (\S+) ;$} { set layer [lindex $match 2] }
     {^port\|RECT (\S+) (\S+) (\S+) (\S+) ;$} {
@@ -265,13 +274,91 @@ foreach shape $shapes {
 }
 puts [format "notch      %3d rectangles, %d of %d shapes inside it" [llength $notch] $inside_notch [llength $shapes]]
 
-# Routing obstructions on every layer that carries cells and signals, and
-# no shape on TopMetal2, which belongs to the chip.
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  if {[lsearch -index 0 $obstructions $layer] < 0} {
-    fail "no obstruction on $layer"
+# ------------------------------------------------------------------------------
+# Obstructed layers
+# ------------------------------------------------------------------------------
+
+# Cells and signals use Metal1 to Metal5, and the supply straps and pins add
+# their own layers. Each of these layers must be obstructed over the whole L
+# except a gap of one spacing around its pins, which is checked by area: the
+# rectangles may not overlap, and they must cover the L less at most the
+# pins' gaps.
+set tech [ord::get_db_tech]
+set used_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend used_layers [[$box getTechLayer] getName]
+    }
+  }
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach swire [[$bterm getNet] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          lappend used_layers [[$box getTechLayer] getName]
+        }
+      }
+    }
   }
 }
+set used_layers [lsort -unique $used_layers]
+
+proc clipped_area {rect bbox} {
+  lassign $rect x1 y1 x2 y2
+  lassign $bbox bx1 by1 bx2 by2
+  set width  [expr {min($x2, $bx2) - max($x1, $bx1)}]
+  set height [expr {min($y2, $by2) - max($y1, $by1)}]
+  return [expr {$width > 0 && $height > 0 ? double($width) * $height : 0.0}]
+}
+
+foreach layer $used_layers {
+  set rects {}
+  foreach obstruction $obstructions {
+    if {[lindex $obstruction 0] eq $layer} {
+      lappend rects [lindex $obstruction 1]
+    }
+  }
+  if {[llength $rects] == 0} {
+    fail "no obstruction on $layer"
+    continue
+  }
+  set covered 0.0
+  foreach rect $rects {
+    set covered [expr {$covered + [clipped_area $rect $bbox]}]
+  }
+  set overlapping {}
+  for {set i 0} {$i < [llength $rects]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $rects]} {incr j} {
+      if {[overlaps [lindex $rects $i] [lindex $rects $j]]} {
+        lappend overlapping "$i and $j"
+      }
+    }
+  }
+  if {[llength $overlapping] > 0} {
+    fail "$layer obstruction rectangles overlap in [llength $overlapping] pairs, first [lindex $overlapping 0]"
+  }
+  set gap [[$tech findLayer $layer] getSpacing]
+  set gaps 0.0
+  dict for {name data} $pins {
+    foreach shape [dict get $data shapes] {
+      lassign $shape pin_layer rect
+      if {$pin_layer eq $layer} {
+        lassign $rect x1 y1 x2 y2
+        set gaps [expr {$gaps + [clipped_area [list [expr {$x1 - $gap}] [expr {$y1 - $gap}] \
+          [expr {$x2 + $gap}] [expr {$y2 + $gap}]] $bbox]}]
+      }
+    }
+  }
+  set open [expr {$outline_area - $covered}]
+  if {$open < -0.5 || $open > $gaps + 0.5} {
+    fail [format "%s obstruction leaves %.1f um2 of the L open, the pins' gaps are %.1f um2" \
+      $layer [expr {$open / double($dbu * $dbu)}] [expr {$gaps / double($dbu * $dbu)}]]
+  }
+  puts [format "obstructed %-9s %4d rectangles, %8.1f um2 of the L open, pins' gaps %8.1f um2" \
+    $layer [llength $rects] [expr {$open / double($dbu * $dbu)}] [expr {$gaps / double($dbu * $dbu)}]]
+}
+
+# No shape on TopMetal2, which belongs to the chip
 foreach shape $shapes {
   if {[string match "* TopMetal2" [lindex $shape 0]]} {
     fail "[lindex $shape 0] on the chip's layer"
@@ -281,6 +368,15 @@ foreach shape $shapes {
 # ------------------------------------------------------------------------------
 # Ports
 # ------------------------------------------------------------------------------
+
+# The pin records are used up below, so the antenna data and pin layers are
+# kept aside for the antenna section.
+set lef_antenna {}
+set lef_layers {}
+dict for {name data} $pins {
+  dict set lef_antenna $name [dict get $data antenna]
+  dict set lef_layers $name [lsort -unique [lmap shape [dict get $data shapes] { lindex $shape 0 }]]
+}
 
 set signal_ports 0
 set supply_ports 0
@@ -329,6 +425,93 @@ if {$signal_ports == 0} {
   fail "no signal ports in the database"
 }
 puts "ports      $signal_ports signal, $supply_ports supply"
+
+# ------------------------------------------------------------------------------
+# Antenna areas
+# ------------------------------------------------------------------------------
+
+# The areas are summed afresh from the cell LEFs over every cell pin on the
+# port's net. A cell pin that gives its gate area on several layers counts its
+# largest entry, as OpenROAD's antenna checker does.
+set cell_areas {}
+foreach path $::env(VIEWS_CELL_LEFS) {
+  set cell_lef [open $path]
+  set macro ""
+  set pin ""
+  while {[gets $cell_lef line] >= 0} {
+    if {[regexp {^MACRO\s+(\S+)} $line -> macro]} {
+      dict set cell_areas $macro {}
+      set pin ""
+    }
+    regexp {^\s+PIN\s+(\S+)} $line -> pin
+    if {$pin ne "" && [regexp {^\s+ANTENNA(GATE|DIFF)AREA\s+(\S+)} $line -> kind value]} {
+      set kind [string tolower $kind]
+      set known [expr {[dict exists $cell_areas $macro $pin $kind] ? [dict get $cell_areas $macro $pin $kind] : 0.0}]
+      dict set cell_areas $macro $pin $kind [expr {max($known, $value)}]
+    }
+    if {[regexp {^\s+END\s+(\S+)} $line -> name] && $name eq $pin} {
+      set pin ""
+    }
+  }
+  close $cell_lef
+}
+
+set antenna_ranges {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![dict exists $lef_antenna $name]} {
+    continue
+  }
+  set found [dict get $lef_antenna $name]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    if {[dict size $found] > 0} {
+      fail "supply pin $name carries antenna data"
+    }
+    continue
+  }
+
+  set expected {gate 0.0 diff 0.0}
+  foreach iterm [[$bterm getNet] getITerms] {
+    set cell [[[$iterm getInst] getMaster] getName]
+    set cell_pin [[$iterm getMTerm] getName]
+    if {![dict exists $cell_areas $cell]} {
+      fail "$cell on port $name is in none of the cell LEFs"
+      continue
+    }
+    foreach kind {gate diff} {
+      if {[dict exists $cell_areas $cell $cell_pin $kind]} {
+        dict set expected $kind [expr {[dict get $expected $kind] + [dict get $cell_areas $cell $cell_pin $kind]}]
+      }
+    }
+  }
+
+  set required [expr {[$bterm getIoType] eq "INPUT" ? "gate" : "diff"}]
+  if {![dict exists $found $required]} {
+    fail "pin $name has no ANTENNA[string toupper $required]AREA"
+  }
+  set pin_layer [lindex [dict get $lef_layers $name] 0]
+  foreach kind {gate diff} {
+    set area [dict get $expected $kind]
+    if {![dict exists $found $kind]} {
+      if {$area > 0.0 && $kind ne $required} {
+        fail "pin $name has no ANTENNA[string toupper $kind]AREA, the database reaches $area um2"
+      }
+      continue
+    }
+    lassign [dict get $found $kind] value layer
+    if {abs($value - $area) > 1e-5} {
+      fail "pin $name ANTENNA[string toupper $kind]AREA $value differs from the database's $area um2"
+    }
+    if {$layer ne $pin_layer} {
+      fail "pin $name gives its $kind area on $layer, not on its pin layer $pin_layer"
+    }
+    dict lappend antenna_ranges "[$bterm getIoType] $kind" $value
+  }
+}
+dict for {kind values} $antenna_ranges {
+  puts [format "antenna    %-11s %4d pins %9.4f to %9.4f um2" $kind [llength $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
 
 # ------------------------------------------------------------------------------
 # Verdict

@@ -1,18 +1,18 @@
 # ==============================================================================
 # check_models.tcl
-# Liberty model against the flat macro at one corner
+# Early and late Liberty models against the flat macro
 # ==============================================================================
 
 # Inputs by environment: VIEWS_ODB, VIEWS_CORNER, VIEWS_SPEF, VIEWS_SDC (the
-# SDC that the model was written with), VIEWS_LIB (the model under test) and
-# VIEWS_WORK (a scratch folder).
+# SDC that the models were written with), VIEWS_EARLY_LIB and VIEWS_LATE_LIB
+# (the models under test) and VIEWS_WORK (a scratch folder).
 
 set corner $::env(VIEWS_CORNER)
 set sram_corner [string map {m40C m55C} $corner]
 set std_lib  $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_corner.lib
-set model_lib $::env(VIEWS_LIB)
-foreach path [list $std_lib $sram_lib $::env(VIEWS_ODB) $::env(VIEWS_SPEF) $::env(VIEWS_SDC) $model_lib] {
+set model_libs [dict create early $::env(VIEWS_EARLY_LIB) late $::env(VIEWS_LATE_LIB)]
+foreach path [list $std_lib $sram_lib $::env(VIEWS_ODB) $::env(VIEWS_SPEF) $::env(VIEWS_SDC) {*}[dict values $model_libs]] {
   if {![file readable $path]} {
     puts "MODELS FAIL $corner cannot read $path"
     exit 1
@@ -31,80 +31,102 @@ proc give_up {message} {
 
 # The reader knows the groups that write_timing_model writes. Inside a pin
 # every line must be understood, so an arc of a new kind stops the check
-# instead of passing unread.
-set arcs {}
-set capacitance {}
-set clocks_of_model {}
-set stack {}
-set number 0
-set model_file [open $model_lib]
-while {[gets $model_file line] >= 0} {
-  incr number
-  set text [string trim $line]
-  if {$text eq ""} {
-    continue
-  }
-  set inside_pin [expr {[lsearch $stack pin] >= 0}]
-  if {[regexp {^(\w+)\s*\(([^)]*)\)\s*\{$} $text -> group argument]} {
-    lappend stack $group
-    set argument [string trim $argument "\" "]
-    switch -- $group {
-      pin {
-        set pin $argument
-      }
-      timing {
-        set arc [dict create pin $pin related "" type "" tables {}]
-      }
-      cell_rise - cell_fall - rise_constraint - fall_constraint - rise_transition - fall_transition {
-        if {[lindex $stack end-1] ne "timing"} {
-          give_up "line $number: table $group outside a timing group"
+# instead of passing unread. The library's nominal voltage and temperature
+# must be those of the corner, to catch a model of another corner.
+proc read_model {model_lib} {
+  global corner
+  set arcs {}
+  set capacitance {}
+  set nominal {}
+  set stack {}
+  set number 0
+  set model_file [open $model_lib]
+  while {[gets $model_file line] >= 0} {
+    incr number
+    set text [string trim $line]
+    if {$text eq ""} {
+      continue
+    }
+    set inside_pin [expr {[lsearch $stack pin] >= 0}]
+    if {[regexp {^(\w+)\s*\(([^)]*)\)\s*\{$} $text -> group argument]} {
+      lappend stack $group
+      set argument [string trim $argument "\" "]
+      switch -- $group {
+        pin {
+          set pin $argument
         }
-        set table [dict create index {} values {}]
-      }
-      default {
-        if {$inside_pin} {
-          give_up "line $number: unknown group $group in pin $pin"
+        timing {
+          set arc [dict create pin $pin related "" type "" tables {}]
+        }
+        cell_rise - cell_fall - rise_constraint - fall_constraint - rise_transition - fall_transition {
+          if {[lindex $stack end-1] ne "timing"} {
+            give_up "[file tail $model_lib] line $number: table $group outside a timing group"
+          }
+          set table [dict create index {} values {}]
+        }
+        default {
+          if {$inside_pin} {
+            give_up "[file tail $model_lib] line $number: unknown group $group in pin $pin"
+          }
         }
       }
-    }
-  } elseif {$text eq "\}"} {
-    set group [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
-    switch -- $group {
-      timing {
-        lappend arcs $arc
+    } elseif {$text eq "\}"} {
+      set group [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      switch -- $group {
+        timing {
+          lappend arcs $arc
+        }
+        cell_rise - cell_fall - rise_constraint - fall_constraint {
+          dict set arc tables $group $table
+        }
       }
-      cell_rise - cell_fall - rise_constraint - fall_constraint {
-        dict set arc tables $group $table
+    } elseif {[regexp {^(\w+)\s*:\s*"?([^";]*)"?\s*;$} $text -> name value]} {
+      if {[lindex $stack end] eq "timing"} {
+        switch -- $name {
+          related_pin { dict set arc related $value }
+          timing_type { dict set arc type $value }
+          timing_sense {}
+          default { give_up "[file tail $model_lib] line $number: unknown timing attribute $name" }
+        }
+      } elseif {[lindex $stack end] eq "pin" && $name eq "capacitance"} {
+        dict set capacitance $pin $value
+      } elseif {[lindex $stack end] eq "library" && $name in {nom_voltage nom_temperature}} {
+        dict set nominal $name $value
+      } elseif {$inside_pin && $name ni {direction capacitance clock}} {
+        give_up "[file tail $model_lib] line $number: unknown pin attribute $name"
       }
-    }
-  } elseif {[regexp {^(\w+)\s*:\s*"?([^";]*)"?\s*;$} $text -> name value]} {
-    if {[lindex $stack end] eq "timing"} {
-      switch -- $name {
-        related_pin { dict set arc related $value }
-        timing_type { dict set arc type $value }
-        timing_sense {}
-        default { give_up "line $number: unknown timing attribute $name" }
+    } elseif {[regexp {^(index_1|index_2|values)\s*\(\s*"([^"]*)"\s*\)\s*;$} $text -> name list]} {
+      if {$name eq "index_2"} {
+        give_up "[file tail $model_lib] line $number: two-axis table in pin $pin"
       }
-    } elseif {[lindex $stack end] eq "pin" && $name eq "capacitance"} {
-      dict set capacitance $pin $value
-    } elseif {$inside_pin && $name ni {direction capacitance clock}} {
-      give_up "line $number: unknown pin attribute $name"
+      if {$inside_pin} {
+        dict set table [expr {$name eq "index_1" ? "index" : "values"}] [split [string map {" " ""} $list] ,]
+      }
+    } elseif {$inside_pin} {
+      give_up "[file tail $model_lib] line $number: unparsed '$text'"
     }
-  } elseif {[regexp {^(index_1|index_2|values)\s*\(\s*"([^"]*)"\s*\)\s*;$} $text -> name list]} {
-    if {$name eq "index_2"} {
-      give_up "line $number: two-axis table in pin $pin"
-    }
-    if {$inside_pin} {
-      dict set table [expr {$name eq "index_1" ? "index" : "values"}] [split [string map {" " ""} $list] ,]
-    }
-  } elseif {$inside_pin} {
-    give_up "line $number: unparsed '$text'"
   }
+  close $model_file
+  if {[llength $arcs] == 0} {
+    give_up "no arcs in $model_lib"
+  }
+
+  if {![regexp {_(\d+)p(\d+)V_(m?)(\d+)C$} $corner -> volts decimals minus degrees]} {
+    give_up "no voltage and temperature in the corner name"
+  }
+  set voltage [expr {double("$volts.$decimals")}]
+  set temperature [expr {($minus eq "m" ? -1 : 1) * [scan $degrees %d]}]
+  if {![dict exists $nominal nom_voltage] || abs([dict get $nominal nom_voltage] - $voltage) > 1e-6
+      || ![dict exists $nominal nom_temperature] || abs([dict get $nominal nom_temperature] - $temperature) > 1e-6} {
+    give_up "[file tail $model_lib] is characterized at $nominal, not at $voltage V and $temperature C"
+  }
+  return [dict create arcs $arcs capacitance $capacitance]
 }
-close $model_file
-if {[llength $arcs] == 0} {
-  give_up "no arcs in $model_lib"
+
+set models {}
+dict for {side model_lib} $model_libs {
+  dict set models $side [read_model $model_lib]
 }
 
 # ------------------------------------------------------------------------------
@@ -132,11 +154,12 @@ foreach statement [split [string map {"\\\n" " "} $sdc_text] "\n"] {
     lappend kept $statement
   }
 }
-set flat_sdc $::env(VIEWS_WORK)/[file rootname [file tail $model_lib]].check.sdc
+set flat_sdc $::env(VIEWS_WORK)/check_models_[pid].sdc
 set sdc_out [open $flat_sdc w]
 puts $sdc_out [join $kept "\n"]
 close $sdc_out
 read_sdc $flat_sdc
+file delete $flat_sdc
 
 # An output's model table is read where the timer reads it, at the model's
 # own pin capacitance plus the SDC's load, by linear interpolation. Loading
@@ -156,24 +179,26 @@ proc table_value {index values load} {
 }
 
 set output_load {}
-foreach arc $arcs {
-  if {[dict get $arc type] ne "rising_edge"} {
-    continue
-  }
-  set pin [dict get $arc pin]
-  if {![dict exists $capacitance $pin]} {
-    give_up "output $pin has no capacitance in the model"
-  }
-  foreach table {cell_rise cell_fall} {
-    if {![dict exists $arc tables $table]} {
-      give_up "clock-to-output arc of $pin has no $table table"
+dict for {side model} $models {
+  foreach arc [dict get $model arcs] {
+    if {[dict get $arc type] ne "rising_edge"} {
+      continue
     }
-    if {[llength [dict get $arc tables $table index]] < 2} {
-      give_up "clock-to-output table $table of $pin has fewer than two load points"
+    set pin [dict get $arc pin]
+    if {![dict exists $model capacitance $pin]} {
+      give_up "output $pin has no capacitance in the $side model"
     }
+    foreach table {cell_rise cell_fall} {
+      if {![dict exists $arc tables $table]} {
+        give_up "clock-to-output arc of $pin in the $side model has no $table table"
+      }
+      if {[llength [dict get $arc tables $table index]] < 2} {
+        give_up "clock-to-output table $table of $pin in the $side model has fewer than two load points"
+      }
+    }
+    set outside [expr {[dict exists $sdc_loads $pin] ? [dict get $sdc_loads $pin] : 0.0}]
+    dict set output_load $side $pin [expr {[dict get $model capacitance $pin] + $outside}]
   }
-  set outside [expr {[dict exists $sdc_loads $pin] ? [dict get $sdc_loads $pin] : 0.0}]
-  dict set output_load $pin [expr {[dict get $capacitance $pin] + $outside}]
 }
 
 # A load set after the SPEF is timed wrongly until the SPEF is read again,
@@ -199,30 +224,41 @@ foreach port [all_inputs] {
 # Comparison
 # ------------------------------------------------------------------------------
 
-set compared 0
+set compared {early 0 late 0}
 set misses 0
 set worst_difference -1.0
 set worst_arc ""
 
-proc compare {kind pin related edge model flat} {
+proc compare {side kind pin related edge model flat} {
   global compared misses worst_difference worst_arc
   set difference [expr {abs($model - $flat)}]
   set limit [expr {max(0.050, 0.05 * abs($flat))}]
   set verdict [expr {$difference <= $limit ? "ok" : "MISS"}]
-  incr compared
+  dict incr compared $side
   if {$verdict ne "ok"} {
     incr misses
   }
   if {$difference > $worst_difference} {
     set worst_difference $difference
-    set worst_arc "$kind $pin $related $edge"
+    set worst_arc "$side $kind $pin $related $edge"
   }
-  puts [format "ARC %-8s %-22s %-8s %-4s model %8.4f flat %8.4f diff %7.4f limit %6.4f %s" \
-    $kind $pin $related $edge $model $flat $difference $limit $verdict]
+  puts [format "ARC %-5s %-8s %-22s %-8s %-4s model %8.4f flat %8.4f diff %7.4f limit %6.4f %s" \
+    $side $kind $pin $related $edge $model $flat $difference $limit $verdict]
 }
 
 proc ns {seconds} {
   return [sta::time_sta_ui $seconds]
+}
+
+# Both models are held to the same flat figures, so each figure is found
+# once and kept.
+set flat_values {}
+proc flat_value {key script} {
+  global flat_values
+  if {![dict exists $flat_values $key]} {
+    dict set flat_values $key [uplevel 1 $script]
+  }
+  return [dict get $flat_values $key]
 }
 
 # Worst of the path ends, as write_timing_model takes it: setup is the data
@@ -271,72 +307,86 @@ proc launch_arrival {pin clock edge side} {
 
 # Setup and hold, one clock at a time, with every data input at time zero on
 # that clock. Only paths launched and captured by that clock are taken.
+set checks {setup_rising hold_rising recovery_rising removal_rising}
 set input_clocks {}
-foreach arc $arcs {
-  if {[dict get $arc type] in {setup_rising hold_rising recovery_rising removal_rising}} {
-    dict set input_clocks [dict get $arc related] 1
+dict for {side model} $models {
+  foreach arc [dict get $model arcs] {
+    if {[dict get $arc type] in $checks} {
+      dict set input_clocks [dict get $arc related] 1
+    }
   }
 }
 foreach clock [dict keys $input_clocks] {
   set_input_delay 0 -clock [get_clocks $clock] $data_inputs
-  foreach arc $arcs {
-    set type [dict get $arc type]
-    if {[dict get $arc related] ne $clock || $type ni {setup_rising hold_rising recovery_rising removal_rising}} {
-      continue
-    }
-    set role [expr {$type in {setup_rising recovery_rising} ? "setup" : "hold"}]
-    set pin [dict get $arc pin]
-    foreach {table edge} {rise_constraint rise fall_constraint fall} {
-      if {![dict exists $arc tables $table]} {
+  dict for {side model} $models {
+    foreach arc [dict get $model arcs] {
+      set type [dict get $arc type]
+      if {[dict get $arc related] ne $clock || $type ni $checks} {
         continue
       }
-      set path_ends [find_timing_paths -${edge}_from [get_ports $pin] -to [get_clocks $clock] \
-        -path_delay [expr {$role eq "setup" ? "max" : "min"}] -group_path_count 20 -endpoint_path_count 1]
-      set flat [worst_margin $path_ends $clock $role]
-      if {$flat eq ""} {
-        give_up "$type arc of $pin to $clock has no path in the flat design"
+      set role [expr {$type in {setup_rising recovery_rising} ? "setup" : "hold"}]
+      set pin [dict get $arc pin]
+      foreach {table edge} {rise_constraint rise fall_constraint fall} {
+        if {![dict exists $arc tables $table]} {
+          continue
+        }
+        set flat [flat_value [list $role $pin $clock $edge] {
+          set path_ends [find_timing_paths -${edge}_from [get_ports $pin] -to [get_clocks $clock] \
+            -path_delay [expr {$role eq "setup" ? "max" : "min"}] -group_path_count 20 -endpoint_path_count 1]
+          worst_margin $path_ends $clock $role
+        }]
+        if {$flat eq ""} {
+          give_up "$type arc of $pin to $clock has no path in the flat design"
+        }
+        compare $side $role $pin $clock $edge [lindex [dict get $arc tables $table values] 0] [ns $flat]
       }
-      compare $role $pin $clock $edge [lindex [dict get $arc tables $table values] 0] [ns $flat]
     }
   }
 }
 
-# Clock to output at the SDC load, and the clock tree paths against the
-# clock arrival at every register and memory clock pin.
-foreach arc $arcs {
-  set type [dict get $arc type]
-  set pin [dict get $arc pin]
-  set clock [dict get $arc related]
-  switch -- $type {
-    setup_rising - hold_rising - recovery_rising - removal_rising {}
-    rising_edge {
-      set port_pin [sta::get_port_pin [get_ports $pin]]
-      set load [dict get $output_load $pin]
-      foreach {table edge} {cell_rise rise cell_fall fall} {
-        set flat [launch_arrival $port_pin $clock $edge max]
-        if {$flat eq ""} {
-          give_up "$pin has no $edge arrival from $clock in the flat design"
+# Clock to output at the SDC load, the latest arrival for the late model and
+# the earliest for the early one, and the clock tree paths against the clock
+# arrival at every register and memory clock pin.
+dict for {side model} $models {
+  set arrival_side [expr {$side eq "late" ? "max" : "min"}]
+  foreach arc [dict get $model arcs] {
+    set type [dict get $arc type]
+    set pin [dict get $arc pin]
+    set clock [dict get $arc related]
+    switch -- $type {
+      setup_rising - hold_rising - recovery_rising - removal_rising {}
+      rising_edge {
+        set port_pin [sta::get_port_pin [get_ports $pin]]
+        set load [dict get $output_load $side $pin]
+        foreach {table edge} {cell_rise rise cell_fall fall} {
+          set flat [flat_value [list output $pin $clock $edge $arrival_side] {
+            launch_arrival $port_pin $clock $edge $arrival_side
+          }]
+          if {$flat eq ""} {
+            give_up "$pin has no $edge arrival from $clock in the flat design"
+          }
+          set launch_time [[sta::find_clock $clock] time rise]
+          set model_value [table_value [dict get $arc tables $table index] [dict get $arc tables $table values] $load]
+          compare $side output $pin $clock $edge $model_value [ns [expr {$flat - $launch_time}]]
         }
-        set launch_time [[sta::find_clock $clock] time rise]
-        set model [table_value [dict get $arc tables $table index] [dict get $arc tables $table values] $load]
-        compare output $pin $clock $edge $model [ns [expr {$flat - $launch_time}]]
       }
-    }
-    max_clock_tree_path - min_clock_tree_path {
-      set side [expr {$type eq "max_clock_tree_path" ? "max" : "min"}]
-      set sinks [all_registers -clock $pin -clock_pins]
-      if {[llength $sinks] == 0} {
-        give_up "no register clock pins on $pin"
+      max_clock_tree_path - min_clock_tree_path {
+        set tree_side [expr {$type eq "max_clock_tree_path" ? "max" : "min"}]
+        foreach {table edge} {cell_rise rise cell_fall fall} {
+          set flat [flat_value [list tree $pin $edge $tree_side] {
+            set sinks [all_registers -clock $pin -clock_pins]
+            if {[llength $sinks] == 0} {
+              give_up "no register clock pins on $pin"
+            }
+            set arrivals [lmap sink $sinks { get_property $sink arrival_${tree_side}_$edge }]
+            expr {[tcl::mathfunc::$tree_side {*}$arrivals] - [ns [[sta::find_clock $pin] time $edge]]}
+          }]
+          compare $side "tree_$tree_side" $pin $pin $edge [lindex [dict get $arc tables $table values] 0] $flat
+        }
       }
-      foreach {table edge} {cell_rise rise cell_fall fall} {
-        set arrivals [lmap sink $sinks { get_property $sink arrival_${side}_$edge }]
-        set edge_time [ns [[sta::find_clock $pin] time $edge]]
-        compare "tree_$side" $pin $pin $edge [lindex [dict get $arc tables $table values] 0] \
-          [expr {[tcl::mathfunc::$side {*}$arrivals] - $edge_time}]
+      default {
+        give_up "$pin has a [expr {$type eq "" ? "combinational" : $type}] arc that the check cannot match"
       }
-    }
-    default {
-      give_up "[dict get $arc pin] has a [expr {$type eq "" ? "combinational" : $type}] arc that the check cannot match"
     }
   }
 }
@@ -345,12 +395,14 @@ foreach arc $arcs {
 # Verdict
 # ------------------------------------------------------------------------------
 
-if {$compared == 0} {
-  give_up "no arcs compared"
+set total [expr {[dict get $compared early] + [dict get $compared late]}]
+if {[dict get $compared early] == 0 || [dict get $compared late] == 0} {
+  give_up "no arcs compared in one of the models ($compared)"
 }
 if {$misses > 0} {
   puts [format "MODELS FAIL %s %d of %d arcs outside 50 ps or 5%%, worst %.4f ns (%s)" \
-    $corner $misses $compared $worst_difference $worst_arc]
+    $corner $misses $total $worst_difference $worst_arc]
   exit 1
 }
-puts [format "MODELS PASS %s %d arcs, worst difference %.4f ns (%s)" $corner $compared $worst_difference $worst_arc]
+puts [format "MODELS PASS %s %d arcs (early %d, late %d), worst difference %.4f ns (%s)" \
+  $corner $total [dict get $compared early] [dict get $compared late] $worst_difference $worst_arc]

@@ -63,11 +63,14 @@ foreach cut_layer [$tech getLayers] {
 # Extraction
 # ------------------------------------------------------------------------------
 
-# The kit's OpenRCX rules hold one nominal model and no min or max table, so a
-# single extraction serves all three corners. The typical SPEF is that
-# extraction. The slow and fast SPEFs scale its capacitance by 1.12 and 0.88,
-# the spread that sign-off puts on the same rules, so the hand-off parasitics
-# match the ones that sign-off times the macro with.
+# The kit's reference rules (IHP_rcx_patterns.rules) hold one nominal model.
+# Its min, nom and max rules made with open-source tools (the *.magic.rules
+# beside it) give 2.7 times the reference's wire capacitance on this layout,
+# so they are not used. A single extraction serves all three corners. The
+# typical SPEF is that extraction. The slow and fast SPEFs scale its ground
+# and coupling capacitance by 1.12 and 0.88, the spread that sign-off puts on
+# the same rules, and keep its resistance, so the hand-off parasitics match
+# the ones that sign-off times the macro with.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rules
 

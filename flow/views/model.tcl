@@ -1,10 +1,11 @@
 # ==============================================================================
 # model.tcl
-# Liberty model and insertion delay at one corner
+# Early and late Liberty models and insertion delay at one corner
 # ==============================================================================
 
 # Inputs by environment: VIEWS_ODB, VIEWS_CORNER, VIEWS_SPEF, VIEWS_SDC (the
-# functional SDC without driving cells), VIEWS_LIB, VIEWS_INSERTION.
+# functional SDC without driving cells), VIEWS_EARLY_LIB, VIEWS_LATE_LIB,
+# VIEWS_INSERTION.
 
 set corner $::env(VIEWS_CORNER)
 
@@ -35,20 +36,114 @@ set_propagated_clock [all_clocks]
 read_spef $::env(VIEWS_SPEF)
 
 # ------------------------------------------------------------------------------
-# Liberty model
+# Late model
 # ------------------------------------------------------------------------------
 
-write_timing_model -library_name glaze_brx_$corner -cell_name glaze_brx $::env(VIEWS_LIB)
+set raw_lib $::env(VIEWS_LATE_LIB).raw
+write_timing_model -library_name glaze_brx_${corner}_late -cell_name glaze_brx $raw_lib
+
+# ------------------------------------------------------------------------------
+# Earliest clock-to-output
+# ------------------------------------------------------------------------------
+
+# write_timing_model writes setup and hold for every input but only the
+# latest clock-to-output. The early model is the same model with each
+# clock-to-output table moved by the earliest arrival less the latest, both
+# taken without derates as the model is. The insertion delay below is taken
+# without them too.
+unset_timing_derate
+sta::find_timing
+
+proc launch_arrival {pin clock edge side} {
+  set found ""
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator $edge $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) \^ } [$path tag] -> launch] || $launch ne $clock} {
+      continue
+    }
+    set arrival [$path arrival]
+    if {$found eq "" || [tcl::mathfunc::$side $arrival $found] == $arrival} {
+      set found $arrival
+    }
+  }
+  $paths finish
+  return $found
+}
+
+proc early_shift {pin clock edge} {
+  set port_pin [sta::get_port_pin [get_ports $pin]]
+  set latest   [launch_arrival $port_pin $clock $edge max]
+  set earliest [launch_arrival $port_pin $clock $edge min]
+  if {$latest eq "" || $earliest eq ""} {
+    error "$pin has no $edge arrival from $clock"
+  }
+  return [sta::time_sta_ui [expr {$earliest - $latest}]]
+}
+
+set raw_file [open $raw_lib]
+set lines [split [read -nonewline $raw_file] "\n"]
+close $raw_file
+
+set late_lines {}
+set early_lines {}
+set pin ""
+set table ""
+set moved 0
+set largest_shift 0.0
+foreach line $lines {
+  set text [string trim $line]
+  set early_line $line
+
+  regexp {^pin\("([^"]+)"\)} $text -> pin
+  regexp {^related_pin : "([^"]+)";$} $text -> related
+  regexp {^timing_type : (\w+);$} $text -> type
+  if {$text eq "timing() \{"} {
+    set related ""
+    set type ""
+  }
+
+  if {[regexp {^library \(} $text]} {
+    set early_line "library (glaze_brx_${corner}_early) \{"
+  } elseif {[regexp {^comment\s*:} $text]} {
+    set line       "  comment : \"glaze_brx $corner, latest clock-to-output, written by flow/views/model.tcl\";"
+    set early_line "  comment : \"glaze_brx $corner, earliest clock-to-output, written by flow/views/model.tcl\";"
+  } elseif {[regexp {^(cell_rise|cell_fall)\(} $text -> table] && $type eq ""} {
+    error "$pin has a combinational arc, which the early model cannot take"
+  } elseif {$table ne "" && [regexp {^values\("([^"]+)"\);$} $text -> values]} {
+    if {$type eq "rising_edge"} {
+      set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+      set shift [early_shift $pin $related $edge]
+      set moved_values [lmap value [split $values ,] { format %.5f [expr {$value + $shift}] }]
+      set early_line [string map [list $values [join $moved_values ,]] $line]
+      set largest_shift [expr {max($largest_shift, abs($shift))}]
+      incr moved
+    }
+    set table ""
+  }
+
+  lappend late_lines $line
+  lappend early_lines $early_line
+}
+if {$moved == 0} {
+  error "no clock-to-output table in $raw_lib"
+}
+
+foreach {path content} [list $::env(VIEWS_LATE_LIB) $late_lines $::env(VIEWS_EARLY_LIB) $early_lines] {
+  set out [open $path w]
+  puts $out [join $content "\n"]
+  close $out
+}
+file delete $raw_lib
+puts [format "early model %d clock-to-output tables moved, largest shift %.4f ns" $moved $largest_shift]
 
 # ------------------------------------------------------------------------------
 # Insertion delay
 # ------------------------------------------------------------------------------
 
 # Register and memory clock pins as check_insertion.tcl takes them: clock
-# gates are left out, and each arrival must be a plain number. The SDC's
-# derates are removed first, because the model's clock tree paths carry none.
-unset_timing_derate
-
+# gates are left out, and each arrival must be a plain number.
 proc clock_sinks {clock} {
   set flops {}
   set memories {}
