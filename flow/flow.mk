@@ -9,61 +9,73 @@ FLOW_VARIANT ?= base
 NUM_CORES    ?= 8
 DESIGN_JSON  ?= $(CURDIR)/design.json
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_ARGS = -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	DESIGN_JSON=$(DESIGN_JSON) \
 	WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES)
 
+ORFS = $(MAKE) --no-print-directory $(ORFS_ARGS)
+
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/glaze_brx/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/glaze_brx/$(FLOW_VARIANT)
 FLOW_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/glaze_brx/$(FLOW_VARIANT)
 
+STAMP = python3 scripts/stage_stamp.py --orfs '$(ORFS_ARGS)' \
+	--stamps $(FLOW_WORK)/stamps/$(FLOW_VARIANT) \
+	--folder $(FLOW_RESULTS) --folder $(FLOW_LOGS) --folder $(FLOW_REPORTS) \
+	--setting NUM_CORES=$(NUM_CORES)
+
 .PHONY: synth floorplan place cts grt floorplan-again place-again route finish final-views gds
 .PHONY: cts-trial place-report cts-report ci-place check-floorplan check-floorplan-bad
 
-# Each stage starts from the database that the stage before it saved, and
-# ORFS reruns a stage only when its inputs are newer than its result.
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+# A stage runs when the hash of its inputs differs from its stamp, and then
+# clears the results of every later stage. Otherwise its results are touched
+# in order, so ORFS, which compares file dates, finds them up to date.
 synth:
-	$(ORFS) synth
+	$(STAMP) run synth -- $(ORFS) synth
 
-floorplan:
-	$(ORFS) floorplan
+floorplan: synth
+	$(STAMP) run floorplan -- $(ORFS) floorplan
 
-place:
-	$(ORFS) place
+place: floorplan
+	$(STAMP) run place -- $(ORFS) place
 
-cts:
-	$(ORFS) cts
+cts: place
+	$(STAMP) run cts -- $(ORFS) cts
 
 # Global route alone, to judge a run before detailed routing
-grt:
-	$(ORFS) grt
+grt: cts
+	$(STAMP) run grt -- $(ORFS) grt
 
-route:
-	$(ORFS) route
+route: grt
+	$(STAMP) run route -- $(ORFS) route
 
 # The flow's final report stops before it writes the DEF (see
-# final_views.tcl), so the final database is written out here and the GDS
-# merged from it.
-finish:
-	-$(ORFS) finish
-	test -f $(FLOW_RESULTS)/6_final.odb
+# final_views.tcl), so its status is ignored and the final SDC copied here.
+# The final database is then written out and the GDS merged from it.
+finish: route
+	$(STAMP) run finish -- bash -c '$(ORFS) finish; test -f $(FLOW_RESULTS)/6_final.odb && $(ORFS) do-6_final.sdc'
 
 final-views: finish
-	RESULTS_DIR=$(FLOW_RESULTS) openroad -no_init -exit flow/scripts/final_views.tcl
+	$(STAMP) run final-views -- env RESULTS_DIR=$(FLOW_RESULTS) openroad -no_init -exit flow/scripts/final_views.tcl
 
 gds: final-views
-	$(ORFS) do-gds
+	$(STAMP) run gds -- $(ORFS) do-gds
 
-# ORFS does not track the hook scripts, so after editing one, these rerun a
-# stage from the saved database of the stage before it.
-floorplan-again:
-	$(ORFS) do-floorplan
+# Forced reruns, for a change that the stamps do not cover
+floorplan-again: synth
+	$(STAMP) forget floorplan
+	$(STAMP) run floorplan -- $(ORFS) floorplan
 
-place-again:
-	$(ORFS) do-place
+place-again: floorplan
+	$(STAMP) forget place
+	$(STAMP) run place -- $(ORFS) place
 
 # ------------------------------------------------------------------------------
 # Trial clock tree

@@ -46,7 +46,12 @@ build() {
 
 build flow make gds NUM_CORES="$jobs"
 build eco make eco ECO_THREADS="$jobs"
-build views make views VIEWS_RESULTS="$(dirname "$final")"
+
+# views.mk goes by file dates, so the views are stamped here: unchanged
+# inputs keep them, and a changed script or database rebuilds them all.
+build views python3 scripts/stage_stamp.py --stamps build/views/stamps --folder build/views \
+  --database "$final" --database "$(dirname "$final")/6_final.gds" \
+  run views -- make views VIEWS_RESULTS="$(dirname "$final")"
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -70,6 +75,8 @@ step models make check-models VIEWS_RESULTS="$(dirname "$final")"
 step models-bad make check-models-bad VIEWS_RESULTS="$(dirname "$final")"
 step abstract make check-abstract VIEWS_RESULTS="$(dirname "$final")"
 step abstract-bad make check-abstract-bad VIEWS_RESULTS="$(dirname "$final")"
+step pins make check-pins VIEWS_RESULTS="$(dirname "$final")"
+step pins-bad make check-pins-bad VIEWS_RESULTS="$(dirname "$final")"
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

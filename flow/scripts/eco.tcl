@@ -64,17 +64,48 @@ proc eco_extract {spef} {
   }
 }
 
-proc eco_figures {label} {
-  set setup_wns [sta::worst_slack -corner slow -max]
-  set setup_tns [sta::total_negative_slack -corner slow -max]
-  set hold_wns  [sta::worst_slack -corner fast -min]
-  set slew      [sta::max_slew_violation_count]
-  set cap       [sta::max_capacitance_violation_count]
-  puts [format "ECO %-7s setup WNS %7.3f ns  TNS %9.3f ns  hold WNS %7.3f ns  slew %4d  cap %4d" \
-    $label $setup_wns $setup_tns $hold_wns $slew $cap]
+proc eco_figures {label file} {
+  set figures [dict create \
+    setup_wns [sta::worst_slack -corner slow -max] \
+    setup_tns [sta::total_negative_slack -corner slow -max] \
+    hold_wns  [sta::worst_slack -corner fast -min] \
+    slew      [sta::max_slew_violation_count] \
+    cap       [sta::max_capacitance_violation_count]]
+  dict with figures {
+    puts [format "ECO %-7s setup WNS %7.3f ns  TNS %9.3f ns  hold WNS %7.3f ns  slew %4d  cap %4d" \
+      $label $setup_wns $setup_tns $hold_wns $slew $cap]
+  }
+  set channel [open $file w]
+  puts $channel $figures
+  close $channel
   report_check_types -max_slew -max_capacitance -violators -digits 3
   report_checks -path_delay max -scenes slow -group_path_count 3 -format end -digits 3
   report_checks -path_delay min -scenes fast -group_path_count 3 -format end -digits 3
+  return $figures
+}
+
+# The ECO hands on its result only when it is no worse than its start in
+# every figure: no new slew or capacitance miss, hold no worse where it
+# misses, and setup WNS and TNS no worse than 5 ps. Otherwise the start
+# database goes on unchanged.
+proc eco_worse {before after} {
+  set reasons {}
+  foreach name {slew cap} {
+    if {[dict get $after $name] > [dict get $before $name]} {
+      lappend reasons "$name [dict get $before $name] -> [dict get $after $name]"
+    }
+  }
+  set hold_before [dict get $before hold_wns]
+  set hold_after  [dict get $after hold_wns]
+  if {$hold_after < 0 && $hold_after < $hold_before} {
+    lappend reasons [format "hold %.3f -> %.3f ns" $hold_before $hold_after]
+  }
+  foreach name {setup_wns setup_tns} {
+    if {[dict get $after $name] < [dict get $before $name] - 0.005} {
+      lappend reasons [format "%s %.3f -> %.3f ns" $name [dict get $before $name] [dict get $after $name]]
+    }
+  }
+  return $reasons
 }
 
 proc eco_elapsed {label start} {
@@ -93,7 +124,7 @@ if {$step eq "before"} {
   set start [clock seconds]
   eco_load $::env(ECO_ODB)
   eco_extract $results/6_eco_before.spef
-  eco_figures before
+  eco_figures before $results/6_eco_before.figures
   eco_elapsed "load and extract" $start
   exit
 }
@@ -163,9 +194,15 @@ if {$step eq "repair"} {
   }
   puts "ECO memory outputs buffered: [llength $buffered] $buffered"
 
-  set start [clock seconds]
-  repair_timing -setup -repair_tns 100 -verbose
-  eco_elapsed "repair_timing -setup" $start
+  # Setup repair sees extracted parasitics only on the nets that it leaves
+  # alone, and on the last three routed databases it ended worse than it
+  # started each time. It runs only when asked, as a round of its own on a
+  # routed and extracted ECO database, and the check at fill decides.
+  if {$::env(ECO_SETUP)} {
+    set start [clock seconds]
+    repair_timing -setup -repair_tns 100 -verbose
+    eco_elapsed "repair_timing -setup" $start
+  }
 
   set start [clock seconds]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -293,8 +330,19 @@ if {$step eq "fill"} {
   write_sdc -no_timestamp $results/6_1_fill.sdc
 
   eco_extract $results/6_eco_after.spef
-  eco_figures after
+  set after [eco_figures after $results/6_eco_after.figures]
   eco_elapsed "fill and extract" $start
+
+  set channel [open $results/6_eco_before.figures r]
+  set before [read $channel]
+  close $channel
+  set reasons [eco_worse $before $after]
+  if {[llength $reasons] > 0} {
+    puts "ECO rejected, the start database goes on: [join $reasons {, }]"
+    file copy -force $::env(ECO_ODB) $results/6_1_fill.odb
+  } else {
+    puts "ECO accepted"
+  }
   exit
 }
 

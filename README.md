@@ -121,6 +121,21 @@ Each project check has a target with a bad input that must fail
 `check-models-bad`, `check-abstract-bad`, and the second case of
 `fourstate`).
 
+A flow stage is redone when the content of its inputs changes, not their
+dates. Every stage of the flow and of the ECO, and the views in
+`make signoff`, keep a stamp in the build folder with a hash of what the
+stage reads: the RTL files of `design.json`, `flow/config.mk` with the
+values that ORFS evaluates from it, the SDC and hook scripts with every
+file they source, the tool versions, the ORFS scripts and the kit, and the
+stamp of the stage before. The ECO and the views hash the database that
+they start from instead. When the stamp matches, the stage is skipped and
+its results are touched in order so that ORFS takes them as current, so a
+fresh checkout over a kept build folder rebuilds nothing. When it differs,
+the results of that stage and of every later one are removed, the stage
+runs again, and `scripts/stage_stamp.py` names the inputs that changed. An
+edit of `flow/config.mk`, comments included, therefore reruns the flow from
+synthesis. Deleting a stamp forces its stage.
+
 ## Contents
 
 | Folder | Contents |
