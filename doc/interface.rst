@@ -5,10 +5,9 @@ Glaze-BRX Interface Specification
 1 Ports
 =======
 
-The macro's ports are listed below by edge. Bus bits are numbered from 0 at
-the least significant bit. The clock of each port and its budget are given
-in section 5 of the Glaze-BRX Burst Receiver Specification and in the
-constraints.
+The macro's ports are listed below. Bus bits are numbered from 0 at the
+least significant bit. The edge, pin and clock of each port are given in
+section 3 of the Glaze-BRX Integration Notes, and its budget in section 6.
 
 ==================  =====  =====  =====================================================
 Port                Dir    Width  Function
@@ -61,6 +60,12 @@ per symbol period and leaves M symbol periods between bursts therefore never
 sees ``smpN_ready`` low outside reset. A sample without ``start`` outside a
 burst is accepted and discarded. A ``start`` inside an open burst is ignored.
 
+Apart from the MAC lanes, which they use in fixed slots, and the register
+port, the two channels share no state that traffic can change. Both channels
+can accept a sample in the same cycle. The bytes of one channel, and the
+cycles in which its ``smpN_ready`` and ``byteN_valid`` change, never depend on
+the other channel's samples or byte stream.
+
 3 Byte Streams
 ==============
 
@@ -73,7 +78,10 @@ the last may be shorter. ``cw_start`` and ``cw_end`` mark each codeword's
 first and last byte (both on a one-byte codeword), ``erasure`` marks a byte
 with any bit from an erased symbol, and ``timestamp`` is the burst
 timestamp on every byte. Bytes leave one codeword at a time, once the whole
-codeword has been packed.
+codeword has been packed. ``byteN_valid`` can fall between two bytes of one
+codeword, for example when a packer write to the byte memory takes the cycle
+of a read, so a receiver must not expect a codeword's bytes in consecutive
+cycles.
 
 The burst timestamp is the value of ``e_ts`` in the cycle in which the
 burst's first sample is issued. That cycle lies between the sample's
@@ -83,8 +91,11 @@ value exactly.
 
 When a burst overflows the symbol store (section 6.4), the stream carries a
 prefix of the burst's bytes, and the codeword that was open when symbols were
-dropped is completed to its full length with every byte erased. How many
-symbols precede the drop depends on when ``byteN_ready`` was low.
+dropped is completed to its full length with erased bytes. The bytes packed
+before the drop keep their own erasure flags. If every bit packed before the
+drop already lies in a complete codeword, no codeword is open, and the
+burst's bytes end with that codeword. How many symbols precede the drop
+depends on when ``byteN_ready`` was low.
 
 4 Register Chain
 ================
@@ -106,15 +117,16 @@ instance leaves the row on ``e_req_`` and is never answered, so the
 controller must keep the hop count below the row length and use a response
 timeout.
 
-A taken request is answered after the clock crossing, within 16 cfg_clk
-cycles. A request taken while this instance's cfg_clk logic is in reset or
-still busy with an earlier request is answered at once with ``error`` set,
-and has no effect. A request that reaches the registers while the rx_clk
-domain is in reset, or is about to enter it, is answered with ``error`` set
-and has no effect. An access to an unmapped address, a write to a read-only
-register and a read of a coefficient beyond TAPS are answered with ``error``
-set and have no effect. Read data of an erroneous response, and of every
-write response, is 0.
+A taken request is answered after the clock crossing, and its response leaves
+on ``e_rsp_`` within 16 cfg_clk cycles of the edge at which the request was
+sampled on ``w_req_``. A request taken while this instance's cfg_clk logic is
+in reset or still busy with an earlier request is answered at once with
+``error`` set, and has no effect. A request that reaches the registers while
+the rx_clk domain is in reset, or is about to enter it, is answered with
+``error`` set and has no effect. An access to an unmapped address, a write to
+a read-only register and a read of a coefficient beyond TAPS are answered with
+``error`` set and have no effect. Read data of an erroneous response, and of
+every write response, is 0.
 
 A request that arrives while the acknowledge of the previous one is still
 returning to idle is held and performed once the handshake is idle, not
@@ -155,6 +167,12 @@ Some writes are limited as they are stored, and read back as stored: a guard
 above 200 is stored as 200, a threshold below 17 as 17, a modulation above 4
 as 4, and a codeword length below 16 as 16.
 
+STATUS and the coefficients are the only registers that the design changes
+itself. A STATUS read returns the bits as they stand in the cycle of the
+access, so an overflow that occurs while the read is pending may or may not
+be seen by it, and it is never lost. The other registers change only by
+writes, and only one access is performed at a time.
+
 4.3 When writes take effect
 ---------------------------
 
@@ -172,7 +190,27 @@ allowed.
 A coefficient read returns the I and Q pair of one completed slot, read in a
 cycle in which the channel's lanes write no coefficient. While the channel
 adapts, the value returned is any one that the coefficient held while the
-request was pending, and a testbench must accept exactly that set.
+request was pending, and a testbench must accept exactly that set. Each read
+samples one tap on its own, so reads of two taps of one channel may return
+values from different slots. A read of one channel is not delayed or
+changed by the other channel's adaptation.
+
+4.5 Requests that meet
+----------------------
+
+The controller keeps one request in the row at a time, so requests never
+meet at an instance, and a request and a response that pass through an
+instance in the same cycle do not affect each other. A request and a
+design update that meet on one register are resolved as given in sections
+4.2 to 4.4, and a request that meets a reset as given in section 6.
+
+A controller that sends a request before the previous response has arrived
+breaks this rule. The chain still forwards every request unchanged. An
+instance that is still busy answers a request for it at once with
+``error`` set, and that answer can leave before the answer to the earlier
+request. Two refusals that wait in one instance behind a passing response
+can merge into one. The number and order of the responses are then not
+specified.
 
 5 Timestamp Chain
 =================
@@ -186,32 +224,41 @@ so the chain runs through either reset.
 6.1 rx_clk domain reset
 -----------------------
 
-While ``rx_rst_n`` is asserted, and for three rx_clk cycles after it is
-released, ``smpN_ready`` and ``byteN_valid`` are low, samples are not
-accepted, and every burst, stored symbol and byte in flight is discarded.
-The registers return to their reset values. ``e_ts`` keeps following
-``w_ts``. Requests are still taken and answered with ``error`` set. The
-first sample accepted after the reset must carry ``start``. An access in the
-first cycle after the reset has been released behaves as any access: it is
-answered with ``error`` set only if it reached the registers while the
-domain was still in reset.
+The reset acts at the third rx_clk edge that samples ``rx_rst_n`` low, and
+it ends at the third edge that samples the pin high. Until it acts, the
+ports work as usual, so a sample accepted up to that edge is discarded with
+the rest, and a byte transferred up to it has left the macro. From that edge
+up to the fourth edge that samples the pin high, ``smpN_ready`` and
+``byteN_valid`` are low and no sample is accepted.
+
+Every burst, stored symbol and byte in flight is discarded. A codeword whose
+bytes were leaving is cut without ``cw_end``, and the receiver must drop
+it. The registers and the coefficients return to their reset values.
+``e_ts`` keeps following ``w_ts``. Requests are still taken and answered
+with ``error`` set. The first sample accepted after the reset must carry
+``start``. An access in the first cycle after the reset has been released
+behaves as any access: it is answered with ``error`` set only if it reached
+the registers while the domain was still in reset.
 
 6.2 cfg_clk domain reset
 ------------------------
 
-While ``cfg_rst_n`` is asserted, and for three cfg_clk cycles after it is
-released, the chain keeps forwarding requests and responses, and a request
-for this instance is answered at once with ``error`` set. A request pending
-at the reset is abandoned without a response, and its access may or may not
-have taken effect, so the controller's timeout covers it. The registers and the
-datapath are not affected. After the release the instance takes requests
-again once any handshake in flight has returned to idle.
+A request for this instance that is sampled on ``w_req_`` at any cfg_clk
+edge from the second edge that samples ``cfg_rst_n`` low up to the third
+edge that samples it high is answered at once with ``error`` set and has no
+effect. A request taken before that and not yet answered is abandoned
+without a response, and its access may or may not have taken effect, so the
+controller's timeout covers it. Throughout the reset the chain keeps
+forwarding requests and responses. The registers and the datapath are not
+affected. From the fourth edge that samples the pin high, the instance takes
+requests again once any handshake in flight has returned to idle.
 
 6.3 Both resets
 ---------------
 
-Each reset acts on its own domain as above. A reset pulse must last at least
-three cycles of its clock.
+Each reset acts on its own domain as above, and neither needs the other, so
+they can be asserted and released in any order. A reset acts only while its
+clock runs, and a reset pulse must last at least three cycles of its clock.
 
 6.4 Overflow
 ------------
@@ -226,3 +273,17 @@ zero bits and marked erased, and the open codeword is then completed to the
 profile's length with erased zero bytes. In both cases the channel's STATUS
 bit is set, and it stays set until software writes 1 to it. The next burst
 is processed normally.
+
+6.5 Power-up
+------------
+
+The chain stage has no reset, so after power-up ``e_req_`` and ``e_rsp_``
+carry arbitrary values until the chain has been flushed from the west. In a
+row of N instances whose west end holds ``w_req_valid`` and
+``w_rsp_valid`` low, ``e_req_valid`` at the east end is defined from the
+2N-th cfg_clk edge and ``e_rsp_valid`` from the (2N+1)-th. An instance can
+see an arbitrary request in that time. If both resets are asserted from
+power-up, with both clocks running, for at least 2N+1 cfg_clk cycles, every
+such request is refused or abandoned, any register it reached is restored by
+the rx_clk reset, and its only trace is an arbitrary response at the east end
+before the (2N+1)-th edge.

@@ -1,0 +1,447 @@
+===========================
+Glaze-BRX Integration Notes
+===========================
+
+1 Design
+========
+
+Glaze-BRX is the back end of a two-channel DOCSIS ATDMA upstream burst
+receiver, hardened as the flat macro ``glaze_brx`` on IHP SG13G2. The chip
+places six instances in a row. Each instance takes the symbols of its channel
+pair from a front end macro in its south-east notch and passes bytes with
+erasure flags to the Reed-Solomon decoder to its north. A register port on
+cfg_clk (50 MHz) and a 24-bit mini-slot timestamp on rx_clk (143.36 MHz) are
+chained from west to east through the row. The processing is given in the
+Glaze-BRX Burst Receiver Specification, and the behaviour at the ports in the
+Glaze-BRX Interface Specification.
+
+The macro is a 1683.84 um by 1122.66 um rectangle less a notch of 420.96 um by
+374.22 um at its south-east corner, 1,732,848 um2 in all (Glaze-BRX Burst
+Receiver Specification, section 8). Its origin is the south-west corner. The
+four 256x32 memories form two strips at the west end, the symbol memories
+along the south edge and the byte memories along the north edge.
+
+The views handed to the chip are listed in the following table. They are
+written by ``make views`` from the final database. CORNER stands for
+slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C, and MODE for func or shift.
+
+===========================  =================================================
+View                         Contents
+===========================  =================================================
+``glaze_brx.gds``            Layout, with the kit's memory and cell layouts
+``glaze_brx.lef``            Abstract, OVERLAP over the L, notch outside
+``glaze_brx.v``              Netlist without supply pins and filler cells
+``glaze_brx_CORNER.spef``    Parasitics at the slow, typical and fast corners
+``glaze_brx_CORNER.lib``     Timing model at each corner (section 10)
+``glaze_brx_MODE.sdc``       Constraints of the func and shift modes
+``glaze_brx_insertion.txt``  Clock arrivals at each corner (section 5)
+===========================  =================================================
+
+2 Placement in the Row
+======================
+
+2.1 Abutment
+------------
+
+Every instance is placed in R0, and the six instances abut west to east with
+no gap at a pitch of 1683.84 um. The row is 10,103.04 um wide and 1122.66 um
+tall. Each chained output on the east edge has exactly the offset, layer and
+width of its west input, and each pin reaches 1.00 um into the macro from its
+edge. The east pin of one instance and the west pin of the next form one
+Metal3 segment of 2.00 um across the shared edge, and the register and
+timestamp chains connect without routing. The abstract allows mirroring, but
+no instance of the row may be flipped, because a mirrored instance would turn
+its chained outputs to the west.
+
+2.2 Notch and front end
+-----------------------
+
+The notch of each instance holds that instance's front end. It is bounded by
+its own instance on the west and north and by the west edge of the next
+instance on the east, where that edge carries no pin. The notch opens to the
+south, and at the east end of the row also to the east. The front end's supply
+and every connection other than the sample ports must come from the south.
+Channel 0 samples (``smp0_``) enter on the notch's west edge on Metal3, and
+channel 1 samples (``smp1_``) on its north edge on Metal2 (section 3). The
+macro has no cell, wire, strap or fill in the notch. The front end, its supply
+and its wiring to the sample pins belong to the chip.
+
+2.3 Keep-outs and blockages
+---------------------------
+
+Over the L the abstract obstructs every routing layer from Metal1 to
+TopMetal1, less a gap of one spacing around each pin. The chip can route over
+the macro only on TopMetal2, and it reaches each signal pin from outside the
+macro's edge. Nothing in the abstract reaches into the notch. Inside the macro
+the notch carries a hard placement blockage and an obstruction on every layer,
+and each memory has a 20 um halo. These are the macro's own and ask nothing of
+the chip.
+
+3 Pins
+======
+
+The signal pins are given in the following table. Every pin is 1.00 um deep
+from its edge. The west and east edges lie at x = 0 and 1683.84 um, the south
+and north edges at y = 0 and 1122.66 um, the notch's west edge at
+x = 1262.88 um and its north edge at y = 374.22 um. The offset is the centre of a pin
+along its edge, in y on vertical edges and in x on horizontal ones, from the
+macro's origin. On a bus it is given for bit 0 and the highest bit, and the
+bits between rise in order. The exact shapes are in the abstract. The figures
+are read from the ECO database of the third routing (netlist 62449ff).
+
+=======================  ===========  ======  ===================  ==========  ====  =======
+Port                     Edge         Layer   Offset (um)          Width (um)  Dir   Clock
+=======================  ===========  ======  ===================  ==========  ====  =======
+w_req_addr[7:0]          West         Metal3  378.84 to 410.34     0.24        in    cfg_clk
+w_req_hop[2:0]           West         Metal3  414.54 to 423.78     0.24        in    cfg_clk
+w_req_valid              West         Metal3  428.40               0.24        in    cfg_clk
+w_req_wdata[31:0]        West         Metal3  432.60 to 572.04     0.24        in    cfg_clk
+w_req_write              West         Metal3  576.66               0.24        in    cfg_clk
+w_rsp_error              West         Metal3  581.28               0.24        in    cfg_clk
+w_rsp_rdata[31:0]        West         Metal3  585.48 to 724.92     0.24        in    cfg_clk
+w_rsp_valid              West         Metal3  729.54               0.24        in    cfg_clk
+w_ts[23:0]               West         Metal3  734.16 to 837.48     0.24        in    rx_clk
+e_req_addr[7:0]          East         Metal3  378.84 to 410.34     0.24        out   cfg_clk
+e_req_hop[2:0]           East         Metal3  414.54 to 423.78     0.24        out   cfg_clk
+e_req_valid              East         Metal3  428.40               0.24        out   cfg_clk
+e_req_wdata[31:0]        East         Metal3  432.60 to 572.04     0.24        out   cfg_clk
+e_req_write              East         Metal3  576.66               0.24        out   cfg_clk
+e_rsp_error              East         Metal3  581.28               0.24        out   cfg_clk
+e_rsp_rdata[31:0]        East         Metal3  585.48 to 724.92     0.24        out   cfg_clk
+e_rsp_valid              East         Metal3  729.54               0.24        out   cfg_clk
+e_ts[23:0]               East         Metal3  734.16 to 837.48     0.24        out   rx_clk
+byte0_cw_end             North        Metal2  907.20               0.24        out   rx_clk
+byte0_cw_start           North        Metal2  917.76               0.24        out   rx_clk
+byte0_data[7:0]          North        Metal2  927.84 to 1000.32    0.24        out   rx_clk
+byte0_erasure            North        Metal2  1010.40              0.24        out   rx_clk
+byte0_ready              North        Metal2  1020.96              0.24        in    rx_clk
+byte0_timestamp[23:0]    North        Metal2  1031.04 to 1268.16   0.24        out   rx_clk
+byte0_valid              North        Metal2  1278.24              0.24        out   rx_clk
+byte1_cw_end             North        Metal2  1298.88              0.24        out   rx_clk
+byte1_cw_start           North        Metal2  1308.96              0.24        out   rx_clk
+byte1_data[7:0]          North        Metal2  1319.52 to 1391.52   0.24        out   rx_clk
+byte1_erasure            North        Metal2  1402.08              0.24        out   rx_clk
+byte1_ready              North        Metal2  1412.16              0.24        in    rx_clk
+byte1_timestamp[23:0]    North        Metal2  1422.24 to 1659.36   0.24        out   rx_clk
+byte1_valid              North        Metal2  1669.92              0.24        out   rx_clk
+scan_in[7:0]             South        Metal2  912.00 to 1017.60    0.24        in    both
+scan_en                  South        Metal2  1032.48              0.24        in    static
+test_mode                South        Metal2  1047.36              0.24        in    static
+rx_rst_n                 South        Metal2  1062.72              0.24        in    rx_clk
+rx_clk                   South        Metal2  1077.60              0.24        in    clock
+cfg_clk                  South        Metal2  1092.48              0.24        in    clock
+cfg_rst_n                South        Metal2  1107.36              0.24        in    cfg_clk
+scan_out[7:0]            South        Metal2  1122.72 to 1227.84   0.24        out   both
+smp0_end                 Notch west   Metal3  14.28                0.24        in    rx_clk
+smp0_i[11:0]             Notch west   Metal3  25.20 to 141.96      0.24        in    rx_clk
+smp0_profile[3:0]        Notch west   Metal3  152.46 to 184.38     0.24        in    rx_clk
+smp0_q[11:0]             Notch west   Metal3  194.88 to 311.64     0.24        in    rx_clk
+smp0_ready               Notch west   Metal3  322.56               0.24        out   rx_clk
+smp0_start               Notch west   Metal3  333.06               0.24        in    rx_clk
+smp0_valid               Notch west   Metal3  343.56               0.24        in    rx_clk
+smp1_end                 Notch north  Metal2  1295.04              0.24        in    rx_clk
+smp1_i[11:0]             Notch north  Metal2  1307.04 to 1439.52   0.24        in    rx_clk
+smp1_profile[3:0]        Notch north  Metal2  1451.52 to 1487.52   0.24        in    rx_clk
+smp1_q[11:0]             Notch north  Metal2  1499.52 to 1632.00   0.24        in    rx_clk
+smp1_ready               Notch north  Metal2  1644.00              0.24        out   rx_clk
+smp1_start               Notch north  Metal2  1656.00              0.24        in    rx_clk
+smp1_valid               Notch north  Metal2  1668.00              0.24        in    rx_clk
+=======================  ===========  ======  ===================  ==========  ====  =======
+
+The bits 0 to 6 of ``scan_in`` and ``scan_out`` belong to rx_clk and bit 7 to
+cfg_clk. The supply pins VDD and VSS are the TopMetal1 straps of section 4.
+
+4 Power
+=======
+
+The macro has one supply pair, VDD and VSS, which also feeds the memories'
+VDD!, VDDARRAY! and VSS! pins. Its supply pins are the vertical TopMetal1
+straps of its grid, 4.00 um wide, as given in the following table. The straps
+run nearly the full height of the macro, from about y = 3.6 um to 1119.1 um,
+except those over the notch's columns, which start at y = 375.86 um. Their
+exact shapes are in the abstract.
+
+=====  ======  =================================  ==========
+Net    Straps  Centre x (um)                      Width (um)
+=====  ======  =================================  ==========
+VSS    17      29.04 + 100.8 k, k = 0 to 16       4.00
+VDD    16      79.44 + 100.8 k, k = 0 to 15       4.00
+=====  ======  =================================  ==========
+
+Below TopMetal1 the grid has Metal1 rails and horizontal Metal5 straps,
+2.00 um wide and 151.2 um apart on each net, with Metal5 straps every 10 um
+over the memories. Signals route on Metal2 to Metal5, with Metal1 in the cells and
+at their pins. The clock trees also stay on Metal2 to Metal5. TopMetal2 is not
+used by the macro and belongs to the chip, which joins its grid to the
+TopMetal1 straps through TopVia2.
+
+The whole sign-off run of the third routing (netlist 62449ff) measured a
+static IR drop inside the macro of 0.081% on VDD and 0.104% on VSS, with the
+grid fed at its TopMetal1 pins, and a power of 59.56 mW at the typical corner
+on the sustained workload. The chip's drop down to the straps adds to the
+macro's own, and the two together must stay within the specification's 3% on
+each rail.
+
+5 Clocks
+========
+
+rx_clk (6.975 ns) and cfg_clk (20 ns) are asynchronous to each other. Each
+clock pin drives one sg13g2_buf_16 at the root of its tree, and its input
+capacitance in the slow model is 0.152 pF for rx_clk and 0.184 pF for cfg_clk.
+The constraints assume each clock pin is driven by an sg13g2_buf_8. The
+abstract marks both clock pins USE SIGNAL, like every other signal pin, and
+the models mark them as clocks with their tree paths.
+
+The clock arrivals at the macro's sinks are given in the following table for
+6,035 rx_clk flops, the 4 memories and 208 cfg_clk flops. They are measured
+from the clock pins on each corner's SPEF without derate, and ship in
+``glaze_brx_insertion.txt``. Each model's earliest and latest clock tree paths
+are the earliest and latest of these arrivals. The figures are from the views
+of the third routing (netlist 62449ff).
+
+=================  ======================  ================  ======================
+Corner             rx_clk flops (ns)       Memories (ns)     cfg_clk flops (ns)
+                   min, mean, max          min to max        min, mean, max
+=================  ======================  ================  ======================
+slow 1.08 V 125 C  1.296, 1.484, 1.676     0.937 to 1.009    0.886, 0.910, 0.981
+typ 1.20 V 25 C    0.850, 0.975, 1.094     0.620 to 0.672    0.609, 0.625, 0.678
+fast 1.32 V -40 C  0.601, 0.685, 0.758     0.443 to 0.480    0.440, 0.458, 0.503
+=================  ======================  ================  ======================
+
+The specification caps the rx_clk insertion delay at 2.7 ns at the slow
+corner. The project's check times the routed database with placement estimates
+of the wires and the 5% late derate, and it read a latest flop arrival of
+2.014 ns on the third routing (netlist 62449ff).
+
+The memories' clock pins are taken off the tree before it is built and joined
+afterwards to the tree net whose driver arrives nearest 0.6 ns ahead of the
+mean flop arrival at the slow corner, because the memories' input hold is 0.33
+to 0.94 ns. In the views they lead the mean rx_clk flop arrival by 0.475 to
+0.547 ns at the slow corner, 0.303 to 0.355 ns at the typical corner and 0.205
+to 0.242 ns at the fast corner. The lead stays inside the macro and shows at
+the chip level only as the models' earliest rx_clk tree path, which is a
+memory's arrival.
+
+The port budgets of section 6 count from the clock at the register nearest the
+mean arrival of each tree. The chip must clock the logic on the far side of a
+port at the macro's mean arrival, by balancing its trees to the macro's clock
+pins with the insertion delays above. The six instances have the same
+insertion delay, so the chained ports between them meet their budgets when
+each clock reaches the six pins at the same time.
+
+6 Port Budgets
+==============
+
+The functional constraints set the external delays given in the following
+table, as input delay on inputs and output delay on outputs, with a minimum of
+0 ns on every port. They are counted as described in section 5.
+
+==================================================  ========  ==========
+Ports                                               Clock     Delay (ns)
+==================================================  ========  ==========
+smp0_*, smp1_*                                      rx_clk    2.45
+byte0_*, byte1_*                                    rx_clk    3.5
+w_ts, e_ts                                          rx_clk    3.1
+w_req_*, w_rsp_*, e_req_*, e_rsp_*                  cfg_clk   9.0
+rx_rst_n, scan_en, test_mode, scan chains 0 to 6    rx_clk    3.4875
+cfg_rst_n, scan chain 7                             cfg_clk   10.0
+==================================================  ========  ==========
+
+The setup uncertainty is 0.21 ns on rx_clk and 0.6 ns on cfg_clk, the hold
+uncertainty 0.05 ns, and the derate 5% on cells and nets. The constraints
+drive every input other than the clocks with an sg13g2_buf_4 and load every
+output with 10 fF, or 20 fF on the ``byteN_`` outputs. In the shift mode both
+clocks run at 40 ns and every port has 10 ns.
+
+7 Resets
+========
+
+Each domain has its own active-low reset pin. The pin passes a two-stage
+synchronizer on its clock, for assertion as well as release, and a third stage
+drives the domain's flops. A reset therefore acts only while its clock runs,
+and a pulse must last at least three cycles of its clock. In ``test_mode``
+every flop takes its reset straight from its pin.
+
+At power-up both resets are asserted while both clocks run. They must stay
+asserted together for at least 2N + 1 cfg_clk cycles, 13 in the row of six,
+while the west end holds ``w_req_valid`` and ``w_rsp_valid`` low, so that the
+chain stages, which have no reset, are flushed before any instance takes a
+request (Glaze-BRX Interface Specification, section 6.5). Responses that reach
+the east end in that time are discarded. The two resets can then be released
+in either order. The registers live in the rx_clk domain, so the configuration
+is written after ``rx_rst_n`` has been released, and again after every rx_clk
+reset.
+
+A reset of one domain alone has the effects at the ports given in the
+following table (Glaze-BRX Interface Specification, section 6). A reset of one
+instance never breaks the chains for the others.
+
+=========  ==========================  ================================================
+Reset      Port or unit                Effect
+=========  ==========================  ================================================
+rx_rst_n   smpN_ready, byteN_valid     Low from the third rx_clk edge that samples the
+                                       pin low up to the fourth that samples it high
+rx_rst_n   Data in flight              Discarded, and a codeword being sent is cut
+                                       without cw_end
+rx_rst_n   Registers                   Back to their reset values, coefficients
+                                       included
+rx_rst_n   Register chain              Forwards, and answers requests for this
+                                       instance with error
+rx_rst_n   e_ts                        Keeps following w_ts
+cfg_rst_n  Register chain              Forwards, and refuses requests for this
+                                       instance with error
+cfg_rst_n  Pending request             Abandoned without a response
+cfg_rst_n  Datapath and registers      Not affected
+=========  ==========================  ================================================
+
+8 Chained Ports
+===============
+
+8.1 Register chain
+------------------
+
+Instance k of the row, counted from 0 at the west end, takes the requests that
+enter the west end with hop count k. Each instance passes a request east two
+cfg_clk cycles after it arrives, with the hop count less one, or takes it when
+the count is 0. Responses move east through one register per instance and
+leave the row on the east instance's ``e_rsp_``. The controller drives
+``w_req_`` of the west instance and reads ``e_rsp_`` of the east instance. The
+west instance's ``w_rsp_valid`` must be tied low, and its ``w_rsp_error`` and
+``w_rsp_rdata`` to fixed values. The hop count has three bits. In the row of
+six, requests with hop counts 6 and 7 pass the row and leave on the east
+instance's ``e_req_`` outputs, which may be left open or watched, and they are
+never answered.
+
+The controller keeps one request in the row at a time. An instance answers
+within 16 cfg_clk cycles of the request reaching its ``w_req_`` pins
+(Glaze-BRX Interface Specification, section 4.1). The request takes two cycles
+per instance to get there, and the response one cycle per instance to reach
+the east end. A response from instance k reaches the east end within N + k +
+15 cfg_clk cycles of the edge at which the west instance samples the request,
+which is at most 2N + 14 cycles, 26 in the row of six. The controller's
+time-out must be longer. A request that times out is taken as lost, and its
+register may still have been written, because a request abandoned by a cfg_clk
+reset can have taken effect.
+
+8.2 Timestamp chain
+-------------------
+
+Every instance registers ``w_ts`` once on rx_clk, without reset, and drives it
+on ``e_ts``. Instance k receives the chip's timestamp on ``w_ts`` k rx_clk
+cycles late, and it tags its bursts with its own ``e_ts``, one cycle later
+still (Glaze-BRX Interface Specification, section 3). The chip drives ``w_ts``
+of the west instance from a register on rx_clk. The east instance's ``e_ts``
+is not used.
+
+9 Scan and Test
+===============
+
+Full scan uses eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
+to 6 hold the rx_clk flops and chain 7 the cfg_clk flops, so no chain crosses
+a clock. In the routed database chains 0 to 5 hold 863 flops each, chain 6
+holds 857 and chain 7 holds 208 (third routing, netlist 62449ff).
+
+Shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at 40 ns.
+Both reset pins must be held high, because ``test_mode`` gives every flop its
+reset straight from its pin. Either of ``scan_en`` and ``test_mode`` forces
+the clock gates open, and with ``test_mode`` at 1 and ``scan_en`` at 0 the
+flops take their functional inputs. In functional operation both pins are held
+at 0. The memories are outside the chains, and their BIST ports are tied off
+inside the macro. The chip cannot test them through the macro's ports.
+
+10 Timing Models
+================
+
+Each corner has one Liberty model of the whole macro, written from the routed
+database with that corner's SPEF and the functional constraints without their
+driving cells. A model holds setup and hold against its clock for every input
+other than ``scan_en`` and ``test_mode``, a clock-to-output table over seven
+loads from 1 fF to 300 fF for every output, and the earliest and latest clock
+tree path of each clock. The project's check compares every arc with the
+macro's own timing, and allows 50 ps or 5%, whichever is larger. On the third
+routing (netlist 62449ff) all 1,086 arcs of each corner were within it, the
+worst by 5.5 ps at the slow corner, 5.2 ps at the typical corner and 4.8 ps at
+the fast corner.
+
+The models leave out the following:
+
+- A model holds one clock-to-output per edge, the latest. A hold check at the
+  chip level that reads it is optimistic by up to the spread of the macro's
+  output arrivals.
+- ``scan_en`` and ``test_mode`` have no arcs, and the shift mode has no model.
+  Shift timing at the chip level uses the netlist, the SPEF and the shift
+  mode's constraints.
+- Setup, hold and the clock tree paths are single values, which do not vary
+  with the transition at the pin.
+- The models carry no power data and no capacitance or transition limit on any
+  pin.
+- The clock tree paths carry no derate.
+- The fast model uses the memories' view at -55 C, the nearest that the kit
+  gives to the cells' -40 C.
+- The SPEF of every corner comes from one extraction with the kit's nominal
+  rules, with the capacitance scaled by 1.12 for the slow corner and 0.88 for
+  the fast corner.
+
+11 Fill and Density
+===================
+
+Every free site of the macro holds a filler cell (sg13g2_fill_1, _2, _4 and
+_8), 65,592 in all on the third routing (netlist 62449ff). No decap cell is
+used, because the kit's decap cells break rule M1.b. No metal fill was
+inserted, and the DRC of the whole sign-off run checked no density rule. Metal
+fill and the density checks are left to the chip and run on the merged layout.
+
+12 Antennas
+===========
+
+Inside the macro the router's repair placed antenna diodes where they were
+needed, 111 sg13g2_antennanp cells in all, and the whole sign-off run found no
+antenna violation (third routing, netlist 62449ff). Every input pin drives one
+buffer or hold delay cell, except ``test_mode``, which drives five gates, and
+16 input pins also carry a diode inside the macro. Every output pin is driven
+by a buffer (sg13g2_buf_1, or sg13g2_buf_2 on ``scan_out``).
+
+The abstract carries no antenna data on its pins, so the chip's router sees
+neither the gate area behind an input pin nor the diffusion behind an output.
+The antenna check of the chip's nets that reach the macro's pins must be run
+on the merged layout.
+
+13 Verification Status
+======================
+
+The figures in these notes come from the run record "Third routing and ECO,
+netlist 62449ff", which took the netlist of the frozen RTL through routing and
+the post-route ECO and ran the whole sign-off and the project's checks on the
+ECO database, and from that database and its views. The results that bear on
+integration are given in the following table.
+
+==========================  ====================================================
+Check                       Result
+==========================  ====================================================
+Whole sign-off run          SIGNOFF FAIL, 27 checks passed
+Setup, slow corner          -0.713 ns on 28 of 12,788 endpoints, in the
+                            equalizer's select fanout
+Hold, every corner          +0.069 ns worst
+DRC                         No marker with the kit's KLayout deck, density
+                            not checked
+LVS                         Passes
+Routing and antennas        No router marker, no antenna violation
+Slew and capacitance        Every limit met
+Static IR drop              0.081% on VDD, 0.104% on VSS
+Models                      Pass at all three corners
+Abstract                    Pass, OVERLAP covers the L, nothing in the notch
+Scan shift                  All eight chains shift
+rx_clk insertion            2.014 ns latest flop, within 2.7 ns
+==========================  ====================================================
+
+The following is open or was not run:
+
+- The macro is not signed off, because setup at the slow corner misses by
+  0.713 ns.
+- The DRC checked no density rule.
+- No run record covers the row of six. The abutment of the views, DRC across
+  the abutted edges and chip-level timing with the models are unchecked.
+- The scan shift was simulated without delays, and shift-mode hold rests on
+  static timing. Capture and test patterns were not run (run record "Scan
+  shift and insertion delay on the tree-stage database", section 5).
+- The model check compares the models with the macro's own timing only.
