@@ -176,6 +176,20 @@ proc port_antenna {bterm} {
 # Pins and layers in use
 # ------------------------------------------------------------------------------
 
+# Clock pins
+# The database marks the clock ports SIGNAL like any other, so the clocks of
+# design.json decide which pins the abstract marks USE CLOCK.
+package require json
+set channel [open [file join [file dirname [info script]] .. .. design.json] r]
+set clock_ports {}
+foreach clock [dict get [json::json2dict [read $channel]] clocks] {
+  lappend clock_ports [dict get $clock port]
+}
+close $channel
+if {[llength $clock_ports] == 0} {
+  error "design.json names no clock port"
+}
+
 set pins {}
 set pin_boxes {}
 foreach bterm [$block getBTerms] {
@@ -199,7 +213,11 @@ foreach bterm [$block getBTerms] {
       error "port [$bterm getName] reaches no $needed area"
     }
   }
-  lappend pins [list [$bterm getName] [$bterm getIoType] [$bterm getSigType] $shapes $antenna]
+  set type [$bterm getSigType]
+  if {[lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+    set type CLOCK
+  }
+  lappend pins [list [$bterm getName] [$bterm getIoType] $type $shapes $antenna]
 }
 
 # Obstructed layers run from the lowest routing layer to the highest one that
