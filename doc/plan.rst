@@ -357,6 +357,20 @@ layer and width as its west input. Clock, reset and scan pins lie on the
 south edge between the symbol strip and the notch. Pins on vertical edges
 use Metal3 and pins on horizontal edges Metal2.
 
+The equalizer is placed at the notch, where its samples enter. Each
+channel's coefficient bank, delay line, read multiplexers and select
+copies form a placement region against the notch edge that holds the
+channel's sample pins: channel 0 west of the notch, from the south edge to
+the notch's top, and channel 1 north of the notch across its width. The
+MAC lanes and the equalizer's control are left free between the two
+regions and the detectors. A region's cells are its registers, found by
+name, and every other cell whose inputs all come from those registers or
+whose outputs all reach them. Each region holds its cells at 0.1 below the
+placement density of 0.67, which is the 62% routed utilization of the
+third routing plus 5 points. The regions steer global placement only and
+are removed before repair, the clock tree and legalization, which place
+the cells that they add without regard to them.
+
 7 Power Grid and Clock Tree
 ===========================
 
@@ -390,6 +404,20 @@ because its output path missed its budget by 0.072 ns. The last commit
 only rewrote the select's indexing for Icarus, with the same logic. Line
 and branch coverage (99.4% and 97.9%) is checked on every landing. A later
 RTL change must cite a failing test, a review finding or a sign-off report.
+
+One change followed the freeze, from the whole sign-off run on the ECO
+database of the third routing (netlist 62449ff), which missed setup by
+0.713 ns at the slow corner on the equalizer's read and readback selects.
+Each select net reached both coefficient banks and ran several hundred
+micrometres. The pair selects are now registered once per bank and per
+multiplexer (even coefficient, odd coefficient, sample, fetch), the
+readback tap select once per bank group, and the readback group pick once
+per half word, and each bank has its own multiplexer, so only the selected
+words travel to the lanes. Synthesis is kept from merging the copies by a
+keep attribute that its first step sets on their registers. Latency is
+unchanged: the freeze decision at s+17 and the last gated write at s+37
+stay within their limits of s+28 and s+44, and the equalizer's assertions
+of both limits stay in the testbench.
 
 The outline at 53% utilization of the L-shaped core is given in the
 following table.

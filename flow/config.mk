@@ -51,6 +51,9 @@ export SYNTH_HIERARCHICAL     = 0
 export ABC_AREA               = 1
 export REMOVE_ABC_BUFFERS     = 1
 
+# Marks the equalizer's per-bank select copies keep before opt_merge sees them
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_keep.tcl
+
 # The clock is created in a file that the SDC sources, where the platform's
 # search for the period does not look.
 export ABC_CLOCK_PERIOD_IN_PS = 6975
@@ -89,10 +92,11 @@ export FASTROUTE_TCL        = $(FLOW_DIR)/scripts/fastroute.tcl
 # Placement
 # ------------------------------------------------------------------------------
 
-# Standard cells take about 54% of the rows left beside the memory strips
-# and their halos. The target density is that lower bound plus a fifth of the
-# remaining room, near 0.64, so the cells spread over the whole L.
-export PLACE_DENSITY_LB_ADDON = 0.20
+# The target density follows the routed utilization. On the third routed
+# database the standard cells took 62% of the rows beside the memory strips
+# after the tree and every repair. Global placement aims 5 points above that,
+# so the clusters stay compact and legalization still finds room.
+export PLACE_DENSITY = 0.67
 
 # Timing-driven placement stays off because the scan flops' test inputs are
 # still open during global placement. The chains are stitched right after it.

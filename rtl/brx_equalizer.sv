@@ -83,22 +83,61 @@ module brx_equalizer #(
     end
   end
 
-  // The read multiplexers take a one-hot copy of channel and pair, bit
-  // c * PAIRS + j. A binary select fans out to every bank and line bit
-  // before the first multiplexer level and does not fit beside the
-  // gradient adder.
-  logic [TAPS-1:0] read_select;
+  // The read multiplexers take one-hot pair selects, bit j for pair j. Each
+  // bank has its own copy for each multiplexer (even coefficient, odd
+  // coefficient, sample, fetch), so a select drives only the gates beside
+  // its bank and only the selected words travel to the lanes. The synthesis
+  // script marks the copies keep, or they would be merged into one. Shared
+  // selects missed setup by 0.71 ns at the slow corner on the third routed
+  // database.
+  localparam int COPIES      = 3;
+  localparam int EVEN_COPY   = 0;
+  localparam int ODD_COPY    = 1;
+  localparam int SAMPLE_COPY = 2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_select <= '0;
-    end else if (slot_start0) begin
-      read_select <= TAPS'(1);
-    end else if (slot_start1) begin
-      read_select <= TAPS'(1) << PAIRS;
-    end else begin
-      read_select <= (read_select << 1) & ~(TAPS'(1) << PAIRS);
+  logic [1:0] slot_start;
+  logic [1:0] slot_stop;
+
+  assign slot_start = {slot_start1 & ~slot_start0, slot_start0};
+  assign slot_stop  = {slot_start0, slot_start1};
+
+  logic [1:0][COPIES-1:0][PAIRS-1:0] pair_select;
+  logic [1:0][PAIRS-2:0]             fetch_pair_select;
+
+  for (genvar c = 0; c < 2; c++) begin : g_select
+    for (genvar m = 0; m < COPIES; m++) begin : g_copy
+      logic [PAIRS-1:0] select;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          select <= '0;
+        end else if (slot_start[c]) begin
+          select <= PAIRS'(1);
+        end else if (slot_stop[c]) begin
+          select <= '0;
+        end else begin
+          select <= select << 1;
+        end
+      end
+
+      assign pair_select[c][m] = select;
     end
+
+    logic [PAIRS-2:0] fetch_select;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fetch_select <= '0;
+      end else if (slot_start[c]) begin
+        fetch_select <= (PAIRS-1)'(1);
+      end else if (slot_stop[c]) begin
+        fetch_select <= '0;
+      end else begin
+        fetch_select <= fetch_select << 1;
+      end
+    end
+
+    assign fetch_pair_select[c] = fetch_select;
   end
 
   assign read_first_pair = (read_pair == '0);
@@ -180,49 +219,52 @@ module brx_equalizer #(
   // the line shifts at the end of the issue cycle, x[k] sits in entry k-1.
   // Entries from before a burst start read as 0. For pair 0 that mask is
   // applied in the read stage, because the first flag comes with the issue.
-  logic [TAPS-1:0]       fetch_select;
-  logic [TAPS-1:0][24:0] fetch_odd;
-  logic [TAPS-1:0][24:0] fetch_next;
-
-  assign fetch_select[0]     = slot_start0;
-  assign fetch_select[PAIRS] = slot_start1;
+  logic [1:0][PAIRS-1:0]       fetch_select;
+  logic [1:0][PAIRS-1:0][24:0] fetch_odd;
+  logic [1:0][PAIRS-1:0][24:0] fetch_next;
 
   for (genvar c = 0; c < 2; c++) begin : g_fetch
     logic keep_old;
 
     assign keep_old = ~iss_first[c];
 
-    assign fetch_odd[c*PAIRS]    = line[c][0];
-    assign fetch_next[c*PAIRS]   = line[c][1];
-    assign fetch_odd[c*PAIRS+1]  = line[c][2] & {keep_old, 24'hff_ffff};
-    assign fetch_next[c*PAIRS+1] = line[c][3] & {keep_old, 24'hff_ffff};
+    assign fetch_select[c] = {fetch_pair_select[c], (c == 0) ? slot_start0 : slot_start1};
 
-    for (genvar j = 1; j < PAIRS; j++) begin : g_select
-      assign fetch_select[c*PAIRS+j] = read_select[c*PAIRS+j-1];
-    end
+    assign fetch_odd[c][0]  = line[c][0];
+    assign fetch_next[c][0] = line[c][1];
+    assign fetch_odd[c][1]  = line[c][2] & {keep_old, 24'hff_ffff};
+    assign fetch_next[c][1] = line[c][3] & {keep_old, 24'hff_ffff};
 
     for (genvar j = 2; j < PAIRS; j++) begin : g_pair
-      assign fetch_odd[c*PAIRS+j]  = line[c][2*j+1];
-      assign fetch_next[c*PAIRS+j] = line[c][2*j+2];
+      assign fetch_odd[c][j]  = line[c][2*j+1];
+      assign fetch_next[c][j] = line[c][2*j+2];
     end
   end
 
-  // and-or multiplexers, one reduction per bit so that the or is a tree
-  logic [24:0] fetch_odd_entry;
-  logic [24:0] fetch_next_entry;
+  // and-or multiplexers beside each bank, one reduction per bit so that the
+  // or is a tree, and the two banks' words or-ed at the lanes
+  logic [1:0][24:0] bank_fetch_odd;
+  logic [1:0][24:0] bank_fetch_next;
+  logic [24:0]      fetch_odd_entry;
+  logic [24:0]      fetch_next_entry;
 
-  for (genvar b = 0; b < 25; b++) begin : g_fetch_bit
-    logic [TAPS-1:0] odd_column;
-    logic [TAPS-1:0] next_column;
+  for (genvar c = 0; c < 2; c++) begin : g_fetch_bank
+    for (genvar b = 0; b < 25; b++) begin : g_bit
+      logic [PAIRS-1:0] odd_column;
+      logic [PAIRS-1:0] next_column;
 
-    for (genvar k = 0; k < TAPS; k++) begin : g_tap
-      assign odd_column[k]  = fetch_odd[k][b];
-      assign next_column[k] = fetch_next[k][b];
+      for (genvar j = 0; j < PAIRS; j++) begin : g_pair
+        assign odd_column[j]  = fetch_odd[c][j][b];
+        assign next_column[j] = fetch_next[c][j][b];
+      end
+
+      assign bank_fetch_odd[c][b]  = |(odd_column  & fetch_select[c]);
+      assign bank_fetch_next[c][b] = |(next_column & fetch_select[c]);
     end
-
-    assign fetch_odd_entry[b]  = |(odd_column  & fetch_select);
-    assign fetch_next_entry[b] = |(next_column & fetch_select);
   end
+
+  assign fetch_odd_entry  = bank_fetch_odd[0]  | bank_fetch_odd[1];
+  assign fetch_next_entry = bank_fetch_next[0] | bank_fetch_next[1];
 
   logic [23:0] fetched_odd;
   logic [23:0] fetched_next;
@@ -238,20 +280,39 @@ module brx_equalizer #(
 
   // x[2j] and the two coefficients. The first pair is read in the issue
   // cycle itself, so x[0] comes straight from staging.
-  logic [TAPS-1:0][24:0] source_even;
-  logic [TAPS-1:0][31:0] source_even_coef;
-  logic [TAPS-1:0][31:0] source_odd_coef;
+  logic [1:0][PAIRS-1:0][24:0] source_even;
+  logic [1:0][24:0]            bank_even;
+  logic [1:0][31:0]            bank_even_coef;
+  logic [1:0][31:0]            bank_odd_coef;
 
   for (genvar c = 0; c < 2; c++) begin : g_source
-    assign source_even[c*PAIRS] = {1'b1, iss_q[c], iss_i[c]};
+    assign source_even[c][0] = {1'b1, iss_q[c], iss_i[c]};
 
     for (genvar j = 1; j < PAIRS; j++) begin : g_pair
-      assign source_even[c*PAIRS+j] = line[c][2*j];
+      assign source_even[c][j] = line[c][2*j];
     end
 
-    for (genvar j = 0; j < PAIRS; j++) begin : g_coef
-      assign source_even_coef[c*PAIRS+j] = coef[c][2*j];
-      assign source_odd_coef[c*PAIRS+j]  = coef[c][2*j+1];
+    for (genvar b = 0; b < 25; b++) begin : g_sample_bit
+      logic [PAIRS-1:0] even_column;
+
+      for (genvar j = 0; j < PAIRS; j++) begin : g_pair
+        assign even_column[j] = source_even[c][j][b];
+      end
+
+      assign bank_even[c][b] = |(even_column & pair_select[c][SAMPLE_COPY]);
+    end
+
+    for (genvar b = 0; b < 32; b++) begin : g_coef_bit
+      logic [PAIRS-1:0] even_column;
+      logic [PAIRS-1:0] odd_column;
+
+      for (genvar j = 0; j < PAIRS; j++) begin : g_pair
+        assign even_column[j] = coef[c][2*j][b];
+        assign odd_column[j]  = coef[c][2*j+1][b];
+      end
+
+      assign bank_even_coef[c][b] = |(even_column & pair_select[c][EVEN_COPY]);
+      assign bank_odd_coef[c][b]  = |(odd_column  & pair_select[c][ODD_COPY]);
     end
   end
 
@@ -259,28 +320,9 @@ module brx_equalizer #(
   logic [31:0] read_even_coef;
   logic [31:0] read_odd_coef;
 
-  for (genvar b = 0; b < 25; b++) begin : g_sample_bit
-    logic [TAPS-1:0] even_column;
-
-    for (genvar k = 0; k < TAPS; k++) begin : g_tap
-      assign even_column[k] = source_even[k][b];
-    end
-
-    assign entry_even[b] = |(even_column & read_select);
-  end
-
-  for (genvar b = 0; b < 32; b++) begin : g_coef_bit
-    logic [TAPS-1:0] even_column;
-    logic [TAPS-1:0] odd_column;
-
-    for (genvar k = 0; k < TAPS; k++) begin : g_tap
-      assign even_column[k] = source_even_coef[k][b];
-      assign odd_column[k]  = source_odd_coef[k][b];
-    end
-
-    assign read_even_coef[b] = |(even_column & read_select);
-    assign read_odd_coef[b]  = |(odd_column  & read_select);
-  end
+  assign entry_even     = bank_even[0]      | bank_even[1];
+  assign read_even_coef = bank_even_coef[0] | bank_even_coef[1];
+  assign read_odd_coef  = bank_odd_coef[0]  | bank_odd_coef[1];
 
   logic        keep_fetched;
   logic [23:0] sample_even;
@@ -490,42 +532,54 @@ module brx_equalizer #(
 
   // The read takes two cycles. In the take cycle, which no write to the
   // channel's bank shares, each group of four taps gives up the tap that
-  // the channel and the low two tap bits select, and the group registers
-  // hold those words. The next cycle picks one group. The selects fan out
-  // to every coefficient bit of both banks, so they are decoded into a
-  // one-hot register when the request arrives: a one-cycle select missed
-  // setup by 0.94 ns at the slow corner on the first routed database, and
-  // the encoded two-cycle select by 0.51 ns on the second.
+  // the low two tap bits select, and the group registers hold those words.
+  // The next cycle picks one group. Each bank group has its own one-hot tap
+  // select, loaded when the request arrives, and each half of the group
+  // pick its own one-hot copy, so no select net leaves its bank or half. The
+  // synthesis script marks the copies keep, as for the pair selects. Shared
+  // selects missed setup by 0.69 ns at the slow corner on the third routed
+  // database.
   localparam int GROUPS = (TAPS + 3) / 4;
 
-  logic [7:0]           request_select;
-  logic [2*TAPS*32-1:0] coef_word;
-  logic [GROUPS*32-1:0] group_word;
-  logic [GROUPS*32-1:0] group_held;
-  logic                 group_valid;
-  logic [2:0]           group_index;
-  logic [31:0]          read_word;
+  logic [1:0][GROUPS-1:0][3:0] request_select;
+  logic [1:0][GROUPS-1:0]      group_pick;
 
-  assign coef_word = coef;
+  logic [1:0][GROUPS-1:0][31:0] bank_group;
+  logic [GROUPS-1:0][31:0]      group_word;
+  logic [GROUPS-1:0][31:0]      group_held;
+  logic                         group_valid;
+  logic [31:0]                  read_word;
 
-  always_comb begin
-    group_word = '0;
-    for (int c = 0; c < 2; c++) begin
-      for (int tap = 0; tap < TAPS; tap++) begin
-        if (request_select[c*4 + tap % 4]) begin
-          group_word[(tap / 4)*32 +: 32] = group_word[(tap / 4)*32 +: 32] | coef_word[(c*TAPS + tap)*32 +: 32];
+  for (genvar c = 0; c < 2; c++) begin : g_readback_bank
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      for (genvar b = 0; b < 32; b++) begin : g_bit
+        logic [3:0] tap_column;
+
+        for (genvar k = 0; k < 4; k++) begin : g_tap
+          if (4*g + k < TAPS) begin : g_used
+            assign tap_column[k] = coef[c][4*g+k][b];
+          end else begin : g_unused
+            assign tap_column[k] = 1'b0;
+          end
         end
+
+        assign bank_group[c][g][b] = |(tap_column & request_select[c][g]);
       end
     end
   end
 
-  always_comb begin
-    read_word = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      if (group_index == 3'(g)) begin
-        read_word = group_held[g*32 +: 32];
-      end
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group_word
+    assign group_word[g] = bank_group[0][g] | bank_group[1][g];
+  end
+
+  for (genvar b = 0; b < 32; b++) begin : g_read_bit
+    logic [GROUPS-1:0] group_column;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      assign group_column[g] = group_held[g][b];
     end
+
+    assign read_word[b] = |(group_column & group_pick[b / 16]);
   end
 
   always_ff @(posedge clk) begin
@@ -541,7 +595,7 @@ module brx_equalizer #(
       request_tap     <= '0;
       request_select  <= '0;
       group_valid     <= 1'b0;
-      group_index     <= '0;
+      group_pick      <= '0;
       coef_rd_done    <= 1'b0;
       coef_rd_data    <= '0;
     end else begin
@@ -551,12 +605,17 @@ module brx_equalizer #(
         request_pending <= 1'b1;
         request_channel <= coef_rd_channel;
         request_tap     <= coef_rd_tap;
-        request_select  <= 8'(1) << {coef_rd_channel, coef_rd_tap[1:0]};
+        for (int g = 0; g < GROUPS; g++) begin
+          request_select[0][g] <= coef_rd_channel ? 4'd0 : 4'(1) << coef_rd_tap[1:0];
+          request_select[1][g] <= coef_rd_channel ? 4'(1) << coef_rd_tap[1:0] : 4'd0;
+        end
       end else if (request_take) begin
         request_pending <= 1'b0;
       end
       if (request_take) begin
-        group_index <= request_tap[4:2];
+        for (int h = 0; h < 2; h++) begin
+          group_pick[h] <= GROUPS'(1) << request_tap[4:2];
+        end
       end
       if (group_valid) begin
         coef_rd_data <= read_word;

@@ -27,3 +27,12 @@ source flow/constraints/crossings.sdc
 # recovery paths are never timed there. The flow drops them and keeps their
 # hold checks, so repair builds no fast tree for a static pin.
 set_false_path -setup -from [brx_ports input {scan_en}]
+
+# Data transitions
+# Repair holds every pin to 15% of the rx_clk period, 1.05 ns, where the
+# slow corner's Liberty allows 2.51 ns. A weak cell on a long net passed the
+# flow's own estimate and read 3.18 ns once extracted (the clock gate
+# enables of the third routed database), so the limit stays well clear of
+# the Liberty one. A tenth of the period kept repair_design busy for over
+# half an hour after placement. The sign-off modes keep the Liberty limits.
+set_max_transition [expr {0.15 * $rx_period}] [current_design]
