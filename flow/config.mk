@@ -88,6 +88,9 @@ export PDN_TCL              = $(FLOW_DIR)/scripts/pdn.tcl
 export MAKE_TRACKS          = $(FLOW_DIR)/scripts/tracks.tcl
 export FASTROUTE_TCL        = $(FLOW_DIR)/scripts/fastroute.tcl
 
+# Estimated wires follow the sign-off extraction, per layer and corner
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/set_rc.tcl
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------

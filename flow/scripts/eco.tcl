@@ -21,7 +21,7 @@ proc eco_load {odb} {
     read_liberty -corner fast $lib
   }
   set_dont_use $::env(DONT_USE_CELLS)
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(LAYER_PARASITICS_FILE)
 
   # The SDC times port budgets from the built tree only when this is set.
   set ::clock_tree_built 1
