@@ -357,20 +357,6 @@ layer and width as its west input. Clock, reset and scan pins lie on the
 south edge between the symbol strip and the notch. Pins on vertical edges
 use Metal3 and pins on horizontal edges Metal2.
 
-The equalizer is placed at the notch, where its samples enter. Each
-channel's coefficient bank, delay line, read multiplexers and select
-copies form a placement region against the notch edge that holds the
-channel's sample pins: channel 0 west of the notch, from the south edge to
-the notch's top, and channel 1 north of the notch across its width. The
-MAC lanes and the equalizer's control are left free between the two
-regions and the detectors. A region's cells are its registers, found by
-name, and every other cell whose inputs all come from those registers or
-whose outputs all reach them. Each region holds its cells at 0.1 below the
-placement density of 0.67, which is the 62% routed utilization of the
-third routing plus 5 points. The regions steer global placement only and
-are removed before repair, the clock tree and legalization, which place
-the cells that they add without regard to them.
-
 7 Power Grid and Clock Tree
 ===========================
 

@@ -39,9 +39,3 @@ foreach layer [[$block getTech] getLayers] {
 # scan_replace fails on this platform once the grid exists. The chains are
 # stitched after global placement by scan_stitch.tcl.
 scan_replace
-
-# ------------------------------------------------------------------------------
-# Equalizer regions
-# ------------------------------------------------------------------------------
-
-source [file join [file dirname [info script]] regions.tcl]

@@ -9,18 +9,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {int(40.0 * $dbu)}]
 
-# The equalizer regions of regions.tcl steer global placement only. Repair,
-# tree and hold buffers join no group, and the legalizer would keep them out
-# of the regions, so the regions go before anything is added.
-foreach region [$block getRegions] {
-  if {[string match "brx_*" [$region getName]]} {
-    foreach group [$region getGroups] {
-      odb::dbGroup_destroy $group
-    }
-    odb::dbRegion_destroy $region
-  }
-}
-
 proc stitch_net {block name} {
   set term [$block findBTerm $name]
   if {$term eq "NULL"} {
