@@ -12,6 +12,8 @@ router.
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
 Netlist         Stage   WNS (ns)  TNS (ns)     Hold    Overflow  DRC  Area (um2)     Record
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
+597381e         grt     n/a       n/a          n/a     no conv.  n/a  1,114,632      regions_placement.rst
+597381e         place   -2.62     -331.93      n/a     n/a       n/a  n/a            regions_placement.rst
 62449ff         eco     -0.713    -7.28        +0.069  0         0    n/a            third_route.rst
 62449ff         route   -0.689    -3.97        +0.074  0         0    1,111,074      third_route.rst
 3e263c9         eco     -0.535    -11.44       +0.039  0         0    n/a            second_route.rst
