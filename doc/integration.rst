@@ -29,10 +29,10 @@ slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C, and MODE for func or shift.
 View                         Contents
 ===========================  =================================================
 ``glaze_brx.gds``            Layout, with the kit's memory and cell layouts
-``glaze_brx.lef``            Abstract, OVERLAP over the L, notch outside
+``glaze_brx.lef``            Abstract with antenna data, notch outside
 ``glaze_brx.v``              Netlist without supply pins and filler cells
 ``glaze_brx_CORNER.spef``    Parasitics at the slow, typical and fast corners
-``glaze_brx_CORNER.lib``     Timing model at each corner (section 10)
+``glaze_brx_CORNER_*.lib``   Early and late timing models at each corner (10)
 ``glaze_brx_MODE.sdc``       Constraints of the func and shift modes
 ``glaze_brx_insertion.txt``  Clock arrivals at each corner (section 5)
 ===========================  =================================================
@@ -189,8 +189,8 @@ rx_clk (6.975 ns) and cfg_clk (20 ns) are asynchronous to each other. Each
 clock pin drives one sg13g2_buf_16 at the root of its tree, and its input
 capacitance in the slow model is 0.152 pF for rx_clk and 0.184 pF for cfg_clk.
 The constraints assume each clock pin is driven by an sg13g2_buf_8. The
-abstract marks both clock pins USE SIGNAL, like every other signal pin, and
-the models mark them as clocks with their tree paths.
+abstract marks both clock pins USE CLOCK, and the models mark them as clocks
+with their tree paths.
 
 The clock arrivals at the macro's sinks are given in the following table for
 6,035 rx_clk flops, the 4 memories and 208 cfg_clk flops. They are measured
@@ -352,22 +352,27 @@ inside the macro. The chip cannot test them through the macro's ports.
 10 Timing Models
 ================
 
-Each corner has one Liberty model of the whole macro, written from the routed
-database with that corner's SPEF and the functional constraints without their
-driving cells. A model holds setup and hold against its clock for every input
-other than ``scan_en`` and ``test_mode``, a clock-to-output table over seven
-loads from 1 fF to 300 fF for every output, and the earliest and latest clock
-tree path of each clock. The project's check compares every arc with the
-macro's own timing, and allows 50 ps or 5%, whichever is larger. On the third
-routing (netlist 62449ff) all 1,086 arcs of each corner were within it, the
-worst by 5.5 ps at the slow corner, 5.2 ps at the typical corner and 4.8 ps at
-the fast corner.
+Each corner has a pair of Liberty models of the whole macro, written from the
+routed database with that corner's SPEF and the functional constraints
+without their driving cells, each corner in a session of its own. The late
+model (``glaze_brx_CORNER_late.lib``) is OpenSTA's timing model and gives the
+latest clock-to-output of each output. The early model
+(``glaze_brx_CORNER_early.lib``) is the same model with each clock-to-output
+table moved to the earliest arrival. Both hold setup and hold against its
+clock for every input other than ``scan_en`` and ``test_mode``, a
+clock-to-output table over seven loads from 1 fF to 300 fF for every output,
+and the earliest and latest clock tree path of each clock. The late model
+serves setup at the chip level and the early one serves hold, for example
+with ``read_liberty -min`` and ``-max``. Every output is driven straight from
+one flop, so the two differ by 0.1 ps at most today. The project's check
+compares every arc of both files with the macro's own timing (min arrivals
+for the early file and max arrivals for the late one), and allows 50 ps or
+5%, whichever is larger. On the third routing (netlist 62449ff) all 1,086
+arcs of each file were within it, the worst by 5.5 ps at the slow corner,
+5.2 ps at the typical corner and 4.8 ps at the fast corner.
 
 The models leave out the following:
 
-- A model holds one clock-to-output per edge, the latest. A hold check at the
-  chip level that reads it is optimistic by up to the spread of the macro's
-  output arrivals.
 - ``scan_en`` and ``test_mode`` have no arcs, and the shift mode has no model.
   Shift timing at the chip level uses the netlist, the SPEF and the shift
   mode's constraints.
@@ -378,9 +383,14 @@ The models leave out the following:
 - The clock tree paths carry no derate.
 - The fast model uses the memories' view at -55 C, the nearest that the kit
   gives to the cells' -40 C.
-- The SPEF of every corner comes from one extraction with the kit's nominal
-  rules, with the capacitance scaled by 1.12 for the slow corner and 0.88 for
-  the fast corner.
+- The SPEF of the typical corner is one extraction with the kit's nominal
+  OpenRCX rules, with the cut resistances of the technology LEF (22 ohm on
+  Cont, 20 ohm on Via1 to Via4, 4 ohm on TopVia1 and 2.2 ohm on TopVia2). The
+  slow and fast SPEF files are the same extraction with every capacitance
+  scaled by 1.12 and 0.88, the spread that the sign-off extraction applies,
+  and the resistance unscaled. They are estimates. The kit's only other
+  corner data, the Magic rule sets, gave 2.7 times the reference rules'
+  wire capacitance on this layout and were not used.
 
 11 Fill and Density
 ===================
@@ -401,10 +411,14 @@ buffer or hold delay cell, except ``test_mode``, which drives five gates, and
 16 input pins also carry a diode inside the macro. Every output pin is driven
 by a buffer (sg13g2_buf_1, or sg13g2_buf_2 on ``scan_out``).
 
-The abstract carries no antenna data on its pins, so the chip's router sees
-neither the gate area behind an input pin nor the diffusion behind an output.
-The antenna check of the chip's nets that reach the macro's pins must be run
-on the merged layout.
+The abstract carries the antenna data that the chip's router needs on every
+signal pin, taken from the database and the cells' LEF: ANTENNAGATEAREA on
+each input, the gate area of the cell pins that the port net reaches, and
+ANTENNADIFFAREA on each output, the diffusion area of its driver. An input
+that also reaches a diode inside the macro carries that diffusion as
+ANTENNADIFFAREA as well. The project's abstract check holds every value to
+the database. Partial metal areas and ratios are not given, so the chip's
+antenna check counts only the metal on its own side of each pin.
 
 13 Verification Status
 ======================
