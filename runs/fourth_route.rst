@@ -1,0 +1,89 @@
+================================================================================
+Fourth routing, netlist 597381e, make signoff from a clean clone
+================================================================================
+
+Netlist 597381e registers the equalizer's pair and readback selects once per
+coefficient bank and multiplexer (section 8 of the specification). The flow
+now estimates wires with the RC fitted to sign-off's extraction (run record
+"Readback select nets and wire RC, netlist 62449ff"), holds data pins to a
+1.05 ns transition (15% of the period), and places at a density of 0.67. The
+placement regions of run record "Equalizer regions at the notch, netlist
+597381e" are not used. The whole run is one ``make signoff`` in a clean
+clone of commit e267751 with ``build`` linked to the kept build folder, as
+for any checkout, on eight threads. Synthesis was kept from the regions run
+by its stamp, and every later stage ran.
+
+1 Placement and tree
+====================
+
+The two banks were placed together north of the delay lines, with lane 0
+south of them and lane 1 to the west, as on the third routing. The
+placement picture is ``doc/images/glaze_brx_units_597381e_3_place.png``.
+Placement read a worst slack of -2.35 ns (TNS -274.17 ns) with the fitted
+RC, at 1,012,752 um2 (54%).
+
+Repair after the tree found 519 endpoints below the 0.3 ns margin and
+ended at -0.225 ns on its own figure, on the impulse detector's squarer
+(``u_core.u_detector1.square``), after 1,078 buffers, 967 resized cells
+and 669 hold buffers. The area after the tree was 1,104,247 um2 (59%).
+
+2 Global route
+==============
+
+Global routing converged with no overflow at 35.4% usage, against 34.2% on
+the third routing.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          131351         77900           59.31%             0 /  0 /  0
+   Metal3          237800        139737           58.76%             0 /  0 /  0
+   Metal4          323720         73517           22.71%             0 /  0 /  0
+   Metal5          396265         94649           23.89%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 3788049 um
+
+repair_design fixed 38 nets, and repair on global-route parasitics started
+at 432 endpoints below the margin and ended with the worst slack at
+-0.73 ns (TNS -18.28 ns), with no slew or capacitance miss. The worst path
+was the squarer again: ``square_valid`` selects I or Q for the 11-bit
+squarer through a fanout tree of four buffers, and the product takes about
+20 cells after it. The readback and read selects were no longer among the
+worst paths. The area after global routing was 1,136,578 um2 (61%).
+
+3 Detailed route
+================
+
+The detailed router took 70 minutes on eight threads, with the violations
+after each iteration at 13,439, 3,590, 3,268, 124, 22, 11, 5, 5, 1, 1, 1,
+1, 1, 1, 2 and 0, and after one antenna round of 4 diodes 26, 5, 7 and 0.
+The router found no antenna violation at the end. The area is
+1,136,599 um2 (61%).
+
+4 Sign-off of the routed database
+=================================
+
+``signoff run signoff/glaze_brx.toml -D variant=base -j 4 --only
+slack,electrical,clocks`` on the main flow's routed database read the
+following.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 234 s
+   OPEN  slack        41 of 42 items passed, 234 s
+         fail setup/func/slow_1p08V_125C: -0.53104 ns (at least 0),
+         u_core.u_equalizer.u_lane1.step_reg[0]$_DFF_P_/Q to
+         u_core.u_equalizer.u_lane1.write_coef[22]$_SDFF_PP0_/D;
+         27 of 12938 endpoints miss, by 8.017 ns in all
+   PASS  clocks       16 of 16 items passed, 408 s
+   figures: period_ns=6.975 setup_slack_ns=-0.53104 hold_slack_ns=0.068917
+
+The main flow's database is electrically clean before any ECO: slew,
+capacitance and fanout meet every limit, where the third routing left 27
+clock gate enables at 3.18 ns and two memory outputs over 64 fF to the ECO.
+The equalizer's read and readback selects are no longer among the failing
+paths. The worst path is now the LMS update in MAC lane 1: ``step_reg``
+sets the arithmetic shift of the gradient through a fanout tree of six
+buffers (0.9 ns), and the shift, the 17-bit subtraction, the saturation
+and the burst-start multiplexer take another 5.5 ns of about 35 cells into
+``write_coef``. The path is mostly logic depth: apart from the first net of
+the step fanout tree (122 fF), no net on it exceeds 60 fF.

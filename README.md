@@ -13,73 +13,109 @@ the symbols and the bytes.
 
 ![Routed glaze_brx](doc/images/glaze_brx_6_final.png)
 
-The picture shows the routed, filled and ECO-repaired database of netlist
-62449ff: the L-shaped die with the notch outside it, the symbol memory
-strip on the south edge, the byte memory strip on the north edge, and the
-Metal5 and TopMetal1 straps.
+The picture shows the routed and filled database of the main flow for
+netlist 597381e (the `make signoff` run of commit e267751): the L-shaped die
+with the notch outside it, the symbol memory strip on the south edge, the
+byte memory strip on the north edge, and the Metal5 and TopMetal1 straps.
 
 ## Status
 
-The macro is **not signed off**. The RTL is frozen at commit 48251ee, with
-the outline given in section 8 of the specification (1683.84 x 1122.66 um,
-a 420.96 x 374.22 um notch, 1,732,848 um2 of die).
+The macro is **not signed off**. Setup at the slow corner misses by 0.531 ns
+(27 of 12,938 endpoints) on the routed database of netlist 597381e, and
+stands in `signoff/pending` with its cause. Every other check of the last
+whole sign-off run passed, and slew, capacitance, fanout, hold and the
+clock checks pass on the new database as well.
 
-The whole sign-off run on the ECO database of the frozen netlist (62449ff,
-whose RTL differs from the freeze commit only in how one select is
-written) misses setup at the slow corner by 0.713 ns in the equalizer's
-select fanout, and mutants stay at 25 of 30. Three routed netlists have
-missed this setup target, and the best figure (-0.508 ns, netlist 3e263c9)
-is in `signoff/pending` with the cause. Every other check of that run
-passed (27 in all, DRC and LVS among them), as did the project's own
-checks.
+The RTL was frozen at commit 48251ee with the outline given in section 8 of
+the specification (1683.84 x 1122.66 um, a 420.96 x 374.22 um notch,
+1,732,848 um2 of die). One change followed from a sign-off report and is
+recorded there: the equalizer's read and readback selects are registered
+per coefficient bank and multiplexer (netlist 597381e). The flow now
+estimates wires with the RC fitted to sign-off's extraction, holds data pins
+to a 1.05 ns transition, and its routed database is electrically clean
+before the ECO.
+
+@@MAKESIGNOFF@@
 
 ## Targets and results
 
-The following table compares the specification's targets with the latest
-measurements, all on the ECO database of netlist 62449ff unless stated.
-Timing is at the slow corner (1.08 V, 125 C) with sign-off's extraction.
-"Whole run" is `signoff run signoff/glaze_brx.toml --record` on that
-database.
+The following table compares the specification's targets with the
+measurements of the fourth routing (netlist 597381e, `make signoff` of commit e267751) where stated, and of the third routing (netlist 62449ff, run record "Third routing and ECO, netlist 62449ff") for the checks that only its whole sign-off run made. Timing is at the slow corner (1.08 V, 125 C)
+with sign-off's extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| rx_clk setup | 6.975 ns, 0.21 ns uncertainty, 5% OCV | -0.713 ns (28 endpoints, TNS -7.28 ns), -0.689 ns before the ECO; best of three netlists -0.508 ns (3e263c9) (pending) | runs/third_route.rst |
-| Hold | 0.05 ns uncertainty, every corner | +0.069 ns worst (fast corner) | whole run |
-| Routing and antennas | clean | 0 router markers, 0 antenna violations, global overflow 0 | whole run |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass (27 slew and 2 memory-output misses before the ECO) | whole run |
-| Clock pin slew, port skew | 150 ps at typical | pass | whole run |
-| rx_clk insertion delay | at most 2.7 ns | 2.014 ns latest flop, 1.831 ns mean, memories 1.279 to 1.397 ns (with the 5% late derate) | make check-insertion |
-| Scan | 8 chains, full scan | 8 chains of 863 to 208 flops (6,243 scan flops) shift correctly | make scan-sim |
-| Throughput | at most 28 cycles per symbol | 27.97 cycles (bench run test=workload) | whole run |
-| Size | about 30,000 cells | 41,358 cells (buffers and ties aside), 52,748 in the synthesized netlist | whole run |
-| Utilization | 53% at the start | 53.4% at the start, 58.0% placed | make check-floorplan |
-| Outline | 3:2, notch W/4 x H/3 | 1683.84 x 1122.66 um, notch 420.96 x 374.22 um | doc/plan.rst, section 8 |
-| Pin match, pin edges | chained east pins match west pins | passes | make check-floorplan |
-| Gate-level simulation | every bench run on both netlists | 24 of 24 | whole run |
-| Equivalence, RTL match | every register and output | equiv and rtl pass | whole run |
-| Clock crossings | listed schemes | 5 of 5 pass on the final netlist | whole run |
-| Coverage | 90% lines and branches | 99.4% lines, 97.9% branches | whole run |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (pending), control passes | whole run |
-| Power | none set | 59.56 mW at typical on test=workload (29.5 mW clock) | whole run |
-| Static IR drop | 3% per rail | 0.081% VDD, 0.104% VSS | whole run |
-| DRC, LVS | clean | DRC passes (KLayout deck, no marker; density not checked), LVS passes | whole run |
-| ECO scope | sizes, buffers, rerouting | frozen passes (ports, logic, clock tree, pins, outline) | whole run |
-| Liberty models | within 50 ps or 5% | 1,086 arcs a corner, worst 5.5 ps (slow), 5.2 ps (typical), 4.8 ps (fast) | make check-models |
-| Abstract | notch outside the macro | OVERLAP covers the L (1,732,848 um2), nothing in the notch, 366 signal pins | make check-abstract |
+| rx_clk setup | 6.975 ns, 0.21 ns uncertainty, 5% OCV | -0.531 ns (27 endpoints, TNS -8.02 ns) on the routed database of 597381e, in MAC lane 1's LMS update (pending); best of all routed netlists -0.508 ns (3e263c9); -0.713 ns on the third routing | fourth_route.rst, section 4 |
+| Hold | 0.05 ns uncertainty, every corner | +0.069 ns worst (fast corner) | fourth_route.rst, section 4 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 pass before any ECO | fourth_route.rst, section 4 |
+| Clock pin slew, port skew | 150 ps at typical | 16 of 16 clock checks pass | fourth_route.rst, section 4 |
+| Routing | clean | 0 router markers, no antenna violation, global overflow 0 at 35.4% | fourth_route.rst, sections 2 and 3 |
+| rx_clk insertion delay | at most 2.7 ns | @@INSERTION@@ | make check-insertion, fourth routing |
+| Scan | 8 chains, full scan | @@SCAN@@ | make scan-sim, fourth routing |
+| Throughput | at most 28 cycles per symbol | 27.97 cycles (bench run test=workload) | make bench |
+| Size | about 30,000 cells | 41,358 cells (buffers and ties aside) on the third routing | third_route.rst, whole run |
+| Utilization | 53% at the start | 54% placed, 61% routed (fourth routing) | fourth_route.rst |
+| Outline | 3:2, notch W/4 x H/3 | 1683.84 x 1122.66 um, notch 420.96 x 374.22 um, die goal 1,890,380 um2 | doc/plan.rst, section 8 |
+| Pin match | chained east pins match west pins | 103 of 103 pairs in the database and the LEF (third routing) | make check-pins |
+| Gate-level simulation | every bench run on both netlists | 24 of 24 (third routing) | third_route.rst, whole run |
+| Equivalence, RTL match | every register and output | pass (third routing) | third_route.rst, whole run |
+| Clock crossings | listed schemes | 5 of 5 (third routing) | third_route.rst, whole run |
+| Coverage | 90% lines and branches | 99.4% lines, 98.5% branches (CI dry run of commit eb1e36a) | make ci |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, control 20 of 20 (CI dry run of commit eb1e36a) | make ci |
+| Power | none set | 59.56 mW at typical on test=workload (third routing) | third_route.rst, whole run |
+| Static IR drop | 3% per rail | 0.081% VDD, 0.104% VSS (third routing) | third_route.rst, whole run |
+| DRC, LVS | clean | pass on the third routing (KLayout deck, no marker, density not checked) | third_route.rst, whole run |
+| Liberty models | within 50 ps or 5%, early and late | 1,086 arcs a file, worst 5.5 ps (slow), 5.2 ps (typical), 4.8 ps (fast), third routing | make check-models |
+| Abstract | notch outside, antenna data | pass, 366 signal pins with antenna areas (third routing) | make check-abstract |
+
+## Open items
+
+- Setup at the slow corner, -0.531 ns on netlist 597381e (pending). Three
+  attempts went at the causes that the third routing named. The per-bank
+  select registers took the read and readback selects off the failing
+  paths. Placement regions for the banks at the notch did not route
+  (run record "Equalizer regions at the notch, netlist 597381e"). The
+  fitted wire RC and the slew limit made the flow's estimate and the
+  routed database agree and left it electrically clean. What limits setup
+  now is logic depth in one cycle: the LMS update of each MAC lane (step
+  fanout, shift, subtraction and saturation) and the detectors' squarer
+  behind its I/Q select. Both need another pipeline stage or per-bit
+  select copies in the RTL, which the freeze allows only with this report
+  as its reason, and which was not done.
+- @@SIGNOFFRUN@@
+- Release 1.0 is not made: the macro is not signed off, and
+  `signoff run --release` was not run.
+- Four mutants survive, none showing at any output under stimulus that the
+  interface allows: A_REN held high on the channel 1 symbol memory (the
+  bench may not watch the memory pins), `slot_start1` and
+  `u_staging0.iss_first` without reset (each loads its reset value on the
+  first clocked cycle of a reset), and `iss_first` read from the other
+  channel (the two channels never issue in one cycle). The test-mode reset
+  that catches the coefficient flop without reset stops rx_clk, which the
+  specification does not state as allowed.
+- The early and late Liberty models differ by at most 0.1 ps, because every
+  output comes straight from one flop. The corner SPEF files are scaled
+  estimates.
 
 ## Views
 
 `make views` writes the hand-off views to `build/views/` from the final
-database: `glaze_brx.gds`, the LEF abstract `glaze_brx.lef` (OVERLAP
-shapes cover the L, so the notch lies outside the macro), the netlist
-`glaze_brx.v` without fill, SPEF at the slow, typical and fast corners,
-the SDC of each mode, a Liberty model per corner written in a session with
-that corner alone, and `glaze_brx_insertion.txt` with the measured clock
-arrivals at each corner. The SPEF comes from one OpenRCX extraction with
-the kit's nominal rules, scaled by 1.12 and 0.88 in capacitance for the
-slow and fast corners. A model holds one clock-to-output per edge, its
-latest, so hold at the chip level read from it is optimistic by up to the
-spread of the macro's output arrivals.
+database: `glaze_brx.gds`; the LEF abstract `glaze_brx.lef`, whose OVERLAP
+shapes cover the L so that the notch lies outside the macro, with antenna
+gate and diffusion areas on every signal pin and the clock pins marked
+USE CLOCK; the netlist `glaze_brx.v` without fill; SPEF at the slow, typical
+and fast corners; the SDC of each mode; an early and a late Liberty model
+per corner (`glaze_brx_CORNER_early.lib` and `_late.lib`), each corner
+written in a session of its own; and `glaze_brx_insertion.txt` with the
+measured clock arrivals at each corner. The late model holds the latest
+clock-to-output of each output and the early one the earliest, so setup and
+hold at the chip level both read a bound. The typical SPEF is one OpenRCX
+extraction with the kit's nominal rules, and the slow and fast files scale
+its capacitance by 1.12 and 0.88, so they are estimates. The kit's only
+other corner data, its Magic rule sets, gave 2.7 times the reference rules'
+wire capacitance on this layout and are not used. `doc/integration.rst`
+gives the chip team the pins, abutment, supplies, clocks, resets, scan,
+models and antennas.
 
 ## Tools
 
@@ -106,20 +142,29 @@ floorplan check.
 | `make fourstate` | Icarus run in which no control output may be unknown after reset |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `gds` | Flow stages, each from the saved database of the one before |
-| `make eco` | Post-route repair, reroute, fill and GDS as the `eco` variant |
+| `make eco` | Post-route repair of the electrical limits and hold, reroute, fill and GDS as the `eco` variant |
+| `make eco ECO_ODB=... ECO_VARIANT=... ECO_SETUP=1` | A setup round on a routed and extracted ECO database |
 | `make views` | The hand-off views |
-| `make check-models`, `check-abstract` | Models against the macro's own timing, and the abstract against the database |
+| `make check-models`, `check-abstract`, `check-pins` | Models against the macro's own timing, the abstract against the database, and the chained pins' match |
 | `make cts-trial` | Trial clock tree with insertion delay and memory hold |
 | `make place-report`, `cts-report` | Cells, area, slack and the worst paths of a stage |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
 | `make scan-sim` | Shift simulation through all eight scan chains of a stage's netlist |
 | `make check-insertion` | rx_clk insertion delay against the 2.7 ns cap |
-| `make picture` | The layout picture above |
+| `make picture`, `unit-picture` | The layout picture above, and the placement coloured by RTL unit |
+| `make net-correlation` | The readback nets' estimated against extracted parasitics, and the per-layer RC fit |
 
 Each project check has a target with a bad input that must fail
 (`scan-sim-bad`, `check-insertion-bad`, `check-floorplan-bad`,
-`check-models-bad`, `check-abstract-bad`, and the second case of
-`fourstate`).
+`check-models-bad`, `check-abstract-bad`, `check-pins-bad`, and the second
+case of `fourstate`).
+
+The ECO hands on its result only when its extracted figures are no worse
+than those it started from (no new slew or capacitance miss, hold no worse
+where it misses, setup WNS and TNS no worse than 5 ps); otherwise the start
+database goes on. It repairs setup only when asked (`ECO_SETUP=1`), as a
+round of its own on an ECO database, because setup repair on a routed
+database sees extraction only on the nets it leaves alone.
 
 A flow stage is redone when the content of its inputs changes, not their
 dates. Every stage of the flow and of the ECO, and the views in
@@ -145,6 +190,6 @@ synthesis. Deleting a stamp forces its stage.
 | `model/` | Reference model and the generator of `tests/cases/` |
 | `flow/` | Flow settings, constraints by mode, the flow's Tcl hooks, the ECO stage and the hand-off views |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
-| `scripts/` | CI and sign-off scripts, floorplan check, four-state check, scan shift simulation, insertion check |
-| `doc/` | Specification, interface, design review |
+| `scripts/` | CI and sign-off scripts, stage stamps, floorplan check, four-state check, scan shift simulation, insertion check |
+| `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Table of runs and the record of each run that decided something |
