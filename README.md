@@ -50,8 +50,8 @@ with sign-off's extraction.
 | Slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 pass before any ECO | fourth_route.rst, section 4 |
 | Clock pin slew, port skew | 150 ps at typical | 16 of 16 clock checks pass | fourth_route.rst, section 4 |
 | Routing | clean | 0 router markers, no antenna violation, global overflow 0 at 35.4% | fourth_route.rst, sections 2 and 3 |
-| rx_clk insertion delay | at most 2.7 ns | @@INSERTION@@ | make check-insertion, fourth routing |
-| Scan | 8 chains, full scan | @@SCAN@@ | make scan-sim, fourth routing |
+| rx_clk insertion delay | at most 2.7 ns | 1.968 ns latest flop, 1.843 ns mean, memories 1.271 to 1.354 ns (with the 5% late derate); the bad case (a 1.0 ns cap) fails | make check-insertion, fourth routing |
+| Scan | 8 chains, full scan | 8 chains of 873 (six), 872 and 208 flops, 6,318 scan flops, shift correctly; the bad case (one flop bypassed) fails | make scan-sim, fourth routing |
 | Throughput | at most 28 cycles per symbol | 27.97 cycles (bench run test=workload) | make bench |
 | Size | about 30,000 cells | 41,358 cells (buffers and ties aside) on the third routing | third_route.rst, whole run |
 | Utilization | 53% at the start | 54% placed, 61% routed (fourth routing) | fourth_route.rst |
