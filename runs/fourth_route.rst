@@ -87,3 +87,13 @@ buffers (0.9 ns), and the shift, the 17-bit subtraction, the saturation
 and the burst-start multiplexer take another 5.5 ns of about 35 cells into
 ``write_coef``. The path is mostly logic depth: apart from the first net of
 the step fanout tree (122 fF), no net on it exceeds 60 fF.
+
+5 Project checks on the routed database
+=======================================
+
+Run beside ``make signoff`` on the main flow's routed database, ``make
+scan-sim`` shifted all eight chains (873 flops in six, 872 and 208, 6,318
+scan flops in all) and printed SCAN PASS, and ``make check-insertion`` read
+the latest rx_clk flop arrival at 1.968 ns against the 2.7 ns cap (mean
+1.843 ns, memories 1.271 to 1.354 ns, with the 5% late derate). Both bad
+cases failed as they must.
