@@ -97,3 +97,34 @@ scan flops in all) and printed SCAN PASS, and ``make check-insertion`` read
 the latest rx_clk flop arrival at 1.968 ns against the 2.7 ns cap (mean
 1.843 ns, memories 1.271 to 1.354 ns, with the 5% late derate). Both bad
 cases failed as they must.
+
+6 ECO
+=====
+
+``make eco`` (inside ``make signoff``, eight threads) extracted the routed
+database and read the same figures as sign-off, with five pins over the
+flow's 1.05 ns slew limit that the Liberty limits allow. It resized 36
+cells and added 16 buffers for those, found no memory output over its
+limits and no hold endpoint below its margin, and did not repair setup
+(``ECO_SETUP`` is 0). Legalization moved only new and resized cells, and
+151 wires were removed for rerouting. The detailed route took 21 minutes
+(1,013, 379, 349, 5 and 0 violations) and one antenna round of 9 diodes
+18 minutes (293, 37, 16 and 0). The whole ECO took 44 minutes. Its own
+extraction then read the figures in the following table, so the check at
+fill accepted it.
+
+.. code-block:: text
+
+   ECO before  setup WNS  -0.531 ns  TNS    -8.017 ns  hold WNS   0.069 ns  slew    5  cap    0
+   ECO after   setup WNS  -0.523 ns  TNS    -7.928 ns  hold WNS   0.070 ns  slew    0  cap    0
+   ECO accepted
+
+==================  ==============  ==============  ==============================
+Figure              Third routing   Fourth, routed  Fourth, after the ECO
+==================  ==============  ==============  ==============================
+Setup WNS           -0.713 ns       -0.531 ns       -0.523 ns
+Setup TNS           -7.278 ns       -8.017 ns       -7.928 ns
+Hold WNS            +0.069 ns       +0.069 ns       +0.070 ns
+Sign-off electrical 2 misses (base) 19 of 19 pass   not run
+Router markers      0               0               0
+==================  ==============  ==============  ==============================
