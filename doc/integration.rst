@@ -193,32 +193,32 @@ abstract marks both clock pins USE CLOCK, and the models mark them as clocks
 with their tree paths.
 
 The clock arrivals at the macro's sinks are given in the following table for
-6,035 rx_clk flops, the 4 memories and 208 cfg_clk flops. They are measured
+6,110 rx_clk flops, the 4 memories and 208 cfg_clk flops. They are measured
 from the clock pins on each corner's SPEF without derate, and ship in
 ``glaze_brx_insertion.txt``. Each model's earliest and latest clock tree paths
 are the earliest and latest of these arrivals. The figures are from the views
-of the third routing (netlist 62449ff).
+of the fourth routing (netlist 597381e, ECO database).
 
 =================  ======================  ================  ======================
 Corner             rx_clk flops (ns)       Memories (ns)     cfg_clk flops (ns)
                    min, mean, max          min to max        min, mean, max
 =================  ======================  ================  ======================
-slow 1.08 V 125 C  1.296, 1.484, 1.676     0.937 to 1.009    0.886, 0.910, 0.981
-typ 1.20 V 25 C    0.850, 0.975, 1.094     0.620 to 0.672    0.609, 0.625, 0.678
-fast 1.32 V -40 C  0.601, 0.685, 0.758     0.443 to 0.480    0.440, 0.458, 0.503
+slow 1.08 V 125 C  1.330, 1.527, 1.668     0.963 to 1.003    0.823, 0.860, 0.943
+typ 1.20 V 25 C    0.878, 1.008, 1.095     0.656 to 0.674    0.557, 0.586, 0.650
+fast 1.32 V -40 C  0.625, 0.712, 0.770     0.475 to 0.488    0.397, 0.427, 0.481
 =================  ======================  ================  ======================
 
 The specification caps the rx_clk insertion delay at 2.7 ns at the slow
 corner. The project's check times the routed database with placement estimates
 of the wires and the 5% late derate, and it read a latest flop arrival of
-2.014 ns on the third routing (netlist 62449ff).
+1.968 ns on the fourth routing (netlist 597381e).
 
 The memories' clock pins are taken off the tree before it is built and joined
 afterwards to the tree net whose driver arrives nearest 0.6 ns ahead of the
 mean flop arrival at the slow corner, because the memories' input hold is 0.33
-to 0.94 ns. In the views they lead the mean rx_clk flop arrival by 0.475 to
-0.547 ns at the slow corner, 0.303 to 0.355 ns at the typical corner and 0.205
-to 0.242 ns at the fast corner. The lead stays inside the macro and shows at
+to 0.94 ns. In the views they lead the mean rx_clk flop arrival by 0.524 to
+0.564 ns at the slow corner, 0.334 to 0.352 ns at the typical corner and 0.224
+to 0.237 ns at the fast corner. The lead stays inside the macro and shows at
 the chip level only as the models' earliest rx_clk tree path, which is a
 memory's arrival.
 
@@ -367,9 +367,9 @@ with ``read_liberty -min`` and ``-max``. Every output is driven straight from
 one flop, so the two differ by 0.1 ps at most today. The project's check
 compares every arc of both files with the macro's own timing (min arrivals
 for the early file and max arrivals for the late one), and allows 50 ps or
-5%, whichever is larger. On the third routing (netlist 62449ff) all 1,086
-arcs of each file were within it, the worst by 5.5 ps at the slow corner,
-5.2 ps at the typical corner and 4.8 ps at the fast corner.
+5%, whichever is larger. On the ECO database of the fourth routing (netlist
+597381e) all 1,086 arcs of each file were within it, the worst by 5.4 ps at
+the slow corner, 4.8 ps at the typical corner and 4.9 ps at the fast corner.
 
 The models leave out the following:
 
@@ -423,35 +423,39 @@ antenna check counts only the metal on its own side of each pin.
 13 Verification Status
 ======================
 
-The figures in these notes come from the run record "Third routing and ECO,
-netlist 62449ff", which took the netlist of the frozen RTL through routing and
-the post-route ECO and ran the whole sign-off and the project's checks on the
-ECO database, and from that database and its views. The results that bear on
-integration are given in the following table.
+The hand-off views come from the fourth routing (netlist 597381e, run record
+"Fourth routing, netlist 597381e, make signoff from a clean clone"), whose
+ECO database is the final one. Its routed database and ECO were checked as
+given in the following table. The whole sign-off run of that database had
+not finished when these notes were written, so the checks that only a whole
+run makes (DRC, LVS, power, IR drop, gate-level simulation, equivalence) are
+given from the third routing (netlist 62449ff, run record "Third routing and
+ECO, netlist 62449ff"), with the same floorplan, grid and pins.
 
 ==========================  ====================================================
 Check                       Result
 ==========================  ====================================================
-Whole sign-off run          SIGNOFF FAIL, 27 checks passed
-Setup, slow corner          -0.713 ns on 28 of 12,788 endpoints, in the
-                            equalizer's select fanout
-Hold, every corner          +0.069 ns worst
+Setup, slow corner          -0.523 ns after the ECO, -0.531 ns before it on 27
+                            of 12,938 endpoints, in the MAC lanes' LMS update
+                            (fourth routing)
+Hold, every corner          +0.070 ns worst (fourth routing)
+Slew, capacitance, fanout   Every limit met before the ECO (fourth routing)
+Clock checks                16 of 16 pass (fourth routing)
+Routing and antennas        No router marker, no antenna violation (fourth
+                            routing)
+Scan shift                  All eight chains shift (fourth routing)
+rx_clk insertion            1.968 ns latest flop, within 2.7 ns (fourth
+                            routing)
 DRC                         No marker with the kit's KLayout deck, density
-                            not checked
-LVS                         Passes
-Routing and antennas        No router marker, no antenna violation
-Slew and capacitance        Every limit met
-Static IR drop              0.081% on VDD, 0.104% on VSS
-Models                      Pass at all three corners
-Abstract                    Pass, OVERLAP covers the L, nothing in the notch
-Scan shift                  All eight chains shift
-rx_clk insertion            2.014 ns latest flop, within 2.7 ns
+                            not checked (third routing)
+LVS                         Passes (third routing)
+Static IR drop              0.081% on VDD, 0.104% on VSS (third routing)
 ==========================  ====================================================
 
 The following is open or was not run:
 
 - The macro is not signed off, because setup at the slow corner misses by
-  0.713 ns.
+  0.523 ns.
 - The DRC checked no density rule.
 - No run record covers the row of six. The abutment of the views, DRC across
   the abutted edges and chip-level timing with the models are unchecked.

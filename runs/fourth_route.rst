@@ -128,3 +128,13 @@ Hold WNS            +0.069 ns       +0.069 ns       +0.070 ns
 Sign-off electrical 2 misses (base) 19 of 19 pass   not run
 Router markers      0               0               0
 ==================  ==============  ==============  ==============================
+
+7 Views and their checks
+========================
+
+``make views`` (inside ``make signoff``) built every view from the ECO
+database in 205 s. Run beside the sign-off run, ``make check-models``
+passed at all three corners with 2,172 arcs each (1,086 early and 1,086
+late), worst 5.4 ps (slow), 4.8 ps (typical) and 4.9 ps (fast). ``make
+check-abstract`` and ``make check-pins`` (103 pairs in the database and the
+LEF) passed, and both moved-pin bad cases failed on exactly one pair.

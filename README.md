@@ -56,7 +56,7 @@ with sign-off's extraction.
 | Size | about 30,000 cells | 41,358 cells (buffers and ties aside) on the third routing | third_route.rst, whole run |
 | Utilization | 53% at the start | 54% placed, 61% routed (fourth routing) | fourth_route.rst |
 | Outline | 3:2, notch W/4 x H/3 | 1683.84 x 1122.66 um, notch 420.96 x 374.22 um, die goal 1,890,380 um2 | doc/plan.rst, section 8 |
-| Pin match | chained east pins match west pins | 103 of 103 pairs in the database and the LEF (third routing) | make check-pins |
+| Pin match | chained east pins match west pins | 103 of 103 pairs in the database and the LEF, fourth routing ECO; both bad cases fail | make check-pins |
 | Gate-level simulation | every bench run on both netlists | 24 of 24 (third routing) | third_route.rst, whole run |
 | Equivalence, RTL match | every register and output | pass (third routing) | third_route.rst, whole run |
 | Clock crossings | listed schemes | 5 of 5 (third routing) | third_route.rst, whole run |
@@ -65,8 +65,8 @@ with sign-off's extraction.
 | Power | none set | 59.56 mW at typical on test=workload (third routing) | third_route.rst, whole run |
 | Static IR drop | 3% per rail | 0.081% VDD, 0.104% VSS (third routing) | third_route.rst, whole run |
 | DRC, LVS | clean | pass on the third routing (KLayout deck, no marker, density not checked) | third_route.rst, whole run |
-| Liberty models | within 50 ps or 5%, early and late | 1,086 arcs a file, worst 5.5 ps (slow), 5.2 ps (typical), 4.8 ps (fast), third routing | make check-models |
-| Abstract | notch outside, antenna data | pass, 366 signal pins with antenna areas (third routing) | make check-abstract |
+| Liberty models | within 50 ps or 5%, early and late | 2,172 arcs a corner (early and late), worst 5.4 ps (slow), 4.8 ps (typical), 4.9 ps (fast), fourth routing ECO views | make check-models |
+| Abstract | notch outside, antenna data | pass, OVERLAP over the L, antenna areas on every signal pin, fourth routing ECO views | make check-abstract |
 
 ## Open items
 
