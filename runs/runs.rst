@@ -12,6 +12,10 @@ router.
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
 Netlist         Stage   WNS (ns)  TNS (ns)     Hold    Overflow  DRC  Area (um2)     Record
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
+597381e         eco     -0.523    -7.93        +0.070  0         0    n/a            fourth_route.rst
+597381e         route   -0.531    -8.02        +0.069  0         0    1,136,599      fourth_route.rst
+597381e         grt     -0.73     -18.28       n/a     0         n/a  1,136,578      fourth_route.rst
+597381e         place   -2.35     -274.17      n/a     n/a       n/a  1,012,752      fourth_route.rst
 597381e         grt     n/a       n/a          n/a     no conv.  n/a  1,114,632      regions_placement.rst
 597381e         place   -2.62     -331.93      n/a     n/a       n/a  n/a            regions_placement.rst
 62449ff         eco     -0.713    -7.28        +0.069  0         0    n/a            third_route.rst

@@ -20,11 +20,10 @@ byte memory strip on the north edge, and the Metal5 and TopMetal1 straps.
 
 ## Status
 
-The macro is **not signed off**. Setup at the slow corner misses by 0.531 ns
-(27 of 12,938 endpoints) on the routed database of netlist 597381e, and
-stands in `signoff/pending` with its cause. Every other check of the last
-whole sign-off run passed, and slew, capacitance, fanout, hold and the
-clock checks pass on the new database as well.
+The macro is **not signed off**. Setup at the slow corner misses by 0.523 ns
+(27 of 12,938 endpoints) on the ECO database of netlist 597381e, and stands
+in `signoff/pending` with its cause. Every other check that the sign-off
+run of that database finished has passed.
 
 The RTL was frozen at commit 48251ee with the outline given in section 8 of
 the specification (1683.84 x 1122.66 um, a 420.96 x 374.22 um notch,
@@ -35,7 +34,13 @@ estimates wires with the RC fitted to sign-off's extraction, holds data pins
 to a 1.05 ns transition, and its routed database is electrically clean
 before the ECO.
 
-@@MAKESIGNOFF@@
+The last `make signoff` ran as one command in a clean clone of commit
+e267751, with `build` linked to the kept build folder as for any checkout,
+from 06:01 UTC on eight threads. Synthesis was kept by its stamp, and the
+flow from floorplan to GDS (2 h 5 min), the ECO (44 min) and the views
+(3 min) ran. The whole sign-off run of the ECO database that followed
+@@RUNSTATE@@ (run record "Fourth routing, netlist 597381e, make signoff
+from a clean clone").
 
 ## Targets and results
 
@@ -45,9 +50,9 @@ with sign-off's extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| rx_clk setup | 6.975 ns, 0.21 ns uncertainty, 5% OCV | -0.531 ns (27 endpoints, TNS -8.02 ns) on the routed database of 597381e, in MAC lane 1's LMS update (pending); best of all routed netlists -0.508 ns (3e263c9); -0.713 ns on the third routing | fourth_route.rst, section 4 |
-| Hold | 0.05 ns uncertainty, every corner | +0.069 ns worst (fast corner) | fourth_route.rst, section 4 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 pass before any ECO | fourth_route.rst, section 4 |
+| rx_clk setup | 6.975 ns, 0.21 ns uncertainty, 5% OCV | -0.523 ns (27 endpoints, TNS -7.93 ns) after the ECO, -0.531 ns before it, in MAC lane 1's LMS update (pending); -0.713 ns on the third routing | fourth_route.rst, sections 4 and 8 |
+| Hold | 0.05 ns uncertainty, every corner | +0.070 ns worst after the ECO (fast corner) | fourth_route.rst, section 6 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 pass, before the ECO and after it | fourth_route.rst, sections 4 and 8 |
 | Clock pin slew, port skew | 150 ps at typical | 16 of 16 clock checks pass | fourth_route.rst, section 4 |
 | Routing | clean | 0 router markers, no antenna violation, global overflow 0 at 35.4% | fourth_route.rst, sections 2 and 3 |
 | rx_clk insertion delay | at most 2.7 ns | 1.968 ns latest flop, 1.843 ns mean, memories 1.271 to 1.354 ns (with the 5% late derate); the bad case (a 1.0 ns cap) fails | make check-insertion, fourth routing |
@@ -57,9 +62,9 @@ with sign-off's extraction.
 | Utilization | 53% at the start | 54% placed, 61% routed (fourth routing) | fourth_route.rst |
 | Outline | 3:2, notch W/4 x H/3 | 1683.84 x 1122.66 um, notch 420.96 x 374.22 um, die goal 1,890,380 um2 | doc/plan.rst, section 8 |
 | Pin match | chained east pins match west pins | 103 of 103 pairs in the database and the LEF, fourth routing ECO; both bad cases fail | make check-pins |
-| Gate-level simulation | every bench run on both netlists | 24 of 24 (third routing) | third_route.rst, whole run |
-| Equivalence, RTL match | every register and output | pass (third routing) | third_route.rst, whole run |
-| Clock crossings | listed schemes | 5 of 5 (third routing) | third_route.rst, whole run |
+| Gate-level simulation | every bench run on both netlists | 24 of 24 (fourth routing) | fourth_route.rst, section 8 |
+| Equivalence | every register and output | pass (fourth routing) | fourth_route.rst, section 8 |
+| Clock crossings | listed schemes | 5 of 5 (fourth routing) | fourth_route.rst, section 8 |
 | Coverage | 90% lines and branches | 99.4% lines, 98.5% branches (CI dry run of commit eb1e36a) | make ci |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, control 20 of 20 (CI dry run of commit eb1e36a) | make ci |
 | Power | none set | 59.56 mW at typical on test=workload (third routing) | third_route.rst, whole run |
@@ -82,7 +87,7 @@ with sign-off's extraction.
   behind its I/Q select. Both need another pipeline stage or per-bit
   select copies in the RTL, which the freeze allows only with this report
   as its reason, and which was not done.
-- @@SIGNOFFRUN@@
+- `make signoff` has not yet run to its end: @@RUNSHORT@@
 - Release 1.0 is not made: the macro is not signed off, and
   `signoff run --release` was not run.
 - Four mutants survive, none showing at any output under stimulus that the
