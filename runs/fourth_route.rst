@@ -138,3 +138,69 @@ passed at all three corners with 2,172 arcs each (1,086 early and 1,086
 late), worst 5.4 ps (slow), 4.8 ps (typical) and 4.9 ps (fast). ``make
 check-abstract`` and ``make check-pins`` (103 pairs in the database and the
 LEF) passed, and both moved-pin bad cases failed on exactly one pair.
+
+8 Whole sign-off run in make signoff
+====================================
+
+``make signoff`` started ``signoff run signoff/glaze_brx.toml -j 8 -D
+variant=eco`` on the ECO database at 08:56 UTC, 2 h 55 min after the
+command began. When the session ended its DRC was still running, so the
+run gave no verdict, and the project checks that ``scripts/signoff.sh``
+runs after it were not reached by the command (sections 5 and 7 give the
+same checks run beside it). Every check that had finished passed, except
+setup, which stays open under its pending row.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  size         2 of 2 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  placement    3 of 3 items passed
+   PASS  crossings    5 of 5 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  corners      12 of 12 items passed
+   OPEN  slack        41 of 42 items passed
+         fail setup/func/slow_1p08V_125C: -0.52292 ns (at least 0),
+         u_core.u_equalizer.u_lane1.step_reg[0]$_DFF_P_/Q to
+         u_core.u_equalizer.u_lane1.write_coef[25]$_SDFF_PP0_/D;
+         27 of 12938 endpoints miss, by 7.928 ns in all
+   PASS  frozen       6 of 6 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  power        4 of 4 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+
+Static IR drop read 0.20% on VDD and 0.09% on VSS against 3%. The mutants
+check caught 26 of 30 again, with the four survivors that the README lists.
+The ECO's setup repair round (``ECO_SETUP=1``) was not run.
+
+9 Diagnosis
+===========
+
+The three attempts named by the third routing's diagnosis were made. The
+per-bank select registers removed the read and readback selects from the
+failing paths, the placement regions did not route (run record "Equalizer
+regions at the notch, netlist 597381e"), and the fitted wire RC and the
+slew limit brought the flow's estimate close to the extraction and left the
+main flow's database electrically clean. Setup still misses by 0.523 ns,
+now on logic depth in one cycle: the LMS update of each MAC lane, where
+``step_reg`` selects the gradient's shift through six buffers before the
+shift, subtraction and saturation, and the impulse detectors' squarer
+behind its I/Q select (-0.73 ns at global route). Either needs another
+pipeline stage or a per-bit copy of its select register in the RTL, which
+was not done.
