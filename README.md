@@ -39,7 +39,9 @@ e267751, with `build` linked to the kept build folder as for any checkout,
 from 06:01 UTC on eight threads. Synthesis was kept by its stamp, and the
 flow from floorplan to GDS (2 h 5 min), the ECO (44 min) and the views
 (3 min) ran. The whole sign-off run of the ECO database that followed
-@@RUNSTATE@@ (run record "Fourth routing, netlist 597381e, make signoff
+had passed every check it finished except setup, and was still in its DRC
+when the session ended, so it gave no verdict and the project checks after
+it were run beside it instead (run record "Fourth routing, netlist 597381e, make signoff
 from a clean clone").
 
 ## Targets and results
@@ -68,8 +70,8 @@ with sign-off's extraction.
 | Coverage | 90% lines and branches | 99.4% lines, 98.5% branches (CI dry run of commit eb1e36a) | make ci |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, control 20 of 20 (CI dry run of commit eb1e36a) | make ci |
 | Power | none set | 59.56 mW at typical on test=workload (third routing) | third_route.rst, whole run |
-| Static IR drop | 3% per rail | 0.081% VDD, 0.104% VSS (third routing) | third_route.rst, whole run |
-| DRC, LVS | clean | pass on the third routing (KLayout deck, no marker, density not checked) | third_route.rst, whole run |
+| Static IR drop | 3% per rail | 0.20% VDD, 0.09% VSS (fourth routing) | fourth_route.rst, section 8 |
+| DRC, LVS | clean | LVS passes (fourth routing); DRC passed on the third routing (KLayout deck, no marker, density not checked) and was not finished on the fourth | fourth_route.rst, section 8 |
 | Liberty models | within 50 ps or 5%, early and late | 2,172 arcs a corner (early and late), worst 5.4 ps (slow), 4.8 ps (typical), 4.9 ps (fast), fourth routing ECO views | make check-models |
 | Abstract | notch outside, antenna data | pass, OVERLAP over the L, antenna areas on every signal pin, fourth routing ECO views | make check-abstract |
 
@@ -87,7 +89,10 @@ with sign-off's extraction.
   behind its I/Q select. Both need another pipeline stage or per-bit
   select copies in the RTL, which the freeze allows only with this report
   as its reason, and which was not done.
-- `make signoff` has not yet run to its end: @@RUNSHORT@@
+- `make signoff` has not yet run to its end: its whole sign-off run was still in DRC when the
+  session ended, so neither the run's verdict nor its own pass of the
+  project checks was reached. DRC and LVS of the new layout rest on the
+  third routing's whole run (LVS passed on the new layout).
 - Release 1.0 is not made: the macro is not signed off, and
   `signoff run --release` was not run.
 - Four mutants survive, none showing at any output under stimulus that the
