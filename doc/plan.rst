@@ -405,6 +405,22 @@ unchanged: the freeze decision at s+17 and the last gated write at s+37
 stay within their limits of s+28 and s+44, and the equalizer's assertions
 of both limits stay in the testbench.
 
+A second change followed, from the whole sign-off run on the ECO database
+of the fourth routing (netlist 597381e), which missed setup by 0.523 ns at
+the slow corner on the MAC lanes' coefficient update, where the step size
+selected the gradient's arithmetic shift through a fanout tree ahead of the
+subtraction and the saturation, and whose global route read 0.73 ns short
+on the impulse detectors' squarer behind its I/Q select. Each lane now
+shifts the gradient in its read stage and registers the shifted value, so
+that the update stage holds only the subtraction, the saturation and the
+burst-start multiplexer. Each detector squares I and Q in two squarers and
+registers the one that the select picks, and its limit's shift-and-add
+step forms the sum from the registers alone, with the threshold bit picking
+the sum or the shifted product after the adder (the same run read
+-0.09 ns on that step, where the bit gated the adder's input). The changes
+keep every value to the bit and the cycle, so the latencies and the limits
+above are unchanged.
+
 The outline at 53% utilization of the L-shaped core is given in the
 following table.
 

@@ -63,10 +63,18 @@ module brx_detector (
   // Error power
   // --------------------------------------------------------------------------
 
-  // One squarer serves both axes, I in the strobe cycle and Q in the next.
+  // The square of I is taken in the strobe cycle and that of Q in the next.
+  // Each axis has its own squarer and the select picks a product, so that
+  // square_valid no longer drives the squarer's inputs through a fanout tree
+  // (the select and the squarer behind it missed setup at the slow corner at
+  // global route of the fourth routing). The registered square is unchanged
+  // to the bit and the cycle.
   logic                   square_valid;
   logic                   power_valid;
-  logic signed [10:0]     square_input;
+  logic signed [10:0]     error_i;
+  logic signed [10:0]     error_q;
+  logic [SQUARE_BITS-1:0] square_i;
+  logic [SQUARE_BITS-1:0] square_q;
   logic [SQUARE_BITS-1:0] square;
   logic [SQUARE_BITS-1:0] square_prev;
   logic [POWER_BITS-1:0]  power;
@@ -81,10 +89,13 @@ module brx_detector (
     end
   end
 
-  assign square_input = signed'(square_valid ? in_error_q : in_error_i);
+  assign error_i  = signed'(in_error_i);
+  assign error_q  = signed'(in_error_q);
+  assign square_i = SQUARE_BITS'(error_i * error_i);
+  assign square_q = SQUARE_BITS'(error_q * error_q);
 
   always_ff @(posedge clk) begin
-    square      <= SQUARE_BITS'(square_input * square_input);
+    square      <= square_valid ? square_q : square_i;
     square_prev <= square;
   end
 
@@ -262,13 +273,28 @@ module brx_detector (
   assign take_p = limit_start ? threshold_p[7] : threshold_p[limit_bit];
   assign take_v = limit_start ? threshold_v[7] : threshold_v[limit_bit];
 
+  // The sum is formed from the registers alone and the threshold bit picks
+  // the sum or the shifted product after it, so that the bit's select does
+  // not gate the adder's input (that path missed setup at the slow corner on
+  // the fourth routing's ECO database). The product is unchanged to the bit
+  // and the cycle.
+  logic [PRODUCT_P_BITS-1:0] shifted_p;
+  logic [PRODUCT_V_BITS-1:0] shifted_v;
+  logic [PRODUCT_P_BITS-1:0] sum_p;
+  logic [PRODUCT_V_BITS-1:0] sum_v;
+
+  assign shifted_p = {product_p[PRODUCT_P_BITS-2:0], 1'b0};
+  assign shifted_v = {product_v[PRODUCT_V_BITS-2:0], 1'b0};
+  assign sum_p     = shifted_p + PRODUCT_P_BITS'(average_p);
+  assign sum_v     = shifted_v + PRODUCT_V_BITS'(average_v);
+
   always_ff @(posedge clk) begin
     if (limit_start) begin
       product_p <= take_p ? PRODUCT_P_BITS'(average_p) : '0;
       product_v <= take_v ? PRODUCT_V_BITS'(average_v) : '0;
     end else if (limit_busy) begin
-      product_p <= {product_p[PRODUCT_P_BITS-2:0], 1'b0} + (take_p ? PRODUCT_P_BITS'(average_p) : '0);
-      product_v <= {product_v[PRODUCT_V_BITS-2:0], 1'b0} + (take_v ? PRODUCT_V_BITS'(average_v) : '0);
+      product_p <= take_p ? sum_p : shifted_p;
+      product_v <= take_v ? sum_v : shifted_v;
     end
   end
 

@@ -44,18 +44,28 @@ module brx_mac_lane (
   assign grad_i = (update_i ^ {14{sign_i}}) + (update_q ^ {14{sign_q}}) + 14'(sign_i) + 14'(sign_q);
   assign grad_q = (update_i ^ {14{sign_q}}) + (update_q ^ {14{~sign_i}}) + 14'(sign_q) + {13'd0, ~sign_i};
 
+  // The step size scales the gradient here, ahead of the register, so that
+  // the update stage holds only the subtraction and the saturation. The
+  // registered value equals the former grad_reg >>> step_reg of the update
+  // stage, so the update is unchanged to the bit and the cycle; the update
+  // stage had missed setup at the slow corner on the shift (sign-off report
+  // of the fourth routing, slack of setup in the functional mode).
+  logic signed [13:0] step_i;
+  logic signed [13:0] step_q;
+
+  assign step_i = grad_i >>> read_step;
+  assign step_q = grad_q >>> read_step;
+
   logic        [31:0] read_coef_reg;
   logic        [23:0] read_sample_reg;
-  logic signed [13:0] grad_i_reg;
-  logic signed [13:0] grad_q_reg;
-  logic        [3:0]  step_reg;
+  logic signed [13:0] step_i_reg;
+  logic signed [13:0] step_q_reg;
 
   always_ff @(posedge clk) begin
     read_coef_reg   <= read_coef;
     read_sample_reg <= read_sample;
-    grad_i_reg      <= grad_i;
-    grad_q_reg      <= grad_q;
-    step_reg        <= read_step;
+    step_i_reg      <= step_i;
+    step_q_reg      <= step_q;
   end
 
   // --------------------------------------------------------------------------
@@ -71,19 +81,14 @@ module brx_mac_lane (
 
   logic signed [15:0] coef_i;
   logic signed [15:0] coef_q;
-  logic signed [13:0] step_i;
-  logic signed [13:0] step_q;
   logic signed [16:0] next_i;
   logic signed [16:0] next_q;
 
   assign coef_i = signed'(read_coef_reg[15:0]);
   assign coef_q = signed'(read_coef_reg[31:16]);
 
-  assign step_i = grad_i_reg >>> step_reg;
-  assign step_q = grad_q_reg >>> step_reg;
-
-  assign next_i = 17'(coef_i) - 17'(step_i);
-  assign next_q = 17'(coef_q) - 17'(step_q);
+  assign next_i = 17'(coef_i) - 17'(step_i_reg);
+  assign next_q = 17'(coef_q) - 17'(step_q_reg);
 
   // burst start loads 1.0 on the main tap and 0 elsewhere
   logic [31:0] next_coef;
