@@ -417,9 +417,16 @@ burst-start multiplexer. Each detector squares I and Q in two squarers and
 registers the one that the select picks, and its limit's shift-and-add
 step forms the sum from the registers alone, with the threshold bit picking
 the sum or the shifted product after the adder (the same run read
--0.09 ns on that step, where the bit gated the adder's input). The changes
-keep every value to the bit and the cycle, so the latencies and the limits
-above are unchanged.
+-0.09 ns on that step, where the bit gated the adder's input). Global
+routing of that RTL then read -0.89 ns on the lanes' accumulators, where
+the clear's fanout gated the adder's input, and -0.63 ns after the tree on
+the multipliers, whose coefficient register also drove the long write nets
+to the banks. Each accumulator now forms its sum from the registers and the
+clear picks the term or the sum after the adder, and each lane registers
+its updated coefficient twice, once for the multipliers and once for the
+bank, kept apart in synthesis like the select copies. The changes keep
+every value to the bit and the cycle, so the latencies and the limits above
+are unchanged.
 
 The outline at 53% utilization of the L-shaped core is given in the
 following table.

@@ -110,15 +110,23 @@ module brx_mac_lane (
   logic signed [15:0] mul_coef_i;
   logic signed [15:0] mul_coef_q;
 
+  // The updated coefficient is registered twice: once for the multipliers
+  // and once for the write to the bank, so that the long nets to the bank do
+  // not load the multipliers' inputs (the multiply stage read -0.63 ns after
+  // the tree of the fifth routing). Synthesis keeps the copy apart
+  // (flow/scripts/synth_keep.tcl).
+  logic [31:0] write_copy;
+
   always_ff @(posedge clk) begin
     mul_coef     <= next_coef;
+    write_copy   <= next_coef;
     mul_sample_i <= signed'(read_sample_reg[11:0]);
     mul_sample_q <= signed'(read_sample_reg[23:12]);
   end
 
   assign mul_coef_i = signed'(mul_coef[15:0]);
   assign mul_coef_q = signed'(mul_coef[31:16]);
-  assign write_coef = mul_coef;
+  assign write_coef = write_copy;
 
   // --------------------------------------------------------------------------
   // Multiply stage
@@ -178,15 +186,19 @@ module brx_mac_lane (
   // --------------------------------------------------------------------------
   // Accumulate stage
   // --------------------------------------------------------------------------
-  logic signed [31:0] base_i;
-  logic signed [31:0] base_q;
+  // The sum is formed from the registers alone and the clear picks the term
+  // or the sum after the adder, so that the clear's fanout does not gate the
+  // adder's input (that path read -0.89 ns at global route of the fifth
+  // routing). The accumulator is unchanged to the bit and the cycle.
+  logic signed [31:0] sum_i;
+  logic signed [31:0] sum_q;
 
-  assign base_i = accumulate_clear ? 32'sd0 : acc_i;
-  assign base_q = accumulate_clear ? 32'sd0 : acc_q;
+  assign sum_i = acc_i + 32'(term_i);
+  assign sum_q = acc_q + 32'(term_q);
 
   always_ff @(posedge clk) begin
-    acc_i <= base_i + 32'(term_i);
-    acc_q <= base_q + 32'(term_q);
+    acc_i <= accumulate_clear ? 32'(term_i) : sum_i;
+    acc_q <= accumulate_clear ? 32'(term_q) : sum_q;
   end
 
 endmodule
