@@ -204,3 +204,35 @@ shift, subtraction and saturation, and the impulse detectors' squarer
 behind its I/Q select (-0.73 ns at global route). Either needs another
 pipeline stage or a per-bit copy of its select register in the RTL, which
 was not done.
+
+10 make signoff to its end, commit 1677246
+==========================================
+
+``make signoff`` ran once more as one command in a clean clone of commit
+1677246, with ``build`` linked to the kept build folder, from 09:42 UTC on
+eight threads, and ended after 73 minutes. The RTL, flow and view inputs
+were those of commit e267751, so every stage of the flow, the ECO and the
+views was kept by its stamp, and the command ran the whole sign-off run on
+the ECO database and then the project checks. The sign-off run took
+3,364 s, 3,352 s of it in DRC.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3352 s
+   OPEN  slack        41 of 42 items passed, 292 s
+         (setup/func/slow_1p08V_125C -0.52292 ns, as in section 8)
+   FAIL  record       14 of 17 items passed, 0 s
+         fail cell_area_um2: 9.389e+05, recorded as 9.1357e+05 (within 1.83e+04)
+         fail setup_slack_ns: -0.52292, recorded as -0.71256 (within 0.139)
+         fail wire_length_um: 2.8396e+06, recorded as 2.7144e+06 (within 5.43e+04)
+   SIGNOFF FAIL glaze_brx (not signed off): 29 passed; failed: record; open: slack;
+                not applicable: rebuilt, levels, faults
+   signoff.sh: 17 passed, 1 failed
+
+Every other check passed, as listed in section 8, and DRC now passes on
+this layout too. The record check failed because ``runs/signoff.csv`` still
+held the third routing's figures: this layout was never recorded with
+``--record``. The project checks after the sign-off run all passed
+(scan-sim and its bad case, insertion and its bad case, four-state,
+row-bench, floorplan and its bad cases, models, abstract and pins with
+their bad cases).
