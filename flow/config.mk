@@ -144,6 +144,10 @@ export CAP_MARGIN  = 20
 # Routing and fill
 # ------------------------------------------------------------------------------
 
+# Timing repair at global route covers the worst tenth of the violating
+# endpoints (reason in the script).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_grt.tcl
+
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
