@@ -8,8 +8,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 jobs=${JOBS:-8}
-variant=${FINAL_VARIANT:-eco}
-final=build/flow/results/ihp-sg13g2/glaze_brx/$variant/6_final.odb
+results=build/flow/results/ihp-sg13g2/glaze_brx
 passed=0
 failed=0
 failures=()
@@ -46,6 +45,34 @@ build() {
 
 build flow make gds NUM_CORES="$jobs"
 build eco make eco ECO_THREADS="$jobs"
+
+# Setup rounds, each on the extracted database of the one before (variants
+# eco_setup1 to eco_setup3). A round's check at fill hands on its start
+# database unchanged when the round is no better. The rounds stop once setup
+# is met, when a round gains less than 5 ps, or after the third.
+figure() {
+  sed -n 's/.*setup_wns \([-0-9.e]*\).*/\1/p' "$1"
+}
+variant=eco
+for round in 1 2 3; do
+  wns=$(figure "$results/$variant/6_eco_after.figures")
+  [ -n "$wns" ] || { echo "signoff.sh: no setup figure for $variant"; exit 1; }
+  if [ "$(echo "$wns >= 0" | bc -l)" -eq 1 ]; then
+    break
+  fi
+  build "eco-setup$round" make eco ECO_THREADS="$jobs" ECO_SETUP=1 ECO_VARIANT="eco_setup$round" \
+    ECO_ODB="$results/$variant/6_final.odb"
+  variant=eco_setup$round
+  after=$(figure "$results/$variant/6_eco_after.figures")
+  [ -n "$after" ] || { echo "signoff.sh: no setup figure for $variant"; exit 1; }
+  echo "signoff.sh: setup round $round: $wns -> $after ns"
+  if [ "$(echo "$after - $wns < 0.005" | bc -l)" -eq 1 ]; then
+    break
+  fi
+done
+variant=${FINAL_VARIANT:-$variant}
+final=$results/$variant/6_final.odb
+echo "signoff.sh: final database $final"
 
 # views.mk goes by file dates, so the views are stamped here: unchanged
 # inputs keep them, and a changed script or database rebuilds them all.

@@ -7,10 +7,12 @@ include = "signoff/glaze_brx.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The final layout is the routed ECO's. -D variant=base -D stage=4_cts
-# judges an earlier database of the main flow while working.
+# The final layout is that of the last setup round on the routed ECO
+# database that make signoff ran (eco_setup1 on netlist 06f3107).
+# -D variant=eco judges the ECO before the rounds, and -D variant=base
+# -D stage=4_cts an earlier database of the main flow.
 [vars]
-variant = "eco"
+variant = "eco_setup1"
 stage   = "6_final"
 
 [files]

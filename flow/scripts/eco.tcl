@@ -198,9 +198,16 @@ if {$step eq "repair"} {
   # alone, and on the last three routed databases it ended worse than it
   # started each time. It runs only when asked, as a round of its own on a
   # routed and extracted ECO database, and the check at fill decides.
+  # It only resizes cells: a resized cell keeps its nets, so the repair
+  # judges it on their extracted wires. Pin swaps leave those nets to an
+  # estimate, and on netlist 06f3107 four swaps that the repair read as
+  # +0.102 ns gained 0.011 ns once rerouted and extracted (run record "Fifth
+  # routing, netlist 06f3107"). The 0.02 ns margin covers the reroute of the
+  # resized cells' nets.
   if {$::env(ECO_SETUP)} {
     set start [clock seconds]
-    repair_timing -setup -repair_tns 100 -verbose
+    repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+      -skip_buffering -skip_buffer_removal -verbose
     eco_elapsed "repair_timing -setup" $start
   }
 
