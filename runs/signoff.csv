@@ -1,16 +1,16 @@
 name,figure,value
 glaze_brx,bench_symbol_cycles,27.97
-glaze_brx,cell_area_um2,913574
+glaze_brx,cell_area_um2,958720
 glaze_brx,core_area_um2,1.86909e+06
 glaze_brx,die_area_um2,1.89038e+06
 glaze_brx,excepted_endpoints,1088
 glaze_brx,exceptions,10
-glaze_brx,hold_slack_ns,0.069019
+glaze_brx,hold_slack_ns,0.074219
 glaze_brx,max_delays_ns,6.975
 glaze_brx,multicycles,3
 glaze_brx,period_ns,6.975
-glaze_brx,power_mw,59.5562
-glaze_brx,setup_slack_ns,-0.712555
-glaze_brx,synth_cells,52748
-glaze_brx,timed_endpoints,30875
-glaze_brx,wire_length_um,2.71438e+06
+glaze_brx,power_mw,61.3618
+glaze_brx,setup_slack_ns,-0.089743
+glaze_brx,synth_cells,85351
+glaze_brx,timed_endpoints,31573
+glaze_brx,wire_length_um,2.90757e+06
