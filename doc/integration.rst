@@ -175,10 +175,10 @@ at their pins. The clock trees also stay on Metal2 to Metal5. TopMetal2 is not
 used by the macro and belongs to the chip, which joins its grid to the
 TopMetal1 straps through TopVia2.
 
-The whole sign-off run of the third routing (netlist 62449ff) measured a
-static IR drop inside the macro of 0.081% on VDD and 0.104% on VSS, with the
-grid fed at its TopMetal1 pins, and a power of 59.56 mW at the typical corner
-on the sustained workload. The chip's drop down to the straps adds to the
+The whole sign-off run of the fifth routing (netlist 06f3107, final
+database) measured a static IR drop inside the macro of 0.075% on VDD and
+0.111% on VSS, with the grid fed at its TopMetal1 pins, and a power of
+61.36 mW at the typical corner on the sustained workload. The chip's drop down to the straps adds to the
 macro's own, and the two together must stay within the specification's 3% on
 each rail.
 
@@ -193,32 +193,32 @@ abstract marks both clock pins USE CLOCK, and the models mark them as clocks
 with their tree paths.
 
 The clock arrivals at the macro's sinks are given in the following table for
-6,110 rx_clk flops, the 4 memories and 208 cfg_clk flops. They are measured
+6,172 rx_clk flops, the 4 memories and 208 cfg_clk flops. They are measured
 from the clock pins on each corner's SPEF without derate, and ship in
 ``glaze_brx_insertion.txt``. Each model's earliest and latest clock tree paths
 are the earliest and latest of these arrivals. The figures are from the views
-of the fourth routing (netlist 597381e, ECO database).
+of the fifth routing (netlist 06f3107, final database ``eco_setup1``).
 
 =================  ======================  ================  ======================
 Corner             rx_clk flops (ns)       Memories (ns)     cfg_clk flops (ns)
                    min, mean, max          min to max        min, mean, max
 =================  ======================  ================  ======================
-slow 1.08 V 125 C  1.330, 1.527, 1.668     0.963 to 1.003    0.823, 0.860, 0.943
-typ 1.20 V 25 C    0.878, 1.008, 1.095     0.656 to 0.674    0.557, 0.586, 0.650
-fast 1.32 V -40 C  0.625, 0.712, 0.770     0.475 to 0.488    0.397, 0.427, 0.481
+slow 1.08 V 125 C  1.377, 1.553, 1.703     1.028 to 1.067    0.889, 0.908, 0.995
+typ 1.20 V 25 C    0.906, 1.020, 1.122     0.674 to 0.718    0.608, 0.623, 0.687
+fast 1.32 V -40 C  0.638, 0.718, 0.791     0.478 to 0.523    0.440, 0.455, 0.508
 =================  ======================  ================  ======================
 
 The specification caps the rx_clk insertion delay at 2.7 ns at the slow
 corner. The project's check times the routed database with placement estimates
 of the wires and the 5% late derate, and it read a latest flop arrival of
-1.968 ns on the fourth routing (netlist 597381e).
+2.018 ns on the fifth routing (netlist 06f3107, final database).
 
 The memories' clock pins are taken off the tree before it is built and joined
 afterwards to the tree net whose driver arrives nearest 0.6 ns ahead of the
 mean flop arrival at the slow corner, because the memories' input hold is 0.33
-to 0.94 ns. In the views they lead the mean rx_clk flop arrival by 0.524 to
-0.564 ns at the slow corner, 0.334 to 0.352 ns at the typical corner and 0.224
-to 0.237 ns at the fast corner. The lead stays inside the macro and shows at
+to 0.94 ns. In the views they lead the mean rx_clk flop arrival by 0.486 to
+0.525 ns at the slow corner, 0.302 to 0.346 ns at the typical corner and 0.195
+to 0.240 ns at the fast corner. The lead stays inside the macro and shows at
 the chip level only as the models' earliest rx_clk tree path, which is a
 memory's arrival.
 
@@ -338,8 +338,8 @@ is not used.
 
 Full scan uses eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
 to 6 hold the rx_clk flops and chain 7 the cfg_clk flops, so no chain crosses
-a clock. In the routed database chains 0 to 5 hold 863 flops each, chain 6
-holds 857 and chain 7 holds 208 (third routing, netlist 62449ff).
+a clock. In the final database chains 0 to 5 hold 882 flops each, chain 6
+holds 880 and chain 7 holds 208 (fifth routing, netlist 06f3107).
 
 Shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at 40 ns.
 Both reset pins must be held high, because ``test_mode`` gives every flop its
@@ -364,12 +364,14 @@ clock-to-output table over seven loads from 1 fF to 300 fF for every output,
 and the earliest and latest clock tree path of each clock. The late model
 serves setup at the chip level and the early one serves hold, for example
 with ``read_liberty -min`` and ``-max``. Every output is driven straight from
-one flop, so the two differ by 0.1 ps at most today. The project's check
+one flop, so the two differ by 0.6 ps at most (every table value of the
+fifth routing's views, slow corner). The project's check
 compares every arc of both files with the macro's own timing (min arrivals
 for the early file and max arrivals for the late one), and allows 50 ps or
-5%, whichever is larger. On the ECO database of the fourth routing (netlist
-597381e) all 1,086 arcs of each file were within it, the worst by 5.4 ps at
-the slow corner, 4.8 ps at the typical corner and 4.9 ps at the fast corner.
+5%, whichever is larger. On the final database of the fifth routing (netlist
+06f3107, ``make signoff`` of commit 822b6d9) all 1,086 arcs of each file
+were within it, the worst by 5.5 ps at the slow corner, 5.1 ps at the
+typical corner and 5.9 ps at the fast corner.
 
 The models leave out the following:
 
@@ -396,7 +398,8 @@ The models leave out the following:
 ===================
 
 Every free site of the macro holds a filler cell (sg13g2_fill_1, _2, _4 and
-_8), 65,592 in all on the third routing (netlist 62449ff). No decap cell is
+_8), 62,656 in all on the final database of the fifth routing (netlist
+06f3107). No decap cell is
 used, because the kit's decap cells break rule M1.b. No metal fill was
 inserted, and the DRC of the whole sign-off run checked no density rule. Metal
 fill and the density checks are left to the chip and run on the merged layout.
@@ -405,11 +408,13 @@ fill and the density checks are left to the chip and run on the merged layout.
 ===========
 
 Inside the macro the router's repair placed antenna diodes where they were
-needed, 111 sg13g2_antennanp cells in all, and the whole sign-off run found no
-antenna violation (third routing, netlist 62449ff). Every input pin drives one
-buffer or hold delay cell, except ``test_mode``, which drives five gates, and
-16 input pins also carry a diode inside the macro. Every output pin is driven
-by a buffer (sg13g2_buf_1, or sg13g2_buf_2 on ``scan_out``).
+needed, 51 sg13g2_antennanp cells in all, and the whole sign-off run found no
+antenna violation (fifth routing, netlist 06f3107, final database). Every
+signal input pin drives one buffer or hold delay cell, except ``test_mode``,
+which drives seven gates; each clock pin drives two sg13g2_buf_16 of its
+tree; and 12 input pins also carry a diode inside the macro.
+Every output pin is driven by a buffer: 119 by sg13g2_buf_1, 65 by
+sg13g2_buf_2 and one by sg13g2_buf_4 (counted on the final database).
 
 The abstract carries the antenna data that the chip's router needs on every
 signal pin, taken from the database and the cells' LEF: ANTENNAGATEAREA on
@@ -423,39 +428,40 @@ antenna check counts only the metal on its own side of each pin.
 13 Verification Status
 ======================
 
-The hand-off views come from the fourth routing (netlist 597381e, run record
-"Fourth routing, netlist 597381e, make signoff from a clean clone"), whose
-ECO database is the final one. Its routed database and ECO were checked as
-given in the following table. The whole sign-off run of that database had
-not finished when these notes were written, so the checks that only a whole
-run makes (DRC, LVS, power, IR drop, gate-level simulation, equivalence) are
-given from the third routing (netlist 62449ff, run record "Third routing and
-ECO, netlist 62449ff"), with the same floorplan, grid and pins.
+The hand-off views come from the fifth routing (netlist 06f3107, run record
+"Fifth routing, netlist 06f3107"): ``make signoff`` of commit 822b6d9 in a
+clean clone built them from its final database (``eco_setup1``, the ECO and
+one setup round on the main flow's routed database) and ran the whole
+sign-off run and the project's checks on it, as given in the following
+table.
 
 ==========================  ====================================================
 Check                       Result
 ==========================  ====================================================
-Setup, slow corner          -0.523 ns after the ECO, -0.531 ns before it on 27
-                            of 12,938 endpoints, in the MAC lanes' LMS update
-                            (fourth routing)
-Hold, every corner          +0.070 ns worst (fourth routing)
-Slew, capacitance, fanout   Every limit met before the ECO (fourth routing)
-Clock checks                16 of 16 pass (fourth routing)
-Routing and antennas        No router marker, no antenna violation (fourth
-                            routing)
-Scan shift                  All eight chains shift (fourth routing)
-rx_clk insertion            1.968 ns latest flop, within 2.7 ns (fourth
-                            routing)
+Setup, slow corner          -0.090 ns on 1 of 13,062 endpoints, in MAC lane 1's
+                            accumulator (open)
+Hold, every corner          +0.074 ns worst
+Slew, capacitance, fanout   19 of 19 pass
+Clock checks                14 of 16 pass; clock pin slew at the typical corner
+                            is 159.03 ps on 3 of 6,380 pins, against 150 ps
+                            (open)
+Routing and antennas        No router marker, no open or short, no antenna
+                            violation
+Scan shift                  All eight chains shift
+rx_clk insertion            2.018 ns latest flop, within 2.7 ns
 DRC                         No marker with the kit's KLayout deck, density
-                            not checked (third routing)
-LVS                         Passes (third routing)
-Static IR drop              0.081% on VDD, 0.104% on VSS (third routing)
+                            not checked
+LVS                         Passes
+Static IR drop              0.075% on VDD, 0.111% on VSS
+Gate-level simulation       24 of 24 bench runs on both netlists
+Equivalence                 6 of 6
 ==========================  ====================================================
 
 The following is open or was not run:
 
-- The macro is not signed off, because setup at the slow corner misses by
-  0.523 ns.
+- The macro is not signed off: setup at the slow corner misses by 0.090 ns
+  on one endpoint, and three clock pins of the register chain's east flops
+  see 159.03 ps of clock slew at the typical corner against 150 ps.
 - The DRC checked no density rule.
 - No run record covers the row of six. The abutment of the views, DRC across
   the abutted edges and chip-level timing with the models are unchecked.

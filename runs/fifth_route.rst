@@ -42,8 +42,12 @@ from 11:14 UTC. Synthesis kept the registers that ``synth_keep.tcl`` marks
 (two ``write_copy`` and two ``mul_coef`` registers besides the select
 copies).
 
-Placement read -2.58 ns with the fitted RC (ideal clocks), at 1,037,373 um2
-(56%), on the lanes' new ``step_q_reg`` and ``step_i_reg`` behind
+The placement picture by unit is
+``doc/images/glaze_brx_units_06f3107_3_place.png`` (``unit_picture.tcl`` on
+``3_place.odb``): the two coefficient banks north-east, the two lanes in the
+middle between them and the symbol stores, and the delay lines by the
+notch. Placement read -2.58 ns with the fitted RC (ideal clocks), at
+1,037,373 um2 (56%), on the lanes' new ``step_q_reg`` and ``step_i_reg`` behind
 ``read_channel`` and on the staging registers behind ``slot_start1``; the
 accumulators were at -0.06 ns to +0.02 ns. The tree stage's repair ended at
 -0.119 ns and, after its second round, at -0.069 ns on lane 1's
@@ -187,3 +191,143 @@ than the final database, but its database was made by the earlier
 allows pin swaps, sizing and load splitting with a margin of its own, or
 the accumulator's adder built as a faster structure in the RTL, was not
 tried.
+
+5 make signoff of commit 822b6d9
+================================
+
+A first ``make signoff`` of commit 825897d (clean clone, eight threads)
+kept every stage by its stamp, took the final database from the setup
+rounds as ``scripts/signoff.sh`` decides, built the views in 152 s and
+started the whole sign-off run. Before its DRC ended, that run failed the
+clock check: 159.03 ps of clock slew at the typical corner on the clock
+pins of ``u_chain.e_rsp_rdata[2]``, ``[3]`` and ``[12]``, against 150 ps.
+The tree builder hung these three east chain flops, beside the east pins,
+on the net of the tree buffer ``clkbuf_5_13_0_cfg_clk_regs``
+(``sg13g2_buf_16``) about 800 um to their west, with 194 fF of wire. The
+leaf cluster diameter of 40 um that cured the same fault on the third
+routing bounds leaf clusters only. The fix, a buffer placed by those flops
+after the tree, reruns the flow from the tree stage and did not fit this
+session, so commit 822b6d9 lists the three pins in ``signoff/pending`` with
+that cause, and the run was stopped and started again on that commit.
+
+``make signoff`` ran as one command in a clean clone of commit 822b6d9,
+with ``build`` linked to the kept build folder as for any checkout, on
+eight threads, from 14:59:21 to 15:37:56 UTC (38.6 minutes). Every stage of
+the flow, the ECO and the setup round was kept by its stamp, and the
+views by theirs. The whole sign-off run took 1,727 s, 1,718 s of it in DRC
+(a CI dry run shared the machine).
+
+.. code-block:: text
+
+   signoff.sh: setup round 1: -0.09288126086700205 -> -0.08976997177479924 ns
+   signoff.sh: final database build/flow/results/ihp-sg13g2/glaze_brx/eco_setup1/6_final.odb
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  placement    3 of 3 items passed
+   PASS  structure    6 of 6 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  crossings    5 of 5 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  corners      12 of 12 items passed
+   OPEN  slack        41 of 42 items passed
+         fail setup/func/slow_1p08V_125C: -0.089743 ns (at least 0),
+         u_core.u_equalizer.u_lane1.term_i[1]$_DFF_P_/Q to
+         u_core.u_equalizer.u_lane1.acc_i[30]$_DFF_P_/D; 1 of 13062 endpoints miss
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   OPEN  clocks       14 of 16 items passed
+         fail slew/func/typ_1p20V_25C: 159.03 ps (at most 150),
+         u_chain.e_rsp_rdata[3]$_DFF_P_/CLK; 3 of 6380 pins over
+         fail slew/shift/typ_1p20V_25C: 159.03 ps (at most 150), the same pins
+   PASS  sdc          21 of 21 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  power        4 of 4 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        2 of 2 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF OPEN glaze_brx (not signed off): 29 passed; open: slack, clocks;
+                not applicable: rebuilt, levels, faults
+   signoff.sh: 19 passed, 0 failed
+
+The figures of that run: hold +0.074 ns at the fast corner; 43,004 cells
+with buffers and ties aside and 6,380 registers; 958,720 um2 of standard
+cells (62% of the core); 2.908 m of wire and 402,747 vias; 61.36 mW at the
+typical corner on test=workload; static IR drop 0.075% on VDD and 0.111% on
+VSS; coverage 99.43% of lines and 98.47% of branches; mutants 26 of 30, and
+20 of 20 in control logic, with the four survivors that the README lists;
+equivalence of all 177 outputs and 6,380 registers; DRC with 590 KLayout
+rules and no marker (density not checked); LVS with no open or short.
+
+The project checks that followed all passed, each bad case as it must:
+``make scan-sim`` shifted chains of 882 (six), 880 and 208 flops, all 6,380
+scan flops (SCAN PASS; the bypassed flop fails chain 3); ``make
+check-insertion`` read the latest rx_clk flop at 2.018 ns against 2.7 ns
+(mean 1.869 ns, memories 1.361 to 1.414 ns, with the 5% late derate; the
+1.0 ns cap fails); the four-state check, the row bench and the floorplan
+check with its bad cases passed; ``make check-models`` passed at all three
+corners with 2,172 arcs each, the worst by 5.5 ps (slow), 5.1 ps (typical)
+and 5.9 ps (fast), and its two bad cases failed; ``make check-abstract`` and
+``make check-pins`` (103 of 103 pairs in the database and the LEF) passed,
+and their bad cases failed.
+
+6 signoff run --release
+=======================
+
+``signoff run signoff/glaze_brx.toml --release -j 6 --out
+build/signoff/release`` ran on the same databases from the clean clone of
+commit 822b6d9, beside ``make signoff``, from 14:59:23 to 15:13:35 UTC. Its
+checks gave the same results as the whole run of section 5, with DRC
+passing in 766 s; under the release bars the two open items fail.
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed
+   FAIL  clocks       14 of 16 items passed
+   PASS  drc          3 of 3 items passed, 766 s
+   PASS  record       17 of 17 items passed
+   SIGNOFF FAIL glaze_brx (not signed off): 29 passed; failed: slack, clocks;
+                not applicable: rebuilt, levels, faults
+
+An earlier release run on commit 825897d was stopped with the first run of
+section 5, after its DRC had passed.
+
+7 Before and after
+==================
+
+==========================  ==================  ==================
+Figure                      Fourth routing      Fifth routing
+==========================  ==================  ==================
+Setup WNS, final database   -0.523 ns           -0.090 ns
+Failing endpoints           27 of 12,938        1 of 13,062
+Setup TNS                   -7.93 ns            -0.090 ns
+Hold WNS                    +0.070 ns           +0.074 ns
+Clock checks                16 of 16            14 of 16
+Standard cell area          938,900 um2         958,720 um2
+Wire length                 2.840 m             2.908 m
+Power, typical              not recorded        61.36 mW
+Verdict of make signoff     FAIL (record)       OPEN (slack, clocks)
+==========================  ==================  ==================
+
+8 Diagnosis
+===========
+
+Setup now misses on one path: the 32-bit accumulate of MAC lane 1, whose
+carry chain takes about 30 cell stages in one 6.975 ns cycle. Its NAND3
+stages are ``sg13g2_nand3_1``, the only size of a three-input NAND, so the
+ECO's resizing cannot speed them, and pin swaps gained 11 ps a round. A
+faster adder structure (carry-select or a prefix adder) for the
+accumulator in the RTL, or a setup round that may swap pins and split loads
+with a margin of its own, is the next step. The clock slew miss needs a
+buffer by the east chain flops after the tree.

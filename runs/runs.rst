@@ -12,6 +12,15 @@ router.
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
 Netlist         Stage   WNS (ns)  TNS (ns)     Hold    Overflow  DRC  Area (um2)     Record
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
+06f3107         setup   -0.090    -0.090       +0.074  0         0    n/a            fifth_route.rst
+06f3107         eco     -0.093    -0.093       +0.074  0         0    n/a            fifth_route.rst
+06f3107         route   -0.089    -0.089       +0.072  0         0    1,156,473      fifth_route.rst
+06f3107         grt     -0.516    n/a          n/a     0         n/a  1,156,434      fifth_route.rst
+06f3107         grt     crash     n/a          n/a     0         n/a  n/a            fifth_route.rst
+06f3107         cts     -0.089    n/a          n/a     n/a       n/a  n/a            fifth_route.rst
+06f3107         place   -2.58     -316.57      n/a     n/a       n/a  1,037,373      fifth_route.rst
+8437ee5         grt     -0.886    n/a          n/a     0         n/a  n/a            fifth_route.rst
+8437ee5         place   -2.57     n/a          n/a     n/a       n/a  n/a            fifth_route.rst
 597381e         eco     -0.523    -7.93        +0.070  0         0    n/a            fourth_route.rst
 597381e         route   -0.531    -8.02        +0.069  0         0    1,136,599      fourth_route.rst
 597381e         grt     -0.73     -18.28       n/a     0         n/a  1,136,578      fourth_route.rst
