@@ -428,6 +428,18 @@ bank, kept apart in synthesis like the select copies. The changes keep
 every value to the bit and the cycle, so the latencies and the limits above
 are unchanged.
 
+A third change followed, from the whole sign-off run on the last setup
+round of the fifth routing (netlist 06f3107), which missed setup by
+0.090 ns at the slow corner on one endpoint of lane 1's accumulator (term_i
+to acc_i[30]). The path held about 30 stages of ripple carry: synthesis
+maps the design flat in one ABC run, whose area recovery relaxes every
+path up to the design's longest, and so undid the parallel-prefix carry of
+the accumulator's adder. Each accumulator's adder is now the module
+brx_acc_adder, which synthesis keeps whole, so that ABC maps it on its own.
+Synthesized alone, the lane's accumulate path read 3.09 ns with the kept
+adder against 4.30 ns flat (slow corner, ideal wires), for 1% more lane
+area. The sum is unchanged to the bit and the cycle.
+
 The outline at 53% utilization of the L-shaped core is given in the
 following table.
 

@@ -190,11 +190,22 @@ module brx_mac_lane (
   // or the sum after the adder, so that the clear's fanout does not gate the
   // adder's input (that path read -0.89 ns at global route of the fifth
   // routing). The accumulator is unchanged to the bit and the cycle.
+  // Each sum comes from an adder that synthesis maps on its own (reason in
+  // brx_acc_adder).
   logic signed [31:0] sum_i;
   logic signed [31:0] sum_q;
 
-  assign sum_i = acc_i + 32'(term_i);
-  assign sum_q = acc_q + 32'(term_q);
+  brx_acc_adder u_sum_i (
+    .a   (acc_i),
+    .b   (32'(term_i)),
+    .sum (sum_i)
+  );
+
+  brx_acc_adder u_sum_q (
+    .a   (acc_q),
+    .b   (32'(term_q)),
+    .sum (sum_q)
+  );
 
   always_ff @(posedge clk) begin
     acc_i <= accumulate_clear ? 32'(term_i) : sum_i;

@@ -1,9 +1,11 @@
 # ==============================================================================
 # post_cts.tcl
-# Memory taps, constraints on the built tree, then timing repair
+# Memory taps, far sink buffers, constraints on the built tree, then timing
+# repair
 # ==============================================================================
 
 source [file join [file dirname [info script]] memory_clock.tcl]
+source [file join [file dirname [info script]] clock_edits.tcl]
 
 # Memories 0.6 ns ahead of the flops, from within 500 um of their pins
 set_propagated_clock [all_clocks]
@@ -11,6 +13,12 @@ estimate_parasitics -placement
 foreach tap [memory_clock_attach rx_clk 0.6 500.0] {
   puts "Memory clock tap: $tap"
 }
+
+# Register clock pins more than 300 um from their tree driver get a buffer
+# of their own at the centre of the far pins within 100 um of each other
+# (reason in clock_edits.tcl).
+puts "Far clock sink buffers: [clock_far_sinks 300.0 100.0 sg13g2_buf_8]"
+estimate_parasitics -placement
 detailed_placement
 
 # Port budgets count from the mean arrival of the built tree, so the SDC is

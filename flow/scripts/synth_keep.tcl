@@ -1,6 +1,7 @@
 # ==============================================================================
 # synth_keep.tcl
-# Keep attribute on the equalizer's select and coefficient copies
+# Keep attribute on the equalizer's select and coefficient copies, and the
+# accumulator adders kept whole
 # ==============================================================================
 
 # The pair and readback selects are registered once per bank and multiplexer.
@@ -18,3 +19,14 @@ foreach pattern {g_select* request_select* group_pick* write_copy* mul_coef*} {
   puts "synth_keep.tcl: keep on [llength $cells] registers $pattern"
   setattr -set keep 1 c:\$driver\$$pattern
 }
+
+# Each MAC lane's accumulator adders (brx_acc_adder, one module per instance
+# after elaboration) keep their hierarchy through flattening, so that ABC
+# maps each on its own and keeps its parallel-prefix carry (reason in the
+# module's header). The flow reads the netlist flat.
+set modules [tee -q -s result.string select -list-mod brx_acc_adder*]
+if {[llength $modules] != 4} {
+  error "synth_keep.tcl: [llength $modules] accumulator adder modules, 4 expected"
+}
+puts "synth_keep.tcl: keep_hierarchy on [llength $modules] modules brx_acc_adder"
+setattr -mod -set keep_hierarchy 1 brx_acc_adder*
