@@ -143,6 +143,32 @@ module brx_equalizer #(
   assign read_first_pair = (read_pair == '0);
   assign read_valid      = read_busy & (read_first_pair ? iss_valid[read_channel] : slot_issued);
 
+  // Each lane reads the slot owner's error signs, step size and fetch mask
+  // through its own copies of read_channel and of the first-pair flag, so
+  // that these selects stay beside the lane. Shared, they ran about 900 um
+  // from the sequencer to lane 0's gradient adder, and global routing of the
+  // netlist with the kept accumulator adders read -0.44 ns at the slow
+  // corner on lane 0's step_q_reg (read_channel through the fetch mask). The
+  // synthesis script marks the copies keep. They equal read_channel and
+  // read_first_pair from the first slot start on; before it the read stage
+  // is idle, so they need no reset.
+  logic lane0_channel;
+  logic lane1_channel;
+  logic lane0_first;
+  logic lane1_first;
+
+  always_ff @(posedge clk) begin
+    if (slot_start0 || slot_start1) begin
+      lane0_channel <= slot_start1;
+      lane1_channel <= slot_start1;
+      lane0_first   <= 1'b1;
+      lane1_first   <= 1'b1;
+    end else if (read_busy && read_pair != PAIR_BITS'(PAIRS - 1)) begin
+      lane0_first   <= 1'b0;
+      lane1_first   <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_issued <= 1'b0;
@@ -324,16 +350,22 @@ module brx_equalizer #(
   assign read_even_coef = bank_even_coef[0] | bank_even_coef[1];
   assign read_odd_coef  = bank_odd_coef[0]  | bank_odd_coef[1];
 
-  logic        keep_fetched;
+  // The fetched samples are masked on the first pair of an issue that
+  // starts a burst, through each lane's own copies of the selects.
+  logic        lane0_keep;
+  logic        lane1_keep;
   logic [23:0] sample_even;
-  logic [23:0] sample_odd;
-  logic [23:0] sample_next;
+  logic [23:0] lane0_sample_odd;
+  logic [23:0] lane1_sample_odd;
+  logic [23:0] lane1_sample_next;
 
-  assign keep_fetched = ~(read_first_pair & iss_first[read_channel]);
+  assign lane0_keep = ~(lane0_first & iss_first[lane0_channel]);
+  assign lane1_keep = ~(lane1_first & iss_first[lane1_channel]);
 
-  assign sample_even = entry_even[24] ? entry_even[23:0] : '0;
-  assign sample_odd  = fetched_odd  & {24{keep_fetched}};
-  assign sample_next = fetched_next & {24{keep_fetched}};
+  assign sample_even       = entry_even[24] ? entry_even[23:0] : '0;
+  assign lane0_sample_odd  = fetched_odd  & {24{lane0_keep}};
+  assign lane1_sample_odd  = fetched_odd  & {24{lane1_keep}};
+  assign lane1_sample_next = fetched_next & {24{lane1_keep}};
 
   // --------------------------------------------------------------------------
   // Update stage control
@@ -432,13 +464,13 @@ module brx_equalizer #(
     .clk              (clk),
     .read_coef        (read_even_coef),
     .read_sample      (sample_even),
-    .update_sample    (sample_odd),
-    .sign_i           (command_sign_i[read_channel]),
-    .sign_q           (command_sign_q[read_channel]),
+    .update_sample    (lane0_sample_odd),
+    .sign_i           (command_sign_i[lane0_channel]),
+    .sign_q           (command_sign_q[lane0_channel]),
     .update_first     (update_first),
     .update_main      (update_main_even),
     .update_apply     (update_apply),
-    .read_step        (step[read_channel]),
+    .read_step        (step[lane0_channel]),
     .write_coef       (write_even),
     .accumulate_clear (accumulate_first_pair),
     .acc_i            (lane0_acc_i),
@@ -448,14 +480,14 @@ module brx_equalizer #(
   brx_mac_lane u_lane1 (
     .clk              (clk),
     .read_coef        (read_odd_coef),
-    .read_sample      (sample_odd),
-    .update_sample    (sample_next),
-    .sign_i           (command_sign_i[read_channel]),
-    .sign_q           (command_sign_q[read_channel]),
+    .read_sample      (lane1_sample_odd),
+    .update_sample    (lane1_sample_next),
+    .sign_i           (command_sign_i[lane1_channel]),
+    .sign_q           (command_sign_q[lane1_channel]),
     .update_first     (update_first),
     .update_main      (update_main_odd),
     .update_apply     (update_apply),
-    .read_step        (step[read_channel]),
+    .read_step        (step[lane1_channel]),
     .write_coef       (write_odd),
     .accumulate_clear (accumulate_first_pair),
     .acc_i            (lane1_acc_i),

@@ -8,10 +8,13 @@
 # The copies have equal inputs, so opt_merge would fold them back into one
 # register that fans out over both banks. Each MAC lane registers its
 # updated coefficient twice (write_copy for the bank, mul_coef for the
-# multipliers) for the same reason. A keep attribute on their register
-# cells stops that. Attributes on the RTL variables do not reach the cells
-# that read_slang creates.
-foreach pattern {g_select* request_select* group_pick* write_copy* mul_coef*} {
+# multipliers) for the same reason, and the equalizer gives each lane its
+# own copies of the read channel and the first-pair flag (lane0_channel,
+# lane1_first and so on). A keep attribute on their register cells stops
+# that. Attributes on the RTL variables do not reach the cells that
+# read_slang creates.
+set patterns {g_select* request_select* group_pick* write_copy* mul_coef* lane?_channel lane?_first}
+foreach pattern $patterns {
   set cells [tee -q -s result.string select -list c:\$driver\$$pattern]
   if {[llength $cells] == 0} {
     error "synth_keep.tcl: no register matches $pattern"
