@@ -440,6 +440,17 @@ Synthesized alone, the lane's accumulate path read 3.09 ns with the kept
 adder against 4.30 ns flat (slow corner, ideal wires), for 1% more lane
 area. The sum is unchanged to the bit and the cycle.
 
+Global routing of that netlist (3007722) then read -0.44 ns at the slow
+corner on lane 0's step register, behind the sequencer's read_channel: the
+slot owner's fetch mask, error signs and step size were selected for both
+lanes from that one register, about 900 um from lane 0's gradient adder.
+Each lane now has its own registered copies of read_channel and of the
+first-pair flag, kept apart in synthesis like the select copies, and masks
+and selects its inputs through them. The copies equal the shared registers
+from the first slot start on; before it the read stage is idle and the
+lanes' results are not used, so the copies have no reset and every output
+is unchanged to the bit and the cycle.
+
 The outline at 53% utilization of the L-shaped core is given in the
 following table.
 

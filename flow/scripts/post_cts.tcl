@@ -16,7 +16,9 @@ foreach tap [memory_clock_attach rx_clk 0.6 500.0] {
 
 # Register clock pins more than 300 um from their tree driver get a buffer
 # of their own at the centre of the far pins within 100 um of each other
-# (reason in clock_edits.tcl).
+# (reason in clock_edits.tcl). The taps changed nets outside the timer's
+# view, so the wires are estimated again first (else EST-0104).
+estimate_parasitics -placement
 puts "Far clock sink buffers: [clock_far_sinks 300.0 100.0 sg13g2_buf_8]"
 estimate_parasitics -placement
 detailed_placement
