@@ -351,21 +351,20 @@ module brx_equalizer #(
   assign read_odd_coef  = bank_odd_coef[0]  | bank_odd_coef[1];
 
   // The fetched samples are masked on the first pair of an issue that
-  // starts a burst, through each lane's own copies of the selects.
+  // starts a burst, through each lane's own copies of the selects. Lane 1
+  // registers its masked read sample; each lane takes its update sample
+  // unmasked with the mask beside it, and applies the mask to the step
+  // register (see brx_mac_lane), which gives the same values.
   logic        lane0_keep;
   logic        lane1_keep;
   logic [23:0] sample_even;
-  logic [23:0] lane0_sample_odd;
   logic [23:0] lane1_sample_odd;
-  logic [23:0] lane1_sample_next;
 
   assign lane0_keep = ~(lane0_first & iss_first[lane0_channel]);
   assign lane1_keep = ~(lane1_first & iss_first[lane1_channel]);
 
-  assign sample_even       = entry_even[24] ? entry_even[23:0] : '0;
-  assign lane0_sample_odd  = fetched_odd  & {24{lane0_keep}};
-  assign lane1_sample_odd  = fetched_odd  & {24{lane1_keep}};
-  assign lane1_sample_next = fetched_next & {24{lane1_keep}};
+  assign sample_even      = entry_even[24] ? entry_even[23:0] : '0;
+  assign lane1_sample_odd = fetched_odd & {24{lane1_keep}};
 
   // --------------------------------------------------------------------------
   // Update stage control
@@ -464,7 +463,8 @@ module brx_equalizer #(
     .clk              (clk),
     .read_coef        (read_even_coef),
     .read_sample      (sample_even),
-    .update_sample    (lane0_sample_odd),
+    .update_sample    (fetched_odd),
+    .update_keep      (lane0_keep),
     .sign_i           (command_sign_i[lane0_channel]),
     .sign_q           (command_sign_q[lane0_channel]),
     .update_first     (update_first),
@@ -481,7 +481,8 @@ module brx_equalizer #(
     .clk              (clk),
     .read_coef        (read_odd_coef),
     .read_sample      (lane1_sample_odd),
-    .update_sample    (lane1_sample_next),
+    .update_sample    (fetched_next),
+    .update_keep      (lane1_keep),
     .sign_i           (command_sign_i[lane1_channel]),
     .sign_q           (command_sign_q[lane1_channel]),
     .update_first     (update_first),

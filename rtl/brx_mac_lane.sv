@@ -10,6 +10,7 @@ module brx_mac_lane (
   input  logic [31:0]        read_coef,
   input  logic [23:0]        read_sample,
   input  logic [23:0]        update_sample,
+  input  logic               update_keep,
   input  logic               sign_i,
   input  logic               sign_q,
   input  logic [3:0]         read_step,
@@ -61,11 +62,17 @@ module brx_mac_lane (
   logic signed [13:0] step_i_reg;
   logic signed [13:0] step_q_reg;
 
+  // A masked update sample (update_keep low) is zero, whose gradient is
+  // zero for either sign: each conditional negation of zero, (0 ^ s) + s,
+  // is zero. The mask therefore clears the shifted gradient at the register
+  // instead of the sample ahead of the adder, which keeps the mask's select
+  // off the adder and the shift (placement of netlist c1ffb58 read -2.59 ns
+  // at the slow corner from iss_first through the mask to step_q_reg).
   always_ff @(posedge clk) begin
     read_coef_reg   <= read_coef;
     read_sample_reg <= read_sample;
-    step_i_reg      <= step_i;
-    step_q_reg      <= step_q;
+    step_i_reg      <= update_keep ? step_i : '0;
+    step_q_reg      <= update_keep ? step_q : '0;
   end
 
   // --------------------------------------------------------------------------
@@ -178,9 +185,30 @@ module brx_mac_lane (
   logic signed [28:0] term_i;
   logic signed [28:0] term_q;
 
+  // Each sum comes from an adder that synthesis maps on its own (reason in
+  // brx_term_adder).
+  logic signed [28:0] combined_i;
+  logic signed [28:0] combined_q;
+
+  brx_term_adder #(.SUBTRACT(1'b1)) u_term_i (
+    .high_a (high_ii),
+    .low_a  (low_ii),
+    .high_b (high_qq),
+    .low_b  (low_qq),
+    .sum    (combined_i)
+  );
+
+  brx_term_adder #(.SUBTRACT(1'b0)) u_term_q (
+    .high_a (high_iq),
+    .low_a  (low_iq),
+    .high_b (high_qi),
+    .low_b  (low_qi),
+    .sum    (combined_q)
+  );
+
   always_ff @(posedge clk) begin
-    term_i <= (29'(high_ii) <<< 6) + 29'(low_ii) - (29'(high_qq) <<< 6) - 29'(low_qq);
-    term_q <= (29'(high_iq) <<< 6) + 29'(low_iq) + (29'(high_qi) <<< 6) + 29'(low_qi);
+    term_i <= combined_i;
+    term_q <= combined_q;
   end
 
   // --------------------------------------------------------------------------

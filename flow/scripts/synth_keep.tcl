@@ -23,13 +23,16 @@ foreach pattern $patterns {
   setattr -set keep 1 c:\$driver\$$pattern
 }
 
-# Each MAC lane's accumulator adders (brx_acc_adder, one module per instance
-# after elaboration) keep their hierarchy through flattening, so that ABC
-# maps each on its own and keeps its parallel-prefix carry (reason in the
-# module's header). The flow reads the netlist flat.
-set modules [tee -q -s result.string select -list-mod brx_acc_adder*]
-if {[llength $modules] != 4} {
-  error "synth_keep.tcl: [llength $modules] accumulator adder modules, 4 expected"
+# Each MAC lane's accumulator and combine-stage adders (brx_acc_adder and
+# brx_term_adder, one module per instance after elaboration) keep their
+# hierarchy through flattening, so that ABC maps each on its own and keeps
+# its parallel-prefix carry (reasons in the modules' headers). The flow
+# reads the netlist flat.
+foreach module {brx_acc_adder brx_term_adder} {
+  set modules [tee -q -s result.string select -list-mod $module*]
+  if {[llength $modules] != 4} {
+    error "synth_keep.tcl: [llength $modules] modules $module, 4 expected"
+  }
+  puts "synth_keep.tcl: keep_hierarchy on [llength $modules] modules $module"
+  setattr -mod -set keep_hierarchy 1 $module*
 }
-puts "synth_keep.tcl: keep_hierarchy on [llength $modules] modules brx_acc_adder"
-setattr -mod -set keep_hierarchy 1 brx_acc_adder*
