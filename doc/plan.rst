@@ -451,6 +451,16 @@ from the first slot start on; before it the read stage is idle and the
 lanes' results are not used, so the copies have no reset and every output
 is unchanged to the bit and the cycle.
 
+Placement of that netlist (c1ffb58) read -2.59 ns from the staging unit's
+iss_first through the fetch mask, the gradient adder and the shift. A
+masked update sample is zero, and its gradient is zero for either error
+sign, so each lane now takes its update sample unmasked with the mask as
+an input of its own, which clears the step register; lane 1's read sample,
+registered straight away, is masked as before. The combine stage's
+four-operand sums became the module brx_term_adder, kept whole in
+synthesis like the accumulator's adder, since the tree stage of netlist
+3007722 ended on them. Every value is unchanged to the bit and the cycle.
+
 The outline at 53% utilization of the L-shaped core is given in the
 following table.
 

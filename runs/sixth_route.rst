@@ -1,12 +1,12 @@
 ================================================================================
-Sixth routing, netlist c1ffb58
+Sixth routing, netlist 2b2d49a
 ================================================================================
 
 The fifth routing's ``make signoff`` (run record "Fifth routing, netlist
 06f3107", section 5) left two misses: setup at the slow corner, -0.090 ns on
 lane 1's accumulator (``term_i[1]`` to ``acc_i[30]``), and clock pin slew at
 the typical corner, 159.03 ps on three east chain flops. This record covers
-the two netlists that answer them.
+the three netlists that answer them (3007722, c1ffb58 and 2b2d49a).
 
 OpenSTA on the fifth routing's final database with sign-off's slow-corner
 SPEF showed the accumulator path as about 30 stages of ripple carry
@@ -104,3 +104,34 @@ lock,design,bench,coverage,mutants`` passed: coverage 99.43% of lines and
 98.48% of branches, mutants 27 of 30 and 20 of 20 in control logic. The
 survivor at ``iss_first[read_channel]`` of the fifth routing is gone, since
 that expression is now one per lane; the other three are unchanged.
+
+2 Netlist c1ffb58 to placement
+==============================
+
+``make grt`` of commit 7e05fe8 (RTL of c1ffb58) on eight threads, from
+17:00 UTC, in the same build folder. Placement (fitted RC, ideal clocks)
+read:
+
+.. code-block:: text
+
+   -2.591   14 u_core.u_equalizer.u_lane1.step_q_reg[*]   (from u_staging0.iss_first)
+   -2.129   14 u_core.u_equalizer.u_lane1.step_i_reg[*]   (from u_staging0.iss_first)
+   -2.029   14 u_core.u_equalizer.u_lane0.step_q_reg[*]   (from u_staging0.iss_first)
+   -1.793   30 u_responder.rsp_rdata[*]                   (from u_responder.access_addr[3])
+
+The lane copies took ``read_channel`` off the worst path, whose start moved
+to the staging unit's ``iss_first``: the mask still went through each lane's
+gradient adder and shift. A masked update sample is zero, and the gradient
+of zero is zero for either error sign (each conditional negation, (0 ^ s) +
+s, is zero), so the shifted gradient of a masked sample is zero. Netlist
+2b2d49a therefore gives each lane its update sample unmasked and the mask
+as an input of its own, which clears the step register; only lane 1's read
+sample, which goes straight to a register, is still masked ahead of it. The
+same commit keeps the combine stage's four-operand sums whole in
+synthesis, as ``brx_term_adder``: the tree stage's repair of 3007722 had
+ended on ``term_q[26]``, and the lane synthesized alone read 0.31 to 0.41 ns
+more slack on the combine stage and -0.03 to +0.59 ns on the multiply stage
+with it, for 0.9% more lane area. A third variant, each of the eight
+partial-product multipliers kept too, read up to 0.57 ns less on the
+multiply stage for 12% more lane area, and was not taken. The run was
+stopped in its tree stage at 17:13 UTC.
