@@ -132,6 +132,6 @@ synthesis, as ``brx_term_adder``: the tree stage's repair of 3007722 had
 ended on ``term_q[26]``, and the lane synthesized alone read 0.31 to 0.41 ns
 more slack on the combine stage and -0.03 to +0.59 ns on the multiply stage
 with it, for 0.9% more lane area. A third variant, each of the eight
-partial-product multipliers kept too, read up to 0.57 ns less on the
+partial-product multipliers kept too, read up to 0.58 ns less on the
 multiply stage for 12% more lane area, and was not taken. The run was
 stopped in its tree stage at 17:13 UTC.
