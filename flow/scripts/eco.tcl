@@ -194,6 +194,11 @@ if {$step eq "repair"} {
   }
   puts "ECO memory outputs buffered: [llength $buffered] $buffered"
 
+  # Weak drivers on long wires along the paths below the setup margin of
+  # the rounds (reason in eco_drive.tcl)
+  source [file join [file dirname [info script]] eco_drive.tcl]
+  puts "ECO drive buffers: [eco_drive_buffers 0.02 0.5 sg13g2_buf_4]"
+
   # Setup repair sees extracted parasitics only on the nets that it leaves
   # alone, and on the last three routed databases it ended worse than it
   # started each time. It runs only when asked, as a round of its own on a
