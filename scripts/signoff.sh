@@ -47,11 +47,9 @@ build flow make gds NUM_CORES="$jobs"
 build eco make eco ECO_THREADS="$jobs"
 
 # Setup rounds, each on the extracted database of the one before (variants
-# eco_setup1 to eco_setup3). The first may also buffer and split loads
-# (ECO_SETUP=2), the others only resize cells (reasons in eco.tcl). A
-# round's check at fill hands on its start database unchanged when the round
-# is no better. The rounds stop once setup is met, when a resizing round
-# gains less than 5 ps, or after the third.
+# eco_setup1 to eco_setup3). A round's check at fill hands on its start
+# database unchanged when the round is no better. The rounds stop once setup
+# is met, when a round gains less than 5 ps, or after the third.
 figure() {
   sed -n 's/.*setup_wns \([-0-9.e]*\).*/\1/p' "$1"
 }
@@ -62,15 +60,13 @@ for round in 1 2 3; do
   if [ "$(echo "$wns >= 0" | bc -l)" -eq 1 ]; then
     break
   fi
-  mode=1
-  [ "$round" -eq 1 ] && mode=2
-  build "eco-setup$round" make eco ECO_THREADS="$jobs" ECO_SETUP="$mode" ECO_VARIANT="eco_setup$round" \
+  build "eco-setup$round" make eco ECO_THREADS="$jobs" ECO_SETUP=1 ECO_VARIANT="eco_setup$round" \
     ECO_ODB="$results/$variant/6_final.odb"
   variant=eco_setup$round
   after=$(figure "$results/$variant/6_eco_after.figures")
   [ -n "$after" ] || { echo "signoff.sh: no setup figure for $variant"; exit 1; }
   echo "signoff.sh: setup round $round: $wns -> $after ns"
-  if [ "$mode" -eq 1 ] && [ "$(echo "$after - $wns < 0.005" | bc -l)" -eq 1 ]; then
+  if [ "$(echo "$after - $wns < 0.005" | bc -l)" -eq 1 ]; then
     break
   fi
 done

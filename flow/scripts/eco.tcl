@@ -194,11 +194,6 @@ if {$step eq "repair"} {
   }
   puts "ECO memory outputs buffered: [llength $buffered] $buffered"
 
-  # Weak drivers on long wires along the paths below the setup margin of
-  # the rounds (reason in eco_drive.tcl)
-  source [file join [file dirname [info script]] eco_drive.tcl]
-  puts "ECO drive buffers: [eco_drive_buffers 0.02 0.5 sg13g2_buf_4]"
-
   # Setup repair sees extracted parasitics only on the nets that it leaves
   # alone, and on the last three routed databases it ended worse than it
   # started each time. It runs only when asked, as a round of its own on a
@@ -209,26 +204,11 @@ if {$step eq "repair"} {
   # +0.102 ns gained 0.011 ns once rerouted and extracted (run record "Fifth
   # routing, netlist 06f3107"). The 0.02 ns margin covers the reroute of the
   # resized cells' nets.
-  #
-  # ECO_SETUP = 2 lets the repair buffer and split loads as well. On netlist
-  # 2b2d49a the routed database missed setup by 0.208 ns on lane 1's
-  # low_qq, behind one sg13g2_o21ai_1 (the only size of that gate) driving
-  # 63 fF of wire at 0.968 ns of slew, under the 1.05 ns data slew limit, so
-  # no resizing reaches it. The new buffers' nets are estimated until the
-  # round is rerouted and extracted, and the check at fill decides as for
-  # any round.
-  if {$::env(ECO_SETUP) == 1} {
+  if {$::env(ECO_SETUP)} {
     set start [clock seconds]
     repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
       -skip_buffering -skip_buffer_removal -verbose
     eco_elapsed "repair_timing -setup" $start
-  } elseif {$::env(ECO_SETUP) == 2} {
-    set start [clock seconds]
-    repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
-      -skip_buffer_removal -verbose
-    eco_elapsed "repair_timing -setup" $start
-  } elseif {$::env(ECO_SETUP) != 0} {
-    error "eco.tcl: ECO_SETUP is $::env(ECO_SETUP), not 0, 1 or 2"
   }
 
   set start [clock seconds]
