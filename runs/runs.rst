@@ -12,6 +12,15 @@ router.
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
 Netlist         Stage   WNS (ns)  TNS (ns)     Hold    Overflow  DRC  Area (um2)     Record
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
+2b2d49a         eco     -0.247    -0.391       +0.079  0         0    n/a            sixth_route.rst, rejected
+2b2d49a         eco     -0.227    -0.364       +0.079  0         0    n/a            sixth_route.rst, rejected
+2b2d49a         route   -0.208    -0.317       HOLDX   0         0    1,154,003      sixth_route.rst
+2b2d49a         grt     -0.325    n/a          n/a     0         n/a  1,153,998      sixth_route.rst
+2b2d49a         cts     +0.198    n/a          n/a     n/a       n/a  n/a            sixth_route.rst
+2b2d49a         place   -2.03     -118.92      n/a     n/a       n/a  970,649        sixth_route.rst
+c1ffb58         place   -2.59     -209.26      n/a     n/a       n/a  n/a            sixth_route.rst
+3007722         grt     -0.827    n/a          n/a     0         n/a  1,153,983      sixth_route.rst
+3007722         place   -2.17     -163.05      n/a     n/a       n/a  n/a            sixth_route.rst
 06f3107         setup   -0.090    -0.090       +0.074  0         0    n/a            fifth_route.rst
 06f3107         eco     -0.093    -0.093       +0.074  0         0    n/a            fifth_route.rst
 06f3107         route   -0.089    -0.089       +0.072  0         0    1,156,473      fifth_route.rst

@@ -42,7 +42,7 @@ buffer of their own (``flow/scripts/clock_edits.tcl``, called from
 
 ``make grt`` of commit 3007722 on eight threads, from 16:20 UTC, in a build
 folder copied from the fifth routing's. Synthesis kept the four adder
-modules; the netlist's area grew from 1,266,650 to 1,276,959 um2 (0.8%).
+modules, of 2,457 um2 each.
 The first tree stage stopped in its hook with ``[ERROR EST-0104]
 inconsistent parasitics state``: the memories' clock taps change nets
 outside the timer's view, and ``insert_buffer`` needs estimated wires. The
@@ -135,3 +135,174 @@ with it, for 0.9% more lane area. A third variant, each of the eight
 partial-product multipliers kept too, read up to 0.58 ns less on the
 multiply stage for 12% more lane area, and was not taken. The run was
 stopped in its tree stage at 17:13 UTC.
+
+3 Netlist 2b2d49a, first make signoff
+=====================================
+
+``make signoff`` of commit 1cbf0a9 (RTL of 2b2d49a) in a clean clone, with
+``build`` linked to the build folder of sections 1 and 2, on eight threads,
+from 17:47 UTC. The stages to global route had been run with ``make grt``
+on the same inputs and were kept by their stamps.
+
+Placement (fitted RC, ideal clocks) read -2.03 ns on lane 1's ``low_qq``
+(multiply stage, from ``mul_coef``); no step register group was among the
+15 worst, where the two netlists before had their worst paths. The tree
+stage added five far-sink buffers, and its repair ended at +0.148 ns and,
+after the removal of 166 chained rebuffer cells and a second round, at
++0.198 ns, with 3 endpoints below the 0.3 ns margin. Global routing
+converged with no overflow (Metal2 61.2%, Metal3 61.4%, Metal4 24.3%,
+Metal5 23.6%, 3,912,076 um of wire), and its repair ended at -0.325 ns on
+lane 1's ``low_qq[20]``. OpenSTA on that database with the fitted wire RC on
+placement estimates, the reading that gave -0.042 ns on the fifth routing
+and -0.440 ns on netlist 3007722, read +0.051 ns, with no other group below
++0.1 ns. The design area after global routing was 1,153,998 um2 (62%).
+
+The detailed router's first four iterations left 14,427, 3,766, 3,260 and
+145 violations, and none at the end; one antenna violation took one repair
+round and a reroute. The flow to GDS took 3,129 s.
+
+The ECO extracted the routed database and read:
+
+.. code-block:: text
+
+   ECO before  setup WNS  -0.208 ns  TNS    -0.317 ns  hold WNS   0.078 ns  slew    5  cap    0
+
+All four failing endpoints are lane 1's ``low_qq`` bits. On the worst path
+(``mul_coef[19]`` to ``low_qq[20]``) one ``sg13g2_o21ai_1`` drove 63 fF of
+wire at 0.968 ns of slew and took 0.809 ns; the flow's data slew limit is
+1.05 ns, so no repair saw it, and the gate comes in one size only, so the
+ECO's resizing rounds could not reach it. The run was stopped during the
+ECO's reroute at 19:00 UTC.
+
+4 ECO with buffering
+====================
+
+Commit 103bad3 let the first setup round buffer and split loads
+(``ECO_SETUP=2`` in ``flow/scripts/eco.tcl``; ``scripts/signoff.sh`` asks
+for it in round 1 and for resizing in the rounds after). ``make signoff`` of
+that commit in a clean clone, from 19:00 UTC, kept every flow stage and
+reran the ECO, whose script had changed:
+
+.. code-block:: text
+
+   ECO before  setup WNS  -0.208 ns  TNS    -0.317 ns  hold WNS   0.078 ns  slew    5  cap    0
+   ECO after   setup WNS  -0.227 ns  TNS    -0.364 ns  hold WNS   0.079 ns  slew    0  cap    0
+   ECO rejected, the start database goes on: setup_wns -0.208 -> -0.227 ns, setup_tns -0.317 -> -0.364 ns
+
+The ECO's slew repair cost 19 ps of setup once extracted, so its check
+handed on the start database with its five slew misses. In the first setup
+round the repair read -0.261 ns on its own parasitics and made no move at
+all (0 buffers, 0 resized), so buffering inside ``repair_timing`` does not
+answer the path either. The run was stopped in that round's reroute at
+19:52 UTC.
+
+Commit c2cd858 adds ``flow/scripts/eco_drive.tcl`` to the ECO's repair step,
+in every round: each output pin on the worst path to an endpoint below
+0.02 ns, whose slew at the slow corner is over 0.5 ns, gets an
+``sg13g2_buf_4`` beside its driver. On the routed database with sign-off's
+wires it chose the ``sg13g2_o21ai_1`` above (0.968 ns) and one more
+(0.538 ns), and placement estimates afterwards read +0.269 ns.
+
+5 ECO with drive buffers
+========================
+
+``make signoff`` of commit c2cd858 in a clean clone, from 19:53 UTC, kept
+every flow stage and reran the ECO. Its repair step added the two drive
+buffers after the slew repair (``_54002_``, now at 0.887 ns, and
+``_55106_`` at 0.538 ns), and once rerouted and extracted read:
+
+.. code-block:: text
+
+   ECO before  setup WNS  -0.208 ns  TNS    -0.317 ns  hold WNS   0.078 ns  slew    5  cap    0
+   ECO after   setup WNS  -0.247 ns  TNS    -0.391 ns  hold WNS   0.079 ns  slew    0  cap    0
+   ECO rejected, the start database goes on: setup_wns -0.208 -> -0.247 ns, setup_tns -0.317 -> -0.391 ns
+
+The fill step's session, repeated by hand from the ECO's routed database,
+gave the same figures and the path behind them. The new buffer at the
+``sg13g2_o21ai_1`` drives 17 fF into ``wire12832``, an ``sg13g2_buf_1``
+repeater that the flow had put on the long wire and that still drives
+39 fF at 0.251 ns of slew; the gate's output stage fell from 1.10 ns to
+0.77 ns, but its other input now sets the path, through an
+``sg13g2_nor2b_2`` driving 51 fF at 0.342 ns. Lane 1's ``low_qq`` cone is
+spread over several long wires, and a buffer at one of them moves the
+path to the next. (A first reading of that database with OpenSTA gave
++0.035 ns; it paired the ECO's ``6_1_fill.odb``, which the rejection
+replaces with the start database, with the after-ECO SPEF, and is void.)
+
+The run was stopped in its first setup round at 20:24 UTC, and commit
+7bd9689 takes both ECO experiments out again: the flow and ECO scripts are
+those of commit 1cbf0a9.
+
+6 Sign-off run on the main flow's database
+==========================================
+
+With no ECO database of netlist 2b2d49a left that improved on its start,
+``signoff run signoff/glaze_brx.toml -j 8 -D variant=base --out
+build/signoff/base-h`` judged the main flow's routed database (commit
+7bd9689 checked out, 20:25 UTC). Results by check:
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench, placement, structure, antenna, crossings,
+         equiv, coverage, parasitics, grid, electrical (19 of 19), corners,
+         macros, exceptions, constrained, sdc, routing, gatesim (24 of 24),
+         power, lvs, ir, mutants
+   OPEN  slack        41 of 42 items passed
+   FAIL  clocks       16 of 18 items passed
+   FAIL  rtl          5 of 6 items passed
+
+- ``slack``: setup at the slow corner -0.20836 ns on 3 of 13,070 endpoints
+  (-0.3172 ns in all), ``mul_coef[19]`` to ``low_qq[20]`` of lane 1, open
+  under the pending row. Hold and every other corner and mode pass.
+- ``clocks``: the two failing items are the pending rows of the clock pin
+  slew, under which nothing fails any more ("remove the row"). The
+  far-sink buffers of the tree stage fixed the slew; the rows are removed.
+- ``rtl``: 16 registers reported as different from the RTL, all of them
+  ``u_byte_path0.u_store.erasure[0]`` to ``[15]`` (row 0 of the channel 0
+  erasure register), and 97 points undecided, among them the lanes'
+  partial products and combine sums and the detectors' squares. The fifth
+  routing's run proved all 6,444 registers. The symbol store's RTL did not
+  change; synthesis merged that store's ``first_row_equal[0]`` register
+  into another in both netlists, so that alone does not explain the
+  change. All 24 gate-level bench runs (12 runs on each netlist) and the
+  netlist-to-layout equivalence pass. The cause was not found in this
+  session.
+
+The mutants check caught 27 of 30 and 20 of 20 in control logic, with the
+three survivors that the README lists.
+
+7 Before and after
+==================
+
+.. code-block:: text
+
+   Figure                          Fifth routing (06f3107)     Sixth routing (2b2d49a)
+                                   final ECO database          main flow's database
+   Setup WNS, slow corner          -0.090 ns (1 endpoint)      -0.208 ns (3 endpoints)
+   Worst group                     lane 1 accumulator          lane 1 multiply (low_qq)
+   Accumulator worst               -0.090 ns                   not below 0
+   GRT reading, placement RC       -0.042 ns                   +0.051 ns
+   Register clock pin slew, typ    159.03 ps (3 pins over)     passes
+   rtl check                       pass                        fail (16 differ, 97 undecided)
+   Mutants                         26 of 30, 20 of 20          27 of 30, 20 of 20
+   Area after placement            1,037,373 um2               970,649 um2
+   Area after global route         1,156,434 um2               1,153,998 um2
+
+8 Diagnosis
+===========
+
+The two misses of the fifth routing are gone at their causes: the
+accumulator's carry is mapped on its own and no longer fails, and clock pin
+slew passes. The worst path moved to lane 1's multiply stage, which the
+fifth routing had passed with 0.015 ns to spare: its cone lies over several
+long wires, each behind a gate that is legal under the 1.05 ns data slew
+limit, and the global route's estimate missed them by 0.26 ns. Neither
+resizing nor an ECO buffer at one stage reaches such a cone. The next run
+should keep each lane's multiply stage compact (its partial-product logic
+beside its registers, for example a guide or region per lane), or tighten
+the data slew limit so that the main flow buffers those wires, judged at
+global route against sign-off's extraction rather than placement
+estimates. The ECO's acceptance rule also rejected a slew repair of five
+pins because it cost 19 ps of setup; on this database sign-off's electrical
+check passed without it. The ``rtl`` check's new failure needs its own
+diagnosis before the next routing.

@@ -14,36 +14,45 @@ the symbols and the bytes.
 ![Routed glaze_brx](doc/images/glaze_brx_6_final.png)
 
 The picture shows the routed and filled database of the main flow for
-netlist 06f3107 (`make picture`, fifth routing): the L-shaped die with the
+netlist 2b2d49a (`make picture`, sixth routing): the L-shaped die with the
 notch outside it, the symbol memory strip on the south edge, the byte
 memory strip on the north edge, and the Metal5 and TopMetal1 straps.
 
 ## Status
 
-The macro is **not signed off**. The last `make signoff` (commit 822b6d9,
-run record "Fifth routing, netlist 06f3107", section 5) ended with SIGNOFF
-OPEN (29 checks passed, slack and clocks open). Two items stand open in
-`signoff/pending`, each with its figure and cause:
+The macro is **not signed off**.
 
-- setup at the slow corner misses by 0.090 ns on one of 13,062 endpoints,
-  MAC lane 1's accumulator (`acc_i[30]`);
-- three clock pins of the register chain's east flops see 159.03 ps of
-  clock slew at the typical corner against 150 ps.
+Release 1.0 (commit 822b6d9, netlist 06f3107) is the last state that a
+complete `make signoff` from a clean clone has run (run record "Fifth
+routing, netlist 06f3107", section 5): SIGNOFF OPEN, with setup 0.090 ns
+short on MAC lane 1's accumulator and 159.03 ps of clock pin slew on three
+east chain flops, and every other check passed. The table below gives that
+run's figures.
 
-Every other check of the whole sign-off run passed, and so did the
-project's own checks with their bad cases.
+The main branch (netlist 2b2d49a, sixth routing) answers both misses at
+their causes. Each MAC lane's accumulator and combine-stage adders are
+modules that synthesis keeps whole, so ABC no longer relaxes their carry
+into a ripple chain; each lane reads the channel selects through its own
+register copies, with the fetch mask applied at its step register; and the
+tree stage gives register clock pins far from their tree buffer a buffer
+of their own. `signoff run -D variant=base` on the main flow's routed
+database of that netlist (run record "Sixth routing, netlist 2b2d49a",
+section 6) passed clock pin slew and left:
 
-The RTL was frozen at commit 48251ee with the outline given in section 8 of
-the specification (1683.84 x 1122.66 um, a 420.96 x 374.22 um notch). The
-changes that followed came from sign-off reports and are recorded there:
-the equalizer's read and readback selects registered per coefficient bank
-(netlist 597381e), and the LMS update, the detectors' squarer and limit
-step, the accumulator's clear and the bank write taken off the failing
-paths (netlists 8437ee5 and 06f3107). The flow estimates wires with the RC
-fitted to sign-off's extraction, holds data pins to a 1.05 ns transition,
-repairs timing at global route on the worst tenth of the violating
-endpoints, and hands a routed database that is electrically clean to the
-ECO, which is followed by setup rounds that only resize cells.
+- setup at the slow corner 0.208 ns short on 3 of 13,070 endpoints, all in
+  MAC lane 1's multiply stage (`low_qq`), behind single-size gates driving
+  long wires (pending, with its cause); the accumulator is no longer among
+  the failing paths;
+- the `rtl` check failing: 16 registers of the channel 0 erasure register
+  (`u_byte_path0.u_store.erasure[0]` to `[15]`) reported as different from
+  the RTL and 97 points undecided, while the fifth routing proved all
+  6,444 registers. All 24 gate-level bench runs pass on both netlists and
+  the netlist-to-layout equivalence passes; the cause is not yet found.
+
+No `make signoff` of the main branch has completed: three were started on
+netlist 2b2d49a and stopped in the ECO, whose experiments (buffering in
+the setup round, a buffer beside slow drivers) made the extracted setup
+worse and were taken out again.
 
 ## Targets and results
 
@@ -79,31 +88,52 @@ corner (1.08 V, 125 C) with sign-off's extraction.
 | Liberty models | within 50 ps or 5%, early and late | 2,172 arcs a corner (early and late), worst 5.5 ps (slow), 5.1 ps (typical), 5.9 ps (fast) | make check-models in make signoff |
 | Abstract | notch outside, antenna data | pass, OVERLAP over the L, antenna areas on every signal pin | make check-abstract in make signoff |
 
+The main branch's netlist 2b2d49a has no complete `make signoff`. The
+following table gives the rows that `signoff run -D variant=base` on its
+main flow's routed database (run record "Sixth routing, netlist 2b2d49a",
+section 6) reads differently from release 1.0; the ECO, the setup rounds,
+the views and the project checks did not run on it.
+
+| Target | Release 1.0 (06f3107) | Main branch (2b2d49a, main flow's database) |
+|---|---|---|
+| Setup, slow corner | -0.090 ns, lane 1 accumulator (pending) | -0.208 ns on 3 of 13,070 endpoints, lane 1 multiply stage (pending) |
+| Clock pin slew, typical | 159.03 ps on 3 pins (pending) | passes |
+| RTL against layout (`rtl`) | 6,444 of 6,444 registers proved | fails: 16 registers differ, 97 undecided |
+| Mutants | 26 of 30, 20 of 20 | 27 of 30, 20 of 20 |
+| Coverage | 99.43% lines, 98.47% branches | 99.43% lines, 98.48% branches |
+| Electrical, gate-level simulation, LVS | 19 of 19, 24 of 24, pass | 19 of 19, 24 of 24, pass |
+
 ## Open items
 
-- Setup at the slow corner, -0.090 ns on one endpoint (pending). Three
-  attempts went at the causes that the third routing named (per-bank
-  select registers, placement regions, the fitted wire RC and slew limit),
-  and two RTL changes then took the LMS update, the detectors' squarer and
-  limit step, the accumulator's clear and the bank write off the failing
-  paths, from -0.523 ns to -0.090 ns. What is left is the 32-bit
-  accumulate of MAC lane 1 itself, about 30 stages of carry chain whose
-  NAND3 cells come in one size only, with a capture clock 0.18 ns early.
-  It needs a faster adder structure in the RTL or a setup round that may
-  swap pins and split loads with a margin; neither was done.
-- Clock pin slew at the typical corner, 159.03 ps against 150 ps on three
-  east flops of the register chain (pending). The tree builder hung them
-  on a tree buffer about 800 um to their west; a buffer by those flops
-  after the tree is the fix, and was not made.
+- Setup at the slow corner on the main branch, -0.208 ns on 3 endpoints of
+  MAC lane 1's multiply stage (pending; sixth routing, main flow's
+  database). The lane's `low_qq` cone lies over several long wires: on the
+  worst path an `sg13g2_o21ai_1`, the only size of that gate, drives 63 fF
+  at 0.968 ns of slew, under the 1.05 ns data slew limit, and its other
+  input comes through an `sg13g2_nor2b_2` driving 51 fF. Resizing cannot
+  reach it, and the two ECO experiments made it worse once extracted. It
+  needs that cone kept compact in placement, or a data slew limit low
+  enough that the main flow buffers such wires. The accumulator, which set
+  release 1.0's -0.090 ns, no longer fails.
+- The `rtl` check fails on the main branch's layout: 16 registers of
+  `u_byte_path0.u_store.erasure` reported as different from the RTL and 97
+  points undecided (partial products, combine sums and detector squares
+  among them). The gate-level bench runs and the netlist-to-layout
+  equivalence pass. Not yet diagnosed.
+- No `make signoff` of the main branch has completed, so its ECO, setup
+  rounds, views and project checks have no result on netlist 2b2d49a.
+- The clock pin slew miss of release 1.0 (159.03 ps against 150 ps on three
+  east chain flops) is fixed on the main branch by the tree stage's far-sink
+  buffers: clock pin slew passes there, and its pending rows are gone.
 - Release 1.0 is not signed off: `signoff run --release` on the final
   databases ended with SIGNOFF FAIL, failing slack and clocks, because the release bars fail every open item.
-- Four mutants survive, none showing at any output under stimulus that the
-  interface allows: A_REN held high on the channel 1 symbol memory (the
-  bench may not watch the memory pins), `slot_start1` and
-  `u_staging0.iss_first` without reset (each loads its reset value on the
-  first clocked cycle of a reset), and `iss_first` read from the other
-  channel in the equalizer's fetch (the two channels never issue in one
-  cycle). The test-mode reset that catches the coefficient flop without
+- Three mutants survive on the main branch (27 of 30 caught), none showing
+  at any output under stimulus that the interface allows: A_REN held high
+  on the channel 1 symbol memory (the bench may not watch the memory pins),
+  and `slot_start1` and `u_staging0.iss_first` without reset (each loads its
+  reset value on the first clocked cycle of a reset). Release 1.0 had a
+  fourth, `iss_first` read from the other channel in the equalizer's fetch,
+  whose expression is now one per lane. The test-mode reset that catches the coefficient flop without
   reset stops rx_clk, which the specification does not state as allowed.
 - The early and late Liberty models differ by at most 0.6 ps, because every
   output comes straight from one flop. The corner SPEF files are scaled
@@ -136,11 +166,13 @@ Release 1.0 is the state of commit 822b6d9. Its hand-off views are built by
 `make views` inside `make signoff` from the final database of that commit's
 run (netlist 06f3107, variant `eco_setup1`), and nothing generated is
 committed: `make signoff` on a clean checkout of that commit builds them
-again. The release is not signed off: the two open items above stand, and
-`signoff run signoff/glaze_brx.toml --release` on the same databases
-ended with SIGNOFF FAIL, failing slack and clocks (run record "Fifth routing, netlist 06f3107", section 6).
-The views and their checks (models, abstract, pins) pass on the final
-database.
+again. The release is not signed off: its setup miss (-0.090 ns) and clock
+pin slew miss (159.03 ps) stand, and `signoff run signoff/glaze_brx.toml
+--release` on the same databases ended with SIGNOFF FAIL, failing slack and
+clocks (run record "Fifth routing, netlist 06f3107", section 6). The views
+and their checks (models, abstract, pins) pass on its final database. The
+main branch has moved past the release (netlist 2b2d49a, see Status), and
+no views of it have been built.
 
 ## Tools
 
