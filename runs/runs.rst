@@ -14,7 +14,7 @@ Netlist         Stage   WNS (ns)  TNS (ns)     Hold    Overflow  DRC  Area (um2)
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
 2b2d49a         eco     -0.247    -0.391       +0.079  0         0    n/a            sixth_route.rst, rejected
 2b2d49a         eco     -0.227    -0.364       +0.079  0         0    n/a            sixth_route.rst, rejected
-2b2d49a         route   -0.208    -0.317       HOLDX   0         0    1,154,003      sixth_route.rst
+2b2d49a         route   -0.208    -0.317       +0.078  0         0    1,154,003      sixth_route.rst
 2b2d49a         grt     -0.325    n/a          n/a     0         n/a  1,153,998      sixth_route.rst
 2b2d49a         cts     +0.198    n/a          n/a     n/a       n/a  n/a            sixth_route.rst
 2b2d49a         place   -2.03     -118.92      n/a     n/a       n/a  970,649        sixth_route.rst

@@ -246,10 +246,18 @@ build/signoff/base-h`` judged the main flow's routed database (commit
    PASS  lock, design, size, bench, placement, structure, antenna, crossings,
          equiv, coverage, parasitics, grid, electrical (19 of 19), corners,
          macros, exceptions, constrained, sdc, routing, gatesim (24 of 24),
-         power, lvs, ir, mutants
+         power, lvs, ir, mutants, drc (1,594 s), goals
    OPEN  slack        41 of 42 items passed
    FAIL  clocks       16 of 18 items passed
    FAIL  rtl          5 of 6 items passed
+   ERROR frozen       frozen.start is the final layout itself
+   FAIL  record       16 of 17 items passed
+   SIGNOFF FAIL glaze_brx (not signed off): 26 passed; failed: rtl, frozen, clocks, record; open: slack; not applicable: rebuilt, levels, faults
+
+The run took 1,599 s. Its figures: hold +0.078 ns (fast corner), power
+62.12 mW at the typical corner, IR drop 0.105%, 43,422 logic cells and
+6,384 registers, 58,630 placed cells, rx_clk mean arrival 1.663 ns at the
+slow corner, register clock pin slew 56.5 ps at most, DRC 0 violations.
 
 - ``slack``: setup at the slow corner -0.20836 ns on 3 of 13,070 endpoints
   (-0.3172 ns in all), ``mul_coef[19]`` to ``low_qq[20]`` of lane 1, open
@@ -267,6 +275,20 @@ build/signoff/base-h`` judged the main flow's routed database (commit
   change. All 24 gate-level bench runs (12 runs on each netlist) and the
   netlist-to-layout equivalence pass. The cause was not found in this
   session.
+
+- ``frozen``: judging the main flow's database makes ``[frozen] start``
+  the final layout itself, which the check refuses; it applies to an ECO
+  database only.
+- ``record``: ``runs/signoff.csv`` holds the figures of the fifth routing's
+  final database, and the synthesized cells (54,135 against 85,351) differ;
+  ABC's buffers, which the floorplan removes, fell from 42,333 to 10,693,
+  while the logic cells stayed at 43,422 against 43,004. The record is
+  written again only from a final database of ``make signoff``.
+
+A likely reading of the ``rtl`` failure, not checked: the 97 undecided
+points weaken the proof of the registers that synthesis merged, so the
+merged ``first_row_equal[0]`` no longer proves equal and row 0 of the
+erasure register shows a difference that no reachable state has.
 
 The mutants check caught 27 of 30 and 20 of 20 in control logic, with the
 three survivors that the README lists.

@@ -102,6 +102,15 @@ the views and the project checks did not run on it.
 | Mutants | 26 of 30, 20 of 20 | 27 of 30, 20 of 20 |
 | Coverage | 99.43% lines, 98.47% branches | 99.43% lines, 98.48% branches |
 | Electrical, gate-level simulation, LVS | 19 of 19, 24 of 24, pass | 19 of 19, 24 of 24, pass |
+| Hold, DRC, IR drop, power | +0.074 ns, pass, 0.111%, 61.36 mW | +0.078 ns, pass, 0.105%, 62.12 mW |
+| Size | 43,004 cells, 6,380 registers | 43,422 cells, 6,384 registers |
+
+That run's verdict was SIGNOFF FAIL (26 passed; failed rtl, frozen, clocks
+and record; open slack). Besides `rtl`: `frozen` refuses a start database
+that is the final layout, as it is when the main flow's database is
+judged; `record` compares with the figures that `runs/signoff.csv` holds
+for release 1.0; and `clocks` asked for the removal of its two pending
+rows, under which nothing failed any more (they are removed).
 
 ## Open items
 
