@@ -285,10 +285,26 @@ slow corner, register clock pin slew 56.5 ps at most, DRC 0 violations.
   while the logic cells stayed at 43,422 against 43,004. The record is
   written again only from a final database of ``make signoff``.
 
-A likely reading of the ``rtl`` failure, not checked: the 97 undecided
-points weaken the proof of the registers that synthesis merged, so the
-merged ``first_row_equal[0]`` no longer proves equal and row 0 of the
-erasure register shows a difference that no reachable state has.
+The ``rtl`` check alone (``--only rtl``, ``-D stage=...``) on the main
+flow's earlier databases places the change in the tree stage:
+
+.. code-block:: text
+
+   3_place.odb                          PASS  6 of 6 items (0 points left)
+   4_cts.odb                            FAIL  16 registers differ, 97 undecided
+   5_1_grt.odb                          FAIL  16 registers differ, 97 undecided
+   4_cts.odb, tree stage rerun          FAIL  16 registers differ, 97 undecided
+   without the far-sink buffers
+   (variant ctsx, hook copy in /tmp)
+
+The rerun's repair gave the same figures as the flow's (+0.148 ns, 166
+chained rebuffer cells removed, +0.198 ns), so the far-sink buffers are not
+the cause; the tree stage's timing repair, the removal of the rebuffer
+chains or the hold repair is. A likely reading, not checked: the repaired
+multiply and combine logic leaves 97 points that the proof does not decide
+within its limits, which weakens the proof of the registers that synthesis
+merged, so the merged ``first_row_equal[0]`` no longer proves equal and row
+0 of the erasure register shows a difference that no reachable state has.
 
 The mutants check caught 27 of 30 and 20 of 20 in control logic, with the
 three survivors that the README lists.

@@ -128,7 +128,10 @@ rows, under which nothing failed any more (they are removed).
   `u_byte_path0.u_store.erasure` reported as different from the RTL and 97
   points undecided (partial products, combine sums and detector squares
   among them). The gate-level bench runs and the netlist-to-layout
-  equivalence pass. Not yet diagnosed.
+  equivalence pass. The check passes on the placed database and fails
+  from the tree stage's database on, also when that stage runs without the
+  new far-sink buffers, so the tree stage's timing repair brings it; the
+  cause inside it is not found.
 - No `make signoff` of the main branch has completed, so its ECO, setup
   rounds, views and project checks have no result on netlist 2b2d49a.
 - The clock pin slew miss of release 1.0 (159.03 ps against 150 ps on three
