@@ -10,6 +10,7 @@
     "rtl/brx_delay_line.sv",
     "rtl/brx_acc_adder.sv",
     "rtl/brx_term_adder.sv",
+    "rtl/brx_part_multiplier.sv",
     "rtl/brx_mac_lane.sv",
     "rtl/brx_equalizer.sv",
     "rtl/brx_slicer.sv",

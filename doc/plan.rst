@@ -461,6 +461,22 @@ four-operand sums became the module brx_term_adder, kept whole in
 synthesis like the accumulator's adder, since the tree stage of netlist
 3007722 ended on them. Every value is unchanged to the bit and the cycle.
 
+A fourth change followed, from the sign-off run on the main flow's routed
+database of the sixth routing (netlist 2b2d49a), which missed setup by
+0.208 ns at the slow corner on lane 1's multiply stage (mul_coef[19] to
+low_qq[20]). On the placed database that path ran through 1.6 ns of fanout
+buffers behind the lane's one coefficient register, which fed all four
+products of each coefficient half, and then about 20 stages of the
+product's final carry. Each of a lane's eight partial products is now the
+module brx_part_multiplier, kept whole in synthesis like the adders, and
+registers its own copies of its coefficient half and sample half, kept
+apart in synthesis like the select copies, so that each register drives one
+multiplier. The lane synthesized alone read 3.04 ns of slack on the
+high-half products and 3.50 ns on the low-half products, against 2.76 ns
+before (slow corner, ideal wires), for 12% more lane area (107,131 against
+95,394 um2) and 120 more registers a lane. Every value is unchanged to the
+bit and the cycle.
+
 The outline at 53% utilization of the L-shaped core is given in the
 following table.
 

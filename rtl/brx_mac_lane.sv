@@ -110,29 +110,22 @@ module brx_mac_lane (
     end
   end
 
-  // multiplier inputs
-  logic        [31:0] mul_coef;
-  logic signed [11:0] mul_sample_i;
-  logic signed [11:0] mul_sample_q;
-  logic signed [15:0] mul_coef_i;
-  logic signed [15:0] mul_coef_q;
-
-  // The updated coefficient is registered twice: once for the multipliers
-  // and once for the write to the bank, so that the long nets to the bank do
-  // not load the multipliers' inputs (the multiply stage read -0.63 ns after
-  // the tree of the fifth routing). Synthesis keeps the copy apart
+  // Multiplier inputs. Each of the eight partial products registers its own
+  // coefficient half and sample half, so that every register drives one
+  // multiplier beside it (seven or sixteen loads) instead of a fanout tree
+  // over four: on the placed database of the sixth routing, lane 1's shared
+  // mul_coef[18] reached its products through 1.6 ns of fanout buffers. The
+  // updated coefficient is registered once more for the write to the bank
+  // (write_copy), so that the long nets to the bank do not load the
+  // multipliers' inputs (the multiply stage read -0.63 ns after the tree of
+  // the fifth routing). Synthesis keeps all the copies apart
   // (flow/scripts/synth_keep.tcl).
   logic [31:0] write_copy;
 
   always_ff @(posedge clk) begin
-    mul_coef     <= next_coef;
-    write_copy   <= next_coef;
-    mul_sample_i <= signed'(read_sample_reg[11:0]);
-    mul_sample_q <= signed'(read_sample_reg[23:12]);
+    write_copy <= next_coef;
   end
 
-  assign mul_coef_i = signed'(mul_coef[15:0]);
-  assign mul_coef_q = signed'(mul_coef[31:16]);
   assign write_coef = write_copy;
 
   // --------------------------------------------------------------------------
@@ -141,21 +134,70 @@ module brx_mac_lane (
 
   // A full 16x12 product does not fit one stage, so each sample is split
   // into a signed high and an unsigned low six bits and the halves are
-  // multiplied here and combined in the next stage.
-  function automatic logic signed [21:0] part_product(input logic signed [15:0] coef,
-                                                       input logic signed [6:0]  part);
-    return coef * part;
-  endfunction
+  // multiplied here (brx_part_multiplier) and combined in the next stage.
+  logic signed [15:0] mul_coef_high_ii;
+  logic signed [15:0] mul_coef_high_qq;
+  logic signed [15:0] mul_coef_high_iq;
+  logic signed [15:0] mul_coef_high_qi;
+  logic signed [15:0] mul_coef_low_ii;
+  logic signed [15:0] mul_coef_low_qq;
+  logic signed [15:0] mul_coef_low_iq;
+  logic signed [15:0] mul_coef_low_qi;
+  logic        [5:0]  mul_part_high_ii;
+  logic        [5:0]  mul_part_high_qq;
+  logic        [5:0]  mul_part_high_iq;
+  logic        [5:0]  mul_part_high_qi;
+  logic        [5:0]  mul_part_low_ii;
+  logic        [5:0]  mul_part_low_qq;
+  logic        [5:0]  mul_part_low_iq;
+  logic        [5:0]  mul_part_low_qi;
 
-  logic signed [6:0] high_i;
-  logic signed [6:0] high_q;
-  logic signed [6:0] low_i;
-  logic signed [6:0] low_q;
+  // coefficient: [15:0] in phase, [31:16] quadrature
+  // sample: [11:0] in phase, [23:12] quadrature; high half [11:6], low [5:0]
+  always_ff @(posedge clk) begin
+    mul_coef_high_ii <= next_coef[15:0];
+    mul_coef_high_qq <= next_coef[31:16];
+    mul_coef_high_iq <= next_coef[15:0];
+    mul_coef_high_qi <= next_coef[31:16];
+    mul_coef_low_ii  <= next_coef[15:0];
+    mul_coef_low_qq  <= next_coef[31:16];
+    mul_coef_low_iq  <= next_coef[15:0];
+    mul_coef_low_qi  <= next_coef[31:16];
+    mul_part_high_ii <= read_sample_reg[11:6];
+    mul_part_high_qq <= read_sample_reg[23:18];
+    mul_part_high_iq <= read_sample_reg[23:18];
+    mul_part_high_qi <= read_sample_reg[11:6];
+    mul_part_low_ii  <= read_sample_reg[5:0];
+    mul_part_low_qq  <= read_sample_reg[17:12];
+    mul_part_low_iq  <= read_sample_reg[17:12];
+    mul_part_low_qi  <= read_sample_reg[5:0];
+  end
 
-  assign high_i = 7'(signed'(mul_sample_i[11:6]));
-  assign high_q = 7'(signed'(mul_sample_q[11:6]));
-  assign low_i  = signed'({1'b0, mul_sample_i[5:0]});
-  assign low_q  = signed'({1'b0, mul_sample_q[5:0]});
+  logic signed [21:0] product_high_ii;
+  logic signed [21:0] product_high_qq;
+  logic signed [21:0] product_high_iq;
+  logic signed [21:0] product_high_qi;
+  logic signed [21:0] product_low_ii;
+  logic signed [21:0] product_low_qq;
+  logic signed [21:0] product_low_iq;
+  logic signed [21:0] product_low_qi;
+
+  brx_part_multiplier #(.SIGNED_PART(1'b1)) u_mul_high_ii (
+    .coef (mul_coef_high_ii), .part (mul_part_high_ii), .product (product_high_ii));
+  brx_part_multiplier #(.SIGNED_PART(1'b1)) u_mul_high_qq (
+    .coef (mul_coef_high_qq), .part (mul_part_high_qq), .product (product_high_qq));
+  brx_part_multiplier #(.SIGNED_PART(1'b1)) u_mul_high_iq (
+    .coef (mul_coef_high_iq), .part (mul_part_high_iq), .product (product_high_iq));
+  brx_part_multiplier #(.SIGNED_PART(1'b1)) u_mul_high_qi (
+    .coef (mul_coef_high_qi), .part (mul_part_high_qi), .product (product_high_qi));
+  brx_part_multiplier #(.SIGNED_PART(1'b0)) u_mul_low_ii (
+    .coef (mul_coef_low_ii), .part (mul_part_low_ii), .product (product_low_ii));
+  brx_part_multiplier #(.SIGNED_PART(1'b0)) u_mul_low_qq (
+    .coef (mul_coef_low_qq), .part (mul_part_low_qq), .product (product_low_qq));
+  brx_part_multiplier #(.SIGNED_PART(1'b0)) u_mul_low_iq (
+    .coef (mul_coef_low_iq), .part (mul_part_low_iq), .product (product_low_iq));
+  brx_part_multiplier #(.SIGNED_PART(1'b0)) u_mul_low_qi (
+    .coef (mul_coef_low_qi), .part (mul_part_low_qi), .product (product_low_qi));
 
   logic signed [21:0] high_ii;
   logic signed [21:0] high_qq;
@@ -167,14 +209,14 @@ module brx_mac_lane (
   logic signed [21:0] low_qi;
 
   always_ff @(posedge clk) begin
-    high_ii <= part_product(mul_coef_i, high_i);
-    high_qq <= part_product(mul_coef_q, high_q);
-    high_iq <= part_product(mul_coef_i, high_q);
-    high_qi <= part_product(mul_coef_q, high_i);
-    low_ii  <= part_product(mul_coef_i, low_i);
-    low_qq  <= part_product(mul_coef_q, low_q);
-    low_iq  <= part_product(mul_coef_i, low_q);
-    low_qi  <= part_product(mul_coef_q, low_i);
+    high_ii <= product_high_ii;
+    high_qq <= product_high_qq;
+    high_iq <= product_high_iq;
+    high_qi <= product_high_qi;
+    low_ii  <= product_low_ii;
+    low_qq  <= product_low_qq;
+    low_iq  <= product_low_iq;
+    low_qi  <= product_low_qi;
   end
 
   // --------------------------------------------------------------------------
