@@ -469,13 +469,17 @@ buffers behind the lane's one coefficient register, which fed all four
 products of each coefficient half, and then about 20 stages of the
 product's final carry. Each of a lane's eight partial products is now the
 module brx_part_multiplier, kept whole in synthesis like the adders, and
-registers its own copies of its coefficient half and sample half, kept
-apart in synthesis like the select copies, so that each register drives one
-multiplier. The lane synthesized alone read 3.04 ns of slack on the
-high-half products and 3.50 ns on the low-half products, against 2.76 ns
-before (slow corner, ideal wires), for 12% more lane area (107,131 against
-95,394 um2) and 120 more registers a lane. Every value is unchanged to the
-bit and the cycle.
+each coefficient half is registered twice, once for the two products of
+each combine sum, kept apart in synthesis like the select copies, so that
+a register bit drives two multipliers. The lane synthesized alone read
+2.92 ns of slack on the high-half products and 3.39 ns on the low-half
+products, against 2.76 ns before (slow corner, ideal wires), for 7.8% more
+lane area (102,820 against 95,394 um2) and 32 more registers a lane. A
+first form of the change, with a coefficient and a sample register for
+every product (netlist 353031d), met setup at sign-off but took the
+starting utilization over the L-shaped core to 56.5%, outside the
+floorplan check's 53% within 3 points. Every value is unchanged to the bit
+and the cycle.
 
 The outline at 53% utilization of the L-shaped core is given in the
 following table.

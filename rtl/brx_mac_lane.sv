@@ -110,15 +110,16 @@ module brx_mac_lane (
     end
   end
 
-  // Multiplier inputs. Each of the eight partial products registers its own
-  // coefficient half and sample half, so that every register drives one
-  // multiplier beside it (seven or sixteen loads) instead of a fanout tree
-  // over four: on the placed database of the sixth routing, lane 1's shared
-  // mul_coef[18] reached its products through 1.6 ns of fanout buffers. The
-  // updated coefficient is registered once more for the write to the bank
-  // (write_copy), so that the long nets to the bank do not load the
-  // multipliers' inputs (the multiply stage read -0.63 ns after the tree of
-  // the fifth routing). Synthesis keeps all the copies apart
+  // Multiplier inputs. Each coefficient half is registered twice, once for
+  // the two products of each combine sum (mul_coef_ii and mul_coef_qq for
+  // term_i, mul_coef_iq and mul_coef_qi for term_q), so that a register bit
+  // drives two multipliers instead of a fanout tree over four: on the
+  // placed database of the sixth routing, lane 1's one mul_coef[18] reached
+  // its products through 1.6 ns of fanout buffers. Each sample half is
+  // registered once. The updated coefficient is registered once more for
+  // the write to the bank (write_copy), so that the long nets to the bank
+  // do not load the multipliers' inputs (the multiply stage read -0.63 ns
+  // after the tree of the fifth routing). Synthesis keeps the copies apart
   // (flow/scripts/synth_keep.tcl).
   logic [31:0] write_copy;
 
@@ -135,42 +136,26 @@ module brx_mac_lane (
   // A full 16x12 product does not fit one stage, so each sample is split
   // into a signed high and an unsigned low six bits and the halves are
   // multiplied here (brx_part_multiplier) and combined in the next stage.
-  logic signed [15:0] mul_coef_high_ii;
-  logic signed [15:0] mul_coef_high_qq;
-  logic signed [15:0] mul_coef_high_iq;
-  logic signed [15:0] mul_coef_high_qi;
-  logic signed [15:0] mul_coef_low_ii;
-  logic signed [15:0] mul_coef_low_qq;
-  logic signed [15:0] mul_coef_low_iq;
-  logic signed [15:0] mul_coef_low_qi;
-  logic        [5:0]  mul_part_high_ii;
-  logic        [5:0]  mul_part_high_qq;
-  logic        [5:0]  mul_part_high_iq;
-  logic        [5:0]  mul_part_high_qi;
-  logic        [5:0]  mul_part_low_ii;
-  logic        [5:0]  mul_part_low_qq;
-  logic        [5:0]  mul_part_low_iq;
-  logic        [5:0]  mul_part_low_qi;
+  logic signed [15:0] mul_coef_ii;
+  logic signed [15:0] mul_coef_qq;
+  logic signed [15:0] mul_coef_iq;
+  logic signed [15:0] mul_coef_qi;
+  logic        [5:0]  mul_part_high_i;
+  logic        [5:0]  mul_part_high_q;
+  logic        [5:0]  mul_part_low_i;
+  logic        [5:0]  mul_part_low_q;
 
   // coefficient: [15:0] in phase, [31:16] quadrature
   // sample: [11:0] in phase, [23:12] quadrature; high half [11:6], low [5:0]
   always_ff @(posedge clk) begin
-    mul_coef_high_ii <= next_coef[15:0];
-    mul_coef_high_qq <= next_coef[31:16];
-    mul_coef_high_iq <= next_coef[15:0];
-    mul_coef_high_qi <= next_coef[31:16];
-    mul_coef_low_ii  <= next_coef[15:0];
-    mul_coef_low_qq  <= next_coef[31:16];
-    mul_coef_low_iq  <= next_coef[15:0];
-    mul_coef_low_qi  <= next_coef[31:16];
-    mul_part_high_ii <= read_sample_reg[11:6];
-    mul_part_high_qq <= read_sample_reg[23:18];
-    mul_part_high_iq <= read_sample_reg[23:18];
-    mul_part_high_qi <= read_sample_reg[11:6];
-    mul_part_low_ii  <= read_sample_reg[5:0];
-    mul_part_low_qq  <= read_sample_reg[17:12];
-    mul_part_low_iq  <= read_sample_reg[17:12];
-    mul_part_low_qi  <= read_sample_reg[5:0];
+    mul_coef_ii     <= next_coef[15:0];
+    mul_coef_qq     <= next_coef[31:16];
+    mul_coef_iq     <= next_coef[15:0];
+    mul_coef_qi     <= next_coef[31:16];
+    mul_part_high_i <= read_sample_reg[11:6];
+    mul_part_high_q <= read_sample_reg[23:18];
+    mul_part_low_i  <= read_sample_reg[5:0];
+    mul_part_low_q  <= read_sample_reg[17:12];
   end
 
   logic signed [21:0] product_high_ii;
@@ -183,21 +168,21 @@ module brx_mac_lane (
   logic signed [21:0] product_low_qi;
 
   brx_part_multiplier #(.SIGNED_PART(1'b1)) u_mul_high_ii (
-    .coef (mul_coef_high_ii), .part (mul_part_high_ii), .product (product_high_ii));
+    .coef (mul_coef_ii), .part (mul_part_high_i), .product (product_high_ii));
   brx_part_multiplier #(.SIGNED_PART(1'b1)) u_mul_high_qq (
-    .coef (mul_coef_high_qq), .part (mul_part_high_qq), .product (product_high_qq));
+    .coef (mul_coef_qq), .part (mul_part_high_q), .product (product_high_qq));
   brx_part_multiplier #(.SIGNED_PART(1'b1)) u_mul_high_iq (
-    .coef (mul_coef_high_iq), .part (mul_part_high_iq), .product (product_high_iq));
+    .coef (mul_coef_iq), .part (mul_part_high_q), .product (product_high_iq));
   brx_part_multiplier #(.SIGNED_PART(1'b1)) u_mul_high_qi (
-    .coef (mul_coef_high_qi), .part (mul_part_high_qi), .product (product_high_qi));
+    .coef (mul_coef_qi), .part (mul_part_high_i), .product (product_high_qi));
   brx_part_multiplier #(.SIGNED_PART(1'b0)) u_mul_low_ii (
-    .coef (mul_coef_low_ii), .part (mul_part_low_ii), .product (product_low_ii));
+    .coef (mul_coef_ii), .part (mul_part_low_i), .product (product_low_ii));
   brx_part_multiplier #(.SIGNED_PART(1'b0)) u_mul_low_qq (
-    .coef (mul_coef_low_qq), .part (mul_part_low_qq), .product (product_low_qq));
+    .coef (mul_coef_qq), .part (mul_part_low_q), .product (product_low_qq));
   brx_part_multiplier #(.SIGNED_PART(1'b0)) u_mul_low_iq (
-    .coef (mul_coef_low_iq), .part (mul_part_low_iq), .product (product_low_iq));
+    .coef (mul_coef_iq), .part (mul_part_low_q), .product (product_low_iq));
   brx_part_multiplier #(.SIGNED_PART(1'b0)) u_mul_low_qi (
-    .coef (mul_coef_low_qi), .part (mul_part_low_qi), .product (product_low_qi));
+    .coef (mul_coef_qi), .part (mul_part_low_i), .product (product_low_qi));
 
   logic signed [21:0] high_ii;
   logic signed [21:0] high_qq;

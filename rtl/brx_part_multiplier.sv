@@ -11,8 +11,8 @@
 // flat, lane 1's low_qq product missed setup at the slow corner by 0.208 ns
 // in the sign-off report of the sixth routing (mul_coef[19] to low_qq[20]);
 // on the placed database that path ran through 1.6 ns of fanout buffers on
-// the shared coefficient register and about 20 stages of the product's
-// final carry.
+// the shared coefficient register (now registered twice, brx_mac_lane) and
+// about 20 stages of the product's final carry.
 module brx_part_multiplier #(
   parameter bit SIGNED_PART = 1'b1
 ) (

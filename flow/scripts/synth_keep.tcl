@@ -7,14 +7,14 @@
 # The pair and readback selects are registered once per bank and multiplexer.
 # The copies have equal inputs, so opt_merge would fold them back into one
 # register that fans out over both banks. Each MAC lane registers its
-# updated coefficient once for the bank (write_copy) and once for each of
-# its eight multipliers (mul_coef_*), each beside a copy of its sample half
-# (mul_part_*), for the same reason, and the equalizer gives each lane its
+# updated coefficient once for the bank (write_copy) and twice for its
+# multipliers (mul_coef_ii and mul_coef_iq, mul_coef_qq and mul_coef_qi),
+# for the same reason, and the equalizer gives each lane its
 # own copies of the read channel and the first-pair flag (lane0_channel,
 # lane1_first and so on). A keep attribute on their register cells stops
 # that. Attributes on the RTL variables do not reach the cells that
 # read_slang creates.
-set patterns {g_select* request_select* group_pick* write_copy* mul_coef* mul_part* lane?_channel lane?_first}
+set patterns {g_select* request_select* group_pick* write_copy* mul_coef* lane?_channel lane?_first}
 foreach pattern $patterns {
   set cells [tee -q -s result.string select -list c:\$driver\$$pattern]
   if {[llength $cells] == 0} {
