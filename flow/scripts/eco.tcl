@@ -64,17 +64,57 @@ proc eco_extract {spef} {
   }
 }
 
+# Memory outputs over a capacitance limit
+# The memories' Liberty gives the A_DOUT bus its max_capacitance (64 fF at
+# every corner) on the bus, not on its pins, and OpenSTA puts no limit on
+# those pins, so neither repair_design nor the timer's violation count sees
+# them. Sign-off holds each pin to the bus's limit: on netlist ea02d20 it
+# read u_byte0.u_macro/A_DOUT[8] at 64.38 fF, where the ECO had counted no
+# capacitance miss. Each memory output's net is therefore read here at the
+# slow corner, whose extracted capacitance is the largest (1.12 times
+# nominal), and the pins whose total load is over the limit are returned.
+set ::eco_memory_cap_limit 0.064
+
+proc eco_memory_over {limit} {
+  set block [ord::get_db_block]
+  set over {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      sta::redirect_string_begin
+      report_net -corner slow -digits 5 [$net getName]
+      set text [sta::redirect_string_end]
+      if {![regexp {Total capacitance: ([0-9.eE+-]+)(?:-([0-9.eE+-]+))?} $text -> low high]} {
+        error "eco_memory_over: no total capacitance for net [$net getName]"
+      }
+      set load [expr {$high eq "" ? $low : max($low, $high)}]
+      if {$load > $limit} {
+        lappend over [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $over
+}
+
 proc eco_figures {label file} {
+  set memory_over [eco_memory_over $::eco_memory_cap_limit]
   set figures [dict create \
     setup_wns [sta::worst_slack -corner slow -max] \
     setup_tns [sta::total_negative_slack -corner slow -max] \
     hold_wns  [sta::worst_slack -corner fast -min] \
     slew      [sta::max_slew_violation_count] \
-    cap       [sta::max_capacitance_violation_count]]
+    cap       [expr {[sta::max_capacitance_violation_count] + [llength $memory_over]}]]
   dict with figures {
     puts [format "ECO %-7s setup WNS %7.3f ns  TNS %9.3f ns  hold WNS %7.3f ns  slew %4d  cap %4d" \
       $label $setup_wns $setup_tns $hold_wns $slew $cap]
   }
+  puts "ECO $label memory outputs over [expr {1000 * $::eco_memory_cap_limit}] fF: [llength $memory_over] $memory_over"
   set channel [open $file w]
   puts $channel $figures
   close $channel
@@ -167,16 +207,22 @@ if {$step eq "repair"} {
 
   # Memory outputs over their limits
   # repair_design leaves a net that a memory drives as it is, so each memory
-  # output still over its capacitance or slew limit gets a buffer at the pin.
+  # output still over its slew limit, or over its bus's capacitance limit
+  # less the capacitance margin (eco_memory_over), gets a buffer at the pin.
   sta::redirect_string_begin
   report_check_types -max_capacitance -max_slew -violators
   set violators [sta::redirect_string_end]
+  set memory_over [eco_memory_over [expr {$::eco_memory_cap_limit * (1.0 - $::env(CAP_MARGIN) / 100.0)}]]
   set dbu [$block getDbUnitsPerMicron]
   set buffered {}
+  set candidates {}
   foreach line [split $violators \n] {
-    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name pin]} {
-      continue
+    if {[regexp {^(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name_pin]} {
+      lappend candidates $name_pin
     }
+  }
+  foreach name_pin [concat $candidates $memory_over] {
+    regexp {^(.+)/([^/]+)$} $name_pin -> name pin
     set inst [$block findInst $name]
     if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
       continue
