@@ -12,6 +12,17 @@ router.
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
 Netlist         Stage   WNS (ns)  TNS (ns)     Hold    Overflow  DRC  Area (um2)     Record
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
+ea02d20         eco     +0.028    0.000        +0.087  0         0    n/a            seventh_route.rst, section 6
+ea02d20         eco     +0.029    0.000        +0.087  0         0    n/a            seventh_route.rst, electrical
+ea02d20         route   -0.029    -0.033       +0.088  0         0    1,171,982      seventh_route.rst
+ea02d20         grt     +0.057    n/a          n/a     0         n/a  1,171,922      seventh_route.rst
+ea02d20         cts     +0.303    n/a          n/a     n/a       n/a  1,146,784      seventh_route.rst
+ea02d20         place   -1.14     -55.24       n/a     n/a       n/a  1,052,243      seventh_route.rst
+353031d         eco     +0.055    0.000        +0.068  0         0    n/a            seventh_route.rst, utilization
+353031d         route   -0.001    -0.001       +0.066  0         0    1,176,643      seventh_route.rst
+353031d         grt     +0.058    n/a          n/a     0         n/a  1,176,578      seventh_route.rst
+353031d         cts     +0.304    n/a          n/a     n/a       n/a  1,159,604      seventh_route.rst
+353031d         place   -2.19     -79.54       n/a     n/a       n/a  1,060,812      seventh_route.rst
 2b2d49a         eco     -0.247    -0.391       +0.079  0         0    n/a            sixth_route.rst, rejected
 2b2d49a         eco     -0.227    -0.364       +0.079  0         0    n/a            sixth_route.rst, rejected
 2b2d49a         route   -0.208    -0.317       +0.078  0         0    1,154,003      sixth_route.rst

@@ -242,3 +242,102 @@ Before the ECO the two failing endpoints were lane 1's ``mul_coef_qi[10]``
 ``rsp_rdata[11]`` (-0.004 ns). The ECO's slew and capacitance repair and
 its reroute ended at +0.029 ns on its own extraction, so no setup round
 ran.
+
+6 Netlist ea02d20, make signoff with the ECO's memory outputs
+=============================================================
+
+The sign-off run of section 5 ended with SIGNOFF FAIL. Besides the stale
+pending setup row ("remove the row"), ``electrical`` failed:
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_byte0.u_macro/A_DOUT[8] 64.38 fF (at most 64)
+
+The ECO had counted no capacitance miss there, although its own extraction
+read 64.25 to 64.38 fF on that net. The memory's Liberty gives
+``max_capacitance : 0.064`` on the ``A_DOUT`` bus group, not on its pins,
+and OpenSTA puts no limit on the pins: a design-wide
+``set_max_capacitance`` made the timer list them, while a limit on the
+pins themselves changed nothing. So neither the flow's repair_design nor
+the ECO's count ever saw the memories' output limit. Commit 0a96bf1 has
+the ECO read every memory output's net at the slow corner itself, buffer
+those over 51.2 fF (the limit less the 20% capacitance margin) and count
+those over 64 fF among its capacitance misses; it also removes the setup
+pending row.
+
+``make signoff`` of commit 0a96bf1 in a clean clone (``build`` linked to the
+folder of section 5), from 00:13 UTC, kept every flow stage by its stamps
+and reran the ECO, the views and the rest, in 2,834 s:
+
+.. code-block:: text
+
+   === flow: pass (10 s)
+   ECO before  setup WNS  -0.029 ns  TNS    -0.033 ns  hold WNS   0.088 ns  slew   40  cap    3
+   ECO before memory outputs over 64.0 fF: 2 {u_byte0.u_macro/A_DOUT[8]} {u_byte1.u_macro/A_DOUT[3]}
+   ECO memory outputs buffered: 5 {u_byte1.u_macro/A_DOUT[3]} {u_byte0.u_macro/A_DOUT[8]} {u_byte1.u_macro/A_DOUT[20]} {u_byte1.u_macro/A_DOUT[5]} {u_byte1.u_macro/A_DOUT[4]}
+   ECO after   setup WNS   0.028 ns  TNS     0.000 ns  hold WNS   0.087 ns  slew    0  cap    0
+   ECO after memory outputs over 64.0 fF: 0
+   ECO accepted
+   === eco: pass (894 s)
+   === views: pass (109 s)
+   SIGNOFF FAIL glaze_brx (not signed off): 29 passed; failed: rtl, record; not applicable: rebuilt, levels, faults
+   signoff.sh: 17 passed, 1 failed
+
+``electrical`` passed (19 of 19) and so did ``slack``: setup +0.0276 ns at
+the slow corner (+1.492 ns typical, +2.125 ns fast) and hold +0.0766 ns
+(fast corner). ``record`` failed on power (63.265 mW) and the synthesized
+cells (53,577) against release 1.0's figures. Every project check passed
+with its bad case, the floorplan check at a starting utilization of 55.8%
+(61.5% placed). Other figures: 44,841 logic cells and 6,448 registers,
+cell area 974,316 um2 (62.7% of the core), 2,916,705 um of wire, IR drop
+0.111% (VSS) and 0.093% (VDD), clock pin slew 56.3 ps at most, insertion
+delay 2.108 ns at the latest rx_clk flop, and scan chains of 892 (six),
+888 and 208 flops.
+
+``rtl`` failed again, on the final database of this netlist:
+
+.. code-block:: text
+
+   fail registers: 16 of 6447 registers' next states differ from the RTL: u_byte_path0.u_store.erasure[0], u_byte_path0.u_store.erasure[10], ...
+
+with 108 points in ``points.txt`` (the 16 and 92 undecided ones in the
+partial products, combine sums and detector squares) and no
+counterexample. The check alone (``--only rtl``, ``-D variant=base -D
+stage=...``) on this netlist's main-flow databases read:
+
+.. code-block:: text
+
+   3_place.odb    FAIL  16 registers differ (110 points)
+   4_cts.odb      PASS  6 of 6 items, no point left
+   6_final.odb    FAIL  16 registers differ (108 points)
+   eco 6_final    FAIL  16 registers differ (108 points), equiv PASS in the same run
+
+A placed database that fails, a tree database built from it that passes,
+and routed databases that fail again, while ``equiv`` proves each layout
+equal to the one synthesized netlist register by register, cannot all be
+right: the check's verdict on these registers does not follow the logic.
+With the same 16 registers on two netlists and the failing runs' undecided
+points all in arithmetic cones, the check is taken as wrong here, and its
+item stands in ``signoff/pending`` with a reason that starts with
+``tool:``. The smallest own check stands in for it: ``scripts/check_cone.py``
+(``make check-cone``) writes the tree stage's and the final database's
+netlists, reads them in Yosys with the kit's Liberty functions, matches
+their nets by name (``equiv_make``), and proves every ``$equiv`` cell in the
+input cone of the D pins of ``u_byte_path0.u_store.erasure``, back to the
+registers that feed it (``equiv_simple -seq 1``). On this netlist:
+
+.. code-block:: text
+
+   good:  CONE PASS (6,860 $equiv cells, all proven; 15 minutes)
+   bad:   bad case: sg13g2_o21ai_1 driving _00199_ becomes sg13g2_a21oi_1
+          CONE FAIL: 1 of 6860 $equiv cells unproven
+
+The bad case (``make check-cone-bad``) changes the gate at
+``erasure[0]``'s D pin into another function in the final netlist. Both run
+beside the sign-off run in ``make signoff``. The cone check proves the
+final netlist against the tree stage's, on which ``rtl`` proves every
+register equal to the RTL; it is no proof against the RTL itself.
+
+``signoff run signoff/glaze_brx.toml -j 8 -D variant=eco --record`` on the
+same final database then wrote ``runs/signoff.csv`` (15 figures; verdict
+SIGNOFF FAIL on ``rtl`` alone, before the pending row was written).

@@ -84,7 +84,20 @@ build views python3 scripts/stage_stamp.py --stamps build/views/stamps --folder 
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# The cone check and its bad case (about 15 minutes each) run beside the
+# sign-off run, and are collected after it.
+mkdir -p build/cone
+make check-cone CONE_CHECKED="$final" > build/cone/make_good.log 2>&1 &
+cone_good=$!
+make check-cone-bad CONE_CHECKED="$final" > build/cone/make_bad.log 2>&1 &
+cone_bad=$!
 step signoff signoff run signoff/glaze_brx.toml -j "$jobs" -D variant="$variant"
+wait "$cone_good"
+cone_good_status=$?
+wait "$cone_bad"
+cone_bad_status=$?
+step cone bash -c "cat build/cone/make_good.log; exit $cone_good_status"
+step cone-bad bash -c "cat build/cone/make_bad.log; exit $cone_bad_status"
 
 # ----------------------------------------------------------------------------
 # Project checks, each with its bad case

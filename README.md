@@ -14,143 +14,120 @@ the symbols and the bytes.
 ![Routed glaze_brx](doc/images/glaze_brx_6_final.png)
 
 The picture shows the routed and filled database of the main flow for
-netlist 2b2d49a (`make picture`, sixth routing): the L-shaped die with the
-notch outside it, the symbol memory strip on the south edge, the byte
-memory strip on the north edge, and the Metal5 and TopMetal1 straps.
+netlist ea02d20 (`flow/scripts/picture.tcl`, seventh routing): the
+L-shaped die with the notch outside it, the symbol memory strip on the
+south edge, the byte memory strip on the north edge, and the Metal5 and
+TopMetal1 straps. `doc/images/glaze_brx_units_ea02d20_3_place.png` shows
+its placement coloured by RTL unit.
 
 ## Status
 
-The macro is **not signed off**.
+The macro is **not signed off**: the sign-off verdict on the main branch is
+SIGNOFF OPEN, with one pending row, and that row's reason is a fault of the
+`rtl` check itself (`tool:`).
 
-Release 1.0 (commit 822b6d9, netlist 06f3107) is the last state that a
-complete `make signoff` from a clean clone has run (run record "Fifth
-routing, netlist 06f3107", section 5): SIGNOFF OPEN, with setup 0.090 ns
-short on MAC lane 1's accumulator and 159.03 ps of clock pin slew on three
-east chain flops, and every other check passed. The table below gives that
-run's figures.
+`make signoff` of the main branch (netlist ea02d20, seventh routing) from a
+clean clone, recorded in run record "Seventh routing, netlist 353031d",
+sections 6 and 7, met every target of the table below: setup at the slow
+corner +0.028 ns and hold +0.077 ns at sign-off, every electrical, clock,
+routing, DRC, LVS, IR-drop, power, simulation, coverage and mutant check,
+and every project check with its bad case. Its one failing check is
+`rtl`, pending:
 
-The main branch (netlist 2b2d49a, sixth routing) answers both misses at
-their causes. Each MAC lane's accumulator and combine-stage adders are
-modules that synthesis keeps whole, so ABC no longer relaxes their carry
-into a ripple chain; each lane reads the channel selects through its own
-register copies, with the fetch mask applied at its step register; and the
-tree stage gives register clock pins far from their tree buffer a buffer
-of their own. `signoff run -D variant=base` on the main flow's routed
-database of that netlist (run record "Sixth routing, netlist 2b2d49a",
-section 6) passed clock pin slew and left:
+- `rtl` reports 16 registers of channel 0's erasure register
+  (`u_byte_path0.u_store.erasure[0]` to `[15]`) as having next states
+  that differ from the RTL, with no counterexample. Its verdict changes
+  between databases that the `equiv` check proves equal to the same
+  synthesized netlist: on netlist ea02d20 it fails on the placed database,
+  passes on the tree stage's, and fails on the routed and final ones. The
+  pending row's reason therefore starts with `tool:`, and the project's
+  cone check (`make check-cone`, with its bad case, in `make signoff`)
+  stands in: with Yosys it proves the final netlist's D cones of that
+  register equal to those of the tree stage's netlist, on which `rtl`
+  proves every register equal to the RTL. It is not a proof against the
+  RTL itself.
 
-- setup at the slow corner 0.208 ns short on 3 of 13,070 endpoints, all in
-  MAC lane 1's multiply stage (`low_qq`), behind single-size gates driving
-  long wires (pending, with its cause); the accumulator is no longer among
-  the failing paths;
-- the `rtl` check failing: 16 registers of the channel 0 erasure register
-  (`u_byte_path0.u_store.erasure[0]` to `[15]`) reported as different from
-  the RTL and 97 points undecided, while the fifth routing proved all
-  6,444 registers. All 24 gate-level bench runs pass on both netlists and
-  the netlist-to-layout equivalence passes; the cause is not yet found.
+The previous misses are answered at their causes: each MAC lane's
+accumulator, combine and partial-product arithmetic is mapped whole in
+modules that synthesis keeps, each lane registers each coefficient half
+twice so that no register fans out over four multipliers, the tree stage
+gives far clock sinks their own buffer, and the ECO reads the memories'
+outputs against their Liberty bus limit, which the timer does not apply to
+the pins.
 
-No `make signoff` of the main branch has completed: three were started on
-netlist 2b2d49a and stopped in the ECO, whose experiments (buffering in
-the setup round, a buffer beside slow drivers) made the extracted setup
-worse and were taken out again.
+Release 1.0 (commit 822b6d9, netlist 06f3107) is unchanged: SIGNOFF OPEN
+with setup 0.090 ns short and clock pin slew over on three flops (section
+"Release 1.0").
 
 ## Targets and results
 
 The following table compares the specification's targets with the
-measurements of the fifth routing (netlist 06f3107): the whole sign-off run
-and the project checks of `make signoff` of commit 822b6d9 (run record
-"Fifth routing, netlist 06f3107", section 5) on the final database
-(`eco_setup1`), unless a row names another run. Timing is at the slow
-corner (1.08 V, 125 C) with sign-off's extraction.
+measurements of `make signoff` on the main branch (netlist ea02d20, final
+database `eco`; run record "Seventh routing, netlist 353031d", sections 6
+and 7), unless a row names another run. Timing is at the slow corner
+(1.08 V, 125 C) with sign-off's extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| rx_clk setup | 6.975 ns, 0.21 ns uncertainty, 5% OCV | -0.090 ns on 1 of 13,062 endpoints, lane 1's accumulator (pending); -0.093 ns after the ECO, -0.089 ns on the routed database; best -0.082 ns (a pin-swap round that `make signoff` does not build); -0.523 ns on the fourth routing | fifth_route.rst, sections 3 to 5 |
-| Hold | 0.05 ns uncertainty, every corner | +0.074 ns worst (fast corner) | fifth_route.rst, section 5 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 pass | fifth_route.rst, section 5 |
-| Clock pin slew, port skew | 150 ps at typical | 14 of 16 clock checks pass; 159.03 ps on 3 of 6,380 clock pins in each mode (pending) | fifth_route.rst, section 5 |
-| Routing | clean | 0 router markers, 0 opens and shorts of 58,075 nets, no antenna violation, global overflow 0 | fifth_route.rst, sections 3 and 5 |
-| rx_clk insertion delay | at most 2.7 ns | 2.018 ns latest flop, 1.869 ns mean, memories 1.361 to 1.414 ns (with the 5% late derate); the bad case (a 1.0 ns cap) fails | make check-insertion in make signoff |
-| Scan | 8 chains, full scan | 8 chains of 882 (six), 880 and 208 flops, 6,380 scan flops, shift correctly; the bad case (one flop bypassed) fails | make scan-sim in make signoff |
+| rx_clk setup | 6.975 ns, 0.21 ns uncertainty, 5% OCV | +0.028 ns worst (slow corner); +1.492 ns typical, +2.125 ns fast; -0.029 ns on the main flow's routed database before the ECO; release 1.0: -0.090 ns | seventh_route.rst, sections 5 and 6 |
+| Hold | 0.05 ns uncertainty, every corner | +0.077 ns worst (fast corner) | seventh_route.rst, section 6 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 pass (memory outputs read against the A_DOUT bus limit of 64 fF) | seventh_route.rst, section 6 |
+| Clock pin slew, port skew | 150 ps at typical | 16 of 16 clock checks pass; 56.3 ps worst clock pin slew; port skew 0.145 ns (rx_clk) and 0.312 ns (cfg_clk) | seventh_route.rst, section 6 |
+| Routing | clean | 0 router violations, 0 opens and shorts of 60,004 nets, no antenna violation, global overflow 0 | seventh_route.rst, sections 5 and 6 |
+| rx_clk insertion delay | at most 2.7 ns | 2.108 ns latest flop, 1.970 ns mean, memories 1.398 to 1.484 ns (with the 5% late derate); the bad case (a 1.0 ns cap) fails | make check-insertion in make signoff |
+| Scan | 8 chains, full scan | 8 chains of 892 (six), 888 and 208 flops, 6,448 scan flops, shift correctly; the bad case (one flop bypassed) fails | make scan-sim in make signoff |
 | Throughput | at most 28 cycles per symbol | 27.97 cycles (bench run test=workload) | make bench |
-| Size | about 30,000 cells | 43,004 cells (buffers and ties aside), 6,380 registers | fifth_route.rst, section 5 |
-| Utilization | 53% at the start | 56% placed, 62% routed | fifth_route.rst, sections 2 and 3 |
+| Size | about 30,000 cells | 44,841 cells (buffers and ties aside), 6,448 registers | seventh_route.rst, section 6 |
+| Utilization | 53% at the start | 55.8% at the start (the floorplan check allows 3 points), 61.5% placed, 62.7% routed | make check-floorplan in make signoff |
 | Outline | 3:2, notch W/4 x H/3 | 1683.84 x 1122.66 um, notch 420.96 x 374.22 um, die goal 1,890,380 um2 | doc/plan.rst, section 8 |
 | Pin match | chained east pins match west pins | 103 of 103 pairs in the database and the LEF; both bad cases fail | make check-pins in make signoff |
-| Gate-level simulation | every bench run on both netlists | 24 of 24 | fifth_route.rst, section 5 |
-| Equivalence | every register and output | 6 of 6 | fifth_route.rst, section 5 |
-| Clock crossings | listed schemes | 5 of 5 | fifth_route.rst, section 5 |
-| Coverage | 90% lines and branches | 99.43% lines, 98.47% branches | fifth_route.rst, section 5 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, control 20 of 20 (four survivors, listed below) | fifth_route.rst, section 5 |
-| Power | none set | 61.36 mW at typical on test=workload | fifth_route.rst, section 5 |
-| Static IR drop | 3% per rail | 0.075% VDD, 0.111% VSS | fifth_route.rst, section 5 |
-| DRC, LVS | clean | DRC passes (KLayout deck, no marker, density not checked), LVS passes | fifth_route.rst, section 5 |
-| Liberty models | within 50 ps or 5%, early and late | 2,172 arcs a corner (early and late), worst 5.5 ps (slow), 5.1 ps (typical), 5.9 ps (fast) | make check-models in make signoff |
+| Gate-level simulation | every bench run on both netlists | 24 of 24 | seventh_route.rst, section 6 |
+| Equivalence | every register and output | `equiv` 6 of 6; `rtl` 5 of 6 (16 registers reported without a counterexample, pending as a fault of the check; the cone check stands in) | seventh_route.rst, section 6 |
+| Clock crossings | listed schemes | 5 of 5 | seventh_route.rst, section 6 |
+| Coverage | 90% lines and branches | 99.44% lines, 98.49% branches | seventh_route.rst, section 6 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, control 20 of 20 (three survivors, listed below) | seventh_route.rst, section 6 |
+| Power | none set | 63.26 mW at typical on test=workload | seventh_route.rst, section 6 |
+| Static IR drop | 3% per rail | 0.093% VDD, 0.111% VSS | seventh_route.rst, section 6 |
+| DRC, LVS | clean | DRC passes (KLayout deck, no marker, density not checked), LVS passes | seventh_route.rst, section 6 |
+| Liberty models | within 50 ps or 5%, early and late | 2,172 arcs a corner (early and late), worst 6.0 ps (slow), 6.4 ps (typical), 7.7 ps (fast) | make check-models in make signoff |
 | Abstract | notch outside, antenna data | pass, OVERLAP over the L, antenna areas on every signal pin | make check-abstract in make signoff |
-
-The main branch's netlist 2b2d49a has no complete `make signoff`. The
-following table gives the rows that `signoff run -D variant=base` on its
-main flow's routed database (run record "Sixth routing, netlist 2b2d49a",
-section 6) reads differently from release 1.0; the ECO, the setup rounds,
-the views and the project checks did not run on it.
-
-| Target | Release 1.0 (06f3107) | Main branch (2b2d49a, main flow's database) |
-|---|---|---|
-| Setup, slow corner | -0.090 ns, lane 1 accumulator (pending) | -0.208 ns on 3 of 13,070 endpoints, lane 1 multiply stage (pending) |
-| Clock pin slew, typical | 159.03 ps on 3 pins (pending) | passes |
-| RTL against layout (`rtl`) | 6,444 of 6,444 registers proved | fails: 16 registers differ, 97 undecided |
-| Mutants | 26 of 30, 20 of 20 | 27 of 30, 20 of 20 |
-| Coverage | 99.43% lines, 98.47% branches | 99.43% lines, 98.48% branches |
-| Electrical, gate-level simulation, LVS | 19 of 19, 24 of 24, pass | 19 of 19, 24 of 24, pass |
-| Hold, DRC, IR drop, power | +0.074 ns, pass, 0.111%, 61.36 mW | +0.078 ns, pass, 0.105%, 62.12 mW |
-| Size | 43,004 cells, 6,380 registers | 43,422 cells, 6,384 registers |
-
-That run's verdict was SIGNOFF FAIL (26 passed; failed rtl, frozen, clocks
-and record; open slack). Besides `rtl`: `frozen` refuses a start database
-that is the final layout, as it is when the main flow's database is
-judged; `record` compares with the figures that `runs/signoff.csv` holds
-for release 1.0; and `clocks` asked for the removal of its two pending
-rows, under which nothing failed any more (they are removed).
 
 ## Open items
 
-- Setup at the slow corner on the main branch, -0.208 ns on 3 endpoints of
-  MAC lane 1's multiply stage (pending; sixth routing, main flow's
-  database). The lane's `low_qq` cone lies over several long wires: on the
-  worst path an `sg13g2_o21ai_1`, the only size of that gate, drives 63 fF
-  at 0.968 ns of slew, under the 1.05 ns data slew limit, and its other
-  input comes through an `sg13g2_nor2b_2` driving 51 fF. Resizing cannot
-  reach it, and the two ECO experiments made it worse once extracted. It
-  needs that cone kept compact in placement, or a data slew limit low
-  enough that the main flow buffers such wires. The accumulator, which set
-  release 1.0's -0.090 ns, no longer fails.
-- The `rtl` check fails on the main branch's layout: 16 registers of
-  `u_byte_path0.u_store.erasure` reported as different from the RTL and 97
-  points undecided (partial products, combine sums and detector squares
-  among them). The gate-level bench runs and the netlist-to-layout
-  equivalence pass. The check passes on the placed database and fails
-  from the tree stage's database on, also when that stage runs without the
-  new far-sink buffers, so the tree stage's timing repair brings it; the
-  cause inside it is not found.
-- No `make signoff` of the main branch has completed, so its ECO, setup
-  rounds, views and project checks have no result on netlist 2b2d49a.
-- The clock pin slew miss of release 1.0 (159.03 ps against 150 ps on three
-  east chain flops) is fixed on the main branch by the tree stage's far-sink
-  buffers: clock pin slew passes there, and its pending rows are gone.
-- Release 1.0 is not signed off: `signoff run --release` on the final
-  databases ended with SIGNOFF FAIL, failing slack and clocks, because the release bars fail every open item.
-- Three mutants survive on the main branch (27 of 30 caught), none showing
-  at any output under stimulus that the interface allows: A_REN held high
-  on the channel 1 symbol memory (the bench may not watch the memory pins),
-  and `slot_start1` and `u_staging0.iss_first` without reset (each loads its
-  reset value on the first clocked cycle of a reset). Release 1.0 had a
-  fourth, `iss_first` read from the other channel in the equalizer's fetch,
-  whose expression is now one per lane. The test-mode reset that catches the coefficient flop without
-  reset stops rx_clk, which the specification does not state as allowed.
-- The early and late Liberty models differ by at most 0.6 ps, because every
-  output comes straight from one flop. The corner SPEF files are scaled
+- The `rtl` check (pending, `tool:`): 16 registers of
+  `u_byte_path0.u_store.erasure` reported as different from the RTL with
+  no counterexample, and about 100 points undecided in the partial
+  products, combine sums and detector squares. Its verdict changes between
+  databases that `equiv` proves equal (section 3 and 6 of the seventh
+  routing's record). The stand-in cone check proves the final netlist
+  against the tree stage's netlist, not against the RTL, and only for
+  channel 0's erasure register.
+- The main flow does not see the memories' output capacitance limit: the
+  Liberty gives 64 fF on the A_DOUT bus, not on its pins, and OpenSTA and
+  repair_design apply no limit there. The main flow's routed database had
+  two memory outputs over 64 fF at the ECO's reading; the ECO buffers every
+  memory output over 51.2 fF (the limit less the 20% capacitance margin),
+  so only the ECO database is clean.
+- Starting utilization is 55.8%, against the 53% that sized the outline,
+  because the RTL changes of the specification's section 8 added cells
+  after the outline was fixed; the floorplan check allows 3 points. A
+  first form of the multiplier change (netlist 353031d, 56.5%) failed it.
+- Three mutants survive (27 of 30 caught), none showing at any output
+  under stimulus that the interface allows: A_REN held high on the channel
+  1 symbol memory (the bench may not watch the memory pins), and
+  `slot_start1` and `u_staging0.iss_first` without reset (each loads its
+  reset value on the first clocked cycle of a reset). The test-mode reset
+  that catches the coefficient flop without reset stops rx_clk, which the
+  specification does not state as allowed.
+- The tree stage's removal of chained rebuffer cells named 109 cells and
+  removed 110 buffers on netlist ea02d20; the extra one was not traced.
+- The early and late Liberty models differ very little (at most 0.6 ps on
+  release 1.0; not measured again), because every output comes straight
+  from one flop. The corner SPEF files are scaled
   estimates.
 - The DRC checks no density rule, and no metal fill was inserted.
+- Release 1.0 is not signed off: `signoff run --release` on its final
+  databases ended with SIGNOFF FAIL, failing slack and clocks.
 
 ## Views
 
@@ -183,8 +160,8 @@ pin slew miss (159.03 ps) stand, and `signoff run signoff/glaze_brx.toml
 --release` on the same databases ended with SIGNOFF FAIL, failing slack and
 clocks (run record "Fifth routing, netlist 06f3107", section 6). The views
 and their checks (models, abstract, pins) pass on its final database. The
-main branch has moved past the release (netlist 2b2d49a, see Status), and
-no views of it have been built.
+main branch has moved past the release (netlist ea02d20, see Status), and
+`make signoff` builds the main branch's views the same way.
 
 ## Tools
 
@@ -218,13 +195,14 @@ floorplan check.
 | `make cts-trial` | Trial clock tree with insertion delay and memory hold |
 | `make place-report`, `cts-report` | Cells, area, slack and the worst paths of a stage |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
+| `make check-cone` | The final netlist's D cones of `CONE_REGISTERS` against the tree stage's netlist (Yosys), standing in for the pending `rtl` item |
 | `make scan-sim` | Shift simulation through all eight scan chains of a stage's netlist |
 | `make check-insertion` | rx_clk insertion delay against the 2.7 ns cap |
 | `make picture`, `unit-picture` | The layout picture above, and the placement coloured by RTL unit |
 | `make net-correlation` | The readback nets' estimated against extracted parasitics, and the per-layer RC fit |
 
 Each project check has a target with a bad input that must fail
-(`scan-sim-bad`, `check-insertion-bad`, `check-floorplan-bad`,
+(`scan-sim-bad`, `check-insertion-bad`, `check-floorplan-bad`, `check-cone-bad`,
 `check-models-bad`, `check-abstract-bad`, `check-pins-bad`, and the second
 case of `fourstate`).
 
@@ -264,4 +242,4 @@ synthesis. Deleting a stamp forces its stage.
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
 | `scripts/` | CI and sign-off scripts, stage stamps, floorplan check, four-state check, scan shift simulation, insertion check |
 | `doc/` | Specification, interface, integration notes, design review |
-| `runs/` | Table of runs and the record of each run that decided something |
+| `runs/` | Table of runs and the record of each run that decided something; `runs/signoff.csv` is written by `signoff run signoff/glaze_brx.toml -D variant=eco --record` on the final database, and the `record` check compares each run with it |
