@@ -307,10 +307,11 @@ stage=...``) on this netlist's main-flow databases read:
 
 .. code-block:: text
 
-   3_place.odb    FAIL  16 registers differ (110 points)
-   4_cts.odb      PASS  6 of 6 items, no point left
-   6_final.odb    FAIL  16 registers differ (108 points)
-   eco 6_final    FAIL  16 registers differ (108 points), equiv PASS in the same run
+   Database       rtl                                   equiv (--only equiv, same database)
+   3_place.odb    FAIL  16 registers differ (110 points)  PASS  6 of 6 items
+   4_cts.odb      PASS  6 of 6 items, no point left       PASS  6 of 6 items
+   6_final.odb    FAIL  16 registers differ (108 points)  PASS  6 of 6 items
+   eco 6_final    FAIL  16 registers differ (108 points)  PASS  6 of 6 items (in the whole run)
 
 A placed database that fails, a tree database built from it that passes,
 and routed databases that fail again, while ``equiv`` proves each layout
@@ -341,3 +342,80 @@ register equal to the RTL; it is no proof against the RTL itself.
 ``signoff run signoff/glaze_brx.toml -j 8 -D variant=eco --record`` on the
 same final database then wrote ``runs/signoff.csv`` (15 figures; verdict
 SIGNOFF FAIL on ``rtl`` alone, before the pending row was written).
+
+7 make signoff of commit 339f2f9
+================================
+
+``make signoff`` of commit 339f2f9 (the pending ``rtl`` row, the cone check
+and ``runs/signoff.csv``) in a clean clone (``/tmp``, an empty home folder,
+``build`` linked to the folder of sections 5 and 6), on eight threads, from
+01:53 UTC, as one command. Every flow and ECO stage and the views were kept
+by their stamps. It took 2,164 s and exited with 0:
+
+.. code-block:: text
+
+   === flow: pass (14 s)
+   === eco: pass (4 s)
+   signoff.sh: final database build/flow/results/ihp-sg13g2/glaze_brx/eco/6_final.odb
+   === views: pass (1 s)
+   OPEN  rtl          5 of 6 items passed, 467 s
+   SIGNOFF OPEN glaze_brx (not signed off): 30 passed; open: rtl; not applicable: rebuilt, levels, faults
+   === signoff: pass (1506 s)
+   register cells 4112 (both netlists), cone 6860 $equiv cells, 6860 proven, 0 unproven
+   CONE PASS
+   === cone: pass (0 s)
+   CONE FAIL: 1 of 6860 $equiv cells unproven
+   === cone-bad: pass (0 s)
+   === scan-sim: pass (166 s)
+   === scan-sim-bad: pass (182 s)
+   === insertion: pass (16 s)
+   === insertion-bad: pass (16 s)
+   === four-state: pass (8 s)
+   === row-bench: pass (2 s)
+   === floorplan: pass (12 s)
+   === floorplan-bad: pass (20 s)
+   === models: pass (118 s)
+   === models-bad: pass (84 s)
+   === abstract: pass (2 s)
+   === abstract-bad: pass (5 s)
+   === pins: pass (2 s)
+   === pins-bad: pass (6 s)
+   signoff.sh: 20 passed, 0 failed
+
+The cone check and its bad case ran beside the sign-off run (their steps
+show the time of collecting them). ``record`` passed against the figures of
+section 6, and the figures are those of section 6: setup +0.0276 ns, hold
++0.0766 ns, 63.265 mW, 974,316 um2 of cells, 2,916,705 um of wire. The
+verdict is SIGNOFF OPEN, not SIGNOFF PASS: the ``rtl`` item stands under its
+``tool:`` row. The CI dry runs of commits 0a96bf1 (630 s) and 339f2f9
+(863 s), from clean clones with an empty home folder, passed.
+
+8 Before and after
+==================
+
+.. code-block:: text
+
+   Figure                          Sixth routing (2b2d49a)      Seventh routing (ea02d20)
+                                   main flow's database         final ECO database
+   Setup WNS, slow corner          -0.208 ns (3 endpoints)      +0.028 ns
+   Worst group                     lane 1 multiply (low_qq)     coefficient update into the
+                                                                lanes' copies (mul_coef_*)
+   Lane multiply stage, extracted  -0.208 ns                    +0.407 ns (353031d: +0.554 ns)
+   Combine sums, extracted         n/a                          +0.161 ns
+   Hold                            +0.078 ns                    +0.077 ns
+   Electrical                      19 of 19                     19 of 19 (memory outputs read
+                                                                against their bus limit)
+   rtl check                       fail (16 differ)             pending, tool: (16 differ);
+                                                                cone check passes
+   Starting utilization            within 3 points              55.8%
+   Logic cells, registers          43,422, 6,384                44,841, 6,448
+   Power, typical                  62.12 mW                     63.26 mW
+   make signoff                    none completed               SIGNOFF OPEN, 20 of 20 steps
+
+OpenSTA on the final ECO's routed database with its own extracted
+slow-corner SPEF read the lanes' multiply stage at +0.407 ns (high-half
+products) and +0.469 ns (low-half), the combine sums at +0.161 ns, the
+coefficient update into the copies at +0.028 ns (the design's worst), the
+accumulators at +1.091 ns and the step registers at +0.515 ns. The copies'
+update path is the one that the halved copy count made worse (353031d:
++0.442 ns); it is the first place to look if setup is lost again.

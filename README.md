@@ -28,11 +28,14 @@ SIGNOFF OPEN, with one pending row, and that row's reason is a fault of the
 
 `make signoff` of the main branch (netlist ea02d20, seventh routing) from a
 clean clone, recorded in run record "Seventh routing, netlist 353031d",
-sections 6 and 7, met every target of the table below: setup at the slow
+sections 6 and 7, met every target of the table below but the `rtl` part
+of the equivalence row: setup at the slow
 corner +0.028 ns and hold +0.077 ns at sign-off, every electrical, clock,
 routing, DRC, LVS, IR-drop, power, simulation, coverage and mutant check,
-and every project check with its bad case. Its one failing check is
-`rtl`, pending:
+and every project check with its bad case. The last such run, of commit
+339f2f9 over the kept build folder, took 2,164 s and ended with SIGNOFF OPEN
+and 20 of 20 steps passed (section 7). Its one failing check is `rtl`,
+pending:
 
 - `rtl` reports 16 registers of channel 0's erasure register
   (`u_byte_path0.u_store.erasure[0]` to `[15]`) as having next states
