@@ -97,7 +97,7 @@ left Metal2 at 62.6%, Metal3 60.6%, Metal4 23.4% and Metal5 22.0%, with
 The sixth routing's ``rtl`` check passed on the placed database of netlist
 2b2d49a and failed from the tree stage's database on (16 registers of
 ``u_byte_path0.u_store.erasure`` reported as different, 97 points
-undecided). This session compared the two netlists and ran the checks
+undecided). The two netlists were compared and the checks run
 again:
 
 - The fan-in cone of ``erasure[0]``, traced through every cell to the

@@ -243,6 +243,6 @@ synthesis. Deleting a stamp forces its stage.
 | `model/` | Reference model and the generator of `tests/cases/` |
 | `flow/` | Flow settings, constraints by mode, the flow's Tcl hooks, the ECO stage and the hand-off views |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
-| `scripts/` | CI and sign-off scripts, stage stamps, floorplan check, four-state check, scan shift simulation, insertion check |
+| `scripts/` | CI and sign-off scripts, stage stamps, floorplan check, four-state check, scan shift simulation, insertion check, cone check |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Table of runs and the record of each run that decided something; `runs/signoff.csv` is written by `signoff run signoff/glaze_brx.toml -D variant=eco --record` on the final database, and the `record` check compares each run with it |
