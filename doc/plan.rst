@@ -481,6 +481,26 @@ starting utilization over the L-shaped core to 56.5%, outside the
 floorplan check's 53% within 3 points. Every value is unchanged to the bit
 and the cycle.
 
+A fifth change followed, from the sign-off rtl check on the databases of
+netlist ea02d20, which reported the next states of row 0 of channel 0's
+erasure register (erasure[0] to [15]) as different from the RTL, with no
+counterexample, on the placed, main routed and final ECO databases, and
+passed on the tree stage's, while the equivalence check proved each of
+those databases equal to the synthesized netlist. The symbol store's row
+and column masks held four registers whose next state is a constant (row 0
+above the first row, row 15 below the last, column 15 from the first
+column, column 0 to the last) and two pairs of registers with the same
+next state (row 0 equal to the first row and row 1 above it; row 14 below
+the last row and row 15 equal to it). Synthesis removed the constants and
+merged each pair, and kept a different name of the first pair in each
+channel. The four constants are now constants in the RTL, and each pair is
+one register. Against that RTL the rtl check passed on the placed, tree
+stage, main routed, main final and final ECO databases of netlist ea02d20,
+and left one compare point to its random runs where about 100 had rested
+on them. From reset on, every value is unchanged to the bit and the cycle:
+the mask registers load on every clock, and the erasure register reads
+them only while a marking that started after reset is in its third cycle.
+
 The outline at 53% utilization of the L-shaped core is given in the
 following table.
 

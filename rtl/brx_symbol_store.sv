@@ -237,12 +237,17 @@ module brx_symbol_store (
   logic         range_wraps;
   logic         mark_points;
   logic         mark_masks;
-  logic [15:0]  first_row_above;
-  logic [15:0]  first_row_equal;
-  logic [15:0]  first_column_from;
-  logic [15:0]  last_row_below;
+  logic [15:1]  first_row_above;
+  logic [15:1]  first_row_equal;
+  logic [14:0]  first_column_from;
+  logic [13:0]  last_row_below;
   logic [15:0]  last_row_equal;
-  logic [15:0]  last_column_to;
+  logic [15:1]  last_column_to;
+  logic [15:0]  above_mask;
+  logic [15:0]  equal_mask;
+  logic [15:0]  from_mask;
+  logic [15:0]  below_mask;
+  logic [15:0]  to_mask;
   logic         masks_wrap;
 
   // The borrow is set exactly when the range wraps past address 0.
@@ -266,24 +271,42 @@ module brx_symbol_store (
     range_wraps <= lead_difference[8];
   end
 
-  // row and column masks
+  // Row and column masks. Each register holds a distinct function of the
+  // end points: row 0 is never above the first row nor row 15 below the
+  // last, column 15 is always from the first column and column 0 always to
+  // the last, so those four mask bits are constants. Row 0 equals the first
+  // row exactly when row 1 is above it, and row 14 is below the last row
+  // exactly when row 15 equals it, so each of those two pairs shares one
+  // register.
   always_ff @(posedge clk) begin
     for (int n = 0; n < 16; n++) begin
-      first_row_above[n]   <= n[3:0] > range_first[7:4];
-      first_row_equal[n]   <= n[3:0] == range_first[7:4];
+      last_row_equal[n] <= n[3:0] == range_last[7:4];
+    end
+    for (int n = 1; n < 16; n++) begin
+      first_row_equal[n] <= n[3:0] == range_first[7:4];
+      first_row_above[n] <= n[3:0] > range_first[7:4];
+      last_column_to[n]  <= n[3:0] <= range_last[3:0];
+    end
+    for (int n = 0; n < 15; n++) begin
       first_column_from[n] <= n[3:0] >= range_first[3:0];
-      last_row_below[n]    <= n[3:0] < range_last[7:4];
-      last_row_equal[n]    <= n[3:0] == range_last[7:4];
-      last_column_to[n]    <= n[3:0] <= range_last[3:0];
+    end
+    for (int n = 0; n < 14; n++) begin
+      last_row_below[n] <= n[3:0] < range_last[7:4];
     end
     masks_wrap <= range_wraps;
   end
 
+  assign above_mask = {first_row_above, 1'b0};
+  assign equal_mask = {first_row_equal, first_row_above[1]};
+  assign from_mask  = {1'b1, first_column_from};
+  assign below_mask = {1'b0, last_row_equal[15], last_row_below};
+  assign to_mask    = {last_column_to, 1'b1};
+
   // range from the masks
   always_comb begin
     for (int j = 0; j < 256; j++) begin
-      from_first[j] = first_row_above[j / 16] | (first_row_equal[j / 16] & first_column_from[j % 16]);
-      to_last[j]    = last_row_below[j / 16] | (last_row_equal[j / 16] & last_column_to[j % 16]);
+      from_first[j] = above_mask[j / 16] | (equal_mask[j / 16] & from_mask[j % 16]);
+      to_last[j]    = below_mask[j / 16] | (last_row_equal[j / 16] & to_mask[j % 16]);
       lead_range[j] = masks_wrap ? (from_first[j] | to_last[j]) : (from_first[j] & to_last[j]);
     end
   end
