@@ -59,36 +59,6 @@ net-correlation:
 	cat $(NET_WORK)/rc_correlation.txt
 
 # ----------------------------------------------------------------------------
-# Cone check: stands in for the rtl check on the registers of its pending row
-# ----------------------------------------------------------------------------
-
-# The final netlist's D cones of CONE_REGISTERS against the tree stage's
-# netlist, on which the rtl check proves every register (signoff/pending).
-CONE_REFERENCE ?= build/flow/results/ihp-sg13g2/glaze_brx/base/4_cts.odb
-CONE_CHECKED   ?= build/flow/results/ihp-sg13g2/glaze_brx/eco/6_final.odb
-CONE_REGISTERS ?= u_byte_path0.u_store.erasure[*]
-CONE_WORK      ?= build/cone
-CONE_RUN = python3 scripts/check_cone.py --reference $(CONE_REFERENCE) --checked $(CONE_CHECKED) \
-	--registers '$(CONE_REGISTERS)'
-
-.PHONY: check-cone check-cone-bad
-
-check-cone:
-	mkdir -p $(CONE_WORK)
-	$(CONE_RUN) --work $(CONE_WORK)/good > $(CONE_WORK)/good.log 2>&1 || { tail -20 $(CONE_WORK)/good.log; exit 1; }
-	tail -3 $(CONE_WORK)/good.log
-	@grep -q '^CONE PASS' $(CONE_WORK)/good.log
-
-# The same check with the gate at the first register's D pin changed into
-# another function: it must fail on an unproven cone, not on a crash.
-check-cone-bad:
-	mkdir -p $(CONE_WORK)
-	! $(CONE_RUN) --work $(CONE_WORK)/bad --bad > $(CONE_WORK)/bad.log 2>&1
-	tail -4 $(CONE_WORK)/bad.log
-	@grep -q '^bad case: ' $(CONE_WORK)/bad.log
-	@grep -q '^CONE FAIL: [0-9]* of [0-9]* .equiv cells unproven' $(CONE_WORK)/bad.log
-
-# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

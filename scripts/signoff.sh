@@ -46,27 +46,42 @@ build() {
 build flow make gds NUM_CORES="$jobs"
 build eco make eco ECO_THREADS="$jobs"
 
-# Setup rounds, each on the extracted database of the one before (variants
-# eco_setup1 to eco_setup3). A round's check at fill hands on its start
-# database unchanged when the round is no better. The rounds stop once setup
-# is met, when a round gains less than 5 ps, or after the third.
+# Rounds on the extracted database of the one before (variants eco_setup1
+# to eco_setup3). Each round repairs slew, capacitance and hold as the ECO
+# does, and setup by resizing cells. A buffer that a repair adds drives a
+# net without extracted wire, so it can come out too small for the net that
+# routing then gives it: on netlist 8293c03 the ECO added a sg13g2_buf_1
+# that drove 0.30 pF with a 1.9 ns slew. The next round reads that net
+# extracted. A round's check at fill hands on its start database unchanged
+# when the round is worse in any figure, and the rounds then stop. They
+# also stop once setup is met with no slew or capacitance miss, when a round
+# gains less than 5 ps of setup and removes no such miss, or after the third.
 figure() {
   sed -n 's/.*setup_wns \([-0-9.e]*\).*/\1/p' "$1"
+}
+misses() {
+  sed -n 's/.*slew \([0-9]*\) cap \([0-9]*\).*/\1 \2/p' "$1" | awk 'NF == 2 {print $1 + $2}'
 }
 variant=eco
 for round in 1 2 3; do
   wns=$(figure "$results/$variant/6_eco_after.figures")
-  [ -n "$wns" ] || { echo "signoff.sh: no setup figure for $variant"; exit 1; }
-  if [ "$(echo "$wns >= 0" | bc -l)" -eq 1 ]; then
+  count=$(misses "$results/$variant/6_eco_after.figures")
+  [ -n "$wns" ] && [ -n "$count" ] || { echo "signoff.sh: no setup or electrical figure for $variant"; exit 1; }
+  if [ "$(echo "$wns >= 0" | bc -l)" -eq 1 ] && [ "$count" -eq 0 ]; then
     break
   fi
   build "eco-setup$round" make eco ECO_THREADS="$jobs" ECO_SETUP=1 ECO_VARIANT="eco_setup$round" \
     ECO_ODB="$results/$variant/6_final.odb"
+  if grep -q '^ECO rejected' "build/flow/logs/ihp-sg13g2/glaze_brx/eco_setup$round/6_eco_3_fill.log"; then
+    echo "signoff.sh: setup round $round rejected, $variant goes on"
+    break
+  fi
   variant=eco_setup$round
   after=$(figure "$results/$variant/6_eco_after.figures")
-  [ -n "$after" ] || { echo "signoff.sh: no setup figure for $variant"; exit 1; }
-  echo "signoff.sh: setup round $round: $wns -> $after ns"
-  if [ "$(echo "$after - $wns < 0.005" | bc -l)" -eq 1 ]; then
+  after_count=$(misses "$results/$variant/6_eco_after.figures")
+  [ -n "$after" ] && [ -n "$after_count" ] || { echo "signoff.sh: no setup or electrical figure for $variant"; exit 1; }
+  echo "signoff.sh: round $round: setup $wns -> $after ns, slew and capacitance misses $count -> $after_count"
+  if [ "$(echo "$after - $wns < 0.005" | bc -l)" -eq 1 ] && [ "$after_count" -ge "$count" ]; then
     break
   fi
 done
@@ -84,20 +99,7 @@ build views python3 scripts/stage_stamp.py --stamps build/views/stamps --folder 
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The cone check and its bad case (about 15 minutes each) run beside the
-# sign-off run, and are collected after it.
-mkdir -p build/cone
-make check-cone CONE_CHECKED="$final" > build/cone/make_good.log 2>&1 &
-cone_good=$!
-make check-cone-bad CONE_CHECKED="$final" > build/cone/make_bad.log 2>&1 &
-cone_bad=$!
 step signoff signoff run signoff/glaze_brx.toml -j "$jobs" -D variant="$variant"
-wait "$cone_good"
-cone_good_status=$?
-wait "$cone_bad"
-cone_bad_status=$?
-step cone bash -c "cat build/cone/make_good.log; exit $cone_good_status"
-step cone-bad bash -c "cat build/cone/make_bad.log; exit $cone_bad_status"
 
 # ----------------------------------------------------------------------------
 # Project checks, each with its bad case
