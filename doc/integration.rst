@@ -175,10 +175,10 @@ at their pins. The clock trees also stay on Metal2 to Metal5. TopMetal2 is not
 used by the macro and belongs to the chip, which joins its grid to the
 TopMetal1 straps through TopVia2.
 
-The whole sign-off run of the fifth routing (netlist 06f3107, final
-database) measured a static IR drop inside the macro of 0.075% on VDD and
-0.111% on VSS, with the grid fed at its TopMetal1 pins, and a power of
-61.36 mW at the typical corner on the sustained workload. The chip's drop down to the straps adds to the
+The whole sign-off run of the eighth routing (netlist 8293c03, final
+database) measured a static IR drop inside the macro of 0.125% on VDD and
+0.081% on VSS, with the grid fed at its TopMetal1 pins, and a power of
+61.80 mW at the typical corner on the sustained workload. The chip's drop down to the straps adds to the
 macro's own, and the two together must stay within the specification's 3% on
 each rail.
 
@@ -187,38 +187,38 @@ each rail.
 
 rx_clk (6.975 ns) and cfg_clk (20 ns) are asynchronous to each other. Each
 clock pin drives one sg13g2_buf_16 at the root of its tree, and its input
-capacitance in the slow model is 0.152 pF for rx_clk and 0.184 pF for cfg_clk.
+capacitance in the slow model is 0.163 pF for rx_clk and 0.179 pF for cfg_clk.
 The constraints assume each clock pin is driven by an sg13g2_buf_8. The
 abstract marks both clock pins USE CLOCK, and the models mark them as clocks
 with their tree paths.
 
 The clock arrivals at the macro's sinks are given in the following table for
-6,172 rx_clk flops, the 4 memories and 208 cfg_clk flops. They are measured
+6,240 rx_clk flops, the 4 memories and 208 cfg_clk flops. They are measured
 from the clock pins on each corner's SPEF without derate, and ship in
 ``glaze_brx_insertion.txt``. Each model's earliest and latest clock tree paths
 are the earliest and latest of these arrivals. The figures are from the views
-of the fifth routing (netlist 06f3107, final database ``eco_setup1``).
+of the eighth routing (netlist 8293c03, final database ``eco_setup1``).
 
 =================  ======================  ================  ======================
 Corner             rx_clk flops (ns)       Memories (ns)     cfg_clk flops (ns)
                    min, mean, max          min to max        min, mean, max
 =================  ======================  ================  ======================
-slow 1.08 V 125 C  1.377, 1.553, 1.703     1.028 to 1.067    0.889, 0.908, 0.995
-typ 1.20 V 25 C    0.906, 1.020, 1.122     0.674 to 0.718    0.608, 0.623, 0.687
-fast 1.32 V -40 C  0.638, 0.718, 0.791     0.478 to 0.523    0.440, 0.455, 0.508
+slow 1.08 V 125 C  1.314, 1.518, 1.665     0.982 to 1.046    0.868, 0.909, 1.099
+typ 1.20 V 25 C    0.881, 1.006, 1.093     0.665 to 0.702    0.594, 0.620, 0.750
+fast 1.32 V -40 C  0.626, 0.713, 0.776     0.484 to 0.507    0.435, 0.451, 0.547
 =================  ======================  ================  ======================
 
 The specification caps the rx_clk insertion delay at 2.7 ns at the slow
 corner. The project's check times the routed database with placement estimates
 of the wires and the 5% late derate, and it read a latest flop arrival of
-2.018 ns on the fifth routing (netlist 06f3107, final database).
+2.030 ns on the eighth routing (netlist 8293c03, final database).
 
 The memories' clock pins are taken off the tree before it is built and joined
 afterwards to the tree net whose driver arrives nearest 0.6 ns ahead of the
 mean flop arrival at the slow corner, because the memories' input hold is 0.33
-to 0.94 ns. In the views they lead the mean rx_clk flop arrival by 0.486 to
-0.525 ns at the slow corner, 0.302 to 0.346 ns at the typical corner and 0.195
-to 0.240 ns at the fast corner. The lead stays inside the macro and shows at
+to 0.94 ns. In the views they lead the mean rx_clk flop arrival by 0.472 to
+0.536 ns at the slow corner, 0.304 to 0.341 ns at the typical corner and 0.206
+to 0.229 ns at the fast corner. The lead stays inside the macro and shows at
 the chip level only as the models' earliest rx_clk tree path, which is a
 memory's arrival.
 
@@ -338,8 +338,8 @@ is not used.
 
 Full scan uses eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
 to 6 hold the rx_clk flops and chain 7 the cfg_clk flops, so no chain crosses
-a clock. In the final database chains 0 to 5 hold 882 flops each, chain 6
-holds 880 and chain 7 holds 208 (fifth routing, netlist 06f3107).
+a clock. In the final database chains 0 to 5 hold 892 flops each, chain 6
+holds 888 and chain 7 holds 208 (eighth routing, netlist 8293c03).
 
 Shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at 40 ns.
 Both reset pins must be held high, because ``test_mode`` gives every flop its
@@ -368,10 +368,10 @@ one flop, so the two differ by 0.6 ps at most (every table value of the
 fifth routing's views, slow corner). The project's check
 compares every arc of both files with the macro's own timing (min arrivals
 for the early file and max arrivals for the late one), and allows 50 ps or
-5%, whichever is larger. On the final database of the fifth routing (netlist
-06f3107, ``make signoff`` of commit 822b6d9) all 1,086 arcs of each file
-were within it, the worst by 5.5 ps at the slow corner, 5.1 ps at the
-typical corner and 5.9 ps at the fast corner.
+5%, whichever is larger. On the final database of the eighth routing
+(netlist 8293c03, ``make signoff`` of commit cd52c1a) all 1,086 arcs of
+each file were within it, the worst by 5.4 ps at the slow corner, 6.5 ps
+at the typical corner and 7.4 ps at the fast corner.
 
 The models leave out the following:
 
@@ -398,8 +398,8 @@ The models leave out the following:
 ===================
 
 Every free site of the macro holds a filler cell (sg13g2_fill_1, _2, _4 and
-_8), 62,656 in all on the final database of the fifth routing (netlist
-06f3107). No decap cell is
+_8), 63,499 in all on the final database of the eighth routing (netlist
+8293c03). No decap cell is
 used, because the kit's decap cells break rule M1.b. No metal fill was
 inserted, and the DRC of the whole sign-off run checked no density rule. Metal
 fill and the density checks are left to the chip and run on the merged layout.
@@ -408,13 +408,13 @@ fill and the density checks are left to the chip and run on the merged layout.
 ===========
 
 Inside the macro the router's repair placed antenna diodes where they were
-needed, 51 sg13g2_antennanp cells in all, and the whole sign-off run found no
-antenna violation (fifth routing, netlist 06f3107, final database). Every
+needed, 72 sg13g2_antennanp cells in all, and the whole sign-off run found no
+antenna violation (eighth routing, netlist 8293c03, final database). Every
 signal input pin drives one buffer or hold delay cell, except ``test_mode``,
 which drives seven gates; each clock pin drives two sg13g2_buf_16 of its
-tree; and 12 input pins also carry a diode inside the macro.
-Every output pin is driven by a buffer: 119 by sg13g2_buf_1, 65 by
-sg13g2_buf_2 and one by sg13g2_buf_4 (counted on the final database).
+tree; and 11 input pins also carry a diode inside the macro.
+Every output pin is driven by a buffer: 110 by sg13g2_buf_1, 69 by
+sg13g2_buf_2 and 6 by sg13g2_buf_4 (counted on the final database).
 
 The abstract carries the antenna data that the chip's router needs on every
 signal pin, taken from the database and the cells' LEF: ANTENNAGATEAREA on
@@ -428,40 +428,37 @@ antenna check counts only the metal on its own side of each pin.
 13 Verification Status
 ======================
 
-The hand-off views come from the fifth routing (netlist 06f3107, run record
-"Fifth routing, netlist 06f3107"): ``make signoff`` of commit 822b6d9 in a
-clean clone built them from its final database (``eco_setup1``, the ECO and
-one setup round on the main flow's routed database) and ran the whole
-sign-off run and the project's checks on it, as given in the following
-table.
+The hand-off views come from the eighth routing (netlist 8293c03, run record
+"Eighth routing, netlist 8293c03"): ``make signoff`` in a clean clone built
+them from its final database (``eco_setup1``, the ECO and one round on the
+main flow's routed database) and ran the whole sign-off run and the
+project's checks on it, as given in the following table. The sign-off
+verdict is SIGNOFF PASS.
 
 ==========================  ====================================================
 Check                       Result
 ==========================  ====================================================
-Setup, slow corner          -0.090 ns on 1 of 13,062 endpoints, in MAC lane 1's
-                            accumulator (open)
-Hold, every corner          +0.074 ns worst
+Setup, slow corner          +0.017 ns worst, on the register readback
+Hold, every corner          +0.071 ns worst
 Slew, capacitance, fanout   19 of 19 pass
-Clock checks                14 of 16 pass; clock pin slew at the typical corner
-                            is 159.03 ps on 3 of 6,380 pins, against 150 ps
-                            (open)
+Clock checks                16 of 16 pass; clock pin slew at the typical corner
+                            62.7 ps at most, against 150 ps
 Routing and antennas        No router marker, no open or short, no antenna
                             violation
 Scan shift                  All eight chains shift
-rx_clk insertion            2.018 ns latest flop, within 2.7 ns
+rx_clk insertion            2.030 ns latest flop, within 2.7 ns
 DRC                         No marker with the kit's KLayout deck, density
                             not checked
 LVS                         Passes
-Static IR drop              0.075% on VDD, 0.111% on VSS
+Static IR drop              0.125% on VDD, 0.081% on VSS
 Gate-level simulation       24 of 24 bench runs on both netlists
-Equivalence                 6 of 6
+Equivalence                 6 of 6 against the synthesized netlist, 6 of 6
+                            against the RTL
 ==========================  ====================================================
 
 The following is open or was not run:
 
-- The macro is not signed off: setup at the slow corner misses by 0.090 ns
-  on one endpoint, and three clock pins of the register chain's east flops
-  see 159.03 ps of clock slew at the typical corner against 150 ps.
+- Setup at the slow corner is met by 0.017 ns only.
 - The DRC checked no density rule.
 - No run record covers the row of six. The abutment of the views, DRC across
   the abutted edges and chip-level timing with the models are unchecked.

@@ -12,6 +12,12 @@ router.
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
 Netlist         Stage   WNS (ns)  TNS (ns)     Hold    Overflow  DRC  Area (um2)     Record
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
+8293c03         setup   +0.017    0.000        +0.071  0         0    n/a            eighth_route.rst, section 4
+8293c03         eco     -0.003    -0.003       +0.076  0         0    n/a            eighth_route.rst, section 3
+8293c03         route   -0.013    -0.014       +0.074  0         0    n/a            eighth_route.rst, section 2
+8293c03         grt     +0.093    n/a          n/a     0         n/a  1,159,870      eighth_route.rst, section 2
+8293c03         cts     +0.302    n/a          n/a     n/a       n/a  1,142,740      eighth_route.rst, section 2
+8293c03         place   -1.315    -17.19       n/a     n/a       n/a  1,050,590      eighth_route.rst, section 2
 ea02d20         eco     +0.028    0.000        +0.087  0         0    n/a            seventh_route.rst, section 6
 ea02d20         eco     +0.029    0.000        +0.087  0         0    n/a            seventh_route.rst, electrical
 ea02d20         route   -0.029    -0.033       +0.088  0         0    1,171,982      seventh_route.rst

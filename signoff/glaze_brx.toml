@@ -8,7 +8,7 @@ design  = "design.json"
 patience = 4
 
 # The final layout is that of the last setup round on the routed ECO
-# database that make signoff ran (eco_setup1 on netlist 06f3107).
+# database that make signoff ran (eco_setup1 on netlist 8293c03).
 # -D variant=eco judges the ECO before the rounds, and -D variant=base
 # -D stage=4_cts an earlier database of the main flow.
 [vars]

@@ -14,41 +14,21 @@ the symbols and the bytes.
 ![Routed glaze_brx](doc/images/glaze_brx_6_final.png)
 
 The picture shows the routed and filled database of the main flow for
-netlist ea02d20 (`flow/scripts/picture.tcl`, seventh routing): the
+netlist 8293c03 (`flow/scripts/picture.tcl`, eighth routing): the
 L-shaped die with the notch outside it, the symbol memory strip on the
 south edge, the byte memory strip on the north edge, and the Metal5 and
-TopMetal1 straps. `doc/images/glaze_brx_units_ea02d20_3_place.png` shows
+TopMetal1 straps. `doc/images/glaze_brx_units_8293c03_3_place.png` shows
 its placement coloured by RTL unit.
 
 ## Status
 
-The macro is **not signed off**: the sign-off verdict on the main branch is
-SIGNOFF OPEN, with one pending row, and that row's reason is a fault of the
-`rtl` check itself (`tool:`).
-
-`make signoff` of the main branch (netlist ea02d20, seventh routing) from a
-clean clone, recorded in run record "Seventh routing, netlist 353031d",
-sections 6 and 7, met every target of the table below but the `rtl` part
-of the equivalence row: setup at the slow
-corner +0.028 ns and hold +0.077 ns at sign-off, every electrical, clock,
-routing, DRC, LVS, IR-drop, power, simulation, coverage and mutant check,
-and every project check with its bad case. The last such run, of commit
-339f2f9 over the kept build folder, took 2,164 s and ended with SIGNOFF OPEN
-and 20 of 20 steps passed (section 7). Its one failing check is `rtl`,
-pending:
-
-- `rtl` reports 16 registers of channel 0's erasure register
-  (`u_byte_path0.u_store.erasure[0]` to `[15]`) as having next states
-  that differ from the RTL, with no counterexample. Its verdict changes
-  between databases that the `equiv` check proves equal to the same
-  synthesized netlist: on netlist ea02d20 it fails on the placed database,
-  passes on the tree stage's, and fails on the routed and final ones. The
-  pending row's reason therefore starts with `tool:`, and the project's
-  cone check (`make check-cone`, with its bad case, in `make signoff`)
-  stands in: with Yosys it proves the final netlist's D cones of that
-  register equal to those of the tree stage's netlist, on which `rtl`
-  proves every register equal to the RTL. It is not a proof against the
-  RTL itself.
+The macro is **signed off** on the main branch: `make signoff` of the main
+branch (netlist 8293c03, eighth routing) from a clean clone ends with
+SIGNOFF PASS, with no pending row, and every project check with its bad
+case passes (run record "Eighth routing, netlist 8293c03", section 4).
+Setup at the slow corner is met by +0.017 ns, which is thin: the worst path
+is the register readback (`u_responder.access_addr[0]` to
+`u_responder.rsp_rdata[15]`).
 
 The previous misses are answered at their causes: each MAC lane's
 accumulator, combine and partial-product arithmetic is mapped whole in
@@ -56,7 +36,12 @@ modules that synthesis keeps, each lane registers each coefficient half
 twice so that no register fans out over four multipliers, the tree stage
 gives far clock sinks their own buffer, and the ECO reads the memories'
 outputs against their Liberty bus limit, which the timer does not apply to
-the pins.
+the pins. The `rtl` check, which had reported row 0 of channel 0's erasure
+register as different from the RTL without a counterexample, passes since
+the symbol store's mask registers hold no constant and no duplicate (the
+specification's section 8, fifth change), and the rounds after the ECO
+also run while a slew or capacitance miss remains (section 3 of the
+record).
 
 Release 1.0 (commit 822b6d9, netlist 06f3107) is unchanged: SIGNOFF OPEN
 with setup 0.090 ns short and clock pin slew over on three flops (section
@@ -65,52 +50,62 @@ with setup 0.090 ns short and clock pin slew over on three flops (section
 ## Targets and results
 
 The following table compares the specification's targets with the
-measurements of `make signoff` on the main branch (netlist ea02d20, final
-database `eco`; run record "Seventh routing, netlist 353031d", sections 6
-and 7), unless a row names another run. Timing is at the slow corner
+measurements of `make signoff` on the main branch (netlist 8293c03, final
+database `eco_setup1`; run record "Eighth routing, netlist 8293c03",
+section 4), unless a row names another run. Timing is at the slow corner
 (1.08 V, 125 C) with sign-off's extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| rx_clk setup | 6.975 ns, 0.21 ns uncertainty, 5% OCV | +0.028 ns worst (slow corner); +1.492 ns typical, +2.125 ns fast; -0.029 ns on the main flow's routed database before the ECO; release 1.0: -0.090 ns | seventh_route.rst, sections 5 and 6 |
-| Hold | 0.05 ns uncertainty, every corner | +0.077 ns worst (fast corner) | seventh_route.rst, section 6 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 pass (memory outputs read against the A_DOUT bus limit of 64 fF) | seventh_route.rst, section 6 |
-| Clock pin slew, port skew | 150 ps at typical | 16 of 16 clock checks pass; 56.3 ps worst clock pin slew; port skew 0.145 ns (rx_clk) and 0.312 ns (cfg_clk) | seventh_route.rst, section 6 |
-| Routing | clean | 0 router violations, 0 opens and shorts of 60,004 nets, no antenna violation, global overflow 0 | seventh_route.rst, sections 5 and 6 |
-| rx_clk insertion delay | at most 2.7 ns | 2.108 ns latest flop, 1.970 ns mean, memories 1.398 to 1.484 ns (with the 5% late derate); the bad case (a 1.0 ns cap) fails | make check-insertion in make signoff |
+| rx_clk setup | 6.975 ns, 0.21 ns uncertainty, 5% OCV | +0.017 ns worst (slow corner, register readback); +1.373 ns typical, +2.083 ns fast; -0.013 ns on the main flow's routed database before the ECO (ECO's extraction); release 1.0: -0.090 ns | eighth_route.rst, sections 3 and 4 |
+| Hold | 0.05 ns uncertainty, every corner | +0.071 ns worst (fast corner) | eighth_route.rst, section 4 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 pass (memory outputs read against the A_DOUT bus limit of 64 fF; worst 49.0 fF) | eighth_route.rst, section 4 |
+| Clock pin slew, port skew | 150 ps at typical | 16 of 16 clock checks pass; 62.7 ps worst clock pin slew; port skew 0.139 ns (rx_clk) and 0.190 ns (cfg_clk) at the slow corner | eighth_route.rst, section 4 |
+| Routing | clean | 0 router violations, 0 opens and shorts of 59,284 signal nets, no antenna violation, global overflow 0 | eighth_route.rst, sections 2 and 4 |
+| rx_clk insertion delay | at most 2.7 ns | 2.030 ns latest flop, 1.849 ns mean, memories 1.308 to 1.320 ns (with the 5% late derate); the bad case (a 1.0 ns cap) fails | make check-insertion in make signoff |
 | Scan | 8 chains, full scan | 8 chains of 892 (six), 888 and 208 flops, 6,448 scan flops, shift correctly; the bad case (one flop bypassed) fails | make scan-sim in make signoff |
 | Throughput | at most 28 cycles per symbol | 27.97 cycles (bench run test=workload) | make bench |
-| Size | about 30,000 cells | 44,841 cells (buffers and ties aside), 6,448 registers | seventh_route.rst, section 6 |
-| Utilization | 53% at the start | 55.8% at the start (the floorplan check allows 3 points), 61.5% placed, 62.7% routed | make check-floorplan in make signoff |
+| Size | about 30,000 cells | 44,694 cells (buffers and ties aside), 6,448 registers | eighth_route.rst, section 4 |
+| Utilization | 53% at the start | 55.8% at the start (the floorplan check allows 3 points), 61.4% placed, 62.1% final | make check-floorplan in make signoff |
 | Outline | 3:2, notch W/4 x H/3 | 1683.84 x 1122.66 um, notch 420.96 x 374.22 um, die goal 1,890,380 um2 | doc/plan.rst, section 8 |
 | Pin match | chained east pins match west pins | 103 of 103 pairs in the database and the LEF; both bad cases fail | make check-pins in make signoff |
-| Gate-level simulation | every bench run on both netlists | 24 of 24 | seventh_route.rst, section 6 |
-| Equivalence | every register and output | `equiv` 6 of 6; `rtl` 5 of 6 (16 registers reported without a counterexample, pending as a fault of the check; the cone check stands in) | seventh_route.rst, section 6 |
-| Clock crossings | listed schemes | 5 of 5 | seventh_route.rst, section 6 |
-| Coverage | 90% lines and branches | 99.44% lines, 98.49% branches | seventh_route.rst, section 6 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, control 20 of 20 (three survivors, listed below) | seventh_route.rst, section 6 |
-| Power | none set | 63.26 mW at typical on test=workload | seventh_route.rst, section 6 |
-| Static IR drop | 3% per rail | 0.093% VDD, 0.111% VSS | seventh_route.rst, section 6 |
-| DRC, LVS | clean | DRC passes (KLayout deck, no marker, density not checked), LVS passes | seventh_route.rst, section 6 |
-| Liberty models | within 50 ps or 5%, early and late | 2,172 arcs a corner (early and late), worst 6.0 ps (slow), 6.4 ps (typical), 7.7 ps (fast) | make check-models in make signoff |
+| Gate-level simulation | every bench run on both netlists | 24 of 24 | eighth_route.rst, section 4 |
+| Equivalence | every register and output | `equiv` 6 of 6; `rtl` 6 of 6 (6,450 registers' next states proved equal to the RTL) | eighth_route.rst, sections 1 and 4 |
+| Clock crossings | listed schemes | 5 of 5 | eighth_route.rst, section 4 |
+| Coverage | 90% lines and branches | 99.44% lines, 98.49% branches | eighth_route.rst, section 4 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, control 20 of 20 (three survivors, listed below) | eighth_route.rst, section 4 |
+| Power | none set | 61.80 mW at typical on test=workload | eighth_route.rst, section 4 |
+| Static IR drop | 3% per rail | 0.125% VDD, 0.081% VSS | eighth_route.rst, section 4 |
+| DRC, LVS | clean | DRC passes (KLayout deck, no marker, density not checked), LVS passes | eighth_route.rst, section 4 |
+| Liberty models | within 50 ps or 5%, early and late | 2,172 arcs a corner (early and late), worst 5.4 ps (slow), 6.5 ps (typical), 7.4 ps (fast) | make check-models in make signoff |
 | Abstract | notch outside, antenna data | pass, OVERLAP over the L, antenna areas on every signal pin | make check-abstract in make signoff |
 
 ## Open items
 
-- The `rtl` check (pending, `tool:`): 16 registers of
-  `u_byte_path0.u_store.erasure` reported as different from the RTL with
-  no counterexample, and about 100 points undecided in the partial
-  products, combine sums and detector squares. Its verdict changes between
-  databases that `equiv` proves equal (section 3 and 6 of the seventh
-  routing's record). The stand-in cone check proves the final netlist
-  against the tree stage's netlist, not against the RTL, and only for
-  channel 0's erasure register.
+- Setup margin is thin: +0.017 ns at the slow corner, on the register
+  readback (`u_responder.access_addr[0]` to `u_responder.rsp_rdata[15]`),
+  then the equalizer's group pick (+0.058 ns at the ECO's reading). Neither
+  path was analysed in this routing.
+- The ECO's `repair_design` times a net that it creates without wire,
+  since it reads the sign-off extraction's SPEF, which has no such net: on
+  netlist 8293c03 it left a sg13g2_buf_1 on 0.30 pF (1.9 ns slew). The
+  rounds after the ECO read that net extracted and repair it, and now run
+  while any slew or capacitance miss remains; placement estimates beside
+  the SPEF stopped `repair_design` with EST-0104. The ECO's check at fill
+  counts misses, not their size, so it accepted that result.
 - The main flow does not see the memories' output capacitance limit: the
   Liberty gives 64 fF on the A_DOUT bus, not on its pins, and OpenSTA and
-  repair_design apply no limit there. The main flow's routed database had
-  two memory outputs over 64 fF at the ECO's reading; the ECO buffers every
-  memory output over 51.2 fF (the limit less the 20% capacitance margin),
-  so only the ECO database is clean.
+  repair_design apply no limit there. The main flow's final database of
+  netlist 8293c03 had one memory output over 64 fF at the ECO's reading
+  (65 fF); the ECO and its rounds buffer every memory output over 51.2 fF
+  (the limit less the 20% capacitance margin), so only the ECO databases
+  are clean.
+- The `rtl` check did not match a merged register reliably: on netlist
+  ea02d20 it reported registers fed by one as different without a
+  counterexample, and its verdict changed between databases that `equiv`
+  proves equal (run record "Eighth routing, netlist 8293c03", section 1).
+  The RTL now holds no constant or duplicate register in that logic; an
+  RTL change that brings one back may meet this again.
 - Starting utilization is 55.8%, against the 53% that sized the outline,
   because the RTL changes of the specification's section 8 added cells
   after the outline was fixed; the floorplan check allows 3 points. A
@@ -123,7 +118,8 @@ and 7), unless a row names another run. Timing is at the slow corner
   that catches the coefficient flop without reset stops rx_clk, which the
   specification does not state as allowed.
 - The tree stage's removal of chained rebuffer cells named 109 cells and
-  removed 110 buffers on netlist ea02d20; the extra one was not traced.
+  removed 110 buffers on netlist ea02d20; the extra one was not traced,
+  and the count was not read on netlist 8293c03.
 - The early and late Liberty models differ very little (at most 0.6 ps on
   release 1.0; not measured again), because every output comes straight
   from one flop. The corner SPEF files are scaled
@@ -163,7 +159,7 @@ pin slew miss (159.03 ps) stand, and `signoff run signoff/glaze_brx.toml
 --release` on the same databases ended with SIGNOFF FAIL, failing slack and
 clocks (run record "Fifth routing, netlist 06f3107", section 6). The views
 and their checks (models, abstract, pins) pass on its final database. The
-main branch has moved past the release (netlist ea02d20, see Status), and
+main branch has moved past the release (netlist 8293c03, see Status), and
 `make signoff` builds the main branch's views the same way.
 
 ## Tools
@@ -198,14 +194,13 @@ floorplan check.
 | `make cts-trial` | Trial clock tree with insertion delay and memory hold |
 | `make place-report`, `cts-report` | Cells, area, slack and the worst paths of a stage |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
-| `make check-cone` | The final netlist's D cones of `CONE_REGISTERS` against the tree stage's netlist (Yosys), standing in for the pending `rtl` item |
 | `make scan-sim` | Shift simulation through all eight scan chains of a stage's netlist |
 | `make check-insertion` | rx_clk insertion delay against the 2.7 ns cap |
 | `make picture`, `unit-picture` | The layout picture above, and the placement coloured by RTL unit |
 | `make net-correlation` | The readback nets' estimated against extracted parasitics, and the per-layer RC fit |
 
 Each project check has a target with a bad input that must fail
-(`scan-sim-bad`, `check-insertion-bad`, `check-floorplan-bad`, `check-cone-bad`,
+(`scan-sim-bad`, `check-insertion-bad`, `check-floorplan-bad`,
 `check-models-bad`, `check-abstract-bad`, `check-pins-bad`, and the second
 case of `fourstate`).
 
@@ -216,8 +211,11 @@ database goes on. It repairs setup only when asked (`ECO_SETUP=1`), as a
 round of its own on an ECO database, and then only by resizing cells, whose
 nets keep their extracted wires. `make signoff` runs up to three such
 rounds after the ECO, each on the database of the one before (variants
-`eco_setup1` to `eco_setup3`), and stops once setup is met or a round gains
-less than 5 ps; the last round's database is the final one.
+`eco_setup1` to `eco_setup3`); each also repairs slew, capacitance and
+hold as the ECO does. The rounds run while setup misses or any slew or
+capacitance miss remains, and stop when a round is rejected or neither
+gains 5 ps of setup nor removes a miss; the
+last round's database is the final one.
 
 A flow stage is redone when the content of its inputs changes, not their
 dates. Every stage of the flow and of the ECO, and the views in
@@ -242,7 +240,7 @@ synthesis. Deleting a stamp forces its stage.
 | `tb/` | Testbench and row testbench |
 | `model/` | Reference model and the generator of `tests/cases/` |
 | `flow/` | Flow settings, constraints by mode, the flow's Tcl hooks, the ECO stage and the hand-off views |
-| `signoff/` | Sign-off configuration, locked limits and the pending list |
-| `scripts/` | CI and sign-off scripts, stage stamps, floorplan check, four-state check, scan shift simulation, insertion check, cone check |
+| `signoff/` | Sign-off configuration and locked limits |
+| `scripts/` | CI and sign-off scripts, stage stamps, floorplan check, four-state check, scan shift simulation, insertion check |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Table of runs and the record of each run that decided something; `runs/signoff.csv` is written by `signoff run signoff/glaze_brx.toml -D variant=eco --record` on the final database, and the `record` check compares each run with it |
