@@ -195,3 +195,43 @@ The figures of that run, all on the final database ``eco_setup1``:
 A CI dry run of commit cd52c1a (``.ci/run`` from a clean clone with an empty
 home folder and an empty build folder) passed, 6 of 6 steps, in about 12
 minutes.
+
+5 make signoff of commit fd70206
+================================
+
+``make signoff`` of commit fd70206, which holds the renewed
+``runs/signoff.csv``, in a clean clone (``/tmp``, an empty home folder,
+``build`` linked to the same build folder), on eight threads, as one
+command, from 05:22 UTC. Every flow, ECO and round stage and the views
+were kept by their stamps. It took 2,139 s and exited with 0:
+
+.. code-block:: text
+
+   === flow: pass (16 s)
+   === eco: pass (5 s)
+   === eco-setup1: pass (4 s)
+   signoff.sh: final database build/flow/results/ihp-sg13g2/glaze_brx/eco_setup1/6_final.odb
+   === views: pass (1 s)
+   SIGNOFF PASS glaze_brx: 31 passed; not applicable: rebuilt, levels, faults
+   === signoff: pass (1587 s)
+   === scan-sim: pass (143 s)
+   === scan-sim-bad: pass (149 s)
+   === insertion: pass (16 s)
+   === insertion-bad: pass (16 s)
+   === four-state: pass (7 s)
+   === row-bench: pass (1 s)
+   === floorplan: pass (9 s)
+   === floorplan-bad: pass (16 s)
+   === models: pass (94 s)
+   === models-bad: pass (62 s)
+   === abstract: pass (2 s)
+   === abstract-bad: pass (4 s)
+   === pins: pass (2 s)
+   === pins-bad: pass (5 s)
+   signoff.sh: 19 passed, 0 failed
+
+``record`` passed against the file, so the figures are those of section 4.
+Beside it, ``signoff run signoff/glaze_brx.toml -j 4 -D variant=eco_setup1
+--release`` on the same databases ended with SIGNOFF PASS (31 passed;
+rebuilt, levels and faults not applicable), with the note that the kit's
+extra DRC rules were not run, since the design has over 10,000 cells.

@@ -25,7 +25,11 @@ its placement coloured by RTL unit.
 The macro is **signed off** on the main branch: `make signoff` of the main
 branch (netlist 8293c03, eighth routing) from a clean clone ends with
 SIGNOFF PASS, with no pending row, and every project check with its bad
-case passes (run record "Eighth routing, netlist 8293c03", section 4).
+case passes: `make signoff` of commit fd70206 took 2,139 s and passed 19
+of 19 steps, and `signoff run --release` on the same databases also ended
+with SIGNOFF PASS, without the kit's extra DRC rules, which it leaves out
+above 10,000 cells (run record "Eighth routing, netlist 8293c03", sections
+4 and 5).
 Setup at the slow corner is met by +0.017 ns, which is thin: the worst path
 is the register readback (`u_responder.access_addr[0]` to
 `u_responder.rsp_rdata[15]`).
@@ -124,7 +128,9 @@ section 4), unless a row names another run. Timing is at the slow corner
   release 1.0; not measured again), because every output comes straight
   from one flop. The corner SPEF files are scaled
   estimates.
-- The DRC checks no density rule, and no metal fill was inserted.
+- The DRC checks no density rule, and no metal fill was inserted. The
+  release run left out the kit's extra DRC rules, as it does above 10,000
+  cells. The memories are black boxes to DRC and LVS.
 - Release 1.0 is not signed off: `signoff run --release` on its final
   databases ended with SIGNOFF FAIL, failing slack and clocks.
 
