@@ -20,7 +20,7 @@ VIEWS_CELL_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 VIEWS_RUN       = FLOW_HOME=$(FLOW_HOME) timeout $(VIEWS_TIMEOUT) openroad -no_init -exit -threads $(VIEWS_THREADS)
 
-.PHONY: views check-models check-models-bad check-abstract check-abstract-bad check-pins check-pins-bad
+.PHONY: views pin-table check-models check-models-bad check-abstract check-abstract-bad check-pins check-pins-bad
 
 views: $(VIEWS_OUT)/glaze_brx.gds $(VIEWS_OUT)/glaze_brx.lef $(VIEWS_OUT)/glaze_brx.v \
        $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS_LIBS) $(VIEWS_OUT)/glaze_brx_insertion.txt
@@ -82,6 +82,14 @@ $(VIEWS_OUT)/glaze_brx_insertion.txt: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_
 	  printf "%-18s %-8s %-9s %6s %7s %7s %7s\n" corner clock sinks count mean min max; \
 	  cat $^ ) > $@
 	cat $@
+
+# ------------------------------------------------------------------------------
+# Pin table of the integration notes
+# ------------------------------------------------------------------------------
+
+pin-table: $(VIEWS_ODB) flow/views/pin_table.tcl
+	$(call views_run,pin_table,flow/views/pin_table.tcl,VIEWS_ODB=$(VIEWS_ODB) VIEWS_PIN_TABLE=$(VIEWS_WORK)/pin_table.txt)
+	cat $(VIEWS_WORK)/pin_table.txt
 
 # ------------------------------------------------------------------------------
 # Model check

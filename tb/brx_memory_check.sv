@@ -1,0 +1,31 @@
+// ============================================================================
+// brx_memory_check.sv
+// Memory port checker bound to every SRAM
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module brx_memory_check (
+  input logic A_CLK,
+  input logic A_MEN,
+  input logic A_WEN,
+  input logic A_REN
+);
+
+  // Read and write in one access
+  always @(posedge A_CLK) begin
+    if (A_MEN === 1'b1 && A_WEN === 1'b1 && A_REN === 1'b1) begin
+      $error("memory check %m: A_MEN, A_WEN and A_REN high in one cycle at %0t", $time);
+    end
+  end
+
+endmodule
+
+// Bound to the kit's model by name, so the RTL and both gate-level netlists
+// are watched without a hierarchical path into the design.
+bind RM_IHPSG13_1P_256x32_c2_bm_bist brx_memory_check u_memory_check (
+  .A_CLK (A_CLK),
+  .A_MEN (A_MEN),
+  .A_WEN (A_WEN),
+  .A_REN (A_REN)
+);
