@@ -16,6 +16,8 @@ all: ci
 -include flow/flow.mk
 -include flow/views.mk
 -include flow/eco.mk
+-include flow/abutment.mk
+-include flow/row_timing.mk
 
 # ----------------------------------------------------------------------------
 # Test cases
@@ -44,12 +46,31 @@ NET_ODB  ?= build/flow/results/ihp-sg13g2/glaze_brx/base/6_final.odb
 NET_SPEF ?= build/signoff/base-timing/parasitics/slow_1p08V_125C.spef
 NET_WORK ?= build/net_correlation
 
-.PHONY: unit-picture net-correlation
+.PHONY: unit-picture net-correlation path-picture
 
 unit-picture:
 	PICTURE_ODB=$(UNIT_PICTURE_ODB) PICTURE_PNG=doc/images/glaze_brx_units_$(UNIT_PICTURE_STAGE).png \
 	QT_QPA_PLATFORM=offscreen \
 	  openroad -threads 1 -no_init -exit flow/scripts/unit_picture.tcl
+
+# The thinnest setup paths of the final database on its placement, from
+# sign-off's slow extraction (build/signoff/glaze_brx after make signoff).
+# PATH_PINS holds the start and end pin of each path, in pairs.
+PATH_VARIANT ?= eco_setup1
+PATH_ODB     ?= build/flow/results/ihp-sg13g2/glaze_brx/$(PATH_VARIANT)/6_final.odb
+PATH_SPEF    ?= build/signoff/glaze_brx/parasitics/slow_1p08V_125C.spef
+PATH_PINS    ?= u_responder.access_addr\\[0\\]$$_DFF_P_/CLK u_responder.rsp_rdata\\[15\\]$$_SDFF_PN0_/D \
+                u_core.u_equalizer.multiply_channel$$_DFF_P_/CLK u_core.u_equalizer.group_pick\\[4\\]$$_DFFE_PN0P_/D
+PATH_WORK    ?= build/paths
+
+path-picture:
+	mkdir -p $(PATH_WORK)
+	PICTURE_ODB=$(PATH_ODB) PICTURE_SPEF=$(PATH_SPEF) PICTURE_PATHS='$(PATH_PINS)' \
+	PICTURE_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib" \
+	PICTURE_REPORT=$(PATH_WORK)/thin_paths.txt PICTURE_PNG=doc/images/glaze_brx_thin_paths.png QT_QPA_PLATFORM=offscreen \
+	  openroad -threads 2 -no_init -exit flow/scripts/path_picture.tcl > $(PATH_WORK)/path_picture.log 2>&1 \
+	  || { tail -20 $(PATH_WORK)/path_picture.log; exit 1; }
+	cat $(PATH_WORK)/thin_paths.txt
 
 net-correlation:
 	mkdir -p $(NET_WORK)

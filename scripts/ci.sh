@@ -32,6 +32,7 @@ step signoff-function signoff run signoff/glaze_brx.toml -j "$jobs" \
   --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step row-bench make row-bench
 step four-state make fourstate
+step memory-check-bad make memory-check-bad
 
 # flow through global placement
 step place make ci-place

@@ -119,6 +119,14 @@ step abstract make check-abstract VIEWS_RESULTS="$(dirname "$final")"
 step abstract-bad make check-abstract-bad VIEWS_RESULTS="$(dirname "$final")"
 step pins make check-pins VIEWS_RESULTS="$(dirname "$final")"
 step pins-bad make check-pins-bad VIEWS_RESULTS="$(dirname "$final")"
+step abutment make check-abutment VIEWS_RESULTS="$(dirname "$final")"
+step abutment-bad make check-abutment-bad VIEWS_RESULTS="$(dirname "$final")"
+step row-timing make check-row-timing
+step row-timing-bad make check-row-timing-bad
+step memory-check-bad make memory-check-bad
+
+# Pin table of the integration notes, read from the final database
+step pin-table make pin-table VIEWS_RESULTS="$(dirname "$final")"
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
