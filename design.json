@@ -33,7 +33,7 @@
   ],
   "reset": {"port": "rx_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
-  "bench": {"top": "glaze_brx_tb", "files": ["tb/glaze_brx_tb.sv", "tb/brx_memory_check.sv"], "inc": [], "data": ["tests/cases"],
+  "bench": {"top": "glaze_brx_tb", "files": ["tb/glaze_brx_tb.sv"], "inc": [], "data": ["tests/cases"],
             "seconds": 30, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=profiles", "+test=erasure", "+test=detector", "+test=midwrite", "+test=coef", "+test=rxreset", "+test=cfgreset", "+test=overflow", "+test=stall",
                          "+test=guards", "+test=adapt"]},

@@ -47,8 +47,13 @@ sdc  = ["flow/constraints/shift.sdc"]
 # Memories
 # ----------------------------------------------------------------------------
 
+# The simulation model is the kit's behavioural core with the memory port
+# check. A bind from the bench would reach inside the design, which the
+# bench may not.
 [[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/brx_memory_model.sv", "tb/brx_memory_check.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 # ----------------------------------------------------------------------------
 # Scan

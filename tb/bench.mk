@@ -7,7 +7,7 @@ BENCH_BUILD  ?= build/tb
 BENCH_JOBS   ?= 2
 KIT_CELLS    ?= $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v
 SRAM_DIR     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-SRAM_MODELS  ?= $(SRAM_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+SRAM_MODELS  ?= tb/brx_memory_model.sv tb/brx_memory_check.sv \
                 $(SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -25,9 +25,9 @@ VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONA
 
 bench-build: $(BENCH_BUILD)/top/Vglaze_brx_tb
 
-$(BENCH_BUILD)/top/Vglaze_brx_tb: $(DESIGN_FILES) tb/glaze_brx_tb.sv tb/brx_memory_check.sv | $(BENCH_BUILD)
+$(BENCH_BUILD)/top/Vglaze_brx_tb: $(DESIGN_FILES) tb/glaze_brx_tb.sv $(SRAM_MODELS) | $(BENCH_BUILD)
 	verilator $(VERILATOR_FLAGS) --top-module glaze_brx_tb --Mdir $(BENCH_BUILD)/top \
-	    -o Vglaze_brx_tb tb/glaze_brx_tb.sv tb/brx_memory_check.sv $(DESIGN_FILES) $(KIT_CELLS) $(SRAM_MODELS) \
+	    -o Vglaze_brx_tb tb/glaze_brx_tb.sv $(DESIGN_FILES) $(KIT_CELLS) $(SRAM_MODELS) \
 	    > $(BENCH_BUILD)/top.build.log 2>&1 || (tail -30 $(BENCH_BUILD)/top.build.log; exit 1)
 
 bench: bench-build
@@ -64,7 +64,7 @@ memory-check-bad: | $(BENCH_BUILD)
 	mkdir -p $(MEMORY_BAD)
 	python3 tests/cases/sram_read_held.py rtl/brx_sram.sv $(MEMORY_BAD)/brx_sram.sv
 	verilator $(VERILATOR_FLAGS) --top-module glaze_brx_tb --Mdir $(MEMORY_BAD)/top \
-	    -o Vglaze_brx_tb tb/glaze_brx_tb.sv tb/brx_memory_check.sv $(MEMORY_BAD_RTL) $(KIT_CELLS) $(SRAM_MODELS) \
+	    -o Vglaze_brx_tb tb/glaze_brx_tb.sv $(MEMORY_BAD_RTL) $(KIT_CELLS) $(SRAM_MODELS) \
 	    > $(MEMORY_BAD)/build.log 2>&1 || (tail -30 $(MEMORY_BAD)/build.log; exit 1)
 	! $(MEMORY_BAD)/top/Vglaze_brx_tb +test=midwrite +period_ns=$(RX_PERIOD) > $(MEMORY_BAD)/midwrite.log 2>&1
 	grep -m 3 'memory check' $(MEMORY_BAD)/midwrite.log
@@ -76,7 +76,7 @@ memory-check-bad: | $(BENCH_BUILD)
 
 row-bench: | $(BENCH_BUILD)
 	verilator $(VERILATOR_FLAGS) --top-module glaze_brx_row_tb --Mdir $(BENCH_BUILD)/row \
-	    -o Vglaze_brx_row_tb tb/glaze_brx_row_tb.sv tb/brx_memory_check.sv $(DESIGN_FILES) $(KIT_CELLS) $(SRAM_MODELS) \
+	    -o Vglaze_brx_row_tb tb/glaze_brx_row_tb.sv $(DESIGN_FILES) $(KIT_CELLS) $(SRAM_MODELS) \
 	    > $(BENCH_BUILD)/row.build.log 2>&1 || (tail -30 $(BENCH_BUILD)/row.build.log; exit 1)
 	$(BENCH_BUILD)/row/Vglaze_brx_row_tb | tee $(BENCH_BUILD)/row.log | grep -v '^- '
 	@grep -q '^ROW PASS' $(BENCH_BUILD)/row.log

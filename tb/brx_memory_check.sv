@@ -1,6 +1,6 @@
 // ============================================================================
 // brx_memory_check.sv
-// Memory port checker bound to every SRAM
+// Memory port checker, one in every SRAM model
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -20,12 +20,3 @@ module brx_memory_check (
   end
 
 endmodule
-
-// Bound to the kit's model by name, so the RTL and both gate-level netlists
-// are watched without a hierarchical path into the design.
-bind RM_IHPSG13_1P_256x32_c2_bm_bist brx_memory_check u_memory_check (
-  .A_CLK (A_CLK),
-  .A_MEN (A_MEN),
-  .A_WEN (A_WEN),
-  .A_REN (A_REN)
-);
