@@ -70,7 +70,10 @@ path-picture:
 	PICTURE_REPORT=$(PATH_WORK)/thin_paths.txt PICTURE_PNG=doc/images/glaze_brx_thin_paths.png QT_QPA_PLATFORM=offscreen \
 	  openroad -threads 2 -no_init -exit flow/scripts/path_picture.tcl > $(PATH_WORK)/path_picture.log 2>&1 \
 	  || { tail -20 $(PATH_WORK)/path_picture.log; exit 1; }
-	cat $(PATH_WORK)/thin_paths.txt
+	PICTURE_ODB=$(PATH_ODB) PICTURE_REPORT=$(PATH_WORK)/thin_paths.txt \
+	  openroad -python -no_init -exit flow/scripts/path_wires.py > $(PATH_WORK)/path_wires.log 2>&1 \
+	  || { tail -20 $(PATH_WORK)/path_wires.log; exit 1; }
+	cat $(PATH_WORK)/thin_paths.txt $(PATH_WORK)/thin_paths.txt.wires
 
 net-correlation:
 	mkdir -p $(NET_WORK)

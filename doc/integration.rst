@@ -53,6 +53,15 @@ timestamp chains connect without routing. The abstract allows mirroring, but
 no instance of the row may be flipped, because a mirrored instance would turn
 its chained outputs to the west.
 
+Two copies of the final GDS placed as in the row give no marker with the
+kit's KLayout deck (main rules) in a window over the full height around the
+shared edge, from 40 um west of it to 40 um east of the west ends of the
+east copy's memory strips, which holds the strips' west corners and halos. All 103 chained
+pairs touch on Metal3, and no other shapes of the two copies touch. These
+figures are from ``make check-abutment`` in the release run (run record
+"Release 1.1, netlist 8293c03", sections 2.1 and 4). The density and extra
+rules were not run across the edge.
+
 2.2 Notch and front end
 -----------------------
 
@@ -87,7 +96,8 @@ x = 1262.88 um and its north edge at y = 374.22 um. The offset is the centre of 
 along its edge, in y on vertical edges and in x on horizontal ones, from the
 macro's origin. On a bus it is given for bit 0 and the highest bit, and the
 bits between rise in order. The exact shapes are in the abstract. The figures
-are read from the ECO database of the third routing (netlist 62449ff).
+are read by ``make pin-table`` from the final database of the release 1.1 run
+(run record "Release 1.1, netlist 8293c03", section 4).
 
 =======================  ===========  ======  ===================  ==========  ====  =======
 Port                     Edge         Layer   Offset (um)          Width (um)  Dir   Clock
@@ -197,7 +207,8 @@ The clock arrivals at the macro's sinks are given in the following table for
 from the clock pins on each corner's SPEF without derate, and ship in
 ``glaze_brx_insertion.txt``. Each model's earliest and latest clock tree paths
 are the earliest and latest of these arrivals. The figures are from the views
-of the eighth routing (netlist 8293c03, final database ``eco_setup1``).
+of release 1.1 (netlist 8293c03, final database ``eco_setup1``, run record
+"Release 1.1, netlist 8293c03", section 4).
 
 =================  ======================  ================  ======================
 Corner             rx_clk flops (ns)       Memories (ns)     cfg_clk flops (ns)
@@ -333,6 +344,30 @@ still (Glaze-BRX Interface Specification, section 3). The chip drives ``w_ts``
 of the west instance from a register on rx_clk. The east instance's ``e_ts``
 is not used.
 
+8.3 Timing across the row
+-------------------------
+
+Every chained path from one instance into the next meets setup and hold on
+its own, so the port budgets of section 6 only split the period. The
+following table gives the worst slack of each class, timed on a netlist of
+six instances linked to the early and late models of each corner, with the
+clocks arriving at the six clock pins at the same time, the uncertainties
+of section 6 plus 0.1 ns of skew between instances, and the 5% derate on
+the models' delays (``make check-row-timing`` in the release run, run record
+"Release 1.1, netlist 8293c03", section 2.2).
+
+=================  =========  ==========  ==========  ==========
+Class              Clock      Slow setup  Typ. hold   Fast hold
+=================  =========  ==========  ==========  ==========
+``e_ts``           rx_clk     +3.890 ns   +1.005 ns   +0.596 ns
+``e_req_*``        cfg_clk    +17.031 ns  +0.609 ns   +0.361 ns
+``e_rsp_*``        cfg_clk    +13.931 ns  +1.103 ns   +0.620 ns
+=================  =========  ==========  ==========  ==========
+
+The chip can therefore allow up to 0.1 ns of clock skew between
+neighbouring instances. A larger skew takes from the hold slack of the
+request chain first.
+
 9 Scan and Test
 ===============
 
@@ -364,14 +399,22 @@ clock-to-output table over seven loads from 1 fF to 300 fF for every output,
 and the earliest and latest clock tree path of each clock. The late model
 serves setup at the chip level and the early one serves hold, for example
 with ``read_liberty -min`` and ``-max``. Every output is driven straight from
-one flop, so the two differ by 0.6 ps at most (every table value of the
-fifth routing's views, slow corner). The project's check
-compares every arc of both files with the macro's own timing (min arrivals
-for the early file and max arrivals for the late one), and allows 50 ps or
-5%, whichever is larger. On the final database of the eighth routing
-(netlist 8293c03, ``make signoff`` of commit cd52c1a) all 1,086 arcs of
+one flop, so the two differ by 0.1 ps at most (each of the 370
+clock-to-output tables at every corner of the release 1.1 views). The
+project's check compares every arc of both files with the macro's own
+timing (min arrivals for the early file and max arrivals for the late
+one), and allows 50 ps or 5%, whichever is larger. In the release 1.1 run
+(run record "Release 1.1, netlist 8293c03", section 4) all 1,086 arcs of
 each file were within it, the worst by 5.4 ps at the slow corner, 6.5 ps
 at the typical corner and 7.4 ps at the fast corner.
+
+Each model's clock-to-output and input arcs already contain the macro's
+clock tree. In OpenSTA the clocks at the macro's pins must therefore be
+propagated, with zero latency where they are ideal at the chip level. With
+an ideal clock OpenSTA moves launch and capture by the models' clock tree
+paths as well, which read 0.683 ns too much setup slack on rx_clk at the
+slow corner across the row (the latest flop against the earliest memory
+arrival).
 
 The models leave out the following:
 
@@ -428,12 +471,14 @@ antenna check counts only the metal on its own side of each pin.
 13 Verification Status
 ======================
 
-The hand-off views come from the eighth routing (netlist 8293c03, run record
-"Eighth routing, netlist 8293c03"): ``make signoff`` in a clean clone built
-them from its final database (``eco_setup1``, the ECO and one round on the
-main flow's routed database) and ran the whole sign-off run and the
-project's checks on it, as given in the following table. The sign-off
-verdict is SIGNOFF PASS.
+The hand-off views are those of release 1.1, the layout of the eighth
+routing (netlist 8293c03). ``make signoff`` of the release commit, started
+from an empty build folder, built the layout, the ECO and one setup round
+(``eco_setup1``), wrote the views from that final database, and ran the
+whole sign-off run and the project's checks on it, as given in the
+following table (run record "Release 1.1, netlist 8293c03", section 4).
+The sign-off verdict is SIGNOFF PASS, and ``signoff run --release`` on the
+same databases also ends with SIGNOFF PASS.
 
 ==========================  ====================================================
 Check                       Result
@@ -451,17 +496,24 @@ DRC                         No marker with the kit's KLayout deck, density
                             not checked
 LVS                         Passes
 Static IR drop              0.125% on VDD, 0.081% on VSS
-Gate-level simulation       24 of 24 bench runs on both netlists
+Gate-level simulation       24 of 24 bench runs on both netlists, with the
+                            memory port check in every memory's model
 Equivalence                 6 of 6 against the synthesized netlist, 6 of 6
                             against the RTL
+Abutment of two instances   No DRC marker across the shared edge, 103 of 103
+                            chained pairs touch, no other shapes touch
+Timing across the row       +0.361 ns worst (request chain hold, fast corner)
 ==========================  ====================================================
 
 The following is open or was not run:
 
-- Setup at the slow corner is met by 0.017 ns only.
-- The DRC checked no density rule.
-- No run record covers the row of six. The abutment of the views, DRC across
-  the abutted edges and chip-level timing with the models are unchecked.
+- Setup at the slow corner is met by 0.017 ns only. The two thinnest paths
+  are read in run record "Release 1.1, netlist 8293c03", section 3.
+- The DRC checked no density rule, on the macro or across the abutted edge,
+  and the release run left out the kit's extra rules.
+- The row was checked as one abutted pair for DRC, and as six instances
+  with the models for timing. Neither covers the chip's own wiring or its
+  clock trees.
 - The scan shift was simulated without delays, and shift-mode hold rests on
   static timing. Capture and test patterns were not run (run record "Scan
   shift and insertion delay on the tree-stage database", section 5).

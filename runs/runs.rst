@@ -12,6 +12,7 @@ router.
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
 Netlist         Stage   WNS (ns)  TNS (ns)     Hold    Overflow  DRC  Area (um2)     Record
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
+8293c03         final   +0.017    0.000        +0.071  0         0    n/a            release_1_1.rst, section 4
 8293c03         setup   +0.017    0.000        +0.071  0         0    n/a            eighth_route.rst, section 4
 8293c03         eco     -0.003    -0.003       +0.076  0         0    n/a            eighth_route.rst, section 3
 8293c03         route   -0.013    -0.014       +0.074  0         0    n/a            eighth_route.rst, section 2

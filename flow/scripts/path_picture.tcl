@@ -26,10 +26,12 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------------------
 
 set report [open $::env(PICTURE_REPORT) w]
+set net_list [open $::env(PICTURE_REPORT).nets w]
 # Highlight group and its colour in the viewer, one a path
 set colours {{1 #ffff00} {4 #ff0000}}
 set legend {}
 set shown {}
+set nets {}
 set index 0
 foreach {start end} $::env(PICTURE_PATHS) {
   set path_ends [find_timing_paths -from [get_pins $start] -to [get_pins $end] -path_delay max]
@@ -61,14 +63,18 @@ foreach {start end} $::env(PICTURE_PATHS) {
     }
     set net [$db_pin getNet]
     if {$net ne "NULL"} {
+      if {![dict exists $nets [$net getName]]} {
+        puts $net_list "[expr {$index + 1}] [$net getName]"
+      }
       dict set nets [$net getName] $group
     }
   }
   report_checks -path_delay max -from [get_pins $start] -to [get_pins $end] \
-    -fields {slew cap input_pins nets fanout} -digits 3 > $::env(PICTURE_REPORT).path[expr {$index + 1}]
+    -fields {slew cap input_pins fanout} -digits 3 > $::env(PICTURE_REPORT).path[expr {$index + 1}]
   incr index
 }
 close $report
+close $net_list
 
 # ------------------------------------------------------------------------------
 # Picture

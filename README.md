@@ -22,17 +22,20 @@ its placement coloured by RTL unit.
 
 ## Status
 
-The macro is **signed off** on the main branch: `make signoff` of the main
-branch (netlist 8293c03, eighth routing) from a clean clone ends with
-SIGNOFF PASS, with no pending row, and every project check with its bad
-case passes: `make signoff` of commit fd70206 took 2,139 s and passed 19
-of 19 steps, and `signoff run --release` on the same databases also ended
-with SIGNOFF PASS, without the kit's extra DRC rules, which it leaves out
-above 10,000 cells (run record "Eighth routing, netlist 8293c03", sections
-4 and 5).
-Setup at the slow corner is met by +0.017 ns, which is thin: the worst path
-is the register readback (`u_responder.access_addr[0]` to
-`u_responder.rsp_rdata[15]`).
+Release 1.1 is **signed off**. It is the layout of the eighth routing
+(netlist 8293c03) at commit 3ce104d: `make signoff` of that commit, started
+from an empty build folder, rebuilt the layout, the ECO, one setup round
+and the views, ended with SIGNOFF PASS with no pending row, and passed
+every project check with its bad case, the two checks of the row of six
+and the memory port check among them. `signoff run --release` on the same
+databases also ended with SIGNOFF PASS (run record "Release 1.1, netlist
+8293c03", section 4). See "Releases" below.
+
+Setup at the slow corner is met by +0.017 ns, which is thin. The two
+thinnest paths, the register readback (`u_responder.access_addr[0]` to
+`u_responder.rsp_rdata[15]`) and the equalizer's group pick, each fan a
+single register bit out through a series chain of sg13g2_buf_1 (section 3
+of that record, `doc/images/glaze_brx_thin_paths.png`).
 
 The previous misses are answered at their causes: each MAC lane's
 accumulator, combine and partial-product arithmetic is mapped whole in
@@ -40,47 +43,44 @@ modules that synthesis keeps, each lane registers each coefficient half
 twice so that no register fans out over four multipliers, the tree stage
 gives far clock sinks their own buffer, and the ECO reads the memories'
 outputs against their Liberty bus limit, which the timer does not apply to
-the pins. The `rtl` check, which had reported row 0 of channel 0's erasure
-register as different from the RTL without a counterexample, passes since
-the symbol store's mask registers hold no constant and no duplicate (the
-specification's section 8, fifth change), and the rounds after the ECO
-also run while a slew or capacitance miss remains (section 3 of the
-record).
-
-Release 1.0 (commit 822b6d9, netlist 06f3107) is unchanged: SIGNOFF OPEN
-with setup 0.090 ns short and clock pin slew over on three flops (section
-"Release 1.0").
+the pins. The `rtl` check passes since the symbol store's mask registers
+hold no constant and no duplicate (the specification's section 8, fifth
+change), and the rounds after the ECO also run while a slew or capacitance
+miss remains (run record "Eighth routing, netlist 8293c03", section 3).
 
 ## Targets and results
 
 The following table compares the specification's targets with the
-measurements of `make signoff` on the main branch (netlist 8293c03, final
-database `eco_setup1`; run record "Eighth routing, netlist 8293c03",
-section 4), unless a row names another run. Timing is at the slow corner
+measurements of the release 1.1 run, `make signoff` of commit 3ce104d from
+an empty build folder (netlist 8293c03, final database `eco_setup1`; run
+record "Release 1.1, netlist 8293c03", section 4), unless a row names
+another run. The run's figures equal those of the eighth routing. Timing is at the slow corner
 (1.08 V, 125 C) with sign-off's extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| rx_clk setup | 6.975 ns, 0.21 ns uncertainty, 5% OCV | +0.017 ns worst (slow corner, register readback); +1.373 ns typical, +2.083 ns fast; -0.013 ns on the main flow's routed database before the ECO (ECO's extraction); release 1.0: -0.090 ns | eighth_route.rst, sections 3 and 4 |
-| Hold | 0.05 ns uncertainty, every corner | +0.071 ns worst (fast corner) | eighth_route.rst, section 4 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 pass (memory outputs read against the A_DOUT bus limit of 64 fF; worst 49.0 fF) | eighth_route.rst, section 4 |
-| Clock pin slew, port skew | 150 ps at typical | 16 of 16 clock checks pass; 62.7 ps worst clock pin slew; port skew 0.139 ns (rx_clk) and 0.190 ns (cfg_clk) at the slow corner | eighth_route.rst, section 4 |
-| Routing | clean | 0 router violations, 0 opens and shorts of 59,284 signal nets, no antenna violation, global overflow 0 | eighth_route.rst, sections 2 and 4 |
+| rx_clk setup | 6.975 ns, 0.21 ns uncertainty, 5% OCV | +0.017 ns worst (slow corner, register readback); +1.373 ns typical, +2.083 ns fast; -0.013 ns on the main flow's routed database before the ECO (ECO's extraction); release 1.0: -0.090 ns | eighth_route.rst, section 3; release_1_1.rst, section 4 |
+| Hold | 0.05 ns uncertainty, every corner | +0.071 ns worst (fast corner) | release_1_1.rst, section 4 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 pass (memory outputs read against the A_DOUT bus limit of 64 fF; worst 49.0 fF) | release_1_1.rst, section 4 |
+| Clock pin slew, port skew | 150 ps at typical | 16 of 16 clock checks pass; 62.7 ps worst clock pin slew; port skew 0.139 ns (rx_clk) and 0.190 ns (cfg_clk) at the slow corner | release_1_1.rst, section 4 |
+| Routing | clean | 0 router violations, 0 opens and shorts of 59,284 signal nets, no antenna violation, global overflow 0 | eighth_route.rst, section 2; release_1_1.rst, section 4 |
 | rx_clk insertion delay | at most 2.7 ns | 2.030 ns latest flop, 1.849 ns mean, memories 1.308 to 1.320 ns (with the 5% late derate); the bad case (a 1.0 ns cap) fails | make check-insertion in make signoff |
 | Scan | 8 chains, full scan | 8 chains of 892 (six), 888 and 208 flops, 6,448 scan flops, shift correctly; the bad case (one flop bypassed) fails | make scan-sim in make signoff |
 | Throughput | at most 28 cycles per symbol | 27.97 cycles (bench run test=workload) | make bench |
-| Size | about 30,000 cells | 44,694 cells (buffers and ties aside), 6,448 registers | eighth_route.rst, section 4 |
+| Size | about 30,000 cells | 44,694 cells (buffers and ties aside), 6,448 registers | release_1_1.rst, section 4 |
 | Utilization | 53% at the start | 55.8% at the start (the floorplan check allows 3 points), 61.4% placed, 62.1% final | make check-floorplan in make signoff |
 | Outline | 3:2, notch W/4 x H/3 | 1683.84 x 1122.66 um, notch 420.96 x 374.22 um, die goal 1,890,380 um2 | doc/plan.rst, section 8 |
 | Pin match | chained east pins match west pins | 103 of 103 pairs in the database and the LEF; both bad cases fail | make check-pins in make signoff |
-| Gate-level simulation | every bench run on both netlists | 24 of 24 | eighth_route.rst, section 4 |
-| Equivalence | every register and output | `equiv` 6 of 6; `rtl` 6 of 6 (6,450 registers' next states proved equal to the RTL) | eighth_route.rst, sections 1 and 4 |
-| Clock crossings | listed schemes | 5 of 5 | eighth_route.rst, section 4 |
-| Coverage | 90% lines and branches | 99.44% lines, 98.49% branches | eighth_route.rst, section 4 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, control 20 of 20 (three survivors, listed below) | eighth_route.rst, section 4 |
-| Power | none set | 61.80 mW at typical on test=workload | eighth_route.rst, section 4 |
-| Static IR drop | 3% per rail | 0.125% VDD, 0.081% VSS | eighth_route.rst, section 4 |
-| DRC, LVS | clean | DRC passes (KLayout deck, no marker, density not checked), LVS passes | eighth_route.rst, section 4 |
+| Row of six, abutment | abutted instances connect without routing | two copies of the GDS: no DRC marker across the shared edge, 103 of 103 pairs touch on Metal3, no other shapes touch; the bad case (one pin moved a track) fails | make check-abutment in make signoff |
+| Row of six, timing | chained paths meet the period | worst +3.890 ns setup (timestamp, slow), +0.361 ns hold (request chain, fast), with 0.1 ns of skew between instances; the bad case (e_ts clock-to-output past the period) fails | make check-row-timing in make signoff |
+| Gate-level simulation | every bench run on both netlists | 24 of 24, with the memory port check | release_1_1.rst, section 4 |
+| Equivalence | every register and output | `equiv` 6 of 6; `rtl` 6 of 6 (6,450 registers' next states proved equal to the RTL) | eighth_route.rst, section 1; release_1_1.rst, section 4 |
+| Clock crossings | listed schemes | 5 of 5 | release_1_1.rst, section 4 |
+| Coverage | 90% lines and branches | 99.44% lines, 98.49% branches | release_1_1.rst, section 4 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, control 20 of 20 (two survivors, listed below); the memory port check catches A_REN held high | release_1_1.rst, sections 1 and 4 |
+| Power | none set | 61.80 mW at typical on test=workload | release_1_1.rst, section 4 |
+| Static IR drop | 3% per rail | 0.125% VDD, 0.081% VSS | release_1_1.rst, section 4 |
+| DRC, LVS | clean | DRC passes (KLayout deck, no marker, density not checked), LVS passes | release_1_1.rst, section 4 |
 | Liberty models | within 50 ps or 5%, early and late | 2,172 arcs a corner (early and late), worst 5.4 ps (slow), 6.5 ps (typical), 7.4 ps (fast) | make check-models in make signoff |
 | Abstract | notch outside, antenna data | pass, OVERLAP over the L, antenna areas on every signal pin | make check-abstract in make signoff |
 
@@ -88,8 +88,12 @@ section 4), unless a row names another run. Timing is at the slow corner
 
 - Setup margin is thin: +0.017 ns at the slow corner, on the register
   readback (`u_responder.access_addr[0]` to `u_responder.rsp_rdata[15]`),
-  then the equalizer's group pick (+0.058 ns at the ECO's reading). Neither
-  path was analysed in this routing.
+  then the equalizer's group pick (`multiply_channel` to `group_pick[4]`,
+  +0.058 ns). Each fans one register bit out through a series chain of
+  sg13g2_buf_1 that the main flow's fan-out repair built (six and seven of
+  them, 2.85 and 3.67 ns), and the readback also has 0.107 ns of skew
+  between the responder's two gated clocks (run record "Release 1.1,
+  netlist 8293c03", section 3). Nothing was changed for them.
 - The ECO's `repair_design` times a net that it creates without wire,
   since it reads the sign-off extraction's SPEF, which has no such net: on
   netlist 8293c03 it left a sg13g2_buf_1 on 0.30 pF (1.9 ns slew). The
@@ -114,23 +118,34 @@ section 4), unless a row names another run. Timing is at the slow corner
   because the RTL changes of the specification's section 8 added cells
   after the outline was fixed; the floorplan check allows 3 points. A
   first form of the multiplier change (netlist 353031d, 56.5%) failed it.
-- Three mutants survive (27 of 30 caught), none showing at any output
-  under stimulus that the interface allows: A_REN held high on the channel
-  1 symbol memory (the bench may not watch the memory pins), and
-  `slot_start1` and `u_staging0.iss_first` without reset (each loads its
-  reset value on the first clocked cycle of a reset). The test-mode reset
-  that catches the coefficient flop without reset stops rx_clk, which the
-  specification does not state as allowed.
+- Two mutants survive (28 of 30 caught), neither showing at any output
+  under stimulus that the interface allows: `slot_start1` and
+  `u_staging0.iss_first` without reset (each loads its reset value on the
+  first clocked cycle of a reset). The test-mode reset that catches the
+  coefficient flop without reset stops rx_clk, which the specification
+  does not state as allowed. The mutant that held A_REN high on the
+  channel 1 symbol memory is caught by the memory port check in the
+  overflow run, which saw A_MEN, A_WEN and A_REN high together at
+  3,003 ns. The check sits in the memories' simulation model
+  (`tb/brx_memory_model.sv`, the kit's behavioural core with
+  `tb/brx_memory_check.sv`), because `signoff` refuses a bind from the
+  bench as reaching inside the design.
 - The tree stage's removal of chained rebuffer cells named 109 cells and
   removed 110 buffers on netlist ea02d20; the extra one was not traced,
   and the count was not read on netlist 8293c03.
-- The early and late Liberty models differ very little (at most 0.6 ps on
-  release 1.0; not measured again), because every output comes straight
-  from one flop. The corner SPEF files are scaled
-  estimates.
+- The early and late Liberty models differ very little (at most 0.1 ps in
+  the release 1.1 views), because every output comes straight from one
+  flop. The corner SPEF files are scaled estimates. Chip-level timing with
+  the models must propagate the clocks (section 10 of the integration
+  notes): with ideal clocks OpenSTA adds the models' clock tree paths to
+  arcs that already hold them.
+- The row of six was checked as one abutted pair of GDS copies for DRC
+  (main rules, a window at the shared edge, in deep mode, which reports no
+  marker of the kit's memory layouts) and as six model instances for
+  timing, with the derate on the clock-to-output only.
 - The DRC checks no density rule, and no metal fill was inserted. The
-  release run left out the kit's extra DRC rules, as it does above 10,000
-  cells. The memories are black boxes to DRC and LVS.
+  release 1.1 run's `--release` left out the kit's extra DRC rules, as it
+  does above 10,000 cells. The memories are black boxes to DRC and LVS.
 - Release 1.0 is not signed off: `signoff run --release` on its final
   databases ended with SIGNOFF FAIL, failing slack and clocks.
 
@@ -154,19 +169,29 @@ wire capacitance on this layout and are not used. `doc/integration.rst`
 gives the chip team the pins, abutment, supplies, clocks, resets, scan,
 models and antennas.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the state of commit 822b6d9. Its hand-off views are built by
+Each release is the state of one commit. Its hand-off views are built by
 `make views` inside `make signoff` from the final database of that commit's
-run (netlist 06f3107, variant `eco_setup1`), and nothing generated is
-committed: `make signoff` on a clean checkout of that commit builds them
-again. The release is not signed off: its setup miss (-0.090 ns) and clock
-pin slew miss (159.03 ps) stand, and `signoff run signoff/glaze_brx.toml
---release` on the same databases ended with SIGNOFF FAIL, failing slack and
-clocks (run record "Fifth routing, netlist 06f3107", section 6). The views
-and their checks (models, abstract, pins) pass on its final database. The
-main branch has moved past the release (netlist 8293c03, see Status), and
-`make signoff` builds the main branch's views the same way.
+run, and nothing generated is committed: `make signoff` on a clean checkout
+of the commit builds them again.
+
+The following table lists the releases.
+
+| Release | Commit | Netlist | Sign-off | Run |
+|---|---|---|---|---|
+| 1.1 | 3ce104d | 8293c03 | Signed off: SIGNOFF PASS, and `--release` SIGNOFF PASS | release_1_1.rst, section 4 |
+| 1.0 | 822b6d9 | 06f3107 | Not signed off: setup -0.090 ns, clock pin slew 159.03 ps; `--release` SIGNOFF FAIL on slack and clocks | fifth_route.rst, section 6 |
+
+Release 1.1 was built by `make signoff` of commit 3ce104d in a clean clone
+with its build link pointing at an empty folder, on eight threads. It ran
+25 steps in 6,835 s and passed them all: the flow, the ECO, one setup
+round (`eco_setup1`), the views, the whole sign-off run and 20 project
+checks, among them the abutment and row timing checks and their bad cases
+(run record "Release 1.1, netlist 8293c03", section 4). Its views and their checks (models, abstract,
+pins) pass on its final database. Release 1.0's views and their checks
+also passed on its own final database, but its setup and clock pin slew
+misses stand.
 
 ## Tools
 
@@ -180,7 +205,8 @@ Icarus Verilog, KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`. CI installs
 
 The test command is `make ci`, which `.ci/run` calls. It runs the function
 checks of `signoff` (lock, design, bench, coverage, mutants), the row
-testbench, the four-state check, the flow through placement with its
+testbench, the four-state check, the memory port check's bad case, the
+flow through placement with its
 constraint checks, `signoff run --early` on the placed database, and the
 floorplan check.
 
@@ -197,18 +223,24 @@ floorplan check.
 | `make eco ECO_ODB=... ECO_VARIANT=... ECO_SETUP=1` | A setup round (resizing only) on a routed and extracted ECO database |
 | `make views` | The hand-off views |
 | `make check-models`, `check-abstract`, `check-pins` | Models against the macro's own timing, the abstract against the database, and the chained pins' match |
+| `make check-abutment` | Two copies of the final GDS abutted as in the row: DRC at the shared edge and pin contact |
+| `make check-row-timing` | Six instances linked to the early and late models, every chained path at each corner |
+| `make memory-check-bad` | The bench on a memory wrapper with A_REN held high, which the memory port check must stop |
+| `make pin-table` | The signal pin table of the integration notes, from a database |
 | `make cts-trial` | Trial clock tree with insertion delay and memory hold |
 | `make place-report`, `cts-report` | Cells, area, slack and the worst paths of a stage |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
 | `make scan-sim` | Shift simulation through all eight scan chains of a stage's netlist |
 | `make check-insertion` | rx_clk insertion delay against the 2.7 ns cap |
 | `make picture`, `unit-picture` | The layout picture above, and the placement coloured by RTL unit |
+| `make path-picture` | The two thinnest setup paths on the placement, with their cells and wires |
 | `make net-correlation` | The readback nets' estimated against extracted parasitics, and the per-layer RC fit |
 
 Each project check has a target with a bad input that must fail
 (`scan-sim-bad`, `check-insertion-bad`, `check-floorplan-bad`,
-`check-models-bad`, `check-abstract-bad`, `check-pins-bad`, and the second
-case of `fourstate`).
+`check-models-bad`, `check-abstract-bad`, `check-pins-bad`,
+`check-abutment-bad`, `check-row-timing-bad`, `memory-check-bad`, and the
+second case of `fourstate`).
 
 The ECO hands on its result only when its extracted figures are no worse
 than those it started from (no new slew or capacitance miss, hold no worse
@@ -243,7 +275,7 @@ synthesis. Deleting a stamp forces its stage.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | Testbench and row testbench |
+| `tb/` | Testbench, row testbench, and the memory model with its port check |
 | `model/` | Reference model and the generator of `tests/cases/` |
 | `flow/` | Flow settings, constraints by mode, the flow's Tcl hooks, the ECO stage and the hand-off views |
 | `signoff/` | Sign-off configuration and locked limits |
