@@ -83,6 +83,53 @@ net-correlation:
 	cat $(NET_WORK)/rc_correlation.txt
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Workload power by RTL unit and kind, and register loads against clock
+# edges, from a sign-off run's power check (make signoff leaves it in
+# build/signoff/glaze_brx).
+POWER_SIGNOFF ?= build/signoff/glaze_brx
+POWER_WORK    ?= build/power
+BREAKDOWN_RUN  = BREAKDOWN_ODB=$(POWER_SIGNOFF)/layout/final.odb \
+	BREAKDOWN_ACTIVITY=$(POWER_SIGNOFF)/activity/activity.tcl
+
+.PHONY: power-breakdown power-breakdown-bad power-stage
+
+power-breakdown:
+	mkdir -p $(POWER_WORK)
+	$(BREAKDOWN_RUN) BREAKDOWN_POWER=$(POWER_SIGNOFF)/power/instances.tsv BREAKDOWN_OUT=$(POWER_WORK)/breakdown.txt \
+	  openroad -python -no_init -exit flow/scripts/power_breakdown.py > $(POWER_WORK)/breakdown.log 2>&1 \
+	  || { tail -20 $(POWER_WORK)/breakdown.log; exit 1; }
+	grep -q "^BREAKDOWN PASS" $(POWER_WORK)/breakdown.log
+	sed -n '/^TOTAL/,/^Register groups/p' $(POWER_WORK)/breakdown.txt
+
+# The same on a table with one register renamed: it must stop on it.
+power-breakdown-bad:
+	mkdir -p $(POWER_WORK)
+	python3 tests/cases/power_table_bad.py $(POWER_SIGNOFF)/power/instances.tsv $(POWER_WORK)/instances_bad.tsv
+	! $(BREAKDOWN_RUN) BREAKDOWN_POWER=$(POWER_WORK)/instances_bad.tsv BREAKDOWN_OUT=$(POWER_WORK)/breakdown_bad.txt \
+	  openroad -python -no_init -exit flow/scripts/power_breakdown.py > $(POWER_WORK)/breakdown_bad.log 2>&1
+	grep "instances of the power table are not in the database" $(POWER_WORK)/breakdown_bad.log
+
+# Workload power of an earlier database (a tree or routed one), with the
+# activity of a sign-off run, to judge a change before routing:
+# make power-stage POWER_ODB=... POWER_NAME=...
+POWER_NAME ?= stage
+power-stage:
+	mkdir -p $(POWER_WORK)
+	POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_SIGNOFF)/activity/activity.tcl \
+	POWER_OUT=$(POWER_WORK)/$(POWER_NAME).tsv \
+	  openroad -threads 2 -no_init -exit flow/scripts/power_stage.tcl > $(POWER_WORK)/$(POWER_NAME).log 2>&1 \
+	  || { tail -20 $(POWER_WORK)/$(POWER_NAME).log; exit 1; }
+	grep "^POWER" $(POWER_WORK)/$(POWER_NAME).log
+	BREAKDOWN_ODB=$(POWER_ODB) BREAKDOWN_ACTIVITY=$(POWER_SIGNOFF)/activity/activity.tcl \
+	BREAKDOWN_POWER=$(POWER_WORK)/$(POWER_NAME).tsv BREAKDOWN_OUT=$(POWER_WORK)/$(POWER_NAME)_breakdown.txt \
+	  openroad -python -no_init -exit flow/scripts/power_breakdown.py > $(POWER_WORK)/$(POWER_NAME)_breakdown.log 2>&1 \
+	  || { tail -20 $(POWER_WORK)/$(POWER_NAME)_breakdown.log; exit 1; }
+	sed -n '/^TOTAL/,/^By unit/p' $(POWER_WORK)/$(POWER_NAME)_breakdown.txt
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

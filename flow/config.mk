@@ -112,12 +112,27 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supplies.tcl
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# The Liberty fanout limit of 8 binds the tree too.
-export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 200
+# The Liberty fanout limit of 8 binds the tree too: leaf clusters of 8.
 # Leaf clusters at most 40 um across: three east chain flops on a long
 # cfg_clk leaf saw 175.7 ps of clock slew at the typical corner (limit 150).
-export CTS_CLUSTER_DIAMETER = 40
+#
+# Buffer sizes. Left to choose, the builder made every clock buffer an
+# sg13g2_buf_16: on release 1.1, 1,875 of them drew 28.4 of the 61.8 mW of
+# the workload run, and clock buffers and inverters 29.7 mW in all (run
+# record "Power recovery", section 1). The tree is now built of sg13g2_buf_8
+# at the root, sg13g2_buf_4 along the H-trees and sg13g2_buf_2 at the leaf
+# clusters (eight flops within 40 um), without the dummy loads that the
+# builder adds for balance (1.8 mW on release 1.1). On release 1.1's placed
+# database this tree drew 42.4 mW against 62.2 mW for the stock one, with
+# the rx_clk insertion at 2.62 ns against 2.03 (limit 2.7). The few clock
+# pins that a small buffer drives too slowly are repaired after the tree
+# (clock_slew_repair in post_cts.tcl). CTS_ARGS replaces the separate
+# CTS_* settings, so cluster size, diameter and buffer distance are given
+# here as flags.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers 200 -sink_clustering_size 8 -sink_clustering_max_diameter 40 \
+  -buf_list "sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8" -root_buf sg13g2_buf_8 \
+  -tree_buf sg13g2_buf_4 -sink_clustering_buffer sg13g2_buf_2 -dont_use_dummy_load
 
 # The memories come off the tree before it is built and join it 0.6 ns
 # early afterwards. Port budgets count from the built tree, so the SDC is

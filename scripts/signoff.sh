@@ -125,6 +125,10 @@ step row-timing make check-row-timing
 step row-timing-bad make check-row-timing-bad
 step memory-check-bad make memory-check-bad
 
+# Workload power by unit and kind, from sign-off's power check
+step power-breakdown make power-breakdown
+step power-breakdown-bad make power-breakdown-bad
+
 # Pin table of the integration notes, read from the final database
 step pin-table make pin-table VIEWS_RESULTS="$(dirname "$final")"
 

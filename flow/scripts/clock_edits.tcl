@@ -89,3 +89,50 @@ proc clock_far_sinks {reach span cell} {
   }
   return $count
 }
+
+# Clock slew. The tree is built of small buffers to save power (reason in
+# config.mk), and a small buffer that the builder left on a long net, such
+# as a macro-tree leaf that reaches clock gates hundreds of micrometres
+# apart or a cfg_clk trunk net, gives its loads too much slew. Every buffer
+# or inverter that drives a clock net with a load pin over limit (ns, at
+# the slow corner) takes the next larger size of its kind, and the check
+# repeats until no pin is over or nothing larger exists. Returns the number
+# of cells resized.
+proc clock_slew_repair {limit} {
+  set sizes {1 2 4 8 16}
+  set resized 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    estimate_parasitics -placement
+    set drivers [dict create]
+    foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */A_CLK]] {
+      if {![llength [get_property $pin clocks]]} continue
+      if {[get_property $pin slew_max] <= $limit} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {$driver eq ""} continue
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
+    }
+    set changed 0
+    dict for {name cell} $drivers {
+      set inst [sta::sta_to_db_inst $cell]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_(buf|inv)_(\d+)$} $master -> kind size]} {
+        puts "Clock slew: $name ($master) drives a slow clock net and is no buffer"
+        continue
+      }
+      set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
+      if {$next eq ""} {
+        puts "Clock slew: $name is $master already"
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_$next]
+      puts "Clock slew: $name $master -> sg13g2_${kind}_$next"
+      incr changed
+    }
+    incr resized $changed
+    if {$changed == 0} break
+  }
+  return $resized
+}

@@ -21,6 +21,12 @@ foreach tap [memory_clock_attach rx_clk 0.6 500.0] {
 estimate_parasitics -placement
 puts "Far clock sink buffers: [clock_far_sinks 300.0 100.0 sg13g2_buf_8]"
 estimate_parasitics -placement
+
+# Clock pins within 150 ps of slew at the slow corner, which is about 100 ps
+# at the typical corner where sign-off allows 150 (reason in
+# clock_edits.tcl).
+puts "Clock slew resized: [clock_slew_repair 0.150]"
+estimate_parasitics -placement
 detailed_placement
 
 # Port budgets count from the mean arrival of the built tree, so the SDC is
