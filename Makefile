@@ -56,7 +56,7 @@ unit-picture:
 # The thinnest setup paths of the final database on its placement, from
 # sign-off's slow extraction (build/signoff/glaze_brx after make signoff).
 # PATH_PINS holds the start and end pin of each path, in pairs.
-PATH_VARIANT ?= eco_setup1
+PATH_VARIANT ?= eco
 PATH_ODB     ?= build/flow/results/ihp-sg13g2/glaze_brx/$(PATH_VARIANT)/6_final.odb
 PATH_SPEF    ?= build/signoff/glaze_brx/parasitics/slow_1p08V_125C.spef
 PATH_PINS    ?= u_responder.access_addr\\[0\\]$$_DFF_P_/CLK u_responder.rsp_rdata\\[15\\]$$_SDFF_PN0_/D \

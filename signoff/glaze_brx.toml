@@ -7,12 +7,13 @@ include = "signoff/glaze_brx.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The final layout is that of the last setup round on the routed ECO
-# database that make signoff ran (eco_setup1 on netlist 8293c03).
-# -D variant=eco judges the ECO before the rounds, and -D variant=base
-# -D stage=4_cts an earlier database of the main flow.
+# The final layout is that of the last ECO variant that make signoff ran:
+# for release 1.2 the routed ECO database itself (eco), since its setup
+# slack left no round to run. -D variant=eco_setup1 judges a setup round
+# after it, and -D variant=base -D stage=4_cts an earlier database of the
+# main flow.
 [vars]
-variant = "eco_setup1"
+variant = "eco"
 stage   = "6_final"
 
 [files]
