@@ -58,9 +58,10 @@ kit's KLayout deck (main rules) in a window over the full height around the
 shared edge, from 40 um west of it to 40 um east of the west ends of the
 east copy's memory strips, which holds the strips' west corners and halos. All 103 chained
 pairs touch on Metal3, and no other shapes of the two copies touch. These
-figures are from ``make check-abutment`` in the release run (run record
-"Release 1.1, netlist 8293c03", sections 2.1 and 4). The density and extra
-rules were not run across the edge.
+figures are from ``make check-abutment`` in the release 1.2 run (run record
+"Power recovery and release 1.2, netlist 8293c03", section 5; the check is
+described in run record "Release 1.1, netlist 8293c03", section 2.1). The
+density and extra rules were not run across the edge.
 
 2.2 Notch and front end
 -----------------------
@@ -96,8 +97,9 @@ x = 1262.88 um and its north edge at y = 374.22 um. The offset is the centre of 
 along its edge, in y on vertical edges and in x on horizontal ones, from the
 macro's origin. On a bus it is given for bit 0 and the highest bit, and the
 bits between rise in order. The exact shapes are in the abstract. The figures
-are read by ``make pin-table`` from the final database of the release 1.1 run
-(run record "Release 1.1, netlist 8293c03", section 4).
+are read by ``make pin-table`` from the final database of the release 1.2 run
+(run record "Power recovery and release 1.2, netlist 8293c03", section 5),
+and equal those of release 1.1.
 
 =======================  ===========  ======  ===================  ==========  ====  =======
 Port                     Edge         Layer   Offset (um)          Width (um)  Dir   Clock
@@ -185,19 +187,31 @@ at their pins. The clock trees also stay on Metal2 to Metal5. TopMetal2 is not
 used by the macro and belongs to the chip, which joins its grid to the
 TopMetal1 straps through TopVia2.
 
-The whole sign-off run of the eighth routing (netlist 8293c03, final
-database) measured a static IR drop inside the macro of 0.125% on VDD and
-0.081% on VSS, with the grid fed at its TopMetal1 pins, and a power of
-61.80 mW at the typical corner on the sustained workload. The chip's drop down to the straps adds to the
-macro's own, and the two together must stay within the specification's 3% on
-each rail.
+The whole sign-off run of release 1.2 (netlist 8293c03, final database
+``eco``) measured a power of 42.08 mW at the typical corner (1.20 V, 25 C)
+on the sustained workload (``test=workload``, 289 us of simulated time with
+both channels busy, rx_clk at 6.975 ns and cfg_clk at 20 ns), which is a
+mean supply current of 35.1 mA into VDD. Of that, the clock buffers draw
+10.33 mW, the clock gates 0.14 mW, the registers 22.19 mW, the
+combinational logic 8.57 mW and the four memories 0.85 mW; leakage is
+0.012 mW. The specification plans the grid for 50 mW. Release 1.1, with a
+clock tree of sg13g2_buf_16, drew 61.80 mW (51.5 mA). The figure is a mean
+over the workload: it counts no glitch power, and the current's peaks
+within a cycle, at the clock edges, are not given. The same run measured a
+static IR drop inside the macro of 0.062% on VDD and 0.058% on VSS, with
+the grid fed at its TopMetal1 pins (run record "Power recovery and release 1.2, netlist 8293c03", section 5). The chip's drop down to
+the straps adds to the macro's own, and the two together must stay within
+the specification's 3% on each rail.
 
 5 Clocks
 ========
 
 rx_clk (6.975 ns) and cfg_clk (20 ns) are asynchronous to each other. Each
-clock pin drives one sg13g2_buf_16 at the root of its tree, and its input
-capacitance in the slow model is 0.163 pF for rx_clk and 0.179 pF for cfg_clk.
+clock pin drives two sg13g2_buf_8, the roots of its register tree and of the
+tree to its memories and clock gates, and its input capacitance in the slow
+model is 0.136 pF for rx_clk and 0.112 pF for cfg_clk. The trees are built
+of sg13g2_buf_2 at the leaves and sg13g2_buf_4 and sg13g2_buf_8 above them,
+for power.
 The constraints assume each clock pin is driven by an sg13g2_buf_8. The
 abstract marks both clock pins USE CLOCK, and the models mark them as clocks
 with their tree paths.
@@ -207,29 +221,29 @@ The clock arrivals at the macro's sinks are given in the following table for
 from the clock pins on each corner's SPEF without derate, and ship in
 ``glaze_brx_insertion.txt``. Each model's earliest and latest clock tree paths
 are the earliest and latest of these arrivals. The figures are from the views
-of release 1.1 (netlist 8293c03, final database ``eco_setup1``, run record
-"Release 1.1, netlist 8293c03", section 4).
+of release 1.2 (netlist 8293c03, final database ``eco``, run record "Power
+recovery and release 1.2, netlist 8293c03", section 5).
 
 =================  ======================  ================  ======================
 Corner             rx_clk flops (ns)       Memories (ns)     cfg_clk flops (ns)
                    min, mean, max          min to max        min, mean, max
 =================  ======================  ================  ======================
-slow 1.08 V 125 C  1.314, 1.518, 1.665     0.982 to 1.046    0.868, 0.909, 1.099
-typ 1.20 V 25 C    0.881, 1.006, 1.093     0.665 to 0.702    0.594, 0.620, 0.750
-fast 1.32 V -40 C  0.626, 0.713, 0.776     0.484 to 0.507    0.435, 0.451, 0.547
+slow 1.08 V 125 C  1.627, 2.101, 2.388     1.520 to 1.618    1.083, 1.152, 1.532
+typ 1.20 V 25 C    1.017, 1.302, 1.462     0.950 to 1.013    0.682, 0.726, 0.957
+fast 1.32 V -40 C  0.666, 0.853, 0.960     0.634 to 0.672    0.457, 0.485, 0.629
 =================  ======================  ================  ======================
 
 The specification caps the rx_clk insertion delay at 2.7 ns at the slow
 corner. The project's check times the routed database with placement estimates
 of the wires and the 5% late derate, and it read a latest flop arrival of
-2.030 ns on the eighth routing (netlist 8293c03, final database).
+2.626 ns on release 1.2 (release 1.1: 2.030 ns).
 
 The memories' clock pins are taken off the tree before it is built and joined
 afterwards to the tree net whose driver arrives nearest 0.6 ns ahead of the
 mean flop arrival at the slow corner, because the memories' input hold is 0.33
-to 0.94 ns. In the views they lead the mean rx_clk flop arrival by 0.472 to
-0.536 ns at the slow corner, 0.304 to 0.341 ns at the typical corner and 0.206
-to 0.229 ns at the fast corner. The lead stays inside the macro and shows at
+to 0.94 ns. In the views they lead the mean rx_clk flop arrival by 0.483 to
+0.581 ns at the slow corner, 0.289 to 0.352 ns at the typical corner and 0.181
+to 0.219 ns at the fast corner. The lead stays inside the macro and shows at
 the chip level only as the models' earliest rx_clk tree path, which is a
 memory's arrival.
 
@@ -353,15 +367,17 @@ following table gives the worst slack of each class, timed on a netlist of
 six instances linked to the early and late models of each corner, with the
 clocks arriving at the six clock pins at the same time, the uncertainties
 of section 6 plus 0.1 ns of skew between instances, and the 5% derate on
-the models' delays (``make check-row-timing`` in the release run, run record
-"Release 1.1, netlist 8293c03", section 2.2).
+the models' delays (``make check-row-timing`` in the release 1.2 run, run
+record "Power recovery and release 1.2, netlist 8293c03", section 5; the
+check is described in run record "Release 1.1, netlist 8293c03", section
+2.2).
 
 =================  =========  ==========  ==========  ==========
 Class              Clock      Slow setup  Typ. hold   Fast hold
 =================  =========  ==========  ==========  ==========
-``e_ts``           rx_clk     +3.890 ns   +1.005 ns   +0.596 ns
-``e_req_*``        cfg_clk    +17.031 ns  +0.609 ns   +0.361 ns
-``e_rsp_*``        cfg_clk    +13.931 ns  +1.103 ns   +0.620 ns
+``e_ts``           rx_clk     +3.685 ns   +0.993 ns   +0.592 ns
+``e_req_*``        cfg_clk    +16.972 ns  +0.462 ns   +0.275 ns
+``e_rsp_*``        cfg_clk    +13.875 ns  +1.050 ns   +0.591 ns
 =================  =========  ==========  ==========  ==========
 
 The chip can therefore allow up to 0.1 ns of clock skew between
@@ -374,7 +390,7 @@ request chain first.
 Full scan uses eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
 to 6 hold the rx_clk flops and chain 7 the cfg_clk flops, so no chain crosses
 a clock. In the final database chains 0 to 5 hold 892 flops each, chain 6
-holds 888 and chain 7 holds 208 (eighth routing, netlist 8293c03).
+holds 888 and chain 7 holds 208 (release 1.2, netlist 8293c03).
 
 Shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at 40 ns.
 Both reset pins must be held high, because ``test_mode`` gives every flop its
@@ -399,22 +415,23 @@ clock-to-output table over seven loads from 1 fF to 300 fF for every output,
 and the earliest and latest clock tree path of each clock. The late model
 serves setup at the chip level and the early one serves hold, for example
 with ``read_liberty -min`` and ``-max``. Every output is driven straight from
-one flop, so the two differ by 0.1 ps at most (each of the 370
-clock-to-output tables at every corner of the release 1.1 views). The
+one flop, so the two differ by 0.2 ps at most (each of the 370
+clock-to-output tables at every corner of the release 1.2 views). The
 project's check compares every arc of both files with the macro's own
 timing (min arrivals for the early file and max arrivals for the late
-one), and allows 50 ps or 5%, whichever is larger. In the release 1.1 run
-(run record "Release 1.1, netlist 8293c03", section 4) all 1,086 arcs of
-each file were within it, the worst by 5.4 ps at the slow corner, 6.5 ps
-at the typical corner and 7.4 ps at the fast corner.
+one), and allows 50 ps or 5%, whichever is larger. In the release 1.2 run
+(run record "Power recovery and release 1.2, netlist 8293c03", section 5)
+all 1,086 arcs of each file were within it, the worst by 5.1 ps at the
+slow corner, 4.7 ps at the typical corner and 5.7 ps at the fast corner.
 
 Each model's clock-to-output and input arcs already contain the macro's
 clock tree. In OpenSTA the clocks at the macro's pins must therefore be
 propagated, with zero latency where they are ideal at the chip level. With
 an ideal clock OpenSTA moves launch and capture by the models' clock tree
 paths as well, which read 0.683 ns too much setup slack on rx_clk at the
-slow corner across the row (the latest flop against the earliest memory
-arrival).
+slow corner across the row with the release 1.1 views (the latest flop
+against the earliest memory arrival); the error is the spread of the tree
+paths, 0.868 ns in the release 1.2 views.
 
 The models leave out the following:
 
@@ -441,7 +458,7 @@ The models leave out the following:
 ===================
 
 Every free site of the macro holds a filler cell (sg13g2_fill_1, _2, _4 and
-_8), 63,499 in all on the final database of the eighth routing (netlist
+_8), 69,916 in all on the final database of release 1.2 (netlist
 8293c03). No decap cell is
 used, because the kit's decap cells break rule M1.b. No metal fill was
 inserted, and the DRC of the whole sign-off run checked no density rule. Metal
@@ -451,13 +468,13 @@ fill and the density checks are left to the chip and run on the merged layout.
 ===========
 
 Inside the macro the router's repair placed antenna diodes where they were
-needed, 72 sg13g2_antennanp cells in all, and the whole sign-off run found no
-antenna violation (eighth routing, netlist 8293c03, final database). Every
+needed, 66 sg13g2_antennanp cells in all, and the whole sign-off run found no
+antenna violation (release 1.2, netlist 8293c03, final database). Every
 signal input pin drives one buffer or hold delay cell, except ``test_mode``,
-which drives seven gates; each clock pin drives two sg13g2_buf_16 of its
-tree; and 11 input pins also carry a diode inside the macro.
-Every output pin is driven by a buffer: 110 by sg13g2_buf_1, 69 by
-sg13g2_buf_2 and 6 by sg13g2_buf_4 (counted on the final database).
+which drives seven gates; each clock pin drives two sg13g2_buf_8 of its
+tree; and 8 input pins also carry a diode inside the macro.
+Every output pin is driven by a buffer: 112 by sg13g2_buf_1, 70 by
+sg13g2_buf_2 and 3 by sg13g2_buf_4 (counted on the final database).
 
 The abstract carries the antenna data that the chip's router needs on every
 signal pin, taken from the database and the cells' LEF: ANTENNAGATEAREA on
@@ -471,44 +488,46 @@ antenna check counts only the metal on its own side of each pin.
 13 Verification Status
 ======================
 
-The hand-off views are those of release 1.1, the layout of the eighth
-routing (netlist 8293c03). ``make signoff`` of the release commit, started
-from an empty build folder, built the layout, the ECO and one setup round
-(``eco_setup1``), wrote the views from that final database, and ran the
-whole sign-off run and the project's checks on it, as given in the
-following table (run record "Release 1.1, netlist 8293c03", section 4).
-The sign-off verdict is SIGNOFF PASS, and ``signoff run --release`` on the
-same databases also ends with SIGNOFF PASS.
+The hand-off views are those of release 1.2, netlist 8293c03 with the
+clock tree of small buffers. ``make signoff`` of the release commit,
+started from an empty build folder, built the layout and the ECO (no setup
+round was needed; the final database is ``eco``), wrote the views from
+that final database, and ran the whole sign-off run and the project's
+checks on it, as given in the following table (run record "Power recovery
+and release 1.2, netlist 8293c03", section 5). The sign-off verdict is
+SIGNOFF PASS, and ``signoff run --release`` on the same databases also
+ends with SIGNOFF PASS.
 
 ==========================  ====================================================
 Check                       Result
 ==========================  ====================================================
-Setup, slow corner          +0.017 ns worst, on the register readback
-Hold, every corner          +0.071 ns worst
+Setup, slow corner          +0.092 ns worst, on the register readback
+Hold, every corner          +0.058 ns worst
 Slew, capacitance, fanout   19 of 19 pass
 Clock checks                16 of 16 pass; clock pin slew at the typical corner
-                            62.7 ps at most, against 150 ps
+                            102.2 ps at most, against 150 ps
 Routing and antennas        No router marker, no open or short, no antenna
                             violation
 Scan shift                  All eight chains shift
-rx_clk insertion            2.030 ns latest flop, within 2.7 ns
+rx_clk insertion            2.626 ns latest flop, within 2.7 ns
+Power, typical corner       42.08 mW on the sustained workload
 DRC                         No marker with the kit's KLayout deck, density
                             not checked
 LVS                         Passes
-Static IR drop              0.125% on VDD, 0.081% on VSS
+Static IR drop              0.062% on VDD, 0.058% on VSS
 Gate-level simulation       24 of 24 bench runs on both netlists, with the
                             memory port check in every memory's model
 Equivalence                 6 of 6 against the synthesized netlist, 6 of 6
                             against the RTL
 Abutment of two instances   No DRC marker across the shared edge, 103 of 103
                             chained pairs touch, no other shapes touch
-Timing across the row       +0.361 ns worst (request chain hold, fast corner)
+Timing across the row       +0.275 ns worst (request chain hold, fast corner)
 ==========================  ====================================================
 
 The following is open or was not run:
 
-- Setup at the slow corner is met by 0.017 ns only. The two thinnest paths
-  are read in run record "Release 1.1, netlist 8293c03", section 3.
+- The rx_clk insertion leaves 0.074 ns under its cap, and the flop
+  arrivals spread over 0.76 ns at the slow corner (section 5).
 - The DRC checked no density rule, on the macro or across the abutted edge,
   and the release run left out the kit's extra rules.
 - The row was checked as one abutted pair for DRC, and as six instances

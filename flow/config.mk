@@ -119,12 +119,15 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supplies.tcl
 # Buffer sizes. Left to choose, the builder made every clock buffer an
 # sg13g2_buf_16: on release 1.1, 1,875 of them drew 28.4 of the 61.8 mW of
 # the workload run, and clock buffers and inverters 29.7 mW in all (run
-# record "Power recovery", section 1). The tree is now built of sg13g2_buf_8
-# at the root, sg13g2_buf_4 along the H-trees and sg13g2_buf_2 at the leaf
-# clusters (eight flops within 40 um), without the dummy loads that the
-# builder adds for balance (1.8 mW on release 1.1). On release 1.1's placed
-# database this tree drew 42.4 mW against 62.2 mW for the stock one, with
-# the rx_clk insertion at 2.62 ns against 2.03 (limit 2.7). The few clock
+# record "Power recovery and release 1.2, netlist 8293c03", section 1). The
+# tree is now built of sg13g2_buf_8 at the root, sg13g2_buf_4 and
+# sg13g2_buf_8 along the H-trees (the builder picks from the list by wire
+# segment) and sg13g2_buf_2 at the leaf clusters (eight flops within
+# 40 um), without the dummy loads that the builder adds for balance
+# (1.92 mW on release 1.1). On release 1.1's placed database this tree drew
+# 42.4 mW against 62.2 mW for the stock one, with the rx_clk insertion at
+# 2.63 ns against 2.03 (limit 2.7), and release 1.2 draws 42.08 mW in
+# sign-off's power check (same record, sections 2 and 3). The few clock
 # pins that a small buffer drives too slowly are repaired after the tree
 # (clock_slew_repair in post_cts.tcl). CTS_ARGS replaces the separate
 # CTS_* settings, so cluster size, diameter and buffer distance are given

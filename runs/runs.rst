@@ -12,6 +12,11 @@ router.
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
 Netlist         Stage   WNS (ns)  TNS (ns)     Hold    Overflow  DRC  Area (um2)     Record
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
+8293c03         final   +0.092    0.000        +0.058  0         0    n/a            power_recovery.rst, section 5
+8293c03         eco     +0.092    0.000        +0.058  0         0    n/a            power_recovery.rst, section 3
+8293c03         route   +0.086    0.000        +0.044  0         0    n/a            power_recovery.rst, section 3
+8293c03         grt     +0.016    n/a          n/a     0         n/a  1,104,840      power_recovery.rst, section 3
+8293c03         cts     +0.294    n/a          n/a     n/a       n/a  1,079,687      power_recovery.rst, section 2.1
 8293c03         final   +0.017    0.000        +0.071  0         0    n/a            release_1_1.rst, section 4
 8293c03         setup   +0.017    0.000        +0.071  0         0    n/a            eighth_route.rst, section 4
 8293c03         eco     -0.003    -0.003       +0.076  0         0    n/a            eighth_route.rst, section 3

@@ -17,8 +17,8 @@
 #   clock pins. A buffer or inverter on it (dummy loads included) is a
 #   clock buffer, an sg13g2_slgcp_1 a clock gate, a register whose clock
 #   passes a clock gate is behind a gate, any other register is clocked
-#   every cycle. Memories are the SRAM macros; everything else is
-#   combinational.
+#   every cycle. Memories are the SRAM macros, fill cells (no power) are
+#   counted apart, and everything else is combinational.
 # - Unit. A cell named after its RTL path takes the unit of that path
 #   (table UNITS). A clock buffer takes the unit of the sinks below it when
 #   they share one, else it counts to the shared clock trunk. Any other
@@ -79,11 +79,12 @@ UNITS = [
     (r"u_regfile\.", "register file"),
     (r"u_(rx|cfg)_reset\.", "reset synchronizers"),
     (r"u_(sym0|sym1|byte0|byte1)\.", "memory {0}"),
+    (r"[a-z][a-z0-9_]*(?:\[\d+\])?\$", "top level"),
 ]
 UNITS = [(re.compile(pattern), label) for pattern, label in UNITS]
 
 KINDS = ["clock buffers and inverters", "clock gates", "registers behind a gate",
-         "registers clocked every cycle", "combinational logic", "memories"]
+         "registers clocked every cycle", "combinational logic", "memories", "fill cells"]
 
 
 def unit_of_name(name):
@@ -210,6 +211,8 @@ for name, inst in insts.items():
         continue
     if master.isBlock():
         kind[name] = "memories"
+    elif master.getName().startswith(("sg13g2_fill", "sg13g2_decap")):
+        kind[name] = "fill cells"
     elif master.findMTerm("CLK") is not None and master.findMTerm("GCLK") is None:
         fail("register %s: its clock does not trace to rx_clk or cfg_clk" % name)
     elif master.findMTerm("GCLK") is not None:
@@ -249,6 +252,7 @@ def sinks_below(name):
 # feeds several units (the trunk, and leaf clusters that mix registers of
 # neighbouring units) is shared out by its sinks.
 shares = {}
+sinkless = []
 for name in insts:
     if kind[name] == "clock buffers and inverters" and name not in unit:
         counts = sinks_below(name)
@@ -259,7 +263,8 @@ for name in insts:
             sinks = sum(counts.values())
             shares[name] = {label: n / sinks for label, n in counts.items()}
         else:
-            unit[name] = "(clock dummy loads, no sinks)"
+            unit[name] = "(clock buffers with no sink below)"
+            sinkless.append(name)
 
 # Other unnamed cells: the most common unit among their loads, forward
 sys.setrecursionlimit(100000)
@@ -353,10 +358,14 @@ with open(os.environ["BREAKDOWN_OUT"], "w") as out:
     out.write("\nBy unit (mW). Clock buffers that feed several units (%.3f mW) are shared out by their sinks.\n"
               % (shared_total * 1e3))
     short = ["clk buf", "gates", "reg gated", "reg free", "comb", "memory"]
+    # fill cells draw nothing and have no column
     out.write("%-34s %8s" % ("unit", "total") + "".join("%10s" % s for s in short) + "\n")
     for label, parts in sorted(by_unit.items(), key=lambda item: -sum(item[1].values())):
-        out.write("%-34s %8.3f" % (label, sum(parts.values()) * 1e3) + "".join("%10.3f" % (parts[k] * 1e3) for k in KINDS) + "\n")
+        out.write("%-34s %8.3f" % (label, sum(parts.values()) * 1e3) + "".join("%10.3f" % (parts[k] * 1e3) for k in KINDS[:6]) + "\n")
 
+    if sinkless:
+        out.write("\nClock buffers with no register, gate or memory below them (%d): %s\n"
+                  % (len(sinkless), " ".join(sorted(sinkless, key=lambda n: (not n.startswith("clkload"), n))[:12])))
     out.write("\nRegister groups: clock edges and Q changes per rx_clk cycle (Q changes bound the loads from below)\n")
     out.write("%-70s %5s %6s %8s %8s %8s %7s\n" % ("register", "bits", "clock", "mW", "edges", "Q chg", "ratio"))
     for base, group in sorted(groups.items(), key=lambda item: -item[1]["mw"]):

@@ -20,7 +20,8 @@
 # Estimated wires use the flow's fitted RC (set_rc.tcl) of the slow corner,
 # which is loaded with the typical Liberty here: the figure is for comparing
 # databases of one method, and the method's offset from sign-off is read on
-# release 1.1's own databases (run record "Power recovery").
+# release 1.1's own databases (run record "Power recovery and release 1.2,
+# netlist 8293c03", section 2).
 
 foreach var {POWER_ODB POWER_ACTIVITY POWER_OUT} {
   if {![info exists ::env($var)] || $::env($var) eq ""} {

@@ -14,7 +14,8 @@ the symbols and the bytes.
 ![Routed glaze_brx](doc/images/glaze_brx_6_final.png)
 
 The picture shows the routed and filled database of the main flow for
-netlist 8293c03 (`flow/scripts/picture.tcl`, eighth routing): the
+netlist 8293c03 (`flow/scripts/picture.tcl`, `make signoff` of commit
+2b6ae12, the layout of release 1.2): the
 L-shaped die with the notch outside it, the symbol memory strip on the
 south edge, the byte memory strip on the north edge, and the Metal5 and
 TopMetal1 straps. `doc/images/glaze_brx_units_8293c03_3_place.png` shows
@@ -22,20 +23,29 @@ its placement coloured by RTL unit.
 
 ## Status
 
-Release 1.1 is **signed off**. It is the layout of the eighth routing
-(netlist 8293c03) at commit 3ce104d: `make signoff` of that commit, started
-from an empty build folder, rebuilt the layout, the ECO, one setup round
-and the views, ended with SIGNOFF PASS with no pending row, and passed
-every project check with its bad case, the two checks of the row of six
-and the memory port check among them. `signoff run --release` on the same
-databases also ended with SIGNOFF PASS (run record "Release 1.1, netlist
-8293c03", section 4). See "Releases" below.
+Release 1.2 is **signed off**. It is netlist 8293c03 laid out with a clock
+tree of small buffers, at commit b9dbd92: `make signoff` of that commit,
+started from an empty build folder, rebuilt the layout, the ECO and the
+views, ended with SIGNOFF PASS with no pending row, and passed every
+project check with its bad case. `signoff run --release` on the same
+databases also ended with SIGNOFF PASS (run record "Power recovery and
+release 1.2, netlist 8293c03", section 5). See "Releases" below.
 
-Setup at the slow corner is met by +0.017 ns, which is thin. The two
-thinnest paths, the register readback (`u_responder.access_addr[0]` to
-`u_responder.rsp_rdata[15]`) and the equalizer's group pick, each fan a
-single register bit out through a series chain of sg13g2_buf_1 (section 3
-of that record, `doc/images/glaze_brx_thin_paths.png`).
+Release 1.2 draws 42.08 mW at the typical corner on the `test=workload`
+run, against 61.80 mW for release 1.1 and the 50 mW that the supply grid
+is planned for (specification, section 7). The saving is in the clock
+tree: left to choose, the tree builder had made all 1,875 clock buffers
+sg13g2_buf_16, 48% of release 1.1's power; the tree is now built of
+sg13g2_buf_2 leaves and sg13g2_buf_4 and sg13g2_buf_8 above them, without
+dummy loads, with an upsizing of the few clock buffers that left a clock
+pin over 150 ps of slew at the slow corner (`CTS_ARGS` in
+`flow/config.mk`, `clock_slew_repair` in `flow/scripts/clock_edits.tcl`).
+`make power-breakdown` splits a sign-off run's power by RTL unit and by
+kind and sets each register's clock edges against its data changes; it
+chose the change, and `make power-stage` judged it on the tree-stage
+database before any routing. Setup at the slow corner rose from +0.017 to
++0.092 ns. The rx_clk insertion rose from 2.030 to 2.626 ns, within its
+2.7 ns cap.
 
 The previous misses are answered at their causes: each MAC lane's
 accumulator, combine and partial-product arithmetic is mapped whole in
@@ -51,49 +61,70 @@ miss remains (run record "Eighth routing, netlist 8293c03", section 3).
 ## Targets and results
 
 The following table compares the specification's targets with the
-measurements of the release 1.1 run, `make signoff` of commit 3ce104d from
-an empty build folder (netlist 8293c03, final database `eco_setup1`; run
-record "Release 1.1, netlist 8293c03", section 4), unless a row names
-another run. The run's figures equal those of the eighth routing. Timing is at the slow corner
-(1.08 V, 125 C) with sign-off's extraction.
+measurements of the release 1.2 run, `make signoff` of commit b9dbd92 from
+an empty build folder (netlist 8293c03, final database `eco`; run record
+"Power recovery and release 1.2, netlist 8293c03", section 5), unless a
+row names another run. The run's figures equal those of the development
+run of commit 2b6ae12 (same record, section 3). Timing is at the slow
+corner (1.08 V, 125 C) with sign-off's extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| rx_clk setup | 6.975 ns, 0.21 ns uncertainty, 5% OCV | +0.017 ns worst (slow corner, register readback); +1.373 ns typical, +2.083 ns fast; -0.013 ns on the main flow's routed database before the ECO (ECO's extraction); release 1.0: -0.090 ns | eighth_route.rst, section 3; release_1_1.rst, section 4 |
-| Hold | 0.05 ns uncertainty, every corner | +0.071 ns worst (fast corner) | release_1_1.rst, section 4 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 pass (memory outputs read against the A_DOUT bus limit of 64 fF; worst 49.0 fF) | release_1_1.rst, section 4 |
-| Clock pin slew, port skew | 150 ps at typical | 16 of 16 clock checks pass; 62.7 ps worst clock pin slew; port skew 0.139 ns (rx_clk) and 0.190 ns (cfg_clk) at the slow corner | release_1_1.rst, section 4 |
-| Routing | clean | 0 router violations, 0 opens and shorts of 59,284 signal nets, no antenna violation, global overflow 0 | eighth_route.rst, section 2; release_1_1.rst, section 4 |
-| rx_clk insertion delay | at most 2.7 ns | 2.030 ns latest flop, 1.849 ns mean, memories 1.308 to 1.320 ns (with the 5% late derate); the bad case (a 1.0 ns cap) fails | make check-insertion in make signoff |
+| rx_clk setup | 6.975 ns, 0.21 ns uncertainty, 5% OCV | +0.092 ns worst (slow corner, register readback); +1.583 ns typical, +2.189 ns fast; +0.086 ns on the main flow's routed database before the ECO (ECO's extraction); release 1.1: +0.017 ns | power_recovery.rst, sections 3 and 5 |
+| Hold | 0.05 ns uncertainty, every corner | +0.058 ns worst (fast corner); release 1.1: +0.071 ns | power_recovery.rst, sections 3 and 5 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 pass (memory outputs read against the A_DOUT bus limit of 64 fF) | power_recovery.rst, section 5 |
+| Clock pin slew, port skew | 150 ps at typical; port registers within 0.5 ns (rx_clk) and 0.6 ns (cfg_clk) of the mean | 16 of 16 clock checks pass; 102.2 ps worst clock pin slew; port skew 0.309 ns (rx_clk) and 0.375 ns (cfg_clk) at the slow corner; release 1.1: 62.7 ps, 0.139 and 0.190 ns | power_recovery.rst, sections 3 and 5 |
+| Routing | clean | 0 router violations, 0 opens and shorts of 59,778 signal nets, no antenna violation | power_recovery.rst, section 5 |
+| rx_clk insertion delay | at most 2.7 ns | 2.626 ns latest flop (release 1.1: 2.030 ns), with the 5% late derate; the bad case (a 1.0 ns cap) fails | make check-insertion in make signoff |
 | Scan | 8 chains, full scan | 8 chains of 892 (six), 888 and 208 flops, 6,448 scan flops, shift correctly; the bad case (one flop bypassed) fails | make scan-sim in make signoff |
 | Throughput | at most 28 cycles per symbol | 27.97 cycles (bench run test=workload) | make bench |
-| Size | about 30,000 cells | 44,694 cells (buffers and ties aside), 6,448 registers | release_1_1.rst, section 4 |
-| Utilization | 53% at the start | 55.8% at the start (the floorplan check allows 3 points), 61.4% placed, 62.1% final | make check-floorplan in make signoff |
+| Size | about 30,000 cells | 44,694 cells (buffers and ties aside), 6,448 registers | power_recovery.rst, section 5 |
+| Utilization | 53% at the start | 55.8% at the start (the floorplan check allows 3 points), 61.4% placed, 59.1% final (release 1.1: 62.1%, with a tree of sg13g2_buf_16) | make check-floorplan in make signoff; power_recovery.rst, section 3 |
 | Outline | 3:2, notch W/4 x H/3 | 1683.84 x 1122.66 um, notch 420.96 x 374.22 um, die goal 1,890,380 um2 | doc/plan.rst, section 8 |
 | Pin match | chained east pins match west pins | 103 of 103 pairs in the database and the LEF; both bad cases fail | make check-pins in make signoff |
 | Row of six, abutment | abutted instances connect without routing | two copies of the GDS: no DRC marker across the shared edge, 103 of 103 pairs touch on Metal3, no other shapes touch; the bad case (one pin moved a track) fails | make check-abutment in make signoff |
-| Row of six, timing | chained paths meet the period | worst +3.890 ns setup (timestamp, slow), +0.361 ns hold (request chain, fast), with 0.1 ns of skew between instances; the bad case (e_ts clock-to-output past the period) fails | make check-row-timing in make signoff |
-| Gate-level simulation | every bench run on both netlists | 24 of 24, with the memory port check | release_1_1.rst, section 4 |
-| Equivalence | every register and output | `equiv` 6 of 6; `rtl` 6 of 6 (6,450 registers' next states proved equal to the RTL) | eighth_route.rst, section 1; release_1_1.rst, section 4 |
-| Clock crossings | listed schemes | 5 of 5 | release_1_1.rst, section 4 |
-| Coverage | 90% lines and branches | 99.44% lines, 98.49% branches | release_1_1.rst, section 4 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, control 20 of 20 (two survivors, listed below); the memory port check catches A_REN held high | release_1_1.rst, sections 1 and 4 |
-| Power | none set | 61.80 mW at typical on test=workload | release_1_1.rst, section 4 |
-| Static IR drop | 3% per rail | 0.125% VDD, 0.081% VSS | release_1_1.rst, section 4 |
-| DRC, LVS | clean | DRC passes (KLayout deck, no marker, density not checked), LVS passes | release_1_1.rst, section 4 |
-| Liberty models | within 50 ps or 5%, early and late | 2,172 arcs a corner (early and late), worst 5.4 ps (slow), 6.5 ps (typical), 7.4 ps (fast) | make check-models in make signoff |
+| Row of six, timing | chained paths meet the period | worst +3.685 ns setup (timestamp, slow), +0.275 ns hold (request chain, fast), with 0.1 ns of skew between instances; the bad case (e_ts clock-to-output past the period) fails | make check-row-timing in make signoff |
+| Gate-level simulation | every bench run on both netlists | 24 of 24, with the memory port check | power_recovery.rst, section 5 |
+| Equivalence | every register and output | `equiv` 6 of 6; `rtl` 6 of 6 | power_recovery.rst, section 5 |
+| Clock crossings | listed schemes | 5 of 5 | power_recovery.rst, section 5 |
+| Coverage | 90% lines and branches | 99.44% lines, 98.49% branches | power_recovery.rst, section 5 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, control 20 of 20 (two survivors, listed below); the memory port check catches A_REN held high | release_1_1.rst, section 1; power_recovery.rst, section 5 |
+| Power | the supply grid is planned for 50 mW (specification, section 7) | 42.08 mW at typical on test=workload (35.1 mA at 1.2 V), release 1.1 61.80 mW. By kind, 1.2 (1.1): clock buffers and inverters 10.33 (29.73, all sg13g2_buf_16), clock gates 0.14 (0.15), registers behind a gate 2.56 (2.57), registers clocked every cycle 19.63 (19.87), combinational logic 8.57 (8.62), memories 0.85 (0.85) mW; by unit in the record | power_recovery.rst, sections 1, 4 and 5 |
+| Static IR drop | 3% per rail | 0.062% VDD, 0.058% VSS | power_recovery.rst, section 5 |
+| DRC, LVS | clean | DRC passes (KLayout deck, no marker, density not checked), LVS passes | power_recovery.rst, section 5 |
+| Liberty models | within 50 ps or 5%, early and late | 2,172 arcs a corner (early and late), worst 5.1 ps (slow), 4.7 ps (typical), 5.7 ps (fast) | make check-models in make signoff |
 | Abstract | notch outside, antenna data | pass, OVERLAP over the L, antenna areas on every signal pin | make check-abstract in make signoff |
 
 ## Open items
 
-- Setup margin is thin: +0.017 ns at the slow corner, on the register
-  readback (`u_responder.access_addr[0]` to `u_responder.rsp_rdata[15]`),
-  then the equalizer's group pick (`multiply_channel` to `group_pick[4]`,
-  +0.058 ns). Each fans one register bit out through a series chain of
-  sg13g2_buf_1 that the main flow's fan-out repair built (six and seven of
-  them, 2.85 and 3.67 ns), and the readback also has 0.107 ns of skew
-  between the responder's two gated clocks (run record "Release 1.1,
-  netlist 8293c03", section 3). Nothing was changed for them.
+- Setup is met by +0.092 ns at the slow corner, again on the register
+  readback (`u_responder.access_addr[3]` to `u_responder.rsp_rdata[26]`).
+  In release 1.1 (+0.017 ns) the readback and the equalizer's group pick
+  each fanned one register bit out through a series chain of sg13g2_buf_1
+  that the main flow's fan-out repair built (run record "Release 1.1,
+  netlist 8293c03", section 3). Nothing was changed for them, and the
+  chains of release 1.2 were not read.
+- Power is 42.08 mW on the workload, within the grid's 50 mW. Registers
+  clocked every cycle are now the largest part (19.63 mW), and 276 of
+  them (1,583 bits, 8.50 mW in release 1.1, clock pins included) change on
+  fewer than 5% of the cycles: the staging units' burst fields, the
+  equalizer's request select and readback data, the detectors, the symbol
+  stores, packers and output stages. Clock gates on them through
+  `brx_clock_gate` would act on that part; it is an RTL change and was not
+  made (run record "Power recovery and release 1.2, netlist 8293c03",
+  section 2.2). How often each of them loads was not read: data changes
+  bound it from below.
+- The smaller clock tree costs delay and balance: the rx_clk insertion is
+  2.626 ns against the cap of 2.7 ns, the flop arrivals spread over
+  0.76 ns at the slow corner (release 1.1: 0.35 ns), the port skew is
+  0.309 and 0.375 ns against 0.5 and 0.6 ns, and the worst hold across the
+  row fell from +0.361 to +0.275 ns. The tree builder took sg13g2_buf_8
+  for 685 of its 952 H-tree buffers although `-tree_buf` named
+  sg13g2_buf_4.
+- `make power-stage` judges a database before routing with the typical
+  Liberty and the flow's wire estimate at the slow corner's RC. It read
+  release 1.1's tree stage 0.36 mW above sign-off's final figure; its
+  figures serve comparison between databases, not sign-off.
 - The ECO's `repair_design` times a net that it creates without wire,
   since it reads the sign-off extraction's SPEF, which has no such net: on
   netlist 8293c03 it left a sg13g2_buf_1 on 0.30 pF (1.9 ns slew). The
@@ -133,8 +164,8 @@ another run. The run's figures equal those of the eighth routing. Timing is at t
 - The tree stage's removal of chained rebuffer cells named 109 cells and
   removed 110 buffers on netlist ea02d20; the extra one was not traced,
   and the count was not read on netlist 8293c03.
-- The early and late Liberty models differ very little (at most 0.1 ps in
-  the release 1.1 views), because every output comes straight from one
+- The early and late Liberty models differ very little (at most 0.2 ps in
+  the release 1.2 views), because every output comes straight from one
   flop. The corner SPEF files are scaled estimates. Chip-level timing with
   the models must propagate the clocks (section 10 of the integration
   notes): with ideal clocks OpenSTA adds the models' clock tree paths to
@@ -144,7 +175,7 @@ another run. The run's figures equal those of the eighth routing. Timing is at t
   marker of the kit's memory layouts) and as six model instances for
   timing, with the derate on the clock-to-output only.
 - The DRC checks no density rule, and no metal fill was inserted. The
-  release 1.1 run's `--release` left out the kit's extra DRC rules, as it
+  release runs' `--release` left out the kit's extra DRC rules, as it
   does above 10,000 cells. The memories are black boxes to DRC and LVS.
 - Release 1.0 is not signed off: `signoff run --release` on its final
   databases ended with SIGNOFF FAIL, failing slack and clocks.
@@ -180,8 +211,18 @@ The following table lists the releases.
 
 | Release | Commit | Netlist | Sign-off | Run |
 |---|---|---|---|---|
+| 1.2 | b9dbd92 | 8293c03 | Signed off: SIGNOFF PASS, and `--release` SIGNOFF PASS; 42.08 mW | power_recovery.rst, section 5 |
 | 1.1 | 3ce104d | 8293c03 | Signed off: SIGNOFF PASS, and `--release` SIGNOFF PASS | release_1_1.rst, section 4 |
 | 1.0 | 822b6d9 | 06f3107 | Not signed off: setup -0.090 ns, clock pin slew 159.03 ps; `--release` SIGNOFF FAIL on slack and clocks | fifth_route.rst, section 6 |
+
+Release 1.2 was built by `make signoff` of commit b9dbd92 in a clean clone
+with its build link pointing at an empty folder, on eight threads. It ran
+26 steps in 5,768 s and passed them all: the flow, the ECO (which left
+no setup round to run), the views, the whole sign-off run and 22 project
+checks, among them the power breakdown and its bad case (run record
+"Power recovery and release 1.2, netlist 8293c03", section 5). Its views
+and their checks pass on its final database. Release 1.1 stays buildable
+from its own commit, 3ce104d, with its tree of sg13g2_buf_16.
 
 Release 1.1 was built by `make signoff` of commit 3ce104d in a clean clone
 with its build link pointing at an empty folder, on eight threads. It ran
@@ -227,6 +268,8 @@ floorplan check.
 | `make check-row-timing` | Six instances linked to the early and late models, every chained path at each corner |
 | `make memory-check-bad` | The bench on a memory wrapper with A_REN held high, which the memory port check must stop |
 | `make pin-table` | The signal pin table of the integration notes, from a database |
+| `make power-breakdown` | Workload power of a sign-off run by RTL unit and by kind, and each register's clock edges against its data changes |
+| `make power-stage POWER_ODB=... POWER_NAME=...` | Workload power of an earlier database (tree stage or later) with a sign-off run's activity, and its breakdown |
 | `make cts-trial` | Trial clock tree with insertion delay and memory hold |
 | `make place-report`, `cts-report` | Cells, area, slack and the worst paths of a stage |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
