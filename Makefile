@@ -18,6 +18,7 @@ all: ci
 -include flow/eco.mk
 -include flow/abutment.mk
 -include flow/row_timing.mk
+-include flow/spares.mk
 
 # ----------------------------------------------------------------------------
 # Test cases

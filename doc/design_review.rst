@@ -78,3 +78,35 @@ S4    An asynchronous reset assertion could     medium    Reset assertion also p
 S5    A write of M in mid-burst added or        medium    M latched at the burst start with the        test=midwrite
       removed symbols                                     other channel settings
 ====  ========================================  ========  ===========================================  ==========================
+
+4 Outline and Spare Cell Review
+===============================
+
+The outline and spare cells of release 1.3 were reviewed before a flow was
+run on them, and the cases found are given in the following table.
+
+====  ========================================  ========  ===========================================  ==========================
+Case  Failing case                              Severity  Fix                                          Covered by
+====  ========================================  ========  ===========================================  ==========================
+R13   Spare flops added after stitching were    high      Spare flops with data tied low and reset     floorplan check (every
+      off the chains, and spare flops held in             held inactive, created before stitching      flop on a chain),
+      reset broke the shift of every chain                and stitched like every other flop           make scan-sim on the
+      that held one                                                                                    final database
+R14   A don't-touch spare flop stopped the      high      Spare flops clocked when created and left    make check-spares on each
+      tree builder, and one hung on a leaf                free until the tree is built, then marked    stage's database (counts
+      after the tree was a ninth sink, over               don't-touch by the tree stage's script       by kind and status),
+      the clock fan-out limit                             before repair, gates and ties don't-touch    sign-off's electrical
+                                                          at once                                      check
+R15   Scaled to the larger outline, the         medium    Insertion judged on the tree-stage database  make check-insertion on
+      insertion delay came to 2.67 to 2.71 ns             before routing, with an sg13g2_buf_16 root   the tree-stage and final
+      against the 2.7 ns cap, and a larger                over an sg13g2_buf_8 tree and sg13g2_buf_2   databases
+      root buffer alone read worse                        leaves in reserve
+R16   An rx_clk spare on a register-chain       medium    Flops of the west and east chain clusters    sign-off's crossings
+      signal was an unlisted crossing, and                on cfg_clk, stitched into chain 7            check, make check-spares
+      moving its clock pin to a cfg_clk leaf                                                           (spares by clock)
+      added a ninth sink
+R17   About 64 clusters could not bring every   low       Reach stated as about 145 um of route, and   make check-spares
+      row within 120 um of a spare, which                 a change through a spare budgets up to       (largest distance from a
+      would take about 100 clusters, 3.4% of              about 300 um of added wire                   row to its nearest spare
+      the cell area                                                                                    of each kind)
+====  ========================================  ========  ===========================================  ==========================

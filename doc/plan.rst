@@ -324,22 +324,50 @@ TAPS = 16 the placed netlist holds 41,199 cells and 5,857 flops (run record
 The outline is a 3:2 rectangle W by H less a south-east notch of W/4 by
 H/3. The die is drawn as the L-shaped polygon itself, so the notch lies
 outside the macro and holds no row, cell, wire, strap or fill. The outline
-is sized from the standard-cell area with every flop counted as its scan
-flop, plus the four memories, at 53% utilization of the L-shaped core. The
-core area is (W - 2m_x)(H - 2m_y) - WH/12 with W = 1.5H, which is solved for
-H and snapped to rows (3.78 um) and sites (0.48 um). The figures for
-TAPS = 16 are given in the following table.
+is sized from the standard-cell area of netlist 8293c03 (the netlist of
+release 1.2), the spare cells (section 6.4) and the four memories, at 53%
+utilization of the L-shaped core. The standard-cell area is taken on the
+floorplan stage after scan replacement and counted as the floorplan check
+counts it, with every flop as its scan flop and with buffers, delay cells
+and tie cells left out. The flow takes the sum of the standard-cell and
+spare areas as ``OUTLINE_CELL_AREA``. The core area is
+(W - 2m_x)(H - 2m_y) - WH/12 with W = 1.5H, which is solved for H and
+snapped to rows (3.78 um) and sites (0.48 um).
 
-==================================  ======================
-Figure                              Value
-==================================  ======================
-Cell area, scan flops, no buffers   709,640 um2
-Memory area (4 x 416.64 x 118.78)   197,954 um2
-L-shaped core area                  1,711,554 um2
-Die, W x H                          1683.84 x 1122.66 um
-Notch                               420.96 x 374.22 um
-Utilization at floorplan            53.2%
-==================================  ======================
+Releases 1.0 to 1.2 used an outline sized at RTL freeze from 709,640 um2 of
+standard cells. The changes that followed the freeze (section 8) brought
+the netlist to 756,002 um2, which filled 55.8% of that outline's core, so
+the outline of release 1.3 is sized again from the netlist as it stands.
+The figures of both outlines are given in the following table.
+
+==================================  ======================  ======================
+Figure                              Releases 1.0 to 1.2     Release 1.3
+==================================  ======================  ======================
+Standard cells, scan flops          709,640 um2             756,002 um2
+Spare cells                         none                    17,396 um2
+OUTLINE_CELL_AREA                   709,640 um2             773,399 um2
+Memory area (4 x 416.64 x 118.78)   197,954 um2             197,954 um2
+L-shaped core area                  1,711,554 um2           1,830,073 um2
+Die, W x H                          1683.84 x 1122.66 um    1740.48 x 1160.46 um
+Bounding box, notch included        1,890,380 um2           2,019,757 um2
+Notch                               420.96 x 374.22 um      434.88 x 385.56 um
+Utilization at floorplan            53.2%                   53.1%
+==================================  ======================  ======================
+
+The bounding box is within the specification's goal of at most
+2,034,000 um2. Abutted macros are placed at a row pitch equal to the die
+width (1740.48 um). The floorplan check holds the starting utilization to
+53% within 0.5 points, where it allowed 3 points before release 1.3, and it
+counts spare cells as starting cells.
+
+The regions, the order of the pins along each edge, the power grid pitch
+and the clock plan are unchanged. The pin offsets, strap positions, memory
+strips and notch are recomputed by the flow scripts from the outline. The
+larger outline lengthens the clock tree, so the insertion delay is checked
+against the cap on the tree-stage database before routing, and again on the
+final database (``make check-insertion``). If the tree-stage check misses
+the cap, the tree falls back to an sg13g2_buf_16 root over an sg13g2_buf_8
+tree and sg13g2_buf_2 leaves, with the clock slew repair.
 
 6.3 Regions and pins
 --------------------
@@ -356,6 +384,92 @@ between H/3 and about 0.75H, and every east output has the same offset,
 layer and width as its west input. Clock, reset and scan pins lie on the
 south edge between the symbol strip and the notch. Pins on vertical edges
 use Metal3 and pins on horizontal edges Metal2.
+
+6.4 Spare cells
+---------------
+
+Spare cells are placed for metal-only changes. The macro holds 68 spare
+clusters of 255.83 um2 each, 17,396 um2 in all, which is 2.3% of the
+standard-cell area. The gates of a cluster cover the usual metal-only fixes
+(an inversion, a gating term, a multiplexer select, a parity or compare bit,
+a buffer that splits a load), and its two flops allow a pipeline stage or a
+state bit. Each cluster contains the 16 cells of the following table in two
+adjacent rows, about 34 um wide and 7.56 um tall.
+
+================  =====  ======================  ========================================
+Cell              Count  Function                Inputs
+================  =====  ======================  ========================================
+sg13g2_sdfrbpq_1  2      Scan flop with reset    D to tie-low 0, RESET_B to tie-high
+sg13g2_inv_2      2      Inverter                Tie-low 0
+sg13g2_nand2_1    2      2-input NAND            Tie-low 0
+sg13g2_nor2_1     2      2-input NOR             Tie-low 1
+sg13g2_a21oi_1    1      AND-OR-invert           Tie-low 1
+sg13g2_mux2_1     1      2-input multiplexer     A0 to tie-low 1, A1 and S to tie-low 2
+sg13g2_xor2_1     1      2-input XOR             Tie-low 2
+sg13g2_buf_4      1      Buffer                  Tie-low 2
+sg13g2_tiehi      1      Tie-high                None
+sg13g2_tielo      3      Tie-low 0, 1 and 2      None
+================  =====  ======================  ========================================
+
+Every gate input is tied low and every gate output is left open. Each tie
+cell drives at most 8 inputs, which is the Liberty fan-out limit. Tie-low 0
+and tie-low 1 drive 8 inputs each, tie-low 2 drives 5 and the tie-high
+drives the two flops' RESET_B.
+
+A spare flop holds 0, with its data tied low and its reset held inactive
+through the tie-high. The spare flops are stitched into the scan chains like
+every other flop, so every flop stays on a chain and a change that uses a
+spare flop needs no new stitching. The flops of the west and east chain
+clusters are clocked by cfg_clk and stitched into chain 7, because 79 of the
+103 chained pin pairs are register-port signals on cfg_clk. Every other
+spare flop is clocked by rx_clk and lies on chains 0 to 6.
+
+The timing repair of the flow stops (RSZ-3006) when it has to split a net
+that has a don't-touch load, so no spare flop pin sits on a shared net. The
+scan data input of each spare flop is fed through a delay cell of its own
+(sg13g2_dlygate4sd3_1, named ``scan_hold_<flop>``), which also keeps the
+shift path's hold met without a repair buffer at the spare, and the two scan
+enable pins of each cluster are fed through an sg13g2_buf_1
+(``scan_enable_<cluster>``). These 204 cells are ordinary cells that repair
+may resize or move. The clock pins join the tree, which timing repair
+leaves alone, and the data and reset pins are on the cluster's own tie
+nets.
+
+Of the 68 clusters, 63 lie on a staggered grid over the L. The grid has ten
+rows, the outer two 12 um inside the core edges, and six column pitches
+across the core, with alternate rows shifted by half a pitch. A grid point
+that falls in the notch, or on a memory strip with its 20 um halo, moves to
+the nearest edge outside it with 20 um of clearance, and a point within
+80 um of an earlier one is dropped. The other five clusters are placed
+beside the port groups (the byte outputs on the north edge, the west chain,
+the east chain, the channel 0 samples on the notch's west edge and the
+channel 1 samples on its north edge).
+
+Modelled over this outline, every standard-cell row lies within about
+145 um of Manhattan route of a cluster (about 136 um in a straight line).
+The spare report gives the measured figure on each database. A metal-only
+change must therefore budget up to about 300 um of added wire on a path
+through a spare, there and back. A reach of 120 um would need about 100
+clusters, 3.4% of the cell area, so the reach is stated and not tightened.
+
+The clusters are created right after global placement and before scan
+stitching, and they are fixed in place. Each cell is named
+``spare_<site>_<cell>``, where the site is g00 to g62, bytes, west, east,
+smp0 or smp1. Gates and tie cells are marked don't-touch when they are created.
+The flops are marked don't-touch once the chains are stitched, so that
+placement repair cannot resize a fixed flop over its neighbour. They are
+freed just before the clock tree is built, because the tree builder stops on
+a don't-touch sink, and the tree stage's script marks them don't-touch again
+before timing repair. Every later stage (placement, clock tree,
+routing, the timing ECO and its rounds, and the final stage) keeps the
+spares, and no repair resizes them.
+
+``make check-spares`` reports the spares of a database by kind and by
+clock, the largest Manhattan distance from any row to the nearest spare of
+each kind, the fan-out of each tie cell, and whether each spare is fixed
+and don't-touch. It fails when a cluster or a cell is missing or a spare
+input floats. The check and its bad case (``make check-spares-bad``) run in
+``make signoff``, and CI runs both on the placed database.
 
 7 Power Grid and Clock Tree
 ===========================
@@ -511,14 +625,6 @@ on them. From reset on, every value is unchanged to the bit and the cycle:
 the mask registers load on every clock, and the erasure register reads
 them only while a marking that started after reset is in its third cycle.
 
-The outline at 53% utilization of the L-shaped core is given in the
-following table.
-
-==================================  ======================
-Figure                              Value
-==================================  ======================
-Die, W x H                          1683.84 x 1122.66 um
-Notch (south-east, outside)         420.96 x 374.22 um
-Die area of the L                   1,732,848 um2
-Core area of the L                  1,711,554 um2
-==================================  ======================
+The outline fixed at the freeze served releases 1.0 to 1.2. Section 6.2
+gives its figures beside those of the outline of release 1.3, which is
+sized from netlist 8293c03.

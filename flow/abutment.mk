@@ -9,10 +9,14 @@ ABUTMENT_WORK     = $(VIEWS_OUT)/work/abutment
 ABUTMENT_THREADS ?= 4
 ABUTMENT_TIMEOUT ?= 1800
 
+# The row pitch is the outline's width, from the flow's outline settings
+OUTLINE_SETTINGS := $(shell sed -n 's/^export OUTLINE_\(CELL_AREA\|UTILIZATION\|MARGIN\) *= *//p' flow/config.mk)
+ABUTMENT_PITCH   ?= $(shell tclsh flow/scripts/outline.tcl $(OUTLINE_SETTINGS) summary | awk '$$1 == "width" {print $$2}')
+
 .PHONY: check-abutment check-abutment-bad
 
 # $(call abutment_check,GDS,NAME): one check with its own folder and log
-abutment_check = ABUTMENT_GDS=$(1) ABUTMENT_WORK=$(ABUTMENT_WORK)/$(2) ABUTMENT_THREADS=$(ABUTMENT_THREADS) \
+abutment_check = ABUTMENT_GDS=$(1) ABUTMENT_WORK=$(ABUTMENT_WORK)/$(2) ABUTMENT_PITCH=$(ABUTMENT_PITCH) ABUTMENT_THREADS=$(ABUTMENT_THREADS) \
                  ABUTMENT_TIMEOUT=$(ABUTMENT_TIMEOUT) $(PYTHON_EXE) flow/views/check_abutment.py > $(ABUTMENT_WORK)/$(2).log 2>&1
 
 # ------------------------------------------------------------------------------

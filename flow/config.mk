@@ -67,11 +67,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 6975
 # ------------------------------------------------------------------------------
 
 # The outline is sized from one area figure: standard cells with every flop
-# counted as its scan flop, tie cells included and synthesis buffers left
-# out. The value is the floorplan stage's area after scan replacement on the
-# synthesis with TAPS = 16 (907593 um2 less the four memories). outline.tcl
-# derives W, H and the notch from it.
-export OUTLINE_CELL_AREA   = 709640
+# counted as its scan flop, buffers, delay and tie cells left out, as the
+# floorplan check counts them, plus the spare cells. Netlist 8293c03 gives
+# 756,002 um2 on the floorplan stage after scan replacement (2_1_floorplan
+# of the release 1.2 run, b9dbd92), and the 68 spare clusters of spares.tcl
+# add 17,396 um2 (68 x 255.83, 2.3%). outline.tcl derives W, H and the
+# notch from the sum.
+export OUTLINE_CELL_AREA   = 773399
 export OUTLINE_UTILIZATION = 53
 export OUTLINE_MARGIN      = 3.78
 
@@ -118,24 +120,24 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supplies.tcl
 #
 # Buffer sizes. Left to choose, the builder made every clock buffer an
 # sg13g2_buf_16: on release 1.1, 1,875 of them drew 28.4 of the 61.8 mW of
-# the workload run, and clock buffers and inverters 29.7 mW in all (run
-# record "Power recovery and release 1.2, netlist 8293c03", section 1). The
-# tree is now built of sg13g2_buf_8 at the root, sg13g2_buf_4 and
-# sg13g2_buf_8 along the H-trees (the builder picks from the list by wire
-# segment) and sg13g2_buf_2 at the leaf clusters (eight flops within
-# 40 um), without the dummy loads that the builder adds for balance
-# (1.92 mW on release 1.1). On release 1.1's placed database this tree drew
-# 42.4 mW against 62.2 mW for the stock one, with the rx_clk insertion at
-# 2.63 ns against 2.03 (limit 2.7), and release 1.2 draws 42.08 mW in
-# sign-off's power check (same record, sections 2 and 3). The few clock
-# pins that a small buffer drives too slowly are repaired after the tree
-# (clock_slew_repair in post_cts.tcl). CTS_ARGS replaces the separate
-# CTS_* settings, so cluster size, diameter and buffer distance are given
-# here as flags.
+# the workload run (run record "Power recovery and release 1.2, netlist
+# 8293c03", section 1). Release 1.2 took an sg13g2_buf_8 root over
+# sg13g2_buf_4 and sg13g2_buf_8 H-trees. On the release 1.3 outline that
+# tree put the latest rx_clk flop at 3.03 ns, and 2.70 ns once the excess
+# delay buffers were trimmed, against the 2.7 ns cap. The tree now has an
+# sg13g2_buf_16 root over sg13g2_buf_8 H-trees (-tree_buf sets the size
+# that the builder characterizes the wire segments with) and sg13g2_buf_2
+# leaves of eight flops within 40 um, without dummy loads: 2.51 ns and
+# 46.9 mW at the tree stage, against 50 mW for the grid (run record
+# "Release 1.3, outline and spare cells", section 2). Clock edits in
+# post_cts.tcl trim the builder's delay buffers, give leafless registers a
+# leaf and repair slow clock pins. CTS_ARGS replaces the separate CTS_*
+# settings, so cluster size, diameter and buffer distance are given here as
+# flags.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers 200 -sink_clustering_size 8 -sink_clustering_max_diameter 40 \
-  -buf_list "sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8" -root_buf sg13g2_buf_8 \
-  -tree_buf sg13g2_buf_4 -sink_clustering_buffer sg13g2_buf_2 -dont_use_dummy_load
+  -buf_list "sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8" -root_buf sg13g2_buf_16 \
+  -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_2 -dont_use_dummy_load
 
 # The memories come off the tree before it is built and join it 0.6 ns
 # early afterwards. Port budgets count from the built tree, so the SDC is

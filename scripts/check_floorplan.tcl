@@ -12,7 +12,7 @@ set config_path [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) 
 
 # Targets
 set target_utilization    53.0
-set utilization_tolerance 3.0
+set utilization_tolerance 0.5
 set placed_limit          65.0
 set halo                  20.0
 set logic_band            40.0
@@ -140,10 +140,10 @@ foreach inst [$block getInsts] {
 
 # Utilization over the L-shaped core
 # The 53% target is the starting utilization, which counts the cells that
-# synthesis and scan replacement give, and the memories. Buffers and delay
-# cells from repair and the tie cells that the flow adds are counted apart,
-# and the placed total is only bounded, since repair and the tree add
-# several points to it.
+# synthesis and scan replacement give, the spare cells and the memories.
+# Buffers and delay cells from repair and the tie cells that the flow adds
+# are counted apart, and the placed total is only bounded, since repair and
+# the tree add several points to it.
 check "utilization" {
   set core [$block getCoreAreaPolygon]
   set core_points [$core getPoints]
@@ -164,7 +164,9 @@ check "utilization" {
       continue
     }
     set cell_area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name] || [string match sg13g2_tie* $name]} {
+    if {[string match spare_* [$inst getName]]} {
+      set starting [expr {$starting + $cell_area}]
+    } elseif {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name] || [string match sg13g2_tie* $name]} {
       set added [expr {$added + $cell_area}]
     } else {
       set starting [expr {$starting + $cell_area}]
@@ -490,7 +492,8 @@ foreach clock {rx_clk cfg_clk} {
 }
 
 # Next scan flop from a net, or "end" at the scan output. Repair may have
-# put buffers on a chain net, so the search passes through buffers.
+# put buffers on a chain net, and each spare flop has a delay cell ahead of
+# it, so the search passes through buffers and delay cells.
 proc next_on_chain {net end_net} {
   set queue [list $net]
   set seen {}
@@ -508,7 +511,8 @@ proc next_on_chain {net end_net} {
     }
     foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match *_buf_* [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[$iterm isInputSignal] && ([string match *_buf_* $master] || [string match *_dlygate* $master])} {
         lappend queue [[$inst findITerm X] getNet]
       }
     }

@@ -40,6 +40,8 @@ step signoff-early signoff run signoff/glaze_brx.toml -j "$jobs" \
   --early build/flow/results/ihp-sg13g2/glaze_brx/base/3_3_place_gp.odb \
   --out build/signoff/ci-early
 step floorplan-check make check-floorplan
+step spares make check-spares
+step spares-bad make check-spares-bad
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -113,6 +113,13 @@ step four-state make fourstate
 step row-bench make row-bench
 step floorplan make check-floorplan
 step floorplan-bad make check-floorplan-bad
+# Spare cells on every stage's database, the ECO's and its rounds' too
+spare_odbs="$results/base/3_place.odb $results/base/4_cts.odb $results/base/5_route.odb $results/base/6_final.odb"
+for name in eco eco_setup1 eco_setup2 eco_setup3; do
+  [ -f "$results/$name/6_final.odb" ] && spare_odbs="$spare_odbs $results/$name/6_final.odb"
+done
+step spares make check-spares SPARE_ODBS="$spare_odbs"
+step spares-bad make check-spares-bad
 step models make check-models VIEWS_RESULTS="$(dirname "$final")"
 step models-bad make check-models-bad VIEWS_RESULTS="$(dirname "$final")"
 step abstract make check-abstract VIEWS_RESULTS="$(dirname "$final")"

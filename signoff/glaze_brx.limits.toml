@@ -100,8 +100,15 @@ load_ff = 10
 figure = "bench_symbol_cycles"
 max = 28.0
 
-# Outline frozen with the RTL: 1683.84 x 1122.66 um around the L-shaped die,
-# 53% starting utilization. The figure is the bounding box, notch included.
+# Outline at 53% starting utilization for netlist 8293c03, whose floorplan
+# stage holds about 757,000 um2 of standard cells, with at most 2.5% of that
+# added as spare cells: up to 1746.24 x 1164.24 um around the L-shaped die.
+# The figure is the bounding box, notch included.
 [[goal]]
 figure = "die_area_um2"
-max = 1890380.0
+max = 2034000.0
+
+# Supply grid planned for 50 mW at the typical corner on the workload
+[[goal]]
+figure = "power_mw"
+max = 50.0

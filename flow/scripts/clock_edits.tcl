@@ -1,6 +1,6 @@
 # ==============================================================================
 # clock_edits.tcl
-# Buffers for far register sinks of the built tree
+# Edits of the built clock tree
 # ==============================================================================
 
 # Register clock pins of the design, grouped by the net that drives them:
@@ -135,4 +135,144 @@ proc clock_slew_repair {limit} {
     if {$changed == 0} break
   }
   return $resized
+}
+
+# Latency balancing. The tree builder pads the register tree and each
+# gated subtree with delay buffers (delaybuf_*) to meet the latest branch,
+# but it pads about twice what is needed: on the release 1.3 outline the
+# register tree arrived 0.3 ns and the coefficient banks' gated trees
+# 0.5 ns after the equalizer line trees, which no delay buffer drives, and
+# the latest flop reached 3.03 ns against the 2.7 ns cap. Working from the
+# root down, a delay buffer is removed while the latest sink of every group
+# below it stays within half its delay plus early (ns) of the target, the
+# latest arrival among the sinks that no delay buffer drives. A group is
+# the set of sinks behind the same delay buffers. The builder shares a
+# buffer among groups, so a group late behind a shared buffer is only
+# pulled in when the others may go early by up to early. Returns the names
+# of the buffers removed.
+proc clock_delay_path {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match delaybuf_* [$inst getName]]} {
+      set path [linsert $path 0 $inst]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $path
+}
+
+proc clock_delay_trim {clock early} {
+  set removed {}
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set trimmed [clock_delay_trim_pass $clock $early]
+    if {![llength $trimmed]} break
+    lappend removed {*}$trimmed
+  }
+  return $removed
+}
+
+proc clock_delay_trim_pass {clock early} {
+  estimate_parasitics -placement
+
+  # Sinks by the delay buffers above them
+  set groups [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master findMTerm GCLK] ne "NULL"} continue
+    set path [clock_delay_path [$inst findITerm CLK]]
+    dict lappend groups $path [get_property $pin arrival_max_rise]
+  }
+  if {![dict exists $groups {}]} {
+    puts "Clock delay trim: every $clock sink is behind a delay buffer, nothing to trim"
+    return {}
+  }
+  set target [tcl::mathfunc::max {*}[dict get $groups {}]]
+
+  # Latest arrival of each group, and the groups below each buffer
+  set latest [dict create]
+  set below [dict create]
+  set depth [dict create]
+  dict for {path arrivals} $groups {
+    if {$path eq {}} continue
+    dict set latest $path [tcl::mathfunc::max {*}$arrivals]
+    set level 0
+    foreach inst $path {
+      dict lappend below $inst $path
+      dict set depth $inst $level
+      incr level
+    }
+  }
+
+  # Top down
+  set order {}
+  dict for {inst level} $depth {
+    lappend order [list $level $inst]
+  }
+  set removed {}
+  foreach entry [lsort -integer -index 0 $order] {
+    set inst [lindex $entry 1]
+    set name [$inst getName]
+    set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    set excess 1e9
+    foreach path [dict get $below $inst] {
+      set excess [expr {min($excess, [dict get $latest $path] - $target)}]
+    }
+    if {$excess < $delay / 2.0 - $early} continue
+    lappend removed $name
+    foreach path [dict get $below $inst] {
+      dict set latest $path [expr {[dict get $latest $path] - $delay}]
+    }
+  }
+
+  puts [format "Clock delay trim: target %.3f ns, %d of %d delay buffers removed" \
+    $target [llength $removed] [dict size $below]]
+  if {[llength $removed]} {
+    remove_buffers {*}$removed
+  }
+  estimate_parasitics -placement
+  return $removed
+}
+
+# Sinks without a leaf. The builder hangs a few registers of the register
+# tree straight on a branch buffer (81 on the release 1.3 outline), so they
+# see the clock one leaf stage early: lane 0's step register then captured
+# 0.33 ns before the detector flop that launched into it, and missed setup
+# by 0.18 ns at the tree stage. Each such net's register pins get a leaf
+# buffer of their own, eight pins at most. Returns the number added.
+proc clock_leaf_fill {clock cell} {
+  set count 0
+  dict for {net_name sinks} [clock_edit_sinks] {
+    if {![string match clkbuf_*_${clock}_regs [clock_edit_driver_name $net_name]]} continue
+    if {[string match clkbuf_leaf_* [clock_edit_driver_name $net_name]]} continue
+    set registers {}
+    foreach sink $sinks {
+      set inst [sta::sta_to_db_inst [[lindex $sink 0] instance]]
+      if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+        lappend registers $sink
+      }
+    }
+    for {set first 0} {$first < [llength $registers]} {incr first 8} {
+      clock_edit_split $net_name [lrange $registers $first [expr {$first + 7}]] $cell clkleaf_$count
+      incr count
+    }
+  }
+  return $count
+}
+
+proc clock_edit_driver_name {net_name} {
+  set source [[[ord::get_db_block] findNet $net_name] getFirstOutput]
+  if {$source eq "NULL"} {
+    return ""
+  }
+  return [[$source getInst] getName]
 }

@@ -1,15 +1,25 @@
 # ==============================================================================
 # post_cts.tcl
-# Memory taps, far sink buffers, constraints on the built tree, then timing
-# repair
+# Tree edits, constraints on the built tree, then timing repair
 # ==============================================================================
 
 source [file join [file dirname [info script]] memory_clock.tcl]
 source [file join [file dirname [info script]] clock_edits.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
-# Memories 0.6 ns ahead of the flops, from within 500 um of their pins
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Delay buffers that the builder added beyond the latest unpadded branch
+# come out first (reason in clock_edits.tcl).
+puts "Clock delay buffers removed: [llength [clock_delay_trim rx_clk 0.05]]"
+
+# Registers hung on a branch buffer get a leaf buffer like the rest
+# (reason in clock_edits.tcl).
+puts "Clock leaf buffers added: [clock_leaf_fill rx_clk sg13g2_buf_2]"
+estimate_parasitics -placement
+
+# Memories 0.6 ns ahead of the flops, from within 500 um of their pins
 foreach tap [memory_clock_attach rx_clk 0.6 500.0] {
   puts "Memory clock tap: $tap"
 }
@@ -21,6 +31,13 @@ foreach tap [memory_clock_attach rx_clk 0.6 500.0] {
 estimate_parasitics -placement
 puts "Far clock sink buffers: [clock_far_sinks 300.0 100.0 sg13g2_buf_8]"
 estimate_parasitics -placement
+
+# Spare flops are clocked by now and stay as they are through every repair.
+set spare_flops [spare_flops]
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
+puts "Spare flops marked don't-touch: [llength $spare_flops]"
 
 # Clock pins within 150 ps of slew at the slow corner, which is about 100 ps
 # at the typical corner where sign-off allows 150 (reason in

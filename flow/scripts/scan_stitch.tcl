@@ -3,6 +3,10 @@
 # Scan chains stitched by placed location
 # ==============================================================================
 
+# Spare clusters are placed first, so their flops join the chains.
+source [file join [file dirname [info script]] spares.tcl]
+puts "Spare cells placed: [spare_create]"
+
 # Chains 0 to 6 take the rx_clk flops and chain 7 the cfg_clk flops, each
 # ordered along a serpentine of horizontal bands, so chain wires stay short.
 set block [ord::get_db_block]
@@ -174,3 +178,50 @@ if {[llength $loose]} {
   error "scan flops on no chain: [lrange $loose 0 9]"
 }
 puts "Scan chains stitched: [llength $rx_flops] rx_clk flops in $rx_chains chains, cfg_clk flops in chain 7"
+
+# Spare flop scan inputs
+# Repair stops with RSZ-3006 when it splits a net that has a don't-touch
+# load, and the spare flops' scan data and scan enable pins sat on such
+# nets (a data fanout and scan_en). Each scan data pin is fed through a
+# delay cell of its own, which also keeps the shift path's hold met without
+# a repair buffer at the spare, and each cluster's scan enable pins through
+# a buffer.
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set enable_master [[ord::get_db] findMaster sg13g2_buf_1]
+set enable_buffers {}
+foreach inst [spare_flops] {
+  regexp {^(spare_.*)_flop\d+$} [$inst getName] -> cluster
+  if {![dict exists $enable_buffers $cluster]} {
+    set buffer [odb::dbInst_create $block $enable_master "scan_enable_$cluster"]
+    set enable_net [odb::dbNet_create $block "scan_enable_${cluster}_d"]
+    [$buffer findITerm A] connect $scan_enable
+    [$buffer findITerm X] connect $enable_net
+    lassign [$inst getLocation] x y
+    $buffer setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    dict set enable_buffers $cluster $enable_net
+  }
+  set enable_pin [$inst findITerm SCE]
+  $enable_pin disconnect
+  $enable_pin connect [dict get $enable_buffers $cluster]
+
+  set scan_input [$inst findITerm SCD]
+  set chain_net [$scan_input getNet]
+  set name [$inst getName]
+  set delay [odb::dbInst_create $block $delay_master "scan_hold_$name"]
+  set held [odb::dbNet_create $block "scan_hold_${name}_d"]
+  $scan_input disconnect
+  $scan_input connect $held
+  [$delay findITerm A] connect $chain_net
+  [$delay findITerm X] connect $held
+  lassign [$inst getLocation] x y
+  $delay setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  $delay setPlacementStatus PLACED
+}
+
+# Spare flops are held through placement repair, which otherwise resizes a
+# fixed flop in place over its neighbour (seen on two clusters). pre_cts.tcl
+# frees them for the tree builder.
+foreach inst [spare_flops] {
+  $inst setDoNotTouch 1
+}

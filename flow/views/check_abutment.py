@@ -4,7 +4,8 @@
 # DRC and pin contact across two abutted instances
 # ==============================================================================
 
-# Inputs by environment: ABUTMENT_GDS, ABUTMENT_WORK, ABUTMENT_THREADS and
+# Inputs by environment: ABUTMENT_GDS, ABUTMENT_WORK, ABUTMENT_PITCH (the
+# row pitch in um, which is the outline's width), ABUTMENT_THREADS and
 # ABUTMENT_TIMEOUT (seconds). Run with a Python that has the klayout module.
 
 import os
@@ -18,7 +19,6 @@ import klayout.db as db
 import klayout.rdb as rdb
 
 TOP = "glaze_brx"
-PITCH_UM = 1683.84
 MEMORY_PREFIX = "RM_IHPSG13_1P_256x32"
 CHAINS = [("req_addr", 8), ("req_hop", 3), ("req_valid", 0), ("req_wdata", 32),
           ("req_write", 0), ("rsp_error", 0), ("rsp_rdata", 32), ("rsp_valid", 0),
@@ -70,6 +70,10 @@ def box_text(box):
 gds = os.environ.get("ABUTMENT_GDS", "")
 work = os.environ.get("ABUTMENT_WORK", "")
 threads = int(os.environ.get("ABUTMENT_THREADS", "4"))
+try:
+    PITCH_UM = float(os.environ.get("ABUTMENT_PITCH", ""))
+except ValueError:
+    give_up("ABUTMENT_PITCH is not a number: '%s'" % os.environ.get("ABUTMENT_PITCH", ""))
 timeout = int(os.environ.get("ABUTMENT_TIMEOUT", "1800"))
 
 if not os.path.isfile(gds):
