@@ -269,7 +269,7 @@ proc spare_create {} {
     set ties {}
     foreach tie {tiehi tielo0 tielo1 tielo2} {
       set inst [dict get $insts $tie]
-      set net [odb::dbNet_create $block "spare_${name}_$tie"]
+      set net [odb::dbNet_create $block "spare_${name}_${tie}_net"]
       [$inst findITerm [expr {$tie eq "tiehi" ? "L_HI" : "L_LO"}]] connect $net
       dict set ties $tie $net
     }
