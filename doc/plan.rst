@@ -492,15 +492,23 @@ flop arrivals of 1.616 to 1.896 ns at the slow corner, within the 2.7 ns
 cap, and a memory lead of 0.53 to 0.58 ns (run record "Placement of the
 TAPS = 16 netlist").
 
-The tree is built of small buffers: sg13g2_buf_8 at the root, sg13g2_buf_4
-along the H-trees and sg13g2_buf_2 at the leaf clusters of at most eight
-flops within 40 um, with no dummy loads, and a clock buffer whose loads see
-over 150 ps of slew at the slow corner is upsized after the tree. Release
-1.1's tree was all sg13g2_buf_16, and its clock buffers drew 29.7 of the
-61.8 mW of the sustained workload, where the grid above is planned for
-50 mW. The smaller tree costs insertion delay: 2.63 ns at the slow corner on
-the same placement, within the 2.7 ns cap (run record "Power recovery and
-release 1.2, netlist 8293c03", section 2).
+The tree is built of small buffers, with no dummy loads. Release 1.1's tree
+was all sg13g2_buf_16, and its clock buffers drew 29.7 of the 61.8 mW of
+the sustained workload, where the grid above is planned for 50 mW. Release
+1.2 used an sg13g2_buf_8 root, sg13g2_buf_4 H-trees and sg13g2_buf_2 leaf
+clusters of at most eight flops within 40 um, at 2.63 ns of insertion on
+its outline (run record "Power recovery and release 1.2, netlist 8293c03",
+section 2). On the outline of section 6.2 that tree reached 3.03 ns, so
+release 1.3 uses an sg13g2_buf_16 root over sg13g2_buf_8 H-trees with the
+same leaves. The tree builder pads every gated subtree and the register
+tree with delay buffers to meet the latest branch, and it pads about twice
+what is needed, so the tree stage removes the surplus from the root down
+until each group of sinks meets the latest unpadded branch. Registers that
+the builder hangs straight on a branch buffer get a leaf buffer of their
+own, and a clock buffer whose loads see over 150 ps of slew at the slow
+corner is upsized. On the tree-stage database this gave 2.51 ns and an
+estimated 46.9 mW (run record "Release 1.3, outline and spare cells",
+section 2).
 
 8 RTL Freeze
 ============

@@ -1,0 +1,195 @@
+================================================================================
+Release 1.3, outline and spare cells
+================================================================================
+
+Release 1.3 is netlist 8293c03, the netlist of release 1.2, laid out on the
+outline that 53% starting utilization gives for it, with spare cells for
+metal-only changes. The RTL, the testbench and the constraints did not
+change. This record covers the outline and the spares, the clock tree that
+the larger outline needed, and the ``make signoff`` runs of the release.
+
+1 Outline and spare cells
+=========================
+
+Outline
+-------
+
+On release 1.2's placed database the floorplan check read a starting
+utilization of 55.8% against the specification's 53%, which its tolerance
+of 3 points passed. The outline had been sized at RTL freeze from
+709,640 um2 of standard cells. On release 1.2's floorplan stage
+(``2_1_floorplan.odb`` of the run of b9dbd92), counted as the floorplan
+check counts (every flop as its scan flop, buffers, delay and tie cells
+left out), netlist 8293c03 holds 756,002 um2. ``OUTLINE_CELL_AREA`` is now
+that figure plus the 68 spare clusters of 255.83 um2 (17,396 um2, 2.3%),
+773,399 um2, and ``outline.tcl`` gives the following outline.
+
+.. code-block:: text
+
+   figure                     release 1.2        release 1.3
+   OUTLINE_CELL_AREA (um2)    709,640            773,399
+   die W x H (um)             1683.84 x 1122.66  1740.48 x 1160.46
+   bounding box (um2)         1,890,380          2,019,757   (goal at most 2,034,000)
+   notch (um)                 420.96 x 374.22    434.88 x 385.56
+   L-shaped core (um2)        1,711,554          1,830,073
+
+The floorplan check's tolerance is now 0.5 points, and it counts spare
+cells as starting cells. Run by hand on release 1.2's placed database
+(``make check-floorplan FLOW_RESULTS=...`` on the build of b9dbd92), the
+check now fails there, as intended::
+
+     starting utilization 55.8%, placed 61.4% of 1711554 um2
+   FAIL utilization: 55.8%, target 53.0% within 0.5
+
+On the new outline's placed database (the tree trials' placement, section
+2, built on four threads) it passes with every other item, the chains
+included::
+
+     starting utilization 53.1%, placed 58.6% of 1830073 um2
+   pass utilization
+     chain 0: 911 rx_clk flops   (chains 1 to 5 the same)
+     chain 6: 906 rx_clk flops
+     chain 7: 212 cfg_clk flops
+   pass every flop on a chain
+
+Pins, notch, memory strips, grid and regions follow from the outline
+through the existing scripts, and the pin match holds 103 of 103 pairs.
+The abutment check takes the row pitch from the outline settings, where it
+had 1683.84 um written in.
+
+Spare clusters
+--------------
+
+``flow/scripts/spares.tcl`` places 63 clusters on a staggered grid of six
+column pitches and ten rows over the L, moved out of the notch and the
+memory strips with their halos, and one cluster beside each port group
+(bytes, west chain, east chain, channel 0 and channel 1 samples), 68 in
+all. A cluster is 16 cells in two rows: two ``sg13g2_sdfrbpq_1``, two
+``sg13g2_inv_2``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, an
+``sg13g2_a21oi_1``, an ``sg13g2_mux2_1``, an ``sg13g2_xor2_1``, an
+``sg13g2_buf_4``, a tie-high and three tie-low cells, none driving more
+than eight inputs. They are created in ``scan_stitch.tcl`` after global
+placement and before the chains are stitched, and placed fixed.
+
+Three faults showed on the way and were fixed:
+
+- Placement repair upsized two fixed spare flops in place, and detailed
+  placement then stopped on the overlap::
+
+     spare_east_inv0 (sg13g2_inv_2) overlaps spare_east_flop0 (sg13g2_sdfrbpq_2)
+     [ERROR DPL-0033] detailed placement checks failed.
+
+  The spare flops are now don't-touch from stitching on, freed in
+  ``pre_cts.tcl`` for the tree builder and marked again in ``post_cts.tcl``
+  before timing repair.
+- Repair then stopped where a don't-touch spare pin was a load on a net it
+  wanted to split::
+
+     [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'spare_g24_flop1/SCD' is dont_touch. Cannot insert a buffer.
+     [ERROR RSZ-3006] Failed to insert buffer before loads for net u_core.g_slicer\[0\].u_slicer.out_error_q\[8\]
+
+  and, next, for ``scan_en``. Each spare flop's scan input now has a delay
+  cell of its own (``scan_hold_*``, sg13g2_dlygate4sd3_1) and each
+  cluster's two scan enables a buffer (``scan_enable_*``), so no spare pin
+  is a load on a shared net.
+- The tie nets had the names of their tie cells, which Verilator refused
+  in the scan shift simulation's netlist (``Instance has the same name as
+  variable: 'spare_bytes_tiehi'``). They are now ``spare_*_net``.
+
+``scripts/check_spares.tcl`` (``make check-spares``) reports the spares of a
+database, and fails on a missing cluster or cell, a floating spare input, a
+tie over eight loads, or a spare that is not fixed or not don't-touch. On
+the trials' placed database::
+
+   clusters 68, spare cells 1088 of 1088
+   fixed 1088 of 1088, don't-touch 1088 of 1088
+   kind              cells   row reach um
+   aoi21                68          152.8
+   buffer               68          157.4
+   flop                136          154.7
+   flop rx_clk         132          154.7
+   inverter            136          145.4
+   mux2                 68          156.4
+   nand2               136          145.0
+   nor2                136          146.9
+   xor2                 68          153.5
+   SPARES PASS
+
+The reach is the largest Manhattan distance from a point of any row to the
+nearest spare of the kind, rows sampled every 10 um. The four ``cfg_clk``
+flops sit by the chained pins only, so their reach over the whole L means
+nothing. ``make check-spares-bad`` removes cluster g17 and frees one NAND
+input, and the check names both::
+
+   FAIL spare_g05_nand1/B is floating
+   FAIL spare_g17_flop0 is missing
+   SPARES FAIL
+
+2 Clock tree
+============
+
+Release 1.2's tree on the new placement put the latest ``rx_clk`` flop at
+3.029 ns (``make check-insertion``, slow corner, estimated wires), against
+the specification's 2.7 ns cap and 2.626 ns on release 1.2. The plan's
+fallback, an sg13g2_buf_16 root over sg13g2_buf_8 H-trees, read 2.759 ns.
+
+Cause
+-----
+
+The latest flop, ``u_regfile.g_channel[1].ctrl[2]``, sat behind 13 delay
+buffers (``delaybuf_*``, about 0.1 ns each). The tree builder balances
+every gated subtree and the register tree against the latest branch by
+padding the others with such buffers. Grouped by the delay buffers above
+them, the sinks showed that it padded about twice what was needed:
+
+.. code-block:: text
+
+   group (release 1.2 tree)                 sinks  delay buffers  arrival (ns)
+   equalizer line gates, channel 0 and 1    425+425   0           2.303 to 2.527
+   register tree, no gate                   3,072     6           2.581 to 2.876
+   coefficient bank gates (16)              64 each  10           2.889 to 2.990
+   u_regfile.g_channel[1].ctrl gate         17       13           up to 3.029
+
+The builder's ``-delay_buffer_derate`` did not change the padding (61 delay
+buffers with 0.5 and with 0.0, the same as without it), so those trials
+were stopped.
+
+Fix
+---
+
+``clock_delay_trim`` (``flow/scripts/clock_edits.tcl``), run first in
+``post_cts.tcl``, takes the latest arrival of the unpadded sinks as the
+target and, from the root down, removes a delay buffer while the latest
+sink of every group below it stays within half its delay plus 0.05 ns of
+the target, in up to three passes. A second edit, ``clock_leaf_fill``,
+gives the registers that the builder hung straight on a branch buffer of
+the register tree (81 on this placement) a leaf buffer like the rest:
+lane 0's step register was one of them, clocked 0.33 ns before the
+detector flop that launched into it, and it held the tree stage's worst
+setup path.
+
+Trials
+------
+
+Each trial rebuilt the tree on the same placed database with the flow's
+tree stage (``pre_cts.tcl``, the tree, ``post_cts.tcl`` with its repair),
+four threads. Power is ``make power-stage`` with release 1.2's workload
+activity (the spare flops' pins have none there, so the breakdown part of
+the target stopped on them; the total is OpenSTA's, with the new pins
+propagated). Setup is the last line of the tree stage's repair.
+
+.. code-block:: text
+
+   trial  root    -tree_buf  edits          insertion  power   setup    hold
+                                            (ns)       (mW)    (ns)
+   t12    buf_8   buf_4      none           3.029      44.213  -0.102   met
+   tfb    buf_16  buf_8      none           2.759      47.111  -0.110   met
+   r1     buf_8   buf_4      trim           2.698      44.006  -0.105   met
+   r2     buf_16  buf_8      trim           2.512      46.793  -0.114   met
+   r3     buf_16  buf_8      trim, leaves   2.512      46.919  +0.048   met
+   r4     buf_8   buf_4      trim, leaves   2.698      44.082  +0.018   met
+
+Trial r3 is the tree of release 1.3 (``CTS_ARGS`` in ``flow/config.mk``):
+2.512 ns leaves 0.19 ns under the cap, where r1 and r4 left 2 ps, and its
+46.9 mW stay under the grid's 50 mW. The floorplan check, the spare report
+and ``signoff run --early`` (4 passed) passed on its placement.
