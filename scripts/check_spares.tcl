@@ -111,6 +111,13 @@ proc check_database {path} {
         fail "$inst_name is not don't-touch"
       }
 
+      # Supplies on their nets
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+          fail "$inst_name/[[$iterm getMTerm] getName] is on no supply net"
+        }
+      }
+
       # Every input pin tied or, for flops, clocked and chained
       foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue

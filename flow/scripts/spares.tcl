@@ -216,6 +216,7 @@ proc spare_create {} {
   set scan_enable [[$block findBTerm scan_en] getNet]
 
   set placed {}
+  set clusters {}
   set count 0
   foreach site [spare_sites] {
     lassign $site name centre_x centre_y clock
@@ -287,9 +288,14 @@ proc spare_create {} {
       [$inst findITerm SCE] connect $scan_enable
     }
 
-    # Gates and ties stay as they are from here; the flops are left free
-    # until the tree is built, since the tree builder stops on a
-    # don't-touch sink.
+    lappend clusters $insts
+  }
+
+  # Supplies go on before don't-touch, which global_connect respects.
+  # Gates and ties then stay as they are; the flops are left free for
+  # stitching and the tree.
+  global_connect
+  foreach insts $clusters {
     dict for {cell inst} $insts {
       if {![string match flop* $cell]} {
         $inst setDoNotTouch 1
