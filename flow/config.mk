@@ -103,9 +103,15 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/set_rc.tcl
 # so the clusters stay compact and legalization still finds room.
 export PLACE_DENSITY = 0.67
 
-# Timing-driven placement stays off because the scan flops' test inputs are
-# still open during global placement. The chains are stitched right after it.
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven global placement. On the release 1.3 outline the placer
+# without it left the detectors' command sign 300 um and more from the MAC
+# lanes' step registers, and global route's repair stopped at -0.509 ns on
+# lane 0's step update. With it, the tree stage's repair ended at +0.303 ns
+# (was +0.048) and global route's at -0.078 ns (run record "Release 1.3,
+# outline and spare cells", section 3). The scan flops' test inputs are
+# still open during global placement, since the chains are stitched right
+# after it, so shift paths carry no weight there.
+export GPL_TIMING_DRIVEN = 1
 
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supplies.tcl
