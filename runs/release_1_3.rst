@@ -193,3 +193,51 @@ Trial r3 is the tree of release 1.3 (``CTS_ARGS`` in ``flow/config.mk``):
 2.512 ns leaves 0.19 ns under the cap, where r1 and r4 left 2 ps, and its
 46.9 mW stay under the grid's 50 mW. The floorplan check, the spare report
 and ``signoff run --early`` (4 passed) passed on its placement.
+
+3 Placement
+===========
+
+The first development run (``make signoff`` of 2ef57ea, eight threads)
+reached global route with the tree of trial r3, and global route's repair
+stopped far from closure, on the same path that had held the tree stage::
+
+       0* | ... |   -0.670 |  -30.2 |  -25.9 |  322 | u_core.u_equalizer.u_lane0.step_q_reg\[3\]$_SDFF_PP0_
+    final | ... |   -0.509 |   -8.9 |   -8.1 |   87 | u_core.u_equalizer.u_lane0.step_q_reg\[3\]$_SDFF_PP0_
+
+Release 1.2 had started global route at -0.499 ns and repaired it to
++0.092 ns. The path runs from the impulse detector's command sign
+(``u_core.u_detector0.command_sign_q``, placed at x = 135 um, against
+226 um on release 1.2) through an ``sg13g2_o21ai_1`` 317 um away at
+x = 454 um, wire buffers and the step update's adder at x = 620 to 685 um,
+to lane 0's step register at x = 775 um. Two ``o21ai_1`` cells that have no
+larger size drive long wires with 0.59 and 0.74 ns of slew, and the repair
+could neither size them nor move their loads.
+
+The flow had kept global placement free of timing because the scan inputs
+are open during it (``GPL_TIMING_DRIVEN = 0``). Open inputs only leave the
+shift paths out of the placer's weighting, so a trial ran global placement
+with timing on the same floorplan, four threads, followed by the flow's
+tree and global route stages:
+
+.. code-block:: text
+
+   placement           tree-stage setup  rebuffer chains  grt start  grt final  grt report  hold buffers  cells    grt wire
+                       (ns, repair end)  removed          (ns)       (ns)       wns (ns)    at grt                 (m)
+   plain (trial r3)    +0.048            255              -0.670     -0.509     -0.58       588           59,989   3.95
+   timing-driven       +0.303            3                -0.367     -0.078     -0.12       273           57,954   3.71
+
+With timing-driven placement the tree stage met its 0.3 ns repair margin,
+as on release 1.2, its tree put the latest rx_clk flop at 2.474 ns, and
+``make power-stage`` read 46.038 mW on its tree-stage database.
+``GPL_TIMING_DRIVEN`` is now 1, and the development run of 2ef57ea was
+stopped at detailed route.
+
+Two earlier development runs were stopped for faults of section 1: the run
+of 3c59bbe at synthesis (the tie-net names) and that of a43cab1 at detailed
+route, when the CI dry run's placement check found 2,176 supply pins of
+spare cells on no net. ``global_connect`` skips don't-touch cells, so the
+spares now join the supplies before they are made don't-touch, and the
+spare report fails on a spare supply pin on no net; run on the CI dry
+run's placed database, it did::
+
+   FAIL spare_g00_flop0/VSS is on no supply net
