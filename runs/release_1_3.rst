@@ -206,10 +206,10 @@ stopped far from closure, on the same path that had held the tree stage::
 
 Release 1.2 had started global route at -0.499 ns and repaired it to
 +0.092 ns. The path runs from the impulse detector's command sign
-(``u_core.u_detector0.command_sign_q``, placed at x = 135 um, against
-226 um on release 1.2) through an ``sg13g2_o21ai_1`` 317 um away at
-x = 454 um, wire buffers and the step update's adder at x = 620 to 685 um,
-to lane 0's step register at x = 775 um. Two ``o21ai_1`` cells that have no
+(``u_core.u_detector0.command_sign_q``, placed at x = 270 um, against
+452 um on release 1.2) through an ``sg13g2_o21ai_1`` 634 um east of its
+input's driver, at x = 908 um, then wire buffers and the step update's
+adder at x = 1,240 to 1,370 um, to lane 0's step register at x = 1,550 um. Two ``o21ai_1`` cells that have no
 larger size drive long wires with 0.59 and 0.74 ns of slew, and the repair
 could neither size them nor move their loads.
 

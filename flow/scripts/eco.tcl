@@ -148,6 +148,45 @@ proc eco_worse {before after} {
   return $reasons
 }
 
+# Memory input pins whose slew at the slow corner is over limit (ns). The
+# memories' Liberty holds 0.5952 ns on every input but the clock.
+set ::eco_memory_slew_limit 0.5952
+
+proc eco_sta_pin {name_pin} {
+  set pin [sta::find_pin $name_pin]
+  if {$pin eq "" || $pin eq "NULL"} {
+    error "eco_sta_pin: no pin $name_pin"
+  }
+  return $pin
+}
+
+proc eco_memory_slow_inputs {limit} {
+  set over {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set name_pin [$inst getName]/[[$iterm getMTerm] getName]
+      set pin [eco_sta_pin $name_pin]
+      if {[get_property $pin is_clock]} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew]} {
+        error "eco_memory_slow_inputs: no slew at $name_pin"
+      }
+      if {$slew > $limit} {
+        lappend over $name_pin
+      }
+    }
+  }
+  return $over
+}
+
 proc eco_elapsed {label start} {
   puts [format "ECO time %-22s %6.1f min" $label [expr {([clock seconds] - $start) / 60.0}]]
 }
@@ -200,6 +239,29 @@ if {$step eq "repair"} {
   remove_fillers
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
+
+  # Memory inputs near their slew limit
+  # repair_design times the nets that it builds without wire, and the
+  # reroute then lengthens them: on release 1.3's first ECO it rebuilt the
+  # long nets into u_sym0's data inputs, which left six A_DIN pins at up to
+  # 0.767 ns against their 0.595 ns limit. Each memory input that the
+  # extraction puts over the limit less the slew margin gets a buffer of its
+  # own at the pin first, so the wire after it is a few micrometres.
+  set start [clock seconds]
+  set memory_inputs [eco_memory_slow_inputs [expr {$::eco_memory_slew_limit * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]]
+  set dbu [$block getDbUnitsPerMicron]
+  set index 0
+  foreach name_pin $memory_inputs {
+    regexp {^(.+)/([^/]+)$} $name_pin -> name pin
+    set iterm [[$block findInst $name] findITerm $pin]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -buffer_name eco_memory_input_$index \
+      -net_name eco_memory_input_net_$index -load_pins [eco_sta_pin $name_pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr index
+  }
+  puts "ECO memory inputs buffered: [llength $memory_inputs] $memory_inputs"
+  eco_elapsed "memory inputs" $start
 
   set start [clock seconds]
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
