@@ -17,8 +17,8 @@ set dbu   [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_x2 [expr {[$die xMax] / double($dbu)}]
 set die_y2 [expr {[$die yMax] / double($dbu)}]
-set notch_x 1262.88
-set notch_y 374.22
+source [file join [file dirname [info script]] .. scripts geometry.tcl]
+lassign [dict get [brx_geometry] notch] notch_x notch_y
 
 proc near {a b} {
   expr {abs($a - $b) < 0.01}
