@@ -17,7 +17,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_x2 [expr {[$die xMax] / double($dbu)}]
 set die_y2 [expr {[$die yMax] / double($dbu)}]
-source [file join [file dirname [info script]] .. scripts geometry.tcl]
+source [file join [file dirname [info script]] ../scripts/geometry.tcl]
 lassign [dict get [brx_geometry] notch] notch_x notch_y
 
 proc near {a b} {
