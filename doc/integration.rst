@@ -15,11 +15,12 @@ chained from west to east through the row. The processing is given in the
 Glaze-BRX Burst Receiver Specification, and the behaviour at the ports in the
 Glaze-BRX Interface Specification.
 
-The macro is a 1683.84 um by 1122.66 um rectangle less a notch of 420.96 um by
-374.22 um at its south-east corner, 1,732,848 um2 in all (Glaze-BRX Burst
-Receiver Specification, section 8). Its origin is the south-west corner. The
+The macro is a 1740.48 um by 1160.46 um rectangle less a notch of 434.88 um by
+385.56 um at its south-east corner, 1,852,085 um2 in all (Glaze-BRX Burst
+Receiver Specification, section 6.2). Its origin is the south-west corner. The
 four 256x32 memories form two strips at the west end, the symbol memories
-along the south edge and the byte memories along the north edge.
+along the south edge and the byte memories along the north edge. Spare cells
+for metal-only changes are spread over the whole L (section 10).
 
 The views handed to the chip are listed in the following table. They are
 written by ``make views`` from the final database. CORNER stands for
@@ -32,7 +33,7 @@ View                         Contents
 ``glaze_brx.lef``            Abstract with antenna data, notch outside
 ``glaze_brx.v``              Netlist without supply pins and filler cells
 ``glaze_brx_CORNER.spef``    Parasitics at the slow, typical and fast corners
-``glaze_brx_CORNER_*.lib``   Early and late timing models at each corner (10)
+``glaze_brx_CORNER_*.lib``   Early and late models at each corner (section 11)
 ``glaze_brx_MODE.sdc``       Constraints of the func and shift modes
 ``glaze_brx_insertion.txt``  Clock arrivals at each corner (section 5)
 ===========================  =================================================
@@ -44,7 +45,7 @@ View                         Contents
 ------------
 
 Every instance is placed in R0, and the six instances abut west to east with
-no gap at a pitch of 1683.84 um. The row is 10,103.04 um wide and 1122.66 um
+no gap at a pitch of 1740.48 um. The row is 10,442.88 um wide and 1160.46 um
 tall. Each chained output on the east edge has exactly the offset, layer and
 width of its west input, and each pin reaches 1.00 um into the macro from its
 edge. The east pin of one instance and the west pin of the next form one
@@ -56,12 +57,12 @@ its chained outputs to the west.
 Two copies of the final GDS placed as in the row give no marker with the
 kit's KLayout deck (main rules) in a window over the full height around the
 shared edge, from 40 um west of it to 40 um east of the west ends of the
-east copy's memory strips, which holds the strips' west corners and halos. All 103 chained
-pairs touch on Metal3, and no other shapes of the two copies touch. These
-figures are from ``make check-abutment`` in the release 1.2 run (run record
-"Power recovery and release 1.2, netlist 8293c03", section 5; the check is
-described in run record "Release 1.1, netlist 8293c03", section 2.1). The
-density and extra rules were not run across the edge.
+east copy's memory strips, which holds the strips' west corners and halos.
+All 103 chained pairs touch on Metal3, and no other shapes of the two copies
+touch. These figures are from ``make check-abutment`` in the sign-off run of
+release 1.3 (run record "Release 1.3, outline and spare cells", section 4;
+the check is described in run record "Release 1.1, netlist 8293c03", section
+2.1). The density and extra rules were not run across the edge.
 
 2.2 Notch and front end
 -----------------------
@@ -91,73 +92,74 @@ the chip.
 ======
 
 The signal pins are given in the following table. Every pin is 1.00 um deep
-from its edge. The west and east edges lie at x = 0 and 1683.84 um, the south
-and north edges at y = 0 and 1122.66 um, the notch's west edge at
-x = 1262.88 um and its north edge at y = 374.22 um. The offset is the centre of a pin
-along its edge, in y on vertical edges and in x on horizontal ones, from the
-macro's origin. On a bus it is given for bit 0 and the highest bit, and the
-bits between rise in order. The exact shapes are in the abstract. The figures
-are read by ``make pin-table`` from the final database of the release 1.2 run
-(run record "Power recovery and release 1.2, netlist 8293c03", section 5),
-and equal those of release 1.1.
+from its edge. The west and east edges lie at x = 0 and 1740.48 um, the south
+and north edges at y = 0 and 1160.46 um, the notch's west edge at
+x = 1305.60 um and its north edge at y = 385.56 um. The offset is the centre of
+a pin along its edge, in y on vertical edges and in x on horizontal ones, from
+the macro's origin. On a bus it is given for bit 0 and the highest bit, and the
+bits between rise in order. The exact shapes are in the abstract. The larger
+outline moved every offset of release 1.2, and the order of the pins along
+each edge is unchanged. The figures are read by ``make pin-table`` from the
+final database of release 1.3 (run record "Release 1.3, outline and spare
+cells", section 5) and agree with the abstract on every pin.
 
 =======================  ===========  ======  ===================  ==========  ====  =======
 Port                     Edge         Layer   Offset (um)          Width (um)  Dir   Clock
 =======================  ===========  ======  ===================  ==========  ====  =======
-w_req_addr[7:0]          West         Metal3  378.84 to 410.34     0.24        in    cfg_clk
-w_req_hop[2:0]           West         Metal3  414.54 to 423.78     0.24        in    cfg_clk
-w_req_valid              West         Metal3  428.40               0.24        in    cfg_clk
-w_req_wdata[31:0]        West         Metal3  432.60 to 572.04     0.24        in    cfg_clk
-w_req_write              West         Metal3  576.66               0.24        in    cfg_clk
-w_rsp_error              West         Metal3  581.28               0.24        in    cfg_clk
-w_rsp_rdata[31:0]        West         Metal3  585.48 to 724.92     0.24        in    cfg_clk
-w_rsp_valid              West         Metal3  729.54               0.24        in    cfg_clk
-w_ts[23:0]               West         Metal3  734.16 to 837.48     0.24        in    rx_clk
-e_req_addr[7:0]          East         Metal3  378.84 to 410.34     0.24        out   cfg_clk
-e_req_hop[2:0]           East         Metal3  414.54 to 423.78     0.24        out   cfg_clk
-e_req_valid              East         Metal3  428.40               0.24        out   cfg_clk
-e_req_wdata[31:0]        East         Metal3  432.60 to 572.04     0.24        out   cfg_clk
-e_req_write              East         Metal3  576.66               0.24        out   cfg_clk
-e_rsp_error              East         Metal3  581.28               0.24        out   cfg_clk
-e_rsp_rdata[31:0]        East         Metal3  585.48 to 724.92     0.24        out   cfg_clk
-e_rsp_valid              East         Metal3  729.54               0.24        out   cfg_clk
-e_ts[23:0]               East         Metal3  734.16 to 837.48     0.24        out   rx_clk
-byte0_cw_end             North        Metal2  907.20               0.24        out   rx_clk
-byte0_cw_start           North        Metal2  917.76               0.24        out   rx_clk
-byte0_data[7:0]          North        Metal2  927.84 to 1000.32    0.24        out   rx_clk
-byte0_erasure            North        Metal2  1010.40              0.24        out   rx_clk
-byte0_ready              North        Metal2  1020.96              0.24        in    rx_clk
-byte0_timestamp[23:0]    North        Metal2  1031.04 to 1268.16   0.24        out   rx_clk
-byte0_valid              North        Metal2  1278.24              0.24        out   rx_clk
-byte1_cw_end             North        Metal2  1298.88              0.24        out   rx_clk
-byte1_cw_start           North        Metal2  1308.96              0.24        out   rx_clk
-byte1_data[7:0]          North        Metal2  1319.52 to 1391.52   0.24        out   rx_clk
-byte1_erasure            North        Metal2  1402.08              0.24        out   rx_clk
-byte1_ready              North        Metal2  1412.16              0.24        in    rx_clk
-byte1_timestamp[23:0]    North        Metal2  1422.24 to 1659.36   0.24        out   rx_clk
-byte1_valid              North        Metal2  1669.92              0.24        out   rx_clk
-scan_in[7:0]             South        Metal2  912.00 to 1017.60    0.24        in    both
-scan_en                  South        Metal2  1032.48              0.24        in    static
-test_mode                South        Metal2  1047.36              0.24        in    static
-rx_rst_n                 South        Metal2  1062.72              0.24        in    rx_clk
-rx_clk                   South        Metal2  1077.60              0.24        in    clock
-cfg_clk                  South        Metal2  1092.48              0.24        in    clock
-cfg_rst_n                South        Metal2  1107.36              0.24        in    cfg_clk
-scan_out[7:0]            South        Metal2  1122.72 to 1227.84   0.24        out   both
-smp0_end                 Notch west   Metal3  14.28                0.24        in    rx_clk
-smp0_i[11:0]             Notch west   Metal3  25.20 to 141.96      0.24        in    rx_clk
-smp0_profile[3:0]        Notch west   Metal3  152.46 to 184.38     0.24        in    rx_clk
-smp0_q[11:0]             Notch west   Metal3  194.88 to 311.64     0.24        in    rx_clk
-smp0_ready               Notch west   Metal3  322.56               0.24        out   rx_clk
-smp0_start               Notch west   Metal3  333.06               0.24        in    rx_clk
-smp0_valid               Notch west   Metal3  343.56               0.24        in    rx_clk
-smp1_end                 Notch north  Metal2  1295.04              0.24        in    rx_clk
-smp1_i[11:0]             Notch north  Metal2  1307.04 to 1439.52   0.24        in    rx_clk
-smp1_profile[3:0]        Notch north  Metal2  1451.52 to 1487.52   0.24        in    rx_clk
-smp1_q[11:0]             Notch north  Metal2  1499.52 to 1632.00   0.24        in    rx_clk
-smp1_ready               Notch north  Metal2  1644.00              0.24        out   rx_clk
-smp1_start               Notch north  Metal2  1656.00              0.24        in    rx_clk
-smp1_valid               Notch north  Metal2  1668.00              0.24        in    rx_clk
+w_req_addr[7:0]          West         Metal3  391.44 to 424.20     0.24        in    cfg_clk
+w_req_hop[2:0]           West         Metal3  428.82 to 438.06     0.24        in    cfg_clk
+w_req_valid              West         Metal3  442.68               0.24        in    cfg_clk
+w_req_wdata[31:0]        West         Metal3  447.30 to 591.36     0.24        in    cfg_clk
+w_req_write              West         Metal3  595.98               0.24        in    cfg_clk
+w_rsp_error              West         Metal3  600.60               0.24        in    cfg_clk
+w_rsp_rdata[31:0]        West         Metal3  605.22 to 749.28     0.24        in    cfg_clk
+w_rsp_valid              West         Metal3  754.32               0.24        in    cfg_clk
+w_ts[23:0]               West         Metal3  758.94 to 865.62     0.24        in    rx_clk
+e_req_addr[7:0]          East         Metal3  391.44 to 424.20     0.24        out   cfg_clk
+e_req_hop[2:0]           East         Metal3  428.82 to 438.06     0.24        out   cfg_clk
+e_req_valid              East         Metal3  442.68               0.24        out   cfg_clk
+e_req_wdata[31:0]        East         Metal3  447.30 to 591.36     0.24        out   cfg_clk
+e_req_write              East         Metal3  595.98               0.24        out   cfg_clk
+e_rsp_error              East         Metal3  600.60               0.24        out   cfg_clk
+e_rsp_rdata[31:0]        East         Metal3  605.22 to 749.28     0.24        out   cfg_clk
+e_rsp_valid              East         Metal3  754.32               0.24        out   cfg_clk
+e_ts[23:0]               East         Metal3  758.94 to 865.62     0.24        out   rx_clk
+byte0_cw_end             North        Metal2  908.16               0.24        out   rx_clk
+byte0_cw_start           North        Metal2  919.20               0.24        out   rx_clk
+byte0_data[7:0]          North        Metal2  930.24 to 1007.52    0.24        out   rx_clk
+byte0_erasure            North        Metal2  1018.56              0.24        out   rx_clk
+byte0_ready              North        Metal2  1029.60              0.24        in    rx_clk
+byte0_timestamp[23:0]    North        Metal2  1040.64 to 1294.56   0.24        out   rx_clk
+byte0_valid              North        Metal2  1305.60              0.24        out   rx_clk
+byte1_cw_end             North        Metal2  1328.16              0.24        out   rx_clk
+byte1_cw_start           North        Metal2  1339.20              0.24        out   rx_clk
+byte1_data[7:0]          North        Metal2  1350.24 to 1427.52   0.24        out   rx_clk
+byte1_erasure            North        Metal2  1438.56              0.24        out   rx_clk
+byte1_ready              North        Metal2  1449.60              0.24        in    rx_clk
+byte1_timestamp[23:0]    North        Metal2  1460.64 to 1714.56   0.24        out   rx_clk
+byte1_valid              North        Metal2  1725.60              0.24        out   rx_clk
+scan_in[7:0]             South        Metal2  913.92 to 1032.48    0.24        in    both
+scan_en                  South        Metal2  1049.28              0.24        in    static
+test_mode                South        Metal2  1066.08              0.24        in    static
+rx_rst_n                 South        Metal2  1082.88              0.24        in    rx_clk
+rx_clk                   South        Metal2  1099.68              0.24        in    clock
+cfg_clk                  South        Metal2  1116.48              0.24        in    clock
+cfg_rst_n                South        Metal2  1133.76              0.24        in    cfg_clk
+scan_out[7:0]            South        Metal2  1150.56 to 1268.64   0.24        out   both
+smp0_end                 Notch west   Metal3  14.70                0.24        in    rx_clk
+smp0_i[11:0]             Notch west   Metal3  25.62 to 146.16      0.24        in    rx_clk
+smp0_profile[3:0]        Notch west   Metal3  157.08 to 190.26     0.24        in    rx_clk
+smp0_q[11:0]             Notch west   Metal3  201.18 to 321.72     0.24        in    rx_clk
+smp0_ready               Notch west   Metal3  332.64               0.24        out   rx_clk
+smp0_start               Notch west   Metal3  343.56               0.24        in    rx_clk
+smp0_valid               Notch west   Metal3  354.48               0.24        in    rx_clk
+smp1_end                 Notch north  Metal2  1338.24              0.24        in    rx_clk
+smp1_i[11:0]             Notch north  Metal2  1350.72 to 1487.52   0.24        in    rx_clk
+smp1_profile[3:0]        Notch north  Metal2  1500.00 to 1537.44   0.24        in    rx_clk
+smp1_q[11:0]             Notch north  Metal2  1549.92 to 1686.72   0.24        in    rx_clk
+smp1_ready               Notch north  Metal2  1699.20              0.24        out   rx_clk
+smp1_start               Notch north  Metal2  1711.68              0.24        in    rx_clk
+smp1_valid               Notch north  Metal2  1724.16              0.24        in    rx_clk
 =======================  ===========  ======  ===================  ==========  ====  =======
 
 The bits 0 to 6 of ``scan_in`` and ``scan_out`` belong to rx_clk and bit 7 to
@@ -168,16 +170,17 @@ cfg_clk. The supply pins VDD and VSS are the TopMetal1 straps of section 4.
 
 The macro has one supply pair, VDD and VSS, which also feeds the memories'
 VDD!, VDDARRAY! and VSS! pins. Its supply pins are the vertical TopMetal1
-straps of its grid, 4.00 um wide, as given in the following table. The straps
-run nearly the full height of the macro, from about y = 3.6 um to 1119.1 um,
-except those over the notch's columns, which start at y = 375.86 um. Their
-exact shapes are in the abstract.
+straps of its grid, 4.00 um wide, as given in the following table from the
+abstract of release 1.3. The straps run nearly the full height of the macro,
+from about y = 3.6 um to 1156.9 um, except the four of each net over the
+notch's columns, which start at y = 387.20 um. Their exact shapes are in the
+abstract.
 
 =====  ======  =================================  ==========
 Net    Straps  Centre x (um)                      Width (um)
 =====  ======  =================================  ==========
 VSS    17      29.04 + 100.8 k, k = 0 to 16       4.00
-VDD    16      79.44 + 100.8 k, k = 0 to 15       4.00
+VDD    17      79.44 + 100.8 k, k = 0 to 16       4.00
 =====  ======  =================================  ==========
 
 Below TopMetal1 the grid has Metal1 rails and horizontal Metal5 straps,
@@ -187,63 +190,84 @@ at their pins. The clock trees also stay on Metal2 to Metal5. TopMetal2 is not
 used by the macro and belongs to the chip, which joins its grid to the
 TopMetal1 straps through TopVia2.
 
-The whole sign-off run of release 1.2 (netlist 8293c03, final database
-``eco``) measured a power of 42.08 mW at the typical corner (1.20 V, 25 C)
+The whole sign-off run of release 1.3 (netlist 8293c03, final database
+``eco``) measured a power of 45.66 mW at the typical corner (1.20 V, 25 C)
 on the sustained workload (``test=workload``, 289 us of simulated time with
-both channels busy, rx_clk at 6.975 ns and cfg_clk at 20 ns), which is a
-mean supply current of 35.1 mA into VDD. Of that, the clock buffers draw
-10.33 mW, the clock gates 0.14 mW, the registers 22.19 mW, the
-combinational logic 8.57 mW and the four memories 0.85 mW; leakage is
-0.012 mW. The specification plans the grid for 50 mW. Release 1.1, with a
-clock tree of sg13g2_buf_16, drew 61.80 mW (51.5 mA). The figure is a mean
-over the workload: it counts no glitch power, and the current's peaks
-within a cycle, at the clock edges, are not given. The same run measured a
-static IR drop inside the macro of 0.062% on VDD and 0.058% on VSS, with
-the grid fed at its TopMetal1 pins (run record "Power recovery and release 1.2, netlist 8293c03", section 5). The chip's drop down to
-the straps adds to the macro's own, and the two together must stay within
-the specification's 3% on each rail.
+both channels busy, rx_clk at 6.976 ns and cfg_clk at 20 ns), which is a
+mean supply current of 38.0 mA into VDD. The power of each kind of cell is
+given in the following table (``make power-breakdown`` in the same run, run
+record "Release 1.3, outline and spare cells", section 4).
+
+=============================  ======  ==========
+Kind                           Cells   Power (mW)
+=============================  ======  ==========
+Clock buffers and inverters    1,844   13.295
+Clock gates                    63      0.142
+Registers behind a gate        3,374   2.573
+Registers clocked every cycle  3,210   20.708
+Combinational logic            51,028  8.090
+Memories                       4       0.851
+Total                                  45.659
+=============================  ======  ==========
+
+Leakage is 0.013 mW of the total. The figure is a mean over the workload.
+It counts no glitch power, and the current's peaks within a cycle, at the
+clock edges, are not given. The specification plans the grid for 50 mW.
+Release 1.2 drew 42.08 mW (35.1 mA), with 10.33 mW in the clock buffers, and
+release 1.1, with a clock tree of sg13g2_buf_16, drew 61.80 mW (51.5 mA).
+
+The sign-off run of release 1.3 measured a static IR drop inside the macro
+of 0.084% (1.01 mV) on VDD and 0.072% (0.86 mV) on VSS, with the grid fed at
+its 17 TopMetal1 pins of each net. The chip's drop down to the straps adds
+to the macro's own, and the two together must stay within the
+specification's 3% on each rail.
 
 5 Clocks
 ========
 
 rx_clk (6.975 ns) and cfg_clk (20 ns) are asynchronous to each other. Each
-clock pin drives two sg13g2_buf_8, the roots of its register tree and of the
+clock pin drives two sg13g2_buf_16, the roots of its register tree and of the
 tree to its memories and clock gates, and its input capacitance in the slow
-model is 0.136 pF for rx_clk and 0.112 pF for cfg_clk. The trees are built
-of sg13g2_buf_2 at the leaves and sg13g2_buf_4 and sg13g2_buf_8 above them,
-for power.
-The constraints assume each clock pin is driven by an sg13g2_buf_8. The
-abstract marks both clock pins USE CLOCK, and the models mark them as clocks
-with their tree paths.
+model is 0.154 pF for rx_clk and 0.190 pF for cfg_clk. The trees have
+sg13g2_buf_16 roots over sg13g2_buf_8 H-trees and sg13g2_buf_2 leaves
+(Glaze-BRX Burst Receiver Specification, section 7). The tree of release
+1.2, with sg13g2_buf_8 roots and sg13g2_buf_4 H-trees, put the latest rx_clk
+flop at 3.03 ns on the larger outline, over the 2.7 ns cap. Counted on the
+final database, the trees contain 758 sg13g2_buf_16 (37 of them delay
+buffers), 169 sg13g2_buf_8, 39 sg13g2_buf_4 and 871 sg13g2_buf_2. The
+constraints assume each clock pin is driven by an sg13g2_buf_8. The abstract
+marks both clock pins USE CLOCK, and the models mark them as clocks with
+their tree paths.
 
 The clock arrivals at the macro's sinks are given in the following table for
-6,240 rx_clk flops, the 4 memories and 208 cfg_clk flops. They are measured
-from the clock pins on each corner's SPEF without derate, and ship in
-``glaze_brx_insertion.txt``. Each model's earliest and latest clock tree paths
-are the earliest and latest of these arrivals. The figures are from the views
-of release 1.2 (netlist 8293c03, final database ``eco``, run record "Power
-recovery and release 1.2, netlist 8293c03", section 5).
+6,372 rx_clk flops, the 4 memories and 212 cfg_clk flops, spare flops
+included. They are measured from the clock pins on each corner's SPEF without
+derate, and ship in ``glaze_brx_insertion.txt``. Each model's earliest and
+latest clock tree paths are the earliest and latest of these arrivals. The
+figures are from the views of release 1.3 (netlist 8293c03, final database
+``eco``, run record "Release 1.3, outline and spare cells", section 4).
 
 =================  ======================  ================  ======================
 Corner             rx_clk flops (ns)       Memories (ns)     cfg_clk flops (ns)
                    min, mean, max          min to max        min, mean, max
 =================  ======================  ================  ======================
-slow 1.08 V 125 C  1.627, 2.101, 2.388     1.520 to 1.618    1.083, 1.152, 1.532
-typ 1.20 V 25 C    1.017, 1.302, 1.462     0.950 to 1.013    0.682, 0.726, 0.957
-fast 1.32 V -40 C  0.666, 0.853, 0.960     0.634 to 0.672    0.457, 0.485, 0.629
+slow 1.08 V 125 C  1.685, 1.942, 2.155     1.274 to 1.393    0.901, 1.023, 1.287
+typ 1.20 V 25 C    1.095, 1.244, 1.388     0.828 to 0.908    0.618, 0.686, 0.850
+fast 1.32 V -40 C  0.742, 0.850, 0.951     0.568 to 0.640    0.444, 0.489, 0.597
 =================  ======================  ================  ======================
 
 The specification caps the rx_clk insertion delay at 2.7 ns at the slow
 corner. The project's check times the routed database with placement estimates
-of the wires and the 5% late derate, and it read a latest flop arrival of
-2.626 ns on release 1.2 (release 1.1: 2.030 ns).
+of the wires and the 5% late derate. On the final database of release 1.3 it
+read a latest flop arrival of 2.474 ns, at
+``u_core.g_slicer[0].u_slicer.out_envelope[1]`` (release 1.2: 2.626 ns).
 
 The memories' clock pins are taken off the tree before it is built and joined
 afterwards to the tree net whose driver arrives nearest 0.6 ns ahead of the
 mean flop arrival at the slow corner, because the memories' input hold is 0.33
-to 0.94 ns. In the views they lead the mean rx_clk flop arrival by 0.483 to
-0.581 ns at the slow corner, 0.289 to 0.352 ns at the typical corner and 0.181
-to 0.219 ns at the fast corner. The lead stays inside the macro and shows at
+to 0.94 ns. In the views they lead the mean rx_clk flop arrival by 0.549 to
+0.668 ns at the slow corner, 0.336 to 0.416 ns at the typical corner and 0.210
+to 0.282 ns at the fast corner. The lead stays inside the macro and shows at
 the chip level only as the models' earliest rx_clk tree path, which is a
 memory's arrival.
 
@@ -367,17 +391,17 @@ following table gives the worst slack of each class, timed on a netlist of
 six instances linked to the early and late models of each corner, with the
 clocks arriving at the six clock pins at the same time, the uncertainties
 of section 6 plus 0.1 ns of skew between instances, and the 5% derate on
-the models' delays (``make check-row-timing`` in the release 1.2 run, run
-record "Power recovery and release 1.2, netlist 8293c03", section 5; the
-check is described in run record "Release 1.1, netlist 8293c03", section
+the models' delays (``make check-row-timing`` in the sign-off run of
+release 1.3, run record "Release 1.3, outline and spare cells", section 4;
+the check is described in run record "Release 1.1, netlist 8293c03", section
 2.2).
 
 =================  =========  ==========  ==========  ==========
 Class              Clock      Slow setup  Typ. hold   Fast hold
 =================  =========  ==========  ==========  ==========
-``e_ts``           rx_clk     +3.685 ns   +0.993 ns   +0.592 ns
-``e_req_*``        cfg_clk    +16.972 ns  +0.462 ns   +0.275 ns
-``e_rsp_*``        cfg_clk    +13.875 ns  +1.050 ns   +0.591 ns
+``e_ts``           rx_clk     +3.836 ns   +0.974 ns   +0.578 ns
+``e_req_*``        cfg_clk    +17.346 ns  +0.589 ns   +0.345 ns
+``e_rsp_*``        cfg_clk    +14.629 ns  +0.715 ns   +0.407 ns
 =================  =========  ==========  ==========  ==========
 
 The chip can therefore allow up to 0.1 ns of clock skew between
@@ -389,8 +413,10 @@ request chain first.
 
 Full scan uses eight chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0
 to 6 hold the rx_clk flops and chain 7 the cfg_clk flops, so no chain crosses
-a clock. In the final database chains 0 to 5 hold 892 flops each, chain 6
-holds 888 and chain 7 holds 208 (release 1.2, netlist 8293c03).
+a clock. In the final database of release 1.3 chains 0 to 5 hold 911 flops
+each, chain 6 holds 906 and chain 7 holds 212, the 136 spare flops included
+(``make scan-sim`` in the sign-off run, run record "Release 1.3, outline and
+spare cells", section 4).
 
 Shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at 40 ns.
 Both reset pins must be held high, because ``test_mode`` gives every flop its
@@ -400,7 +426,77 @@ flops take their functional inputs. In functional operation both pins are held
 at 0. The memories are outside the chains, and their BIST ports are tied off
 inside the macro. The chip cannot test them through the macro's ports.
 
-10 Timing Models
+10 Spare Cells
+==============
+
+The macro contains 68 clusters of spare cells for metal-only changes
+(Glaze-BRX Burst Receiver Specification, section 6.4). Each cluster holds the
+16 cells of the following table in two adjacent rows, about 34 um wide and
+7.56 um tall.
+
+================  =====  ===================================================
+Cell              Count  Function
+================  =====  ===================================================
+sg13g2_sdfrbpq_1  2      Scan flop with reset, D tied low, RESET_B tied high
+sg13g2_inv_2      2      Inverter
+sg13g2_nand2_1    2      2-input NAND
+sg13g2_nor2_1     2      2-input NOR
+sg13g2_a21oi_1    1      AND-OR-invert
+sg13g2_mux2_1     1      2-input multiplexer
+sg13g2_xor2_1     1      2-input XOR
+sg13g2_buf_4      1      Buffer
+sg13g2_tiehi      1      Tie-high for the flops' RESET_B
+sg13g2_tielo      3      Tie-low for the gate inputs and the flops' D
+================  =====  ===================================================
+
+Every gate input is tied low through the cluster's own tie cells, and every
+gate output is left open. A spare flop holds 0. The spare flops are on the
+scan chains like every other flop. The four in the west and east clusters are
+clocked by cfg_clk and lie on chain 7, and the other 132 are clocked by rx_clk
+and lie on chains 0 to 6. A change that uses a spare flop therefore needs no
+new stitching. The scan data input of each spare flop is fed through a delay
+cell of its own (``scan_hold_`` and the flop's name, sg13g2_dlygate4sd3_1),
+and the two scan enable pins of each cluster through a buffer
+(``scan_enable_`` and the cluster's name, sg13g2_buf_1). These 204 cells are
+ordinary cells, which the flow's repair may resize or move.
+
+Each spare cell is named ``spare_<site>_<cell>``, for example
+``spare_g17_flop0`` or ``spare_g05_nand1``. The sites g00 to g62 are the 63
+clusters on a staggered grid over the L. The sites bytes, west, east, smp0 and
+smp1 are the five clusters beside the byte outputs, the west and east chained
+pins and the two groups of sample pins. Every spare cell is fixed and
+don't-touch in the database, so no repair of the flow moves or resizes it.
+
+The reach of a kind is the largest Manhattan distance from any standard-cell
+row, sampled every 10 um, to the nearest spare of that kind. The reach of each
+kind on the final database is given in the following table
+(``make check-spares`` in the sign-off run of release 1.3, run record
+"Release 1.3, outline and spare cells", section 4). The placed, tree, routed
+and final databases of the flow gave the same figures.
+
+============  =====  ==========
+Kind          Cells  Reach (um)
+============  =====  ==========
+aoi21         68     152.8
+buffer        68     157.4
+flop rx_clk   132    154.7
+inverter      136    145.4
+mux2          68     156.4
+nand2         136    145.0
+nor2          136    146.9
+xor2          68     153.5
+============  =====  ==========
+
+The four cfg_clk flops lie only beside the chained pins, and their reach over
+the L is not given. Every row lies within 157.4 um of a spare of each kind
+above, so a metal-only change through a spare must budget up to about
+315 um of added wire, to the spare and back.
+
+Using a spare needs only metal and via changes. The base layers stay as they
+are, and a later change keeps them too. A change that uses spares has to
+update the list of spares that the spare report expects.
+
+11 Timing Models
 ================
 
 Each corner has a pair of Liberty models of the whole macro, written from the
@@ -416,13 +512,13 @@ and the earliest and latest clock tree path of each clock. The late model
 serves setup at the chip level and the early one serves hold, for example
 with ``read_liberty -min`` and ``-max``. Every output is driven straight from
 one flop, so the two differ by 0.2 ps at most (each of the 370
-clock-to-output tables at every corner of the release 1.2 views). The
+clock-to-output tables at every corner of the release 1.3 views). The
 project's check compares every arc of both files with the macro's own
 timing (min arrivals for the early file and max arrivals for the late
-one), and allows 50 ps or 5%, whichever is larger. In the release 1.2 run
-(run record "Power recovery and release 1.2, netlist 8293c03", section 5)
-all 1,086 arcs of each file were within it, the worst by 5.1 ps at the
-slow corner, 4.7 ps at the typical corner and 5.7 ps at the fast corner.
+one), and allows 50 ps or 5%, whichever is larger. In the sign-off run of
+release 1.3 (run record "Release 1.3, outline and spare cells", section 4)
+all 1,086 arcs of each file were within it, the worst by 6.0 ps at the
+slow corner and 5.5 ps at the typical and fast corners.
 
 Each model's clock-to-output and input arcs already contain the macro's
 clock tree. In OpenSTA the clocks at the macro's pins must therefore be
@@ -430,8 +526,9 @@ propagated, with zero latency where they are ideal at the chip level. With
 an ideal clock OpenSTA moves launch and capture by the models' clock tree
 paths as well, which read 0.683 ns too much setup slack on rx_clk at the
 slow corner across the row with the release 1.1 views (the latest flop
-against the earliest memory arrival); the error is the spread of the tree
-paths, 0.868 ns in the release 1.2 views.
+against the earliest memory arrival). The error is the spread of the tree
+paths, 0.881 ns in the release 1.3 views. It was not measured across the
+row with the release 1.3 views.
 
 The models leave out the following:
 
@@ -454,27 +551,27 @@ The models leave out the following:
   corner data, the Magic rule sets, gave 2.7 times the reference rules'
   wire capacitance on this layout and were not used.
 
-11 Fill and Density
+12 Fill and Density
 ===================
 
 Every free site of the macro holds a filler cell (sg13g2_fill_1, _2, _4 and
-_8), 69,916 in all on the final database of release 1.2 (netlist
-8293c03). No decap cell is
-used, because the kit's decap cells break rule M1.b. No metal fill was
-inserted, and the DRC of the whole sign-off run checked no density rule. Metal
-fill and the density checks are left to the chip and run on the merged layout.
+_8), 76,844 in all on the final database of release 1.3 (netlist 8293c03).
+No decap cell is used, because the kit's decap cells break rule M1.b. No
+metal fill was inserted, and the DRC of the whole sign-off run checked no
+density rule. Metal fill and the density checks are left to the chip and run
+on the merged layout.
 
-12 Antennas
+13 Antennas
 ===========
 
 Inside the macro the router's repair placed antenna diodes where they were
-needed, 66 sg13g2_antennanp cells in all, and the whole sign-off run found no
-antenna violation (release 1.2, netlist 8293c03, final database). Every
+needed, 57 sg13g2_antennanp cells in all, and the whole sign-off run found no
+antenna violation (release 1.3, netlist 8293c03, final database). Every
 signal input pin drives one buffer or hold delay cell, except ``test_mode``,
-which drives seven gates; each clock pin drives two sg13g2_buf_8 of its
-tree; and 8 input pins also carry a diode inside the macro.
-Every output pin is driven by a buffer: 112 by sg13g2_buf_1, 70 by
-sg13g2_buf_2 and 3 by sg13g2_buf_4 (counted on the final database).
+which drives seven gates. Each clock pin drives two sg13g2_buf_16 of its
+tree, and 11 input pins also carry a diode inside the macro. Every output
+pin is driven by a buffer, 83 by sg13g2_buf_1, 98 by sg13g2_buf_2 and 4 by
+sg13g2_buf_4 (counted on the final database).
 
 The abstract carries the antenna data that the chip's router needs on every
 signal pin, taken from the database and the cells' LEF: ANTENNAGATEAREA on
@@ -485,51 +582,65 @@ ANTENNADIFFAREA as well. The project's abstract check holds every value to
 the database. Partial metal areas and ratios are not given, so the chip's
 antenna check counts only the metal on its own side of each pin.
 
-13 Verification Status
+14 Verification Status
 ======================
 
-The hand-off views are those of release 1.2, netlist 8293c03 with the
-clock tree of small buffers. ``make signoff`` of the release commit,
-started from an empty build folder, built the layout and the ECO (no setup
-round was needed; the final database is ``eco``), wrote the views from
-that final database, and ran the whole sign-off run and the project's
-checks on it, as given in the following table (run record "Power recovery
-and release 1.2, netlist 8293c03", section 5). The sign-off verdict is
-SIGNOFF PASS, and ``signoff run --release`` on the same databases also
-ends with SIGNOFF PASS.
+The hand-off views are those of release 1.3, netlist 8293c03 on the outline
+of section 1, with 68 spare clusters and the clock tree of section 5. The
+layout was built from synthesis on an empty build folder by ``make signoff``
+of 61479ad. ``make signoff`` of 04b1064 then ran in the same folder, kept
+those flow stages because none of their inputs had changed, and ran the ECO,
+which buffers nine memory inputs (no setup round was needed, so the final
+database is ``eco``). ``make signoff`` of the release commit, fab3d6d, ran
+last in the same folder, kept the flow and the ECO, and wrote the views,
+ran the whole sign-off run and the project's checks, as given in the
+following table (run record "Release 1.3, outline and spare cells",
+sections 4 and 5).
 
 ==========================  ====================================================
 Check                       Result
 ==========================  ====================================================
-Setup, slow corner          +0.092 ns worst, on the register readback
-Hold, every corner          +0.058 ns worst
+Setup, slow corner          +0.404 ns worst, in equalizer MAC lane 1
+Hold, every corner          +0.083 ns worst
 Slew, capacitance, fanout   19 of 19 pass
-Clock checks                16 of 16 pass; clock pin slew at the typical corner
-                            102.2 ps at most, against 150 ps
+Clock checks                16 of 16 pass, clock pin slew at the typical corner
+                            102.0 ps at most against 150 ps
 Routing and antennas        No router marker, no open or short, no antenna
                             violation
 Scan shift                  All eight chains shift
-rx_clk insertion            2.626 ns latest flop, within 2.7 ns
-Power, typical corner       42.08 mW on the sustained workload
+rx_clk insertion            2.474 ns latest flop, within 2.7 ns
+Power, typical corner       45.66 mW on the sustained workload
 DRC                         No marker with the kit's KLayout deck, density
                             not checked
 LVS                         Passes
-Static IR drop              0.062% on VDD, 0.058% on VSS
+Static IR drop              0.084% on VDD, 0.072% on VSS
 Gate-level simulation       24 of 24 bench runs on both netlists, with the
                             memory port check in every memory's model
 Equivalence                 6 of 6 against the synthesized netlist, 6 of 6
                             against the RTL
 Abutment of two instances   No DRC marker across the shared edge, 103 of 103
                             chained pairs touch, no other shapes touch
-Timing across the row       +0.275 ns worst (request chain hold, fast corner)
+Timing across the row       +0.345 ns worst (request chain hold, fast corner)
+Timing models               1,086 of 1,086 arcs of each file within 50 ps or
+                            5% at every corner
+Spare cells                 68 clusters and 1,088 of 1,088 cells, fixed and
+                            don't-touch, on every database from placement on
+Recorded figures            17 of 17 within 2% of ``runs/signoff.csv``,
+                            renewed from this layout by ``signoff run
+                            --record``
 ==========================  ====================================================
+
+The sign-off verdict is SIGNOFF PASS, with no pending row, and every project
+check passed with its bad case. ``signoff run --release`` on the same
+databases also ended with SIGNOFF PASS; it left out the kit's extra DRC
+rules, as it does above 10,000 cells.
 
 The following is open or was not run:
 
-- The rx_clk insertion leaves 0.074 ns under its cap, and the flop
-  arrivals spread over 0.76 ns at the slow corner (section 5).
+- The rx_clk insertion leaves 0.226 ns under its cap, and the flop
+  arrivals spread over 0.470 ns at the slow corner (section 5).
 - The DRC checked no density rule, on the macro or across the abutted edge,
-  and the release run left out the kit's extra rules.
+  and the abutment check ran the kit's main rules only.
 - The row was checked as one abutted pair for DRC, and as six instances
   with the models for timing. Neither covers the chip's own wiring or its
   clock trees.
@@ -537,3 +648,5 @@ The following is open or was not run:
   static timing. Capture and test patterns were not run (run record "Scan
   shift and insertion delay on the tree-stage database", section 5).
 - The model check compares the models with the macro's own timing only.
+- The spare report checks the presence, ties and placement of the spares.
+  No change through a spare has been built or timed.

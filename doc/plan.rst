@@ -499,8 +499,10 @@ the sustained workload, where the grid above is planned for 50 mW. Release
 clusters of at most eight flops within 40 um, at 2.63 ns of insertion on
 its outline (run record "Power recovery and release 1.2, netlist 8293c03",
 section 2). On the outline of section 6.2 that tree reached 3.03 ns, so
-release 1.3 uses an sg13g2_buf_16 root over sg13g2_buf_8 H-trees with the
-same leaves. The tree builder pads every gated subtree and the register
+release 1.3 roots the tree at an sg13g2_buf_16 and characterizes its wire
+segments with sg13g2_buf_8, with the same leaves. The builder then took
+the root's size for most tree levels: the final database holds 719
+sg13g2_buf_16 and 168 sg13g2_buf_8 between the roots and the leaves. The tree builder pads every gated subtree and the register
 tree with delay buffers to meet the latest branch, and it pads about twice
 what is needed, so the tree stage removes the surplus from the root down
 until each group of sinks meets the latest unpadded branch. Registers that

@@ -131,10 +131,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/supplies.tcl
 # sg13g2_buf_4 and sg13g2_buf_8 H-trees. On the release 1.3 outline that
 # tree put the latest rx_clk flop at 3.03 ns, and 2.70 ns once the excess
 # delay buffers were trimmed, against the 2.7 ns cap. The tree now has an
-# sg13g2_buf_16 root over sg13g2_buf_8 H-trees (-tree_buf sets the size
-# that the builder characterizes the wire segments with) and sg13g2_buf_2
-# leaves of eight flops within 40 um, without dummy loads: 2.51 ns and
-# 46.9 mW at the tree stage, against 50 mW for the grid (run record
+# sg13g2_buf_16 root, -tree_buf sg13g2_buf_8 (the size that the builder
+# characterizes the wire segments with; it took the root's size for 719 of
+# the 887 tree buffers of release 1.3) and sg13g2_buf_2 leaves of eight
+# flops within 40 um, without dummy loads: 2.51 ns and 46.9 mW at the tree
+# stage, against 50 mW for the grid (run record
 # "Release 1.3, outline and spare cells", section 2). Clock edits in
 # post_cts.tcl trim the builder's delay buffers, give leafless registers a
 # leaf and repair slow clock pins. CTS_ARGS replaces the separate CTS_*

@@ -189,7 +189,12 @@ propagated). Setup is the last line of the tree stage's repair.
    r3     buf_16  buf_8      trim, leaves   2.512      46.919  +0.048   met
    r4     buf_8   buf_4      trim, leaves   2.698      44.082  +0.018   met
 
-Trial r3 is the tree of release 1.3 (``CTS_ARGS`` in ``flow/config.mk``):
+Trial r3 is the tree of release 1.3 (``CTS_ARGS`` in ``flow/config.mk``).
+``-tree_buf`` sets the buffer that the builder characterizes the wire
+segments with; the builder took the root's size for most levels, and the
+final database holds 719 sg13g2_buf_16 and 168 sg13g2_buf_8 between roots
+and leaves, as release 1.2 held 685 sg13g2_buf_8 of its 952 with an
+sg13g2_buf_8 root. In r3,
 2.512 ns leaves 0.19 ns under the cap, where r1 and r4 left 2 ps, and its
 46.9 mW stay under the grid's 50 mW. The floorplan check, the spare report
 and ``signoff run --early`` (4 passed) passed on its placement.
@@ -241,3 +246,156 @@ spare report fails on a spare supply pin on no net; run on the CI dry
 run's placed database, it did::
 
    FAIL spare_g00_flop0/VSS is on no supply net
+
+4 Sign-off run
+==============
+
+The release was built in a clean clone with its build link on an empty
+folder, on eight threads. ``make signoff`` of 61479ad built the flow from
+synthesis (2,341 s, no router violation). Its ECO then rejected its own
+result, because the reroute had left six of u_sym0's ``A_DIN`` pins over
+their 0.595 ns slew limit where the start database had one::
+
+   ECO before  setup WNS   0.398 ns  TNS     0.000 ns  hold WNS   0.077 ns  slew    3  cap    0
+   ECO after   setup WNS   0.404 ns  TNS     0.000 ns  hold WNS   0.074 ns  slew    6  cap    0
+   u_sym0.u_macro/A_DIN[3]                 0.595    0.767   -0.171 (VIOLATED)
+   ECO rejected, the start database goes on: slew 3 -> 6
+
+The drivers of those pins are sg13g2_buf_2 cells about 250 um away, which
+``repair_design`` rebuilt on nets that it times without wire. The ECO now
+first gives every memory input whose extracted slew is over the limit less
+the 20% slew margin a buffer of its own at the pin (04b1064, nine pins:
+``A_DIN`` bits of u_sym0 and u_byte1). The run was stopped during its first
+setup round, and ``make signoff`` of 04b1064 ran again in the same build
+folder. The stamps kept every flow stage, since none of their inputs had
+changed (``flow: pass (11 s)``), and the ECO, the views, sign-off and the
+project checks ran again::
+
+   ECO memory inputs buffered: 9
+   ECO after   setup WNS   0.404 ns  TNS     0.000 ns  hold WNS   0.083 ns  slew    0  cap    0
+   ECO accepted
+
+No setup round ran, so the final database is ``eco``. Sign-off passed every
+check but ``record``, whose figures of release 1.2 had moved (die and core
+area, power, setup)::
+
+   FAIL  record       13 of 17 items passed, 0 s
+           fail die_area_um2: 2.0198e+06, recorded as 1.8904e+06 (within 3.78e+04)
+           fail power_mw: 45.659, recorded as 42.084 (within 0.842)
+           fail setup_slack_ns: 0.40449, recorded as 0.091777 (within 0.139)
+   SIGNOFF FAIL glaze_brx (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+``signoff run --record`` on the same databases renewed ``runs/signoff.csv``.
+
+The main figures of the run are:
+
+.. code-block:: text
+
+   setup (slow, func)            +0.404 ns     hold (fast, func)    +0.083 ns
+   setup typical / fast          +1.532 / +2.173 ns
+   shift mode setup / hold       +6.082 / +0.083 ns
+   power (typical, workload)     45.659 mW     clock 13.437, sequential 23.280,
+                                               combinational 8.090, memories 0.851,
+                                               leakage 0.013 mW
+   IR drop                       0.084% (1.01 mV)
+   clock pin slew                102.0 ps      port skew 0.264 ns
+   rx_clk insertion              2.474 ns (make check-insertion, latest flop)
+   cells                         59,519 placed, cell area 924,168 um2, 56.2% of the core
+   wire                          2.736 m, 395,089 vias, 0 router violations, 0 DRC markers
+   spares                        68 clusters, 1,088 cells on every stage, reach 145 to 157 um
+
+The spare report gave the same table on the placed, tree, routed, final and
+ECO databases (section 1). The scan shift simulation passed on all eight
+chains of the final netlist, 911 flops on chains 0 to 5, 906 on chain 6
+and 212 on chain 7.
+
+By kind, from ``make power-breakdown`` of the run::
+
+   TOTAL 45.659 mW, 136367 instances
+   kind                                cells         mW   share
+   clock buffers and inverters          1844     13.295   29.1%
+   clock gates                            63      0.142    0.3%
+   registers behind a gate              3374      2.573    5.6%
+   registers clocked every cycle        3210     20.708   45.4%
+   combinational logic                 51028      8.090   17.7%
+   memories                                4      0.851    1.9%
+
+Of the row checks, ``make check-abutment`` took the pitch of 1740.48 um
+from the outline settings and counted no marker at the shared edge, with
+103 of 103 pairs touching on Metal3. ``make check-row-timing`` passed at
+every corner, worst setup +3.836 ns (timestamp, slow) and worst hold
++0.345 ns (request chain, fast). ``make check-models`` passed with a worst
+difference of 6.0 ps (slow), 5.5 ps (typical) and 5.5 ps (fast).
+
+The pin table step failed on the new outline, because
+``flow/views/pin_table.tcl`` had the notch's edges of the old outline
+written in (``pin table: smp0_end lies on no edge``). It now takes the
+notch from the die polygon, as the flow's scripts do.
+
+5 Release run
+=============
+
+With the record renewed (5f4bfac), ``make signoff`` ran a third time in the
+same folder and stopped at the views: the stage stamps could not follow
+``pin_table.tcl``'s new ``source`` line (``stage_stamp.py:
+flow/views/pin_table.tcl:20: flow/views/geometry.tcl does not exist``).
+The line now names the path in the form the stamps follow (fab3d6d), and
+``make signoff`` of fab3d6d then ran in the same folder. The stamps kept
+every flow stage and the ECO, whose inputs had not changed, and the views,
+sign-off and the project checks ran again.
+
+``make signoff`` of fab3d6d passed all 28 of its steps in 2,450 s::
+
+   SIGNOFF PASS glaze_brx: 31 passed; not applicable: rebuilt, levels, faults
+   signoff.sh: 28 passed, 0 failed
+
+``record`` passed 17 of 17 items against the renewed file. The figures of
+section 4 are unchanged, since the databases are the same, and the pin
+table step wrote the table of the integration notes. ``signoff run
+--release`` on the same databases ended with SIGNOFF PASS (31 passed); it
+did not run the kit's extra DRC rules, as it does not above 10,000 cells.
+
+6 Before and after
+==================
+
+Release 1.2 against release 1.3, each from its own release run.
+
+.. code-block:: text
+
+   figure                          release 1.2          release 1.3
+   die W x H (um)                  1683.84 x 1122.66    1740.48 x 1160.46
+   bounding box (um2)              1,890,380            2,019,757
+   starting utilization            55.8%                53.1%
+   final utilization (sign-off)    59.1%                56.2%
+   spare cells                     none                 68 clusters, 1,088 cells
+   placed cells                    n/a                  59,519
+   cell area (um2)                 907,151              924,168
+   rx_clk insertion (ns)           2.626                2.474
+   power, typical workload (mW)    42.084               45.659
+   clock buffers and inverters     10.33 mW             13.30 mW
+   setup, slow (ns)                +0.092               +0.404
+   hold, fast (ns)                 +0.058               +0.083
+   port skew rx_clk / cfg_clk (ns) 0.309 / 0.375        0.124 / 0.264
+   clock pin slew (ps)             102.2                102.0
+   IR drop VDD                     0.062%               0.084%
+   wire length (m)                 2.765                2.736
+   row timing, worst hold (ns)     +0.275               +0.345
+
+7 Open, and not checked
+=======================
+
+- The layout of release 1.3 was built in one build folder by three
+  invocations of ``make signoff`` (61479ad, 04b1064, fab3d6d), the later
+  ones keeping the earlier stages by their stamps. No single invocation
+  of the release commit ran from an empty folder.
+- Global route still read -0.078 ns after its repair; the extracted setup
+  is +0.404 ns.
+- ``clock_delay_trim`` leaves a group late when its delay buffers are
+  shared with groups already at the target, and the flop arrivals spread
+  over 0.43 ns at the slow corner.
+- No metal-only change has been made with the spares, and the spare
+  report expects every cluster whole.
+- The main flow still leaves memory inputs near their slew limit; only
+  the ECO buffers them.
+- The density rules, the kit's extra DRC rules and the stricter antenna
+  deck were not run.

@@ -12,6 +12,14 @@ router.
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
 Netlist         Stage   WNS (ns)  TNS (ns)     Hold    Overflow  DRC  Area (um2)     Record
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
+8293c03         final   +0.404    0.000        +0.083  0         0    n/a            release_1_3.rst, section 4
+8293c03         eco     +0.404    0.000        +0.083  0         0    n/a            release_1_3.rst, section 4
+8293c03         route   +0.398    0.000        +0.077  0         0    n/a            release_1_3.rst, section 4
+8293c03         grt     -0.078    n/a          n/a     0         n/a  n/a            release_1_3.rst, section 3
+8293c03         cts     +0.303    n/a          +0.100  n/a       n/a  n/a            release_1_3.rst, section 3
+8293c03         grt     -0.509    n/a          n/a     0         n/a  n/a            release_1_3.rst, section 3
+8293c03         cts     +0.048    n/a          +0.100  n/a       n/a  n/a            release_1_3.rst, section 2
+8293c03         cts     -0.102    n/a          +0.100  n/a       n/a  n/a            release_1_3.rst, section 2
 8293c03         final   +0.092    0.000        +0.058  0         0    n/a            power_recovery.rst, section 5
 8293c03         eco     +0.092    0.000        +0.058  0         0    n/a            power_recovery.rst, section 3
 8293c03         route   +0.086    0.000        +0.044  0         0    n/a            power_recovery.rst, section 3

@@ -13,118 +13,122 @@ the symbols and the bytes.
 
 ![Routed glaze_brx](doc/images/glaze_brx_6_final.png)
 
-The picture shows the routed and filled database of the main flow for
-netlist 8293c03 (`flow/scripts/picture.tcl`, `make signoff` of commit
-2b6ae12, the layout of release 1.2): the
-L-shaped die with the notch outside it, the symbol memory strip on the
-south edge, the byte memory strip on the north edge, and the Metal5 and
-TopMetal1 straps. `doc/images/glaze_brx_units_8293c03_3_place.png` shows
-its placement coloured by RTL unit.
+The picture shows the final database of release 1.3 (`eco`, netlist
+8293c03; `flow/scripts/picture.tcl` on the run of section 4 of run record
+"Release 1.3, outline and spare cells"): the L-shaped die with the notch
+outside it, the symbol memory strip on the south edge, the byte memory
+strip on the north edge, the Metal5 and TopMetal1 straps, and the 68 spare
+clusters highlighted in red. `doc/images/glaze_brx_units_8293c03_3_place.png`
+shows the placement of the same run coloured by RTL unit.
 
 ## Status
 
-Release 1.2 is **signed off**. It is netlist 8293c03 laid out with a clock
-tree of small buffers, at commit b9dbd92: `make signoff` of that commit,
-started from an empty build folder, rebuilt the layout, the ECO and the
-views, ended with SIGNOFF PASS with no pending row, and passed every
-project check with its bad case. `signoff run --release` on the same
-databases also ended with SIGNOFF PASS (run record "Power recovery and
-release 1.2, netlist 8293c03", section 5). See "Releases" below.
+Release 1.3 is **signed off**. It is netlist 8293c03, the netlist of release
+1.2, laid out on the outline that the specification's 53% starting
+utilization gives for it (1740.48 x 1160.46 um) with 68 spare-cell
+clusters for metal-only changes. It was built in a clean clone from an
+empty build folder by successive `make signoff` runs in that folder, and
+the last, of the release commit, ended with SIGNOFF PASS after
+`runs/signoff.csv` was renewed, with no pending row, and passed every
+project check with its bad case; the earlier stages were kept by their
+stamps, so no single invocation ran from empty ("Releases" below; run
+record "Release 1.3, outline and spare cells", sections 4 and 5).
 
-Release 1.2 draws 42.08 mW at the typical corner on the `test=workload`
-run, against 61.80 mW for release 1.1 and the 50 mW that the supply grid
-is planned for (specification, section 7). The saving is in the clock
-tree: left to choose, the tree builder had made all 1,875 clock buffers
-sg13g2_buf_16, 48% of release 1.1's power; the tree is now built of
-sg13g2_buf_2 leaves and sg13g2_buf_4 and sg13g2_buf_8 above them, without
-dummy loads, with an upsizing of the few clock buffers that left a clock
-pin over 150 ps of slew at the slow corner (`CTS_ARGS` in
-`flow/config.mk`, `clock_slew_repair` in `flow/scripts/clock_edits.tcl`).
-`make power-breakdown` splits a sign-off run's power by RTL unit and by
-kind and sets each register's clock edges against its data changes; it
-chose the change, and `make power-stage` judged it on the tree-stage
-database before any routing. Setup at the slow corner rose from +0.017 to
-+0.092 ns. The rx_clk insertion rose from 2.030 to 2.626 ns, within its
-2.7 ns cap.
-
-The previous misses are answered at their causes: each MAC lane's
-accumulator, combine and partial-product arithmetic is mapped whole in
-modules that synthesis keeps, each lane registers each coefficient half
-twice so that no register fans out over four multipliers, the tree stage
-gives far clock sinks their own buffer, and the ECO reads the memories'
-outputs against their Liberty bus limit, which the timer does not apply to
-the pins. The `rtl` check passes since the symbol store's mask registers
-hold no constant and no duplicate (the specification's section 8, fifth
-change), and the rounds after the ECO also run while a slew or capacitance
-miss remains (run record "Eighth routing, netlist 8293c03", section 3).
+The larger outline needed a new clock tree: release 1.2's tree put the
+latest rx_clk flop at 3.03 ns on it, against the 2.7 ns cap, because the
+tree builder pads gated subtrees and the register tree with about twice
+the delay buffers needed. The tree is now rooted at an sg13g2_buf_16, which the
+builder also took for most tree levels (719 sg13g2_buf_16 and 168
+sg13g2_buf_8 above the leaves), and the tree stage removes the surplus delay buffers
+and gives registers hung on a branch buffer a leaf of their own
+(`flow/scripts/clock_edits.tcl`): 2.474 ns. Global placement is now
+timing-driven, which took global route's repair from -0.509 to -0.078 ns
+on the MAC lanes' step update. Setup at the slow corner is +0.404 ns
+(release 1.2: +0.092 ns), hold +0.083 ns, and power 45.66 mW against the
+grid's 50 mW (release 1.2: 42.08 mW).
 
 ## Targets and results
 
 The following table compares the specification's targets with the
-measurements of the release 1.2 run, `make signoff` of commit b9dbd92 from
-an empty build folder (netlist 8293c03, final database `eco`; run record
-"Power recovery and release 1.2, netlist 8293c03", section 5), unless a
-row names another run. The run's figures equal those of the development
-run of commit 2b6ae12 (same record, section 3). Timing is at the slow
-corner (1.08 V, 125 C) with sign-off's extraction.
+measurements of the release 1.3 run (netlist 8293c03, final database
+`eco`; run record "Release 1.3, outline and spare cells", section 4),
+unless a row names another run. Timing is at the slow corner (1.08 V,
+125 C) with sign-off's extraction.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| rx_clk setup | 6.975 ns, 0.21 ns uncertainty, 5% OCV | +0.092 ns worst (slow corner, register readback); +1.583 ns typical, +2.189 ns fast; +0.086 ns on the main flow's routed database before the ECO (ECO's extraction); release 1.1: +0.017 ns | power_recovery.rst, sections 3 and 5 |
-| Hold | 0.05 ns uncertainty, every corner | +0.058 ns worst (fast corner); release 1.1: +0.071 ns | power_recovery.rst, sections 3 and 5 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 pass (memory outputs read against the A_DOUT bus limit of 64 fF) | power_recovery.rst, section 5 |
-| Clock pin slew, port skew | 150 ps at typical; port registers within 0.5 ns (rx_clk) and 0.6 ns (cfg_clk) of the mean | 16 of 16 clock checks pass; 102.2 ps worst clock pin slew; port skew 0.309 ns (rx_clk) and 0.375 ns (cfg_clk) at the slow corner; release 1.1: 62.7 ps, 0.139 and 0.190 ns | power_recovery.rst, sections 3 and 5 |
-| Routing | clean | 0 router violations, 0 opens and shorts of 59,778 signal nets, no antenna violation | power_recovery.rst, section 5 |
-| rx_clk insertion delay | at most 2.7 ns | 2.626 ns latest flop (release 1.1: 2.030 ns), with the 5% late derate; the bad case (a 1.0 ns cap) fails | make check-insertion in make signoff |
-| Scan | 8 chains, full scan | 8 chains of 892 (six), 888 and 208 flops, 6,448 scan flops, shift correctly; the bad case (one flop bypassed) fails | make scan-sim in make signoff |
+| rx_clk setup | 6.975 ns, 0.21 ns uncertainty, 5% OCV | +0.404 ns worst (slow corner, MAC lane 1's combine term, `u_lane1.high_qq[4]` to `term_i[25]`); +1.532 ns typical, +2.173 ns fast; +0.398 ns on the main flow's routed database before the ECO (ECO's extraction); release 1.2: +0.092 ns | release_1_3.rst, section 4 |
+| Hold | 0.05 ns uncertainty, every corner | +0.083 ns worst (fast corner); release 1.2: +0.058 ns | release_1_3.rst, section 4 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 19 of 19 pass (memory outputs read against the A_DOUT bus limit of 64 fF; memory inputs near their 0.595 ns limit buffered at the pin by the ECO) | release_1_3.rst, section 4 |
+| Clock pin slew, port skew | 150 ps at typical; port registers within 0.5 ns (rx_clk) and 0.6 ns (cfg_clk) of the mean | 16 of 16 clock checks pass; 102 ps worst clock pin slew; port skew 0.124 ns (rx_clk) and 0.264 ns (cfg_clk) at the slow corner; release 1.2: 102.2 ps, 0.309 and 0.375 ns | release_1_3.rst, section 4 |
+| Routing | clean | 0 router violations, 0 opens and shorts of 59,091 signal nets, no antenna violation | release_1_3.rst, section 4 |
+| rx_clk insertion delay | at most 2.7 ns | 2.474 ns latest flop (release 1.2: 2.626 ns; release 1.2's tree on this outline: 3.029 ns at the tree stage), with the 5% late derate; the bad case (a 1.0 ns cap) fails | make check-insertion in make signoff; release_1_3.rst, section 2 |
+| Scan | 8 chains, full scan | 8 chains of 911 (six), 906 and 212 flops, 6,584 scan flops with the 136 spare flops, shift correctly; the bad case (one flop bypassed) fails | make scan-sim in make signoff |
 | Throughput | at most 28 cycles per symbol | 27.97 cycles (bench run test=workload) | make bench |
-| Size | about 30,000 cells | 44,694 cells (buffers and ties aside), 6,448 registers | power_recovery.rst, section 5 |
-| Utilization | 53% at the start | 55.8% at the start (the floorplan check allows 3 points), 61.4% placed, 59.1% final (release 1.1: 62.1%, with a tree of sg13g2_buf_16) | make check-floorplan in make signoff; power_recovery.rst, section 3 |
-| Outline | 3:2, notch W/4 x H/3 | 1683.84 x 1122.66 um, notch 420.96 x 374.22 um, die goal 1,890,380 um2 | doc/plan.rst, section 8 |
+| Size | about 30,000 cells | 44,694 cells (buffers and ties aside), 6,448 registers, and 1,088 spare cells | release_1_3.rst, section 4 |
+| Utilization | 53% at the start | 53.1% at the start (the floorplan check allows 0.5 points; release 1.2: 55.8% on its outline, which the check now fails), 57.5% placed, 56.2% final (release 1.2: 61.4% and 59.1%) | make check-floorplan in make signoff; release_1_3.rst, section 1 |
+| Outline | 3:2, notch W/4 x H/3, sized at 53% | 1740.48 x 1160.46 um, notch 434.88 x 385.56 um, from 773,399 um2 of standard and spare cells (release 1.2: 1683.84 x 1122.66 um) | doc/plan.rst, section 6.2 |
+| Die area | bounding box at most 2,034,000 um2 | 2,019,757 um2 (release 1.2: 1,890,380 um2) | signoff goals |
+| Spare cells | designed in for metal-only changes | 68 clusters of 16 cells (two scan flops, ten gates, four ties), 17,396 um2 (2.3%), fixed and don't-touch on every stage's database; every row within 145 to 157 um of Manhattan route of a spare of each gate kind, 155 um of a spare flop; the bad case (one cluster removed, one input freed) fails | make check-spares in make signoff and CI; release_1_3.rst, section 1 |
 | Pin match | chained east pins match west pins | 103 of 103 pairs in the database and the LEF; both bad cases fail | make check-pins in make signoff |
-| Row of six, abutment | abutted instances connect without routing | two copies of the GDS: no DRC marker across the shared edge, 103 of 103 pairs touch on Metal3, no other shapes touch; the bad case (one pin moved a track) fails | make check-abutment in make signoff |
-| Row of six, timing | chained paths meet the period | worst +3.685 ns setup (timestamp, slow), +0.275 ns hold (request chain, fast), with 0.1 ns of skew between instances; the bad case (e_ts clock-to-output past the period) fails | make check-row-timing in make signoff |
-| Gate-level simulation | every bench run on both netlists | 24 of 24, with the memory port check | power_recovery.rst, section 5 |
-| Equivalence | every register and output | `equiv` 6 of 6; `rtl` 6 of 6 | power_recovery.rst, section 5 |
-| Clock crossings | listed schemes | 5 of 5 | power_recovery.rst, section 5 |
-| Coverage | 90% lines and branches | 99.44% lines, 98.49% branches | power_recovery.rst, section 5 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, control 20 of 20 (two survivors, listed below); the memory port check catches A_REN held high | release_1_1.rst, section 1; power_recovery.rst, section 5 |
-| Power | the supply grid is planned for 50 mW (specification, section 7) | 42.08 mW at typical on test=workload (35.1 mA at 1.2 V), release 1.1 61.80 mW. By kind, 1.2 (1.1): clock buffers and inverters 10.33 (29.73, all sg13g2_buf_16), clock gates 0.14 (0.15), registers behind a gate 2.56 (2.57), registers clocked every cycle 19.63 (19.87), combinational logic 8.57 (8.62), memories 0.85 (0.85) mW; by unit in the record | power_recovery.rst, sections 1, 4 and 5 |
-| Static IR drop | 3% per rail | 0.062% VDD, 0.058% VSS | power_recovery.rst, section 5 |
-| DRC, LVS | clean | DRC passes (KLayout deck, no marker, density not checked), LVS passes | power_recovery.rst, section 5 |
-| Liberty models | within 50 ps or 5%, early and late | 2,172 arcs a corner (early and late), worst 5.1 ps (slow), 4.7 ps (typical), 5.7 ps (fast) | make check-models in make signoff |
+| Row of six, abutment | abutted instances connect without routing | two copies of the GDS at the 1740.48 um pitch: no DRC marker across the shared edge, 103 of 103 pairs touch on Metal3, no other shapes touch; the bad case (one pin moved a track) fails | make check-abutment in make signoff |
+| Row of six, timing | chained paths meet the period | worst +3.836 ns setup (timestamp, slow), +0.345 ns hold (request chain, fast), with 0.1 ns of skew between instances; the bad case (e_ts clock-to-output past the period) fails | make check-row-timing in make signoff |
+| Gate-level simulation | every bench run on both netlists | 24 of 24, with the memory port check | release_1_3.rst, section 4 |
+| Equivalence | every register and output | `equiv` 6 of 6; `rtl` 6 of 6, with the spare flops in the netlist | release_1_3.rst, section 4 |
+| Clock crossings | listed schemes | 5 of 5 | release_1_3.rst, section 4 |
+| Coverage | 90% lines and branches | 99.44% lines, 98.49% branches | release_1_3.rst, section 4 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, control 20 of 20 (two survivors, listed below); the memory port check catches A_REN held high | release_1_1.rst, section 1; release_1_3.rst, section 4 |
+| Power | at most 50 mW at typical on the workload (the grid's budget, specification, section 7) | 45.66 mW at typical on test=workload (38.0 mA at 1.2 V); release 1.2 42.08 mW. By kind, 1.3 (1.2): clock buffers and inverters 13.30 (10.33), clock gates 0.14 (0.14), registers behind a gate 2.57 (2.56), registers clocked every cycle 20.71 (19.63), combinational logic 8.09 (8.57), memories 0.85 (0.85) mW | release_1_3.rst, section 4 |
+| Static IR drop | 3% per rail | 0.084% VDD, 0.072% VSS | release_1_3.rst, section 4 |
+| DRC, LVS | clean | DRC passes (KLayout deck, no marker, density not checked), LVS passes (136,367 instances) | release_1_3.rst, section 4 |
+| Liberty models | within 50 ps or 5%, early and late | 2,172 arcs a corner (early and late), worst 6.0 ps (slow), 5.5 ps (typical), 5.5 ps (fast) | make check-models in make signoff |
 | Abstract | notch outside, antenna data | pass, OVERLAP over the L, antenna areas on every signal pin | make check-abstract in make signoff |
 
 ## Open items
 
-- Setup is met by +0.092 ns at the slow corner, again on the register
-  readback (`u_responder.access_addr[3]` to `u_responder.rsp_rdata[26]`).
-  In release 1.1 (+0.017 ns) the readback and the equalizer's group pick
-  each fanned one register bit out through a series chain of sg13g2_buf_1
-  that the main flow's fan-out repair built (run record "Release 1.1,
-  netlist 8293c03", section 3). Nothing was changed for them, and the
-  chains of release 1.2 were not read.
-- Power is 42.08 mW on the workload, within the grid's 50 mW. Registers
-  clocked every cycle are now the largest part (19.63 mW), and 276 of
-  them (1,583 bits, 8.50 mW in release 1.1, clock pins included) change on
-  fewer than 5% of the cycles: the staging units' burst fields, the
-  equalizer's request select and readback data, the detectors, the symbol
-  stores, packers and output stages. Clock gates on them through
-  `brx_clock_gate` would act on that part; it is an RTL change and was not
-  made (run record "Power recovery and release 1.2, netlist 8293c03",
-  section 2.2). How often each of them loads was not read: data changes
-  bound it from below.
-- The smaller clock tree costs delay and balance: the rx_clk insertion is
-  2.626 ns against the cap of 2.7 ns, the flop arrivals spread over
-  0.76 ns at the slow corner (release 1.1: 0.35 ns), the port skew is
-  0.309 and 0.375 ns against 0.5 and 0.6 ns, and the worst hold across the
-  row fell from +0.361 to +0.275 ns. The tree builder took sg13g2_buf_8
-  for 685 of its 952 H-tree buffers although `-tree_buf` named
-  sg13g2_buf_4.
-- `make power-stage` judges a database before routing with the typical
-  Liberty and the flow's wire estimate at the slow corner's RC. It read
-  release 1.1's tree stage 0.36 mW above sign-off's final figure; its
-  figures serve comparison between databases, not sign-off.
+- Setup is met by +0.404 ns at the slow corner, on MAC lane 1's combine
+  term (`u_lane1.high_qq[4]` to `term_i[25]`). Global route still read
+  -0.078 ns at the end of its repair, against +0.092 ns on release 1.2;
+  extraction then gave +0.398 ns. The lanes' step update was the worst
+  path there, and without timing-driven placement it held global route at
+  -0.509 ns (run record "Release 1.3, outline and spare cells", section 3).
+- Power is 45.66 mW on the workload, within the grid's 50 mW, 3.58 mW over
+  release 1.2: the sg13g2_buf_16 root and sg13g2_buf_8 H-trees that the
+  larger outline needed, the 136 clocked spare flops and longer wires.
+  Registers clocked every cycle are the largest part (20.71 mW), and 276
+  of them (1,583 bits, 8.50 mW in release 1.1, clock pins included)
+  change on fewer than 5% of the cycles: the staging units' burst fields,
+  the equalizer's request select and readback data, the detectors, the
+  symbol stores, packers and output stages. Clock gates on them through
+  `brx_clock_gate` would act on that part; it is an RTL change and was
+  not made (run record "Power recovery and release 1.2, netlist 8293c03",
+  section 2.2).
+- The clock tree leans on two edits of the tree stage. The tree builder
+  pads the register tree and every gated subtree with about twice the
+  delay buffers needed, and its `-delay_buffer_derate` did not change
+  that; `clock_delay_trim` removes the surplus from the root down, but a
+  group behind buffers that it shares with groups already at the target
+  stays late. `clock_leaf_fill` gives the registers that the builder hangs
+  straight on a branch buffer (81 on this placement) a leaf of their own.
+  The rx_clk insertion is 2.474 ns against its 2.7 ns cap, and the flop
+  arrivals spread over 0.43 ns at the slow corner.
+- The spares reach every row within 145 to 157 um of Manhattan route,
+  measured from row centre lines sampled every 10 um; the plan had
+  estimated 165 um. A metal-only change should budget about twice that in
+  added wire on a path through a spare. The four cfg_clk spare flops sit
+  beside the chained pins only. No metal-only change has been made with
+  the spares yet, and `make check-spares` expects every cluster whole, so
+  a change that uses spares must also update the list that it expects.
+- Repair cannot split a net that has a don't-touch load (RSZ-3006), so each
+  spare flop's scan input has a delay cell of its own (`scan_hold_*`) and
+  each cluster's scan enables a buffer (`scan_enable_*`). These 204 cells
+  are not spares and may be resized by repair.
+- The main flow does not meet the memories' input slew limit reliably: its
+  final database of release 1.3 had u_sym0's `A_DIN[5]` at 0.606 ns
+  against 0.595 ns, and the ECO's `repair_design` first made six pins
+  worse after the reroute. The ECO now buffers each memory input over the
+  limit less the slew margin at the pin (nine pins), so only the ECO
+  databases are clean.
 - The ECO's `repair_design` times a net that it creates without wire,
   since it reads the sign-off extraction's SPEF, which has no such net: on
   netlist 8293c03 it left a sg13g2_buf_1 on 0.30 pF (1.9 ns slew). The
@@ -145,10 +149,6 @@ corner (1.08 V, 125 C) with sign-off's extraction.
   proves equal (run record "Eighth routing, netlist 8293c03", section 1).
   The RTL now holds no constant or duplicate register in that logic; an
   RTL change that brings one back may meet this again.
-- Starting utilization is 55.8%, against the 53% that sized the outline,
-  because the RTL changes of the specification's section 8 added cells
-  after the outline was fixed; the floorplan check allows 3 points. A
-  first form of the multiplier change (netlist 353031d, 56.5%) failed it.
 - Two mutants survive (28 of 30 caught), neither showing at any output
   under stimulus that the interface allows: `slot_start1` and
   `u_staging0.iss_first` without reset (each loads its reset value on the
@@ -162,12 +162,12 @@ corner (1.08 V, 125 C) with sign-off's extraction.
   `tb/brx_memory_check.sv`), because `signoff` refuses a bind from the
   bench as reaching inside the design.
 - The tree stage's removal of chained rebuffer cells named 109 cells and
-  removed 110 buffers on netlist ea02d20; the extra one was not traced,
-  and the count was not read on netlist 8293c03.
+  removed 110 buffers on netlist ea02d20; the extra one was not traced.
+  On release 1.3 it named 3, and the count removed was not read.
 - The early and late Liberty models differ very little (at most 0.2 ps in
-  the release 1.2 views), because every output comes straight from one
+  the release 1.2 views; not read for release 1.3), because every output comes straight from one
   flop. The corner SPEF files are scaled estimates. Chip-level timing with
-  the models must propagate the clocks (section 10 of the integration
+  the models must propagate the clocks (section 11 of the integration
   notes): with ideal clocks OpenSTA adds the models' clock tree paths to
   arcs that already hold them.
 - The row of six was checked as one abutted pair of GDS copies for DRC
@@ -211,9 +211,24 @@ The following table lists the releases.
 
 | Release | Commit | Netlist | Sign-off | Run |
 |---|---|---|---|---|
+| 1.3 | fab3d6d | 8293c03 | Signed off: SIGNOFF PASS, and `--release` SIGNOFF PASS; 1740.48 x 1160.46 um at 53.1% starting utilization, 68 spare clusters, 45.66 mW | release_1_3.rst, section 5 |
 | 1.2 | b9dbd92 | 8293c03 | Signed off: SIGNOFF PASS, and `--release` SIGNOFF PASS; 42.08 mW | power_recovery.rst, section 5 |
 | 1.1 | 3ce104d | 8293c03 | Signed off: SIGNOFF PASS, and `--release` SIGNOFF PASS | release_1_1.rst, section 4 |
 | 1.0 | 822b6d9 | 06f3107 | Not signed off: setup -0.090 ns, clock pin slew 159.03 ps; `--release` SIGNOFF FAIL on slack and clocks | fifth_route.rst, section 6 |
+
+Release 1.3 was built in a clean clone with its build link pointing at an
+empty folder, on eight threads, by successive `make signoff` runs in that
+one folder: 61479ad built the flow from synthesis, 04b1064 (the ECO's
+memory input buffers) kept the flow by its stamps and ran the ECO, views,
+sign-off and checks, whose only miss was the renewed `record`; 5f4bfac
+stopped at the views on a `source` line that the stamps could not follow;
+and `make signoff` of the release commit, fab3d6d, kept the flow
+and the ECO and ended with SIGNOFF PASS and passed all 28 of its steps in 2,450 s (run record
+"Release 1.3, outline and spare cells", sections 4 and 5). No single
+invocation of the release commit ran from an empty folder.
+
+Release 1.2 stays buildable from its own commit, b9dbd92, on its own
+outline without spares.
 
 Release 1.2 was built by `make signoff` of commit b9dbd92 in a clean clone
 with its build link pointing at an empty folder, on eight threads. It ran
@@ -248,8 +263,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the function
 checks of `signoff` (lock, design, bench, coverage, mutants), the row
 testbench, the four-state check, the memory port check's bad case, the
 flow through placement with its
-constraint checks, `signoff run --early` on the placed database, and the
-floorplan check.
+constraint checks, `signoff run --early` on the placed database, the
+floorplan check, and the spare report with its bad case.
 
 | Command | What it does |
 |---|---|
@@ -273,6 +288,7 @@ floorplan check.
 | `make cts-trial` | Trial clock tree with insertion delay and memory hold |
 | `make place-report`, `cts-report` | Cells, area, slack and the worst paths of a stage |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
+| `make check-spares SPARE_ODBS=...` | The spare cells of each database by kind and clock, their reach over the rows, ties, supplies and status |
 | `make scan-sim` | Shift simulation through all eight scan chains of a stage's netlist |
 | `make check-insertion` | rx_clk insertion delay against the 2.7 ns cap |
 | `make picture`, `unit-picture` | The layout picture above, and the placement coloured by RTL unit |
@@ -282,8 +298,8 @@ floorplan check.
 Each project check has a target with a bad input that must fail
 (`scan-sim-bad`, `check-insertion-bad`, `check-floorplan-bad`,
 `check-models-bad`, `check-abstract-bad`, `check-pins-bad`,
-`check-abutment-bad`, `check-row-timing-bad`, `memory-check-bad`, and the
-second case of `fourstate`).
+`check-abutment-bad`, `check-row-timing-bad`, `memory-check-bad`,
+`check-spares-bad`, and the second case of `fourstate`).
 
 The ECO hands on its result only when its extracted figures are no worse
 than those it started from (no new slew or capacitance miss, hold no worse
