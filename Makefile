@@ -19,6 +19,8 @@ all: ci
 -include flow/abutment.mk
 -include flow/row_timing.mk
 -include flow/spares.mk
+-include flow/revision_rtl.mk
+-include flow/revision.mk
 
 # ----------------------------------------------------------------------------
 # Test cases

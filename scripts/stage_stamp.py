@@ -129,6 +129,39 @@ ECO = [
           prefixes=["6_1_merge", "6_final.gds"]),
 ]
 
+# The metal revision's steps: revision.tcl and revision_route.py count at
+# the steps that first run them.
+REVISION = [
+    Stage("revision-connect",
+          variables=["SDC_FILE", "FASTROUTE_TCL"],
+          files=["flow/scripts/revision.tcl"],
+          products=["6_revision_1_connect.odb", "6_revision_1_connect.def", "6_revision_nets.txt"],
+          prefixes=["6_revision_1_connect", "6_revision_nets", "6_revision_changes", "6_revision_spares",
+                    "6_revision_congestion"],
+          config=True,
+          kit=True),
+    Stage("revision-route",
+          files=["flow/scripts/revision_route.py"],
+          products=["6_revision_wires.json", "6_revision_released.txt"],
+          prefixes=["6_revision_wires", "6_revision_released", "6_revision_2_scratch", "6_revision_route_drc"]),
+    Stage("revision-splice",
+          products=["6_revision_2_route.odb"],
+          prefixes=["6_revision_2_route", "6_revision_3_splice"]),
+    Stage("revision-fill",
+          products=["6_1_fill.odb", "6_1_fill.sdc"],
+          prefixes=["6_1_fill", "6_revision_4_fill", "6_revision_antennas"]),
+    Stage("revision-finish",
+          products=["6_final.odb", "6_final.sdc"],
+          prefixes=["6_report", "6_finish", "6_final.odb", "6_final.sdc", "6_final.v"]),
+    Stage("revision-final-views",
+          files=["flow/scripts/final_views.tcl"],
+          products=["6_final.def"],
+          prefixes=["6_final.def"]),
+    Stage("revision-gds",
+          products=["6_final.gds"],
+          prefixes=["6_1_merge", "6_final.gds"]),
+]
+
 # views.mk keeps its own list of views, so the views are always made after
 # the check, and make rebuilds only what is missing.
 VIEWS = [
@@ -139,7 +172,7 @@ VIEWS = [
           kit=True),
 ]
 
-CHAINS = [FLOW, ECO, VIEWS]
+CHAINS = [FLOW, ECO, REVISION, VIEWS]
 
 
 def find_stage(name):

@@ -1,0 +1,325 @@
+# ==============================================================================
+# revision_route.py
+# Metal revision: route changed nets, splice their wires
+# ==============================================================================
+
+# The detailed router also moves neighbouring wires and clock trunks, so the
+# changed nets are routed in a scratch database read from the DEF, in which
+# every other net is special, with its wires as special wires that the
+# router leaves alone. Only the changed nets' wires then go back into the
+# main database (step splice). The scratch database starts from the DEF,
+# because the same conversion on the database itself crashed the router.
+
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+import odb
+from openroad import Design, Tech
+
+results = os.environ["RESULTS_DIR"]
+reports = os.environ["REPORTS_DIR"]
+step = os.environ["REVISION_STEP"]
+top_layer = os.environ.get("REVISION_TOP_LAYER", "Metal3")
+wires_path = os.path.join(results, "6_revision_wires.json")
+
+OPS = {getattr(odb.dbWireDecoder, name): name for name in
+       ["BTERM", "END_DECODE", "ITERM", "JUNCTION", "PATH", "POINT", "POINT_EXT",
+        "RECT", "RULE", "SHORT", "TECH_VIA", "VIA", "VWIRE"]}
+
+
+def fail(message):
+    print("revision: " + message)
+    sys.exit(1)
+
+
+def touched_nets():
+    with open(os.path.join(results, "6_revision_nets.txt")) as handle:
+        names = [line.strip() for line in handle if line.strip()]
+    if not names:
+        fail("no changed nets")
+    return names
+
+
+# ------------------------------------------------------------------------------
+# Wire records
+# ------------------------------------------------------------------------------
+
+# The decoder's getRect has no Python form, so a patch's offsets are read
+# from the wire's own entries: an entry of kind 14 and the three after it.
+WIRE_RECT = 14
+
+
+def decode(wire):
+    records = []
+    entries = [(wire.getOpcode(index) & 0x1f, wire.getData(index)) for index in range(wire.length())]
+    patches = [[entries[index + step][1] for step in range(4)]
+               for index, (kind, _) in enumerate(entries) if kind == WIRE_RECT]
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    op = decoder.next()
+    while op != odb.dbWireDecoder.END_DECODE:
+        name = OPS[op]
+        if name == "PATH":
+            records.append([name, decoder.getLayer().getName(), decoder.getWireType()])
+        elif name in ("JUNCTION", "SHORT", "VWIRE"):
+            records.append([name, decoder.getLayer().getName(), decoder.getWireType(),
+                            decoder.getJunctionValue()])
+        elif name == "POINT":
+            records.append([name, decoder.getPoint(), decoder.getJunctionId()])
+        elif name == "POINT_EXT":
+            records.append([name, decoder.getPoint_ext(), decoder.getJunctionId()])
+        elif name == "TECH_VIA":
+            records.append([name, decoder.getTechVia().getName(), decoder.getJunctionId()])
+        elif name == "VIA":
+            fail("block via {} on a changed net".format(decoder.getVia().getName()))
+        elif name == "RECT":
+            if not patches:
+                fail("a patch of {} has no entry".format(wire.getNet().getName()))
+            records.append([name, patches.pop(0)])
+        elif name == "ITERM":
+            iterm = decoder.getITerm()
+            records.append([name, iterm.getInst().getName(), iterm.getMTerm().getName()])
+        elif name == "BTERM":
+            records.append([name, decoder.getBTerm().getName()])
+        elif name == "RULE":
+            fail("non-default rule on a changed net")
+        op = decoder.next()
+    if patches:
+        fail("{} patch entries of {} were not decoded".format(len(patches), wire.getNet().getName()))
+    return records
+
+
+def encode(block, net, records):
+    tech = block.getDb().getTech()
+    wire = odb.dbWire.create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    junctions = {}
+    for record in records:
+        name = record[0]
+        if name == "PATH":
+            encoder.newPath(tech.findLayer(record[1]), record[2])
+        elif name == "JUNCTION":
+            encoder.newPath(junctions[record[3]], record[2])
+        elif name == "SHORT":
+            encoder.newPathShort(junctions[record[3]], tech.findLayer(record[1]), record[2])
+        elif name == "VWIRE":
+            encoder.newPathVirtualWire(junctions[record[3]], tech.findLayer(record[1]), record[2])
+        elif name == "POINT":
+            x, y = record[1]
+            junctions[record[2]] = encoder.addPoint(x, y)
+        elif name == "POINT_EXT":
+            x, y, extension = record[1]
+            junctions[record[2]] = encoder.addPoint(x, y, extension)
+        elif name == "TECH_VIA":
+            via = tech.findVia(record[1])
+            if via is None:
+                fail("no technology via " + record[1])
+            junctions[record[2]] = encoder.addTechVia(via)
+        elif name == "RECT":
+            encoder.addRect(*record[1])
+        elif name == "ITERM":
+            inst = block.findInst(record[1])
+            iterm = inst.findITerm(record[2]) if inst else None
+            if iterm is None:
+                fail("no pin {}/{}".format(record[1], record[2]))
+            encoder.addITerm(iterm)
+        elif name == "BTERM":
+            encoder.addBTerm(block.findBTerm(record[1]))
+    encoder.end()
+
+
+# ------------------------------------------------------------------------------
+# Scratch route
+# ------------------------------------------------------------------------------
+
+def held_layers(net):
+    layers = set()
+    for special in net.getSWires():
+        for box in special.getWires():
+            if box.isVia():
+                via = box.getTechVia() or box.getBlockVia()
+                layers.add(via.getTopLayer().getName())
+            else:
+                layers.add(box.getTechLayer().getName())
+    return layers
+
+
+def wire_layers(wire):
+    layers = set()
+    for record in decode(wire):
+        if record[0] in ("PATH", "JUNCTION", "SHORT", "VWIRE"):
+            layers.add(record[1])
+    return layers
+
+
+# A held wire can lie on the only access to a used pin: on release 1.3 a
+# clock leaf net's Metal2 wire crossed both NAND outputs of the decode
+# cluster. Each held net that a violation names is then released, if its
+# wire keeps to the revision's layers, and the route starts again in a new
+# session with it among the changed nets, for up to three rounds.
+def route():
+    round_number = int(os.environ.get("REVISION_ROUND", "1"))
+    released_path = os.path.join(results, "6_revision_released.txt")
+    if round_number == 1 and os.path.exists(released_path):
+        os.remove(released_path)
+    released = []
+    if os.path.exists(released_path):
+        with open(released_path) as handle:
+            released = [line.strip() for line in handle if line.strip()]
+
+    tech = Tech()
+    lefs = [os.environ["TECH_LEF"], os.environ["SC_LEF"]] + os.environ.get("ADDITIONAL_LEFS", "").split()
+    for lef in lefs:
+        tech.readLef(lef)
+    design = Design(tech)
+    design.readDef(os.path.join(results, "6_revision_1_connect.def"))
+    block = design.getBlock()
+    changed = set(touched_nets())
+    allowed = set()
+    for layer in block.getDb().getTech().getLayers():
+        allowed.add(layer.getName())
+        if layer.getName() == top_layer:
+            break
+
+    # Released nets are routed again in full
+    for name in released:
+        net = block.findNet(name)
+        if net is None or net.getWire() is None:
+            fail("released net {} has no wire".format(name))
+        layers = wire_layers(net.getWire())
+        if not layers <= allowed:
+            fail("held net {} blocks a changed net but has wire on {}".format(name, sorted(layers - allowed)))
+        odb.dbWire.destroy(net.getWire())
+        changed.add(name)
+        print("revision: round {}, held net {} released ({})".format(round_number, name, " ".join(sorted(layers))))
+
+    # Every other net becomes special, its wire as special wires
+    held = 0
+    shapes = 0
+    for net in block.getNets():
+        if net.getName() in changed or net.isSpecial():
+            continue
+        wire = net.getWire()
+        if wire is not None:
+            special = odb.dbSWire.create(net, "ROUTED")
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            path = odb.dbWirePath()
+            path_shape = odb.dbWirePathShape()
+            while paths.getNextPath(path):
+                while paths.getNextShape(path_shape):
+                    shape = path_shape.shape
+                    if shape.isVia():
+                        via = shape.getTechVia()
+                        if via is None:
+                            via = shape.getVia()
+                        x, y = shape.getViaXY()
+                        odb.dbSBox.create(special, via, x, y, "NONE")
+                    else:
+                        odb.dbSBox.create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(),
+                                          shape.xMax(), shape.yMax(), "NONE")
+                    shapes += 1
+            odb.dbWire.destroy(wire)
+        net.setSpecial()
+        held += 1
+    print("revision: {} nets held as special, {} shapes; {} nets to route".format(held, shapes, len(changed)))
+
+    design.evalTclString("set_thread_count {}".format(os.environ.get("NUM_CORES", "1")))
+    design.evalTclString("set_routing_layers -signal Metal2-{0} -clock Metal2-{0}".format(top_layer))
+    design.evalTclString("set_global_routing_layer_adjustment Metal2 0.65")
+    design.evalTclString("set_global_routing_layer_adjustment Metal3 0.50")
+    drc = os.path.join(reports, "6_revision_route_drc.rpt")
+    if os.path.exists(drc):
+        os.remove(drc)
+    design.evalTclString("global_route -verbose")
+    design.evalTclString("detailed_route -droute_end_iter {} -output_drc {} -verbose 1".format(
+        64 if round_number == 3 else 12, drc))
+
+    # The router writes its report only when violations remain
+    drvs = design.getTritonRoute().getNumDRVs()
+    text = ""
+    if os.path.exists(drc):
+        with open(drc) as handle:
+            text = handle.read()
+    markers = text.count("violation type")
+    if markers != drvs:
+        fail("the router counts {} violations and its report {}".format(drvs, markers))
+    print("revision: round {}, router violations {}".format(round_number, markers))
+
+    if markers:
+        blocking = set()
+        for line in text.splitlines():
+            if "srcs:" in line:
+                for name in re.findall(r"net:(\S+)", line):
+                    net = block.findNet(name) or block.findNet(name.replace("\\", ""))
+                    if net is not None and net.isSpecial() and net.getSigType() in ("SIGNAL", "CLOCK"):
+                        blocking.add(net.getName())
+        if not blocking or round_number == 3:
+            fail("the scratch route left {} violations ({})".format(markers, drc))
+        with open(released_path, "w") as handle:
+            handle.write("".join(name + "\n" for name in released + sorted(blocking)))
+        command = [os.environ.get("OPENROAD_EXE") or shutil.which("openroad"), "-exit", "-no_init", "-no_splash",
+                   "-threads", os.environ.get("NUM_CORES", "1"), "-python", os.path.abspath(__file__)]
+        sys.stdout.flush()
+        result = subprocess.run(command, env=dict(os.environ, REVISION_ROUND=str(round_number + 1)))
+        sys.exit(result.returncode)
+
+    with open(released_path, "w") as handle:
+        handle.write("".join(name + "\n" for name in released))
+    wires = {}
+    for name in sorted(changed):
+        net = block.findNet(name)
+        wire = net.getWire() if net else None
+        if wire is None:
+            # A tie net whose loads the change took has no pin left to join
+            loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()] if net else []
+            if loads:
+                fail("changed net {} has no wire".format(name))
+            continue
+        wires[name] = decode(wire)
+    with open(wires_path, "w") as handle:
+        json.dump(wires, handle)
+    print("revision: wires of {} nets written".format(len(wires)))
+
+
+# ------------------------------------------------------------------------------
+# Splice into the main database
+# ------------------------------------------------------------------------------
+
+def splice():
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(os.path.join(results, "6_revision_1_connect.odb"))
+    block = design.getBlock()
+    with open(wires_path) as handle:
+        wires = json.load(handle)
+    with open(os.path.join(results, "6_revision_released.txt")) as handle:
+        released = [line.strip() for line in handle if line.strip()]
+    for name in released:
+        net = block.findNet(name)
+        if net is None or net.getWire() is None:
+            fail("released net {} has no wire to replace".format(name))
+        odb.dbWire.destroy(net.getWire())
+    for name in touched_nets() + released:
+        net = block.findNet(name)
+        if net is None:
+            fail("no net " + name)
+        if net.getWire() is not None:
+            fail("changed net {} still has a wire".format(name))
+        if name in wires:
+            encode(block, net, wires[name])
+    print("revision: wires of {} nets spliced, {} of them released held nets".format(len(wires), len(released)))
+    design.writeDb(os.path.join(results, "6_revision_2_route.odb"))
+
+
+if step == "route":
+    route()
+elif step == "splice":
+    splice()
+else:
+    fail("REVISION_STEP must be route or splice, not " + step)
