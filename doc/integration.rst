@@ -493,10 +493,73 @@ above, so a metal-only change through a spare must budget up to about
 315 um of added wire, to the spare and back.
 
 Using a spare needs only metal and via changes. The base layers stay as they
-are, and a later change keeps them too. A change that uses spares has to
-update the list of spares that the spare report expects.
+are, and a later change keeps them too. Section 11 describes the first such
+change.
 
-11 Timing Models
+11 Metal Revision
+=================
+
+Release 1.4 is a metal revision of release 1.3. Its one functional change is
+the ID register's revision field, which reads 0x02 in place of 0x01
+(Glaze-BRX Interface Specification, section 4). The base layers, every cell
+and every placement are those of release 1.3, so release 1.4 uses release
+1.3's base masks. TopVia1 and TopMetal1 carry only the supply grid and do
+not change. The following masks change.
+
+==========================  =================================================
+Masks                       Change
+==========================  =================================================
+Metal1, Via1                Via1 landings of the rerouted nets
+Metal2, Via2, Metal3        wiring of the 33 rerouted nets
+Via3, Metal4, Via4, Metal5  removal of one net's old upper segments
+TopVia1, TopMetal1          none
+==========================  =================================================
+
+The one net that changes above Metal3 is ``access_addr[1]``, which gains a
+load and is routed again on Metal2 and Metal3. Its old wire ran on Metal4 and
+Metal5, and only its Via3 and Via4 and their landings are removed there.
+
+The hand-off views of release 1.4 (GDS, LEF abstract, final netlist, SPEF at
+each corner, SDC by mode and Liberty models) are made by ``make views`` from
+the revision's final database. The pins, the outline and the clock tree
+are those of release 1.3. The views of release 1.3 do not serve release 1.4.
+
+The change uses 13 spare gates in two clusters, as in the following table.
+No spare flop is used.
+
+===========  ====================  ================================  =====
+Cluster      Place (um)            Cells used                        Kinds
+===========  ====================  ================================  =====
+spare_g25    443 to 456, 514       nor0, nor1, aoi, inv0, mux,       7
+                                   nand0, nand1
+spare_g32    585 to 598, 639 to    nor0, nand0, inv0, inv1, nor1,    6
+             646                   mux
+===========  ====================  ================================  =====
+
+The spares left are given in the following table. Around the two used
+clusters the reach of the kinds that they used rises to about 256 um, so a
+later change near the register port takes its cells from the neighbouring
+clusters.
+
+============  =====  ====  ====  ==========
+Kind          Cells  Used  Left  Reach (um)
+============  =====  ====  ====  ==========
+aoi21         68     1     67    255.6
+buffer        68     0     68    157.4
+flop          136    0     136   154.7
+inverter      136    3     133   253.5
+mux2          68     2     66    258.1
+nand2         136    3     133   253.6
+nor2          136    4     132   256.2
+xor2          68     0     68    153.5
+============  =====  ====  ====  ==========
+
+The list of used spares is ``eco/used_spares.txt``, and ``make check-spares``
+with ``SPARE_USED`` set to it fails on a listed spare that is still tied and
+on an unlisted spare that is wired. A later revision adds its spares to that
+list.
+
+12 Timing Models
 ================
 
 Each corner has a pair of Liberty models of the whole macro, written from the
@@ -551,7 +614,7 @@ The models leave out the following:
   corner data, the Magic rule sets, gave 2.7 times the reference rules'
   wire capacitance on this layout and were not used.
 
-12 Fill and Density
+13 Fill and Density
 ===================
 
 Every free site of the macro holds a filler cell (sg13g2_fill_1, _2, _4 and
@@ -561,7 +624,7 @@ metal fill was inserted, and the DRC of the whole sign-off run checked no
 density rule. Metal fill and the density checks are left to the chip and run
 on the merged layout.
 
-13 Antennas
+14 Antennas
 ===========
 
 Inside the macro the router's repair placed antenna diodes where they were
@@ -582,7 +645,7 @@ ANTENNADIFFAREA as well. The project's abstract check holds every value to
 the database. Partial metal areas and ratios are not given, so the chip's
 antenna check counts only the metal on its own side of each pin.
 
-14 Verification Status
+15 Verification Status
 ======================
 
 The hand-off views are those of release 1.3, netlist 8293c03 on the outline

@@ -146,7 +146,7 @@ channel c at base B = 0x10 + 0x10 c.
 =========  ==========  ======  =======  =============================================
 Address    Name        Access  Reset    Fields
 =========  ==========  ======  =======  =============================================
-0x00       ID          RO      see      [31:16] 0x4252, [15:8] 0x01, [7:0] TAPS
+0x00       ID          RO      see      [31:16] 0x4252, [15:8] layout revision (see below), [7:0] TAPS
 0x01       STATUS      W1C     0        [0] channel 0 overflow, [1] channel 1 overflow (set wins over a clear in the same cycle)
 0x02       SCRATCH     RW      0        [31:0] free for software
 B+0        CTRL        RW      see      [2:0] M, [7:4] step, [11:8] shift_P, [15:12] shift_V, [16] enable_P, [17] enable_V
@@ -157,6 +157,16 @@ B+3        AVGINIT     RW      see      [15:0] initial A_P, [31:16] initial A_V
 0x40+k     COEF0       RO      see      channel 0 tap k: [15:0] I, [31:16] Q
 0x60+k     COEF1       RO      see      channel 1 tap k: [15:0] I, [31:16] Q
 =========  ==========  ======  =======  =============================================
+
+The ID register's bits [15:8] give the layout revision, so that software can
+tell a metal revision from the base layout, as in the following table.
+
+=========  ===========================  ===============
+Release    Layout                       ID [15:8]
+=========  ===========================  ===============
+up to 1.3  base layouts                 0x01
+1.4        metal revision of 1.3        0x02
+=========  ===========================  ===============
 
 The reset values are CTRL 0x0003_4482 (M = 2, step 8, shift_P 4, shift_V 4,
 both enables set), GUARD 0x0004_0004, THRESH 0x0000_3040 (thr_P 4.0, thr_V

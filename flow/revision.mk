@@ -34,7 +34,7 @@ REVISION_STAMP = python3 scripts/stage_stamp.py --orfs '$(REVISION_ORFS_ARGS)' \
 	--database $(REVISION_ODB)
 
 .PHONY: revision revision-connect revision-route revision-splice revision-fill
-.PHONY: revision-finish revision-final-views revision-gds revision-id-read-bad
+.PHONY: revision-finish revision-final-views revision-gds revision-id-read-bad revision-picture
 
 revision: revision-gds
 
@@ -91,3 +91,12 @@ revision-id-read-bad:
 	signoff run signoff/glaze_brx.toml -j $(REVISION_JOBS) --only gatesim \
 	  -D variant=$(REVISION_VARIANT) --out build/signoff/release-cases-on-revision > /dev/null || true
 	python3 scripts/id_read_bad.py build/signoff/release-cases-on-revision/report.json 42520210 42520110
+
+# ------------------------------------------------------------------------------
+# Layout picture for the README
+# ------------------------------------------------------------------------------
+
+revision-picture:
+	PICTURE_ODB=$(REVISION_RESULTS)/6_final.odb PICTURE_USED=eco/used_spares.txt \
+	PICTURE_NETS=$(REVISION_RESULTS)/6_revision_nets.txt PICTURE_PNG=doc/images/glaze_brx_revision_6_final.png \
+	QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_init -exit flow/scripts/revision_picture.tcl

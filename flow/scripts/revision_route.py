@@ -137,6 +137,44 @@ def encode(block, net, records):
 # Scratch route
 # ------------------------------------------------------------------------------
 
+# Patches (RECT entries) of a wire as layer and box. The wire path
+# iterator leaves them out, so a held net would lose its patches in the
+# scratch database, and the router could then place a changed net closer
+# to a patch than Metal2's spacing allows.
+def wire_patches(wire):
+    entries = [(wire.getOpcode(index) & 0x1f, wire.getData(index)) for index in range(wire.length())]
+    offsets = [[entries[index + step][1] for step in range(4)]
+               for index, (kind, _) in enumerate(entries) if kind == WIRE_RECT]
+    if not offsets:
+        return []
+    patches = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    point = None
+    op = decoder.next()
+    while op != odb.dbWireDecoder.END_DECODE:
+        name = OPS[op]
+        if name in ("PATH", "JUNCTION", "SHORT", "VWIRE"):
+            layer = decoder.getLayer()
+        elif name == "POINT":
+            point = decoder.getPoint()
+        elif name == "POINT_EXT":
+            point = decoder.getPoint_ext()[:2]
+        elif name in ("TECH_VIA", "VIA"):
+            via = decoder.getTechVia() if name == "TECH_VIA" else decoder.getVia()
+            bottom = via.getBottomLayer()
+            layer = via.getTopLayer() if layer.getName() == bottom.getName() else bottom
+        elif name == "RECT":
+            dx1, dy1, dx2, dy2 = offsets.pop(0)
+            x, y = point
+            patches.append((layer, x + dx1, y + dy1, x + dx2, y + dy2))
+        op = decoder.next()
+    if offsets:
+        fail("{} patch entries of {} were not decoded".format(len(offsets), wire.getNet().getName()))
+    return patches
+
+
 def held_layers(net):
     layers = set()
     for special in net.getSWires():
@@ -201,6 +239,7 @@ def route():
     # Every other net becomes special, its wire as special wires
     held = 0
     shapes = 0
+    patches = 0
     for net in block.getNets():
         if net.getName() in changed or net.isSpecial():
             continue
@@ -224,10 +263,15 @@ def route():
                         odb.dbSBox.create(special, shape.getTechLayer(), shape.xMin(), shape.yMin(),
                                           shape.xMax(), shape.yMax(), "NONE")
                     shapes += 1
+            for layer, x1, y1, x2, y2 in wire_patches(wire):
+                odb.dbSBox.create(special, layer, x1, y1, x2, y2, "NONE")
+                shapes += 1
+                patches += 1
             odb.dbWire.destroy(wire)
         net.setSpecial()
         held += 1
-    print("revision: {} nets held as special, {} shapes; {} nets to route".format(held, shapes, len(changed)))
+    print("revision: {} nets held as special, {} shapes ({} patches); {} nets to route".format(
+        held, shapes, patches, len(changed)))
 
     design.evalTclString("set_thread_count {}".format(os.environ.get("NUM_CORES", "1")))
     design.evalTclString("set_routing_layers -signal Metal2-{0} -clock Metal2-{0}".format(top_layer))
