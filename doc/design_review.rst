@@ -110,3 +110,30 @@ R17   About 64 clusters could not bring every   low       Reach stated as about 
       would take about 100 clusters, 3.4% of              about 300 um of added wire                   row to its nearest spare
       the cell area                                                                                    of each kind)
 ====  ========================================  ========  ===========================================  ==========================
+
+5 Metal Revision
+================
+
+The change of release 1.4 was worked through against release 1.3's final
+netlist and database before its layout was routed, and the cases found are
+given in the following table, with one that the first sign-off run of the
+revision found.
+
+====  ========================================  ========  ===========================================  ==========================
+Case  Failing case                              Severity  Fix                                          Covered by
+====  ========================================  ========  ===========================================  ==========================
+R18   An exchange selected by address 0x00      high      Select is address 0x00 and coef_pending      sign-off's equiv and rtl
+      alone swapped coefficient bits 8 and 9              low, from the netlist's own inverter of      checks on the revision,
+      from a start state with a coefficient               coef_pending                                 gate simulation of the
+      read pending at that address                                                                     patched cases
+R19   A second multiplexer lay 201 um from the  medium    Bit 9 through the nearest cluster's          sign-off's slack check,
+      response flops, about 1 ns on bit 9's               multiplexer, bit 8 forced low by a NOR of    paths to rsp_rdata[8] and
+      0.66 ns of setup slack                              its inverted data with the select            [9] in the run record
+R20   Held wires lay on the only access to      medium    Held nets named by a remaining violation     the scratch route's
+      used spare pins, and the scratch route              are released, if they keep to Metal1 to      rounds, nets_rerouted goal
+      could not remove 5 violations                       Metal3, and routed again with the change
+R21   The scratch database lost the held        high      Patches taken from each wire's entries and   sign-off's routing and drc
+      wires' patches, and three changed nets              made special boxes too                       checks on the revision
+      broke Metal2 spacing (first sign-off
+      run of the revision)
+====  ========================================  ========  ===========================================  ==========================

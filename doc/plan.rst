@@ -638,3 +638,28 @@ them only while a marking that started after reset is in its third cycle.
 The outline fixed at the freeze served releases 1.0 to 1.2. Section 6.2
 gives its figures beside those of the outline of release 1.3, which is
 sized from netlist 8293c03.
+
+9 Metal Revision
+================
+
+Release 1.4 is a metal revision of release 1.3. The ID register's revision
+field, bits [15:8], reads 0x02 in place of 0x01. The RTL of the revision is
+release 1.3's RTL with ``ID_VALUE`` changed, kept as a patch in ``eco/``,
+and the layout is release 1.3's final database with spare gates wired in.
+Cells, placement, clock tree, pins and base layers are unchanged.
+
+The change exchanges response bits 8 and 9 at the data inputs of the
+response register while the access address is 0x00 and no coefficient read
+is pending. The second condition is needed because a coefficient read keeps
+the coefficient's address in the address register, and with the select on
+the address alone the equivalence of next states, which starts from any
+register state, would not hold. Bit 9 takes the exchange through a
+multiplexer. Bit 8 is forced low while the select is high, which equals the
+exchange because the old ID read drives bit 9 low. One cluster beside the
+address register decodes address 0x00 into two low-active halves, and one
+beside the response register combines them with the inverted
+``coef_pending`` and drives the two data inputs.
+
+The revision's wires are routed on Metal2 and Metal3. The address register's
+bit 1 is the one changed net whose old wire ran above Metal3, so Via3 to
+Metal5 lose its old segments, and TopVia1 and TopMetal1 are unchanged.
