@@ -648,6 +648,13 @@ antenna check counts only the metal on its own side of each pin.
 15 Verification Status
 ======================
 
+Release 1.4 is not signed off. Its sign-off run passed every check but
+setup, which misses by 0.016 ns at the slow corner on ``rsp_rdata[9]``, a
+path inside the macro that the revision lengthened (run record "Release
+1.4, metal revision of release 1.3", sections 3 and 4). The ports, their
+budgets and the models' port arcs are not affected by that path. The rest
+of this section gives release 1.3, whose layout release 1.4 keeps.
+
 The hand-off views are those of release 1.3, netlist 8293c03 on the outline
 of section 1, with 68 spare clusters and the clock tree of section 5. The
 layout was built from synthesis on an empty build folder by ``make signoff``

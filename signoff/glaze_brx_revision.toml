@@ -26,10 +26,9 @@ gds   = "build/flow/results/ihp-sg13g2/glaze_brx/$variant/6_final.gds"
 # ----------------------------------------------------------------------------
 
 # Only spare cells are reconnected. The changed nets are routed on Metal2
-# and Metal3, every other wire is held, and TopVia1 and TopMetal1 carry the
-# supply grid alone. Metal4, Via3, Metal5 and Via4 lose the old upper
-# segments of access_addr[1], the one changed net that ran above Metal3, so
-# they are not held.
+# to Metal5, every other wire is held, and TopVia1 and TopMetal1 carry the
+# supply grid alone. Metal1 to Metal5 and Via1 to Via4 change, since the
+# changed nets are routed again, so only TopVia1 and TopMetal1 are held.
 [frozen]
 start  = "build/flow/results/ihp-sg13g2/glaze_brx/$base_variant/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
@@ -55,7 +54,7 @@ max    = 0
 # The change list's 31 nets (13 new, 11 existing signal nets that gain or
 # lose a load, 7 spare tie nets that lose loads or gain one), and the held
 # nets whose wires lie on the only access to a used spare pin, which the
-# scratch route releases and routes again on Metal2 and Metal3. The first
+# scratch route releases and routes again with the changed nets. The first
 # trial released two (a clock leaf net over the decode cluster's NAND
 # outputs and a multiplier net beside a tie cell); the goal allows three.
 [[goal]]

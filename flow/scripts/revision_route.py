@@ -23,7 +23,7 @@ from openroad import Design, Tech
 results = os.environ["RESULTS_DIR"]
 reports = os.environ["REPORTS_DIR"]
 step = os.environ["REVISION_STEP"]
-top_layer = os.environ.get("REVISION_TOP_LAYER", "Metal3")
+top_layer = os.environ["REVISION_TOP_LAYER"]
 wires_path = os.path.join(results, "6_revision_wires.json")
 
 OPS = {getattr(odb.dbWireDecoder, name): name for name in

@@ -11,17 +11,35 @@ register port on its own 50 MHz clock and a 24-bit mini-slot timestamp are
 chained west to east through a row of six macros. Four 256x32 SRAMs hold
 the symbols and the bytes.
 
-![Routed glaze_brx](doc/images/glaze_brx_6_final.png)
+![Routed glaze_brx, release 1.4](doc/images/glaze_brx_revision_6_final.png)
 
-The picture shows the final database of release 1.3 (`eco`, netlist
-8293c03; `flow/scripts/picture.tcl` on the run of section 4 of run record
-"Release 1.3, outline and spare cells"): the L-shaped die with the notch
-outside it, the symbol memory strip on the south edge, the byte memory
-strip on the north edge, the Metal5 and TopMetal1 straps, and the 68 spare
-clusters highlighted in red. `doc/images/glaze_brx_units_8293c03_3_place.png`
-shows the placement of the same run coloured by RTL unit.
+The picture shows the final database of release 1.4, the metal revision of
+release 1.3 (`make revision-picture` on the run of section 4 of run record
+"Release 1.4, metal revision of release 1.3"): the L-shaped die with the
+notch outside it, the memory strips on the south and north edges, the
+Metal5 and TopMetal1 straps, the 1,075 spare cells left in red, and the 13
+used spares with the 33 rerouted nets in yellow, between the address
+register and the response register. `doc/images/glaze_brx_6_final.png`
+shows release 1.3's final database, and
+`doc/images/glaze_brx_units_8293c03_3_place.png` its placement coloured by
+RTL unit.
 
 ## Status
+
+Release 1.4, the metal revision of release 1.3 that sets the ID register's
+revision field to 0x02, passes every check of its sign-off configuration
+(SIGNOFF PASS, setup +0.147 ns) on the database routed with Metal2 to
+Metal5 allowed (`REVISION_LAYER=Metal5`, variant `revision_m5`, run by
+hand); the `make signoff` run with Metal2 and Metal3 alone missed setup by
+0.016 ns on `rsp_rdata[9]`. No `make signoff` has run with the landed
+default yet, so the release is not signed off by one invocation. The change is made on release 1.3's final database in
+13 spare gates of two clusters and wiring alone: no cell added, removed,
+resized or moved, 33 nets rerouted, TopVia1 and TopMetal1 unchanged. Every
+other check of its sign-off configuration passes, equivalence and the RTL
+check against the patched RTL included, and so do its project checks with
+their bad cases (run record "Release 1.4, metal revision of release 1.3").
+Its `make signoff` run kept the ECO and the revision from earlier
+invocations by their stamps, so it did not start from an empty folder.
 
 Release 1.3 is **signed off**. It is netlist 8293c03, the netlist of release
 1.2, laid out on the outline that the specification's 53% starting
@@ -47,7 +65,27 @@ on the MAC lanes' step update. Setup at the slow corner is +0.404 ns
 (release 1.2: +0.092 ns), hold +0.083 ns, and power 45.66 mW against the
 grid's 50 mW (release 1.2: 42.08 mW).
 
-## Targets and results
+## Release 1.4 targets and results
+
+The following table compares the revision's targets with the measurements
+of its run (run record "Release 1.4, metal revision of release 1.3",
+sections 2 to 5). Rows that the revision leaves as they were in release
+1.3 are in the next table.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| ID register | [15:8] reads 0x02 | 0x02 in the bench, gate simulation and equivalence against the patched RTL; release 1.3's cases fail on the revision's netlist at the ID read and the revision's cases on release 1.3's | release_1_4.rst, sections 4 and 5 |
+| Cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 | signoff goals |
+| Nets rerouted | the change list's 31, and the held nets that the route must release (at most 34) | 33 (31 and two released) | signoff goals |
+| Masks changed | aim at Metal1 to Metal3 and Via1 to Via2; TopVia1 and TopMetal1 held | Metal1 to Metal3 and Via1 to Via2, and Via3, Metal4, Via4 and Metal5 by the removal of `access_addr[1]`'s old upper segments; TopVia1 and TopMetal1 held | release_1_4.rst, section 2 |
+| Setup, new paths | at least +0.05 ns at the slow corner | +0.147 ns worst with Metal2 to Metal5 (`revision_m5`); -0.016 ns on `rsp_rdata[9]` with Metal2 and Metal3 alone (release 1.3: +0.66 ns) | release_1_4.rst, section 3 |
+| Hold | every corner | +0.083 ns (fast) | release_1_4.rst, section 4 |
+| Clock tree | unchanged, insertion at most 2.7 ns | frozen check: 0 changes; check-insertion passes on the revision | make check-insertion |
+| Power, IR, DRC, LVS, antenna | 50 mW; 3%; clean | 45.66 mW; 0.084%; 0 markers; pass; pass | release_1_4.rst, section 4 |
+| Scan and four-state | all eight chains shift; no unknown control output | all eight chains shift, bad case fails; four-state passes | make scan-sim, make fourstate |
+| Views | pin match, abutment, row timing, models, abstract, pin table | models, abstract, pins, abutment and row timing pass with their bad cases on the views of `revision_m5` | release_1_4.rst, section 4 |
+
+## Release 1.3 targets and results
 
 The following table compares the specification's targets with the
 measurements of the release 1.3 run (netlist 8293c03, final database
@@ -86,6 +124,18 @@ unless a row names another run. Timing is at the slow corner (1.08 V,
 
 ## Open items
 
+- Release 1.4 routed on Metal2 and Metal3 alone missed setup by 0.016 ns
+  on `rsp_rdata[9]`; with Metal2 to Metal5 (the landed default) it reads
+  +0.147 ns, from runs by hand that a `make signoff` must repeat. The exchange multiplexer lies in the nearest cluster,
+  66 um from the flop, and its wires and the multiplexer add about 0.5 ns;
+  `access_addr[1]`, rerouted on Metal2 and Metal3 with one more load, adds
+  0.16 ns (run record "Release 1.4, metal revision of release 1.3",
+  section 3).
+- Release 1.4 changes Metal4, Via3, Metal5 and Via4 as well as Metal1 to
+  Metal3: `access_addr[1]` loses its old upper segments when it is routed
+  again. A branch added to the old wire was not tried.
+- Release 1.4's `make signoff` did not run from an empty folder, and
+  `signoff run --release` was not run on it.
 - Setup is met by +0.404 ns at the slow corner, on MAC lane 1's combine
   term (`u_lane1.high_qq[4]` to `term_i[25]`). Global route still read
   -0.078 ns at the end of its repair, against +0.092 ns on release 1.2;
@@ -116,9 +166,8 @@ unless a row names another run. Timing is at the slow corner (1.08 V,
   measured from row centre lines sampled every 10 um; the plan had
   estimated 165 um. A metal-only change should budget about twice that in
   added wire on a path through a spare. The four cfg_clk spare flops sit
-  beside the chained pins only. No metal-only change has been made with
-  the spares yet, and `make check-spares` expects every cluster whole, so
-  a change that uses spares must also update the list that it expects.
+  beside the chained pins only. Release 1.4 is the first metal-only change
+  with them, and lists the spares that it uses in `eco/used_spares.txt`.
 - Repair cannot split a net that has a don't-touch load (RSZ-3006), so each
   spare flop's scan input has a delay cell of its own (`scan_hold_*`) and
   each cluster's scan enables a buffer (`scan_enable_*`). These 204 cells
@@ -211,10 +260,21 @@ The following table lists the releases.
 
 | Release | Commit | Netlist | Sign-off | Run |
 |---|---|---|---|---|
+| 1.4 | landing commit | 8293c03 with the ID patch | SIGNOFF PASS by hand on `revision_m5`; `make signoff` of 98501aa (Metal3 routing) missed setup by 0.016 ns; metal revision of 1.3 | release_1_4.rst, section 4 |
 | 1.3 | fab3d6d | 8293c03 | Signed off: SIGNOFF PASS, and `--release` SIGNOFF PASS; 1740.48 x 1160.46 um at 53.1% starting utilization, 68 spare clusters, 45.66 mW | release_1_3.rst, section 5 |
 | 1.2 | b9dbd92 | 8293c03 | Signed off: SIGNOFF PASS, and `--release` SIGNOFF PASS; 42.08 mW | power_recovery.rst, section 5 |
 | 1.1 | 3ce104d | 8293c03 | Signed off: SIGNOFF PASS, and `--release` SIGNOFF PASS | release_1_1.rst, section 4 |
 | 1.0 | 822b6d9 | 06f3107 | Not signed off: setup -0.090 ns, clock pin slew 159.03 ps; `--release` SIGNOFF FAIL on slack and clocks | fifth_route.rst, section 6 |
+
+Release 1.4 was built by `make signoff` of commit 98501aa in the build
+folder of release 1.3's last run: the main flow was rebuilt from the
+floorplan and came out identical to release 1.3's, the ECO and the
+revision were kept by their stamps, and both sign-off runs and the release
+1.3 checks ran; the revision's checks, which the script skips after its
+sign-off failure, were run by hand on the same databases (run record
+"Release 1.4, metal revision of release 1.3", section 4). The revision's
+hand-off views are in `build/views-revision/`. Release 1.3 stays buildable
+from fab3d6d, and `make signoff` of any later commit rebuilds it first.
 
 Release 1.3 was built in a clean clone with its build link pointing at an
 empty folder, on eight threads, by successive `make signoff` runs in that
@@ -264,7 +324,8 @@ checks of `signoff` (lock, design, bench, coverage, mutants), the row
 testbench, the four-state check, the memory port check's bad case, the
 flow through placement with its
 constraint checks, `signoff run --early` on the placed database, the
-floorplan check, and the spare report with its bad case.
+floorplan check, the spare report with its bad case, and the revision's
+patched copy with `signoff run --only design,bench` of its configuration.
 
 | Command | What it does |
 |---|---|
@@ -288,7 +349,11 @@ floorplan check, and the spare report with its bad case.
 | `make cts-trial` | Trial clock tree with insertion delay and memory hold |
 | `make place-report`, `cts-report` | Cells, area, slack and the worst paths of a stage |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
-| `make check-spares SPARE_ODBS=...` | The spare cells of each database by kind and clock, their reach over the rows, ties, supplies and status |
+| `make revision-copy`, `revision-synth` | Release 1.4's patches of `eco/` applied to a copy in `build/revision`, its cases generated again, and the copy synthesized with the flow's settings |
+| `make revision` | The metal revision on release 1.3's final database: spare gates wired by query, the changed nets routed in a scratch database and spliced back, fill, final report and GDS (variant `revision`) |
+| `make revision-id-read-bad`, `revision-cases-bad` | Each release's cases on the other release's netlist (gate simulation in sign-off) and RTL (Verilator): each must fail at the ID read alone |
+| `make revision-picture` | The layout picture above, with the used spares and changed nets |
+| `make check-spares SPARE_ODBS=... [SPARE_USED=eco/used_spares.txt]` | The spare cells of each database by kind and clock, their reach over the rows, ties, supplies and status; with a used list, every listed spare must be wired and every other whole (`check-spares-used-bad` fails on the list with one spare dropped and with one unused spare added) |
 | `make scan-sim` | Shift simulation through all eight scan chains of a stage's netlist |
 | `make check-insertion` | rx_clk insertion delay against the 2.7 ns cap |
 | `make picture`, `unit-picture` | The layout picture above, and the placement coloured by RTL unit |
@@ -299,7 +364,8 @@ Each project check has a target with a bad input that must fail
 (`scan-sim-bad`, `check-insertion-bad`, `check-floorplan-bad`,
 `check-models-bad`, `check-abstract-bad`, `check-pins-bad`,
 `check-abutment-bad`, `check-row-timing-bad`, `memory-check-bad`,
-`check-spares-bad`, and the second case of `fourstate`).
+`check-spares-bad`, `check-spares-used-bad`, and the second case of
+`fourstate`).
 
 The ECO hands on its result only when its extracted figures are no worse
 than those it started from (no new slew or capacitance miss, hold no worse
@@ -336,8 +402,9 @@ synthesis. Deleting a stamp forces its stage.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Testbench, row testbench, and the memory model with its port check |
 | `model/` | Reference model and the generator of `tests/cases/` |
+| `eco/` | Release 1.4's patches of the RTL, model and bench, and its list of used spares |
 | `flow/` | Flow settings, constraints by mode, the flow's Tcl hooks, the ECO stage and the hand-off views |
-| `signoff/` | Sign-off configuration and locked limits |
+| `signoff/` | Sign-off configurations of release 1.3 and of the revision, locked limits, and the pending list |
 | `scripts/` | CI and sign-off scripts, stage stamps, floorplan check, four-state check, scan shift simulation, insertion check |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Table of runs and the record of each run that decided something; `runs/signoff.csv` is written by `signoff run signoff/glaze_brx.toml -D variant=eco --record` on the final database, and the `record` check compares each run with it |
