@@ -3,14 +3,15 @@
 # Metal revision of release 1.3 in spare cells
 # ==============================================================================
 
-# The changed nets may use every routing layer. Via3 to Metal5 change
-# anyway, since access_addr[1] loses its old upper segments, and on Metal2
-# and Metal3 alone the exchange's wires took setup to -0.016 ns.
+# The changed nets are routed on Metal2 and Metal3. access_addr[1], whose
+# old wire runs on Metal4 and Metal5, keeps that wire and gains a branch,
+# so Via3 and above stay as they are. Routed again in full on Metal2 and
+# Metal3, it took setup at rsp_rdata[9] to -0.016 ns.
 REVISION_BASE    ?= eco
 REVISION_ODB     ?= $(FLOW_WORK)/results/ihp-sg13g2/glaze_brx/$(REVISION_BASE)/6_final.odb
 REVISION_VARIANT ?= revision
 REVISION_THREADS ?= 4
-REVISION_LAYER   ?= Metal5
+REVISION_LAYER   ?= Metal3
 
 REVISION_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/glaze_brx/$(REVISION_VARIANT)
 REVISION_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/glaze_brx/$(REVISION_VARIANT)

@@ -26,13 +26,14 @@ gds   = "build/flow/results/ihp-sg13g2/glaze_brx/$variant/6_final.gds"
 # ----------------------------------------------------------------------------
 
 # Only spare cells are reconnected. The changed nets are routed on Metal2
-# to Metal5, every other wire is held, and TopVia1 and TopMetal1 carry the
-# supply grid alone. Metal1 to Metal5 and Via1 to Via4 change, since the
-# changed nets are routed again, so only TopVia1 and TopMetal1 are held.
+# and Metal3, every other wire is held, and access_addr[1] keeps its old
+# wire on Metal4 and Metal5 with a branch added below. TopVia1 and
+# TopMetal1 carry the supply grid alone. Metal1 to Metal3 and Via1 and
+# Via2 change; Via3 and every layer above are held.
 [frozen]
 start  = "build/flow/results/ihp-sg13g2/glaze_brx/$base_variant/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-layers = ["TopVia1", "TopMetal1"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
 reason = "metal-only revision of release 1.3 that changes the ID register's revision field"
 
 [[goal]]

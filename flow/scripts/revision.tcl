@@ -85,12 +85,21 @@ proc revision_connect {inst pin net} {
   $iterm connect $net
   revision_touch $old
   revision_touch $net
+  revision_lose $old
   lappend ::revision_pins [list [$inst getName]/$pin [$old getName] [$net getName]]
 }
 
 proc revision_touch {net} {
   if {[lsearch -exact $::revision_nets [$net getName]] < 0} {
     lappend ::revision_nets [$net getName]
+  }
+}
+
+# A net that loses a pin cannot keep its old wire, which still reaches
+# that pin
+proc revision_lose {net} {
+  if {[lsearch -exact $::revision_lost [$net getName]] < 0} {
+    lappend ::revision_lost [$net getName]
   }
 }
 
@@ -141,6 +150,7 @@ if {$step eq "connect"} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set ::revision_nets {}
+  set ::revision_lost {}
   set ::revision_pins {}
   set ::revision_used {}
 
@@ -273,6 +283,8 @@ if {$step eq "connect"} {
   revision_touch [$block findNet revision_rdata9]
   revision_touch $data8
   revision_touch $data9
+  revision_lose $data8
+  revision_lose $data9
 
   # Used spares stay as they are from here on
   foreach inst $::revision_used {
@@ -280,13 +292,44 @@ if {$step eq "connect"} {
   }
 
   # Wires of every touched net
+  # A net that only gains loads and whose old wire runs above the
+  # revision's top routing layer keeps that wire: the scratch route takes
+  # it again from the start database and adds a branch to it, and the
+  # layers above stay as they are. On release 1.3 this is access_addr[1],
+  # whose wire runs on Metal4 and Metal5. Every other touched net is
+  # routed again in full. The wires go here in either case, since
+  # global_route -end_incremental removes a changed net's wire itself.
+  set upper {}
+  set above 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {$above && [$layer getType] in {ROUTING CUT}} {
+      lappend upper [$layer getName]
+    }
+    if {[$layer getName] eq $::env(REVISION_TOP_LAYER)} {
+      set above 1
+    }
+  }
   set layers {}
+  set kept {}
   foreach name $::revision_nets {
     set net [$block findNet $name]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      foreach layer [revision_wire_layers $wire] {
+      set wire_layers [revision_wire_layers $wire]
+      foreach layer $wire_layers {
         dict incr layers $layer
+      }
+      set high 0
+      foreach layer $wire_layers {
+        foreach part [split $layer -] {
+          if {$part in $upper} {
+            set high 1
+          }
+        }
+      }
+      if {$high && [lsearch -exact $::revision_lost $name] < 0} {
+        lappend kept $name
+        puts "revision: $name keeps its wire ($wire_layers)"
       }
       odb::dbWire_destroy $wire
     }
@@ -302,6 +345,9 @@ if {$step eq "connect"} {
   close $channel
   set channel [open $results/6_revision_nets.txt w]
   puts $channel [join $::revision_nets \n]
+  close $channel
+  set channel [open $results/6_revision_kept.txt w]
+  puts -nonewline $channel [join [lmap name $kept {string cat $name \n}] ""]
   close $channel
   set channel [open $results/6_revision_spares.txt w]
   foreach inst $::revision_used {
