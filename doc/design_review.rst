@@ -116,8 +116,8 @@ R17   About 64 clusters could not bring every   low       Reach stated as about 
 
 The change of release 1.4 was worked through against release 1.3's final
 netlist and database before its layout was routed, and the cases found are
-given in the following table, with one that the first sign-off run of the
-revision found.
+given in the following table, with those that the revision's sign-off
+runs and routing trials found (R21 to R23).
 
 ====  ========================================  ========  ===========================================  ==========================
 Case  Failing case                              Severity  Fix                                          Covered by
@@ -130,10 +130,21 @@ R19   A second multiplexer lay 201 um from the  medium    Bit 9 through the near
       response flops, about 1 ns on bit 9's               multiplexer, bit 8 forced low by a NOR of    paths to rsp_rdata[8] and
       0.66 ns of setup slack                              its inverted data with the select            [9] in the run record
 R20   Held wires lay on the only access to      medium    Held nets named by a remaining violation     the scratch route's
-      used spare pins, and the scratch route              are released, if they keep to Metal1 to      rounds, nets_rerouted goal
-      could not remove 5 violations                       Metal3, and routed again with the change
+      used spare pins, and the scratch route              are released, if they keep to the            rounds, nets_rerouted goal
+      could not remove 5 violations                       revision's layers (Metal1 to Metal3), and
+                                                          routed again with the change
 R21   The scratch database lost the held        high      Patches taken from each wire's entries and   sign-off's routing and drc
       wires' patches, and three changed nets              made special boxes too                       checks on the revision
       broke Metal2 spacing (first sign-off
       run of the revision)
+R22   Routed on Metal2 and Metal3 alone, the    medium    access_addr[1] keeps its Metal4 and Metal5   sign-off's slack and frozen
+      exchange missed setup at rsp_rdata[9] by            wire and gains a branch on Metal2 and        checks, paths to
+      0.016 ns, 0.16 ns of it from rerouting              Metal3; the other changed nets are routed    rsp_rdata[8] and [9] in the
+      access_addr[1] (make signoff of 98501aa)            with it held                                 run record
+R23   The router leaves a routed net as it is   high      The branch is routed first in a session of   sign-off's routing check
+      and did not join the new load to the                its own, from the new load to the nearest    (opens, cut shorts) on the
+      kept wire (an open); a branch routed                old pin; the other changed nets' pins are    revision
+      after the other nets found the load's               reserved on Metal2 there, and a via that
+      access taken                                        the old wire has in the same place is left
+                                                          out
 ====  ========================================  ========  ===========================================  ==========================

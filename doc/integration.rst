@@ -504,20 +504,20 @@ the ID register's revision field, which reads 0x02 in place of 0x01
 (Glaze-BRX Interface Specification, section 4). The base layers, every cell
 and every placement are those of release 1.3, so release 1.4 uses release
 1.3's base masks. TopVia1 and TopMetal1 carry only the supply grid and do
-not change. The following masks change.
+not change. The masks change as in the following table.
 
 ==========================  =================================================
 Masks                       Change
 ==========================  =================================================
 Metal1, Via1                Via1 landings of the rerouted nets
-Metal2, Via2, Metal3        wiring of the 33 rerouted nets
-Via3, Metal4, Via4, Metal5  removal of one net's old upper segments
-TopVia1, TopMetal1          none
+Metal2, Via2, Metal3        wiring of the 32 rerouted nets
+Via3 to TopMetal1           none
 ==========================  =================================================
 
-The one net that changes above Metal3 is ``access_addr[1]``, which gains a
-load and is routed again on Metal2 and Metal3. Its old wire ran on Metal4 and
-Metal5, and only its Via3 and Via4 and their landings are removed there.
+The rerouted nets are routed on Metal2 and Metal3. ``access_addr[1]``, which
+gains a load, keeps its old wire on Metal4 and Metal5 and gains a branch on
+Metal2 and Metal3 from its nearest old pin, so Via3, Metal4, Via4 and Metal5
+are those of release 1.3.
 
 The hand-off views of release 1.4 (GDS, LEF abstract, final netlist, SPEF at
 each corner, SDC by mode and Liberty models) are made by ``make views`` from

@@ -660,6 +660,8 @@ address register decodes address 0x00 into two low-active halves, and one
 beside the response register combines them with the inverted
 ``coef_pending`` and drives the two data inputs.
 
-The revision's wires are routed on Metal2 and Metal3. The address register's
-bit 1 is the one changed net whose old wire ran above Metal3, so Via3 to
-Metal5 lose its old segments, and TopVia1 and TopMetal1 are unchanged.
+The revision's wires are routed on Metal2 and Metal3. The address
+register's bit 1 gains a load, and its old wire runs on Metal4 and Metal5.
+It keeps that wire and gains a branch on Metal2 and Metal3 from its nearest
+old pin, so Via3 and every layer above are unchanged. Routed again in full
+on Metal2 and Metal3, it missed setup at the exchange by 0.016 ns.

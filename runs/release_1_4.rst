@@ -85,168 +85,192 @@ four threads (``REVISION_THREADS``), each step stamped like the ECO's:
 
 1. ``revision-connect`` (revision.tcl): ``global_route -start_incremental``,
    the reconnection, ``odb::dbWire_destroy`` on every touched net,
-   ``global_route -end_incremental``, then the database and its DEF.
-2. ``revision-route`` (revision_route.py): a scratch database read from the
-   DEF, in which every other net is special, with its wires, vias and
-   patches as special wires, so that the router cannot move it. The
-   touched nets are routed there on Metal2 and Metal3.
-3. ``revision-splice``: their wires are decoded and encoded again into the
-   main database by layer, via and pin names.
+   ``global_route -end_incremental``, then the database and its DEF. A
+   touched net that only gains loads and whose old wire runs above the
+   revision's top routing layer (``REVISION_LAYER``, Metal3) is listed as
+   kept: here ``access_addr[1]``, whose wire runs on Metal4 and Metal5.
+2. ``revision-route`` (revision_route.py), in scratch databases read from
+   the DEF, in which every net that is not routed is special, with its
+   wires, vias and patches as special wires, so that the router cannot move
+   it:
+
+   a. the branch: the kept net has only its new load (spare_g25_nor0/B)
+      and the old pin nearest to it (``_43717_/A``), every other net is
+      held, and the pins of the other changed nets are reserved on Metal2,
+      since they are routed afterwards;
+   b. the changed nets, on Metal2 and Metal3, with the kept net held with
+      its old wire and its branch.
+
+3. ``revision-splice``: the wires are decoded and encoded again into the
+   main database by layer, via and pin names. The kept net's wire is its
+   old wire and the branch; the step fails if its shapes above Metal3
+   differ from the old ones.
 4. ``revision-fill``: antennas (none may be fixed by a diode, so any
    violation fails the step), ``6_1_fill.odb`` and its SDC of the variant
    ``revision``; then the flow's final report and GDS stages
    (``revision-finish``, ``revision-final-views``, ``revision-gds``).
 
-The scratch route's first round ended with 5 violations, which it could not
-remove: a clock leaf net (``clknet_2_3__leaf_u_regfile.g_channel[1].guard_clk``)
-ran its Metal2 wire over both NAND outputs of spare_g25, and a multiplier
-net (``u_core.u_equalizer.u_lane1.u_mul_high_qi/net15166``) lay within
-Metal2 spacing of spare_g32's tie cell. Every held net that a remaining
-violation names is released, if its wire keeps to Metal1 to Metal3, and the
-route starts again in a new session with it among the changed nets. The
-second round routed the 33 nets with no violation::
+The route of the release run (section 4) gave::
 
-   revision: 59073 nets held as special, 844391 shapes (100464 patches); 31 nets to route
-   revision: round 1, router violations 5
+   revision: kept net access_addr\[1\]: branch from _43717_/A to spare_g25_nor0/B
+   revision: 105 pins of the other changed nets reserved on Metal2
+   revision: branch, router violations 0
+   revision: 1 branch vias that the old wire has in the same place left out
+   revision: kept net access_addr\[1\]: branch of 39 records on Metal1 Metal2 Metal3
+   revision: round 1, router violations 4
    revision: round 2, held net clknet_2_3__leaf_u_regfile.g_channel\[1\].guard_clk released (Metal1 Metal2 Metal3)
-   revision: round 2, held net u_core.u_equalizer.u_lane1.u_mul_high_qi/net15166 released (Metal1 Metal2 Metal3)
    revision: round 2, router violations 0
+   revision: kept net access_addr\[1\] holds its 18 shapes above Metal3
+   revision: wires of 31 nets spliced, 1 of them released held nets
    revision: antenna violations 0
 
-The first sign-off run of the revision failed ``routing`` and ``drc`` with
-three Metal2 spacing violations (M2.b, 0.21 um) between changed and held
-nets, although the scratch route had reported none. The wire path iterator
-that turned held wires into special wires leaves out a wire's patches
-(RECT entries), so 100,464 patches were missing in the scratch database
-and the router placed three wires too close to them. The patches are now
-taken from the wire's own entries and made special boxes as well. On the
-new database ``routing``, ``antenna`` and ``frozen`` passed
-(``--only routing,antenna,frozen,goals``, 167 s), and so did the whole run
-of section 4.
+The first round ended with 4 violations that the router could not remove:
+a clock leaf net (``clknet_2_3__leaf_u_regfile.g_channel[1].guard_clk``)
+runs its Metal2 wire over both NAND outputs of spare_g25. Every held net
+that a remaining violation names is released, if its wire keeps to Metal1
+to Metal3, and the route starts again in a new session with it among the
+changed nets. The second round routed them with no violation.
+
+Four faults of the scratch route were found on the way, each by a run:
+
+- The wire path iterator that turned held wires into special wires leaves
+  out a wire's patches (RECT entries). The first sign-off run of the
+  revision failed ``routing`` and ``drc`` with three Metal2 spacing
+  violations (M2.b, 0.21 um) against 100,464 missing patches. The patches
+  are now taken from the wire's own entries.
+- The router draws a special box of shape type NONE half a wire width
+  longer at each end. The held boxes are already drawn to size, so they
+  now take type IOWIRE, which the router reads as drawn. With NONE, in a
+  trial in which the kept wire stayed on a routed net, the router reported
+  Metal2 spacing violations between three held ends and the kept wire that
+  the layout does not have (8 violations, against 4 with IOWIRE). The
+  multiplier net ``u_core.u_equalizer.u_lane1.u_mul_high_qi/net15166``,
+  which the earlier runs released, is no longer named by a violation.
+- The router leaves a net that has a wire as it is: with the old wire in
+  place and the new load on the net, it routed nothing, and sign-off's
+  routing check found the load open. The branch is therefore routed in a
+  session of its own, without the old wire, from the new load to the old
+  pin nearest to it, and ends on that pin with the same access via as the
+  old wire; that via is left out of the branch, since two equal vias in
+  one place are a cut short (Via1, found by sign-off's routing check).
+- Routed after the other changed nets, the branch found the load's access
+  taken; routed first, it crossed the access of ``revision_addr7_n``.
+  The other changed nets' pins are therefore reserved on Metal2 while the
+  branch is routed, except on the cell that the branch reaches.
 
 Masks held
 ----------
 
-Two attempts were made to hold Metal4 and above.
+Three attempts were made to hold Metal4 and above.
 
 1. Every touched net rerouted in full on Metal2 and Metal3: the old wires
    of ``u_regfile.coef_pending`` (Metal4) and ``access_addr[1]`` (Metal4
    and Metal5) would be lost.
 2. The select takes ``coef_pending`` from the netlist's own inverter, whose
    net runs on Metal2 alone. Only ``access_addr[1]`` is left above Metal3.
+   Rerouted in full on Metal2 and Metal3, it changed Via3 to Metal5, and
+   setup at ``rsp_rdata[9]`` missed by 0.016 ns (section 4). Allowing
+   Metal2 to Metal5 met setup (+0.147 ns) but changed Metal4 and Via3 on
+   15 nets.
+3. ``access_addr[1]`` keeps its old wire and gains a branch on Metal2 and
+   Metal3 (this release). Via3 and every layer above are held.
 
-The address bit has no other copy in the netlist, and the router routes a
-net whole, so a third attempt would need a branch added to the net's old
-wire. That was not tried. The revision goes on with the layers that it
-holds. A run of the frozen check with every layer listed (a configuration
-under ``build/``, not committed) gave the following changes::
-
-   pass layer/TopVia1 0 changes
-   pass layer/TopMetal1 0 changes
-   fail layer/Metal5 1 changes: access_addr[1] (Via4_YX gone from 458.88 466.62)
-   fail layer/Via4 1 changes: access_addr[1] (Via4_YX gone from 458.88 466.62)
-   fail layer/Metal4 1 changes: access_addr[1] (Via3_XY gone from 457.44 501.06)
-   fail layer/Via3 1 changes: access_addr[1] (Via3_XY gone from 457.44 501.06)
-   fail layer/Metal3 32 changes, Via2 32, Metal2 33, Via1 25, Metal1 25
-
-The revision's configuration therefore holds TopVia1 and TopMetal1, with
-ports, pins, pin order, outline, placement, clock tree and base layers.
-The frozen check on the release database passed 9 of 9 items, with
-cells_added, cells_removed, cells_resized and cells_moved 0 and
-nets_rerouted 33 against the goal of 34 (31 nets of the change list, and
-up to three held nets that the route must release, stated before the
-release run from the first trial, which released two).
+The revision's configuration holds Via3, Metal4, Via4, Metal5, TopVia1 and
+TopMetal1, with ports, pins, pin order, outline, placement, clock tree and
+base layers. The frozen check on the release database passed 13 of 13
+items, each with 0 changes, and the goals cells_added, cells_removed,
+cells_resized and cells_moved 0 and nets_rerouted 32 against the goal of 34
+(31 nets of the change list, and up to three held nets that the route must
+release, stated before the first release run from the first trial, which
+released two). The masks that change are Metal1, Via1, Metal2, Via2 and
+Metal3.
 
 3 New paths
 ===========
 
 The paths to the two response bits were read at the slow corner with each
 run's sign-off extraction (``slow_1p08V_125C.spef``), by OpenSTA on the
-final database with ``func.sdc``:
+final database with ``func.sdc``. The columns are release 1.3, the
+revision rerouted in full on Metal2 and Metal3 (make signoff of 98501aa),
+on Metal2 to Metal5 (make signoff of 21703c1), and release 1.4 with the
+kept wire and its branch:
 
 .. code-block:: text
 
-   endpoint              release 1.3          release 1.4
-   rsp_rdata[8] setup    +0.78 ns             +0.08 ns
-   rsp_rdata[9] setup    +0.66 ns             -0.02 ns  (sign-off: -0.016 ns)
-   rsp_rdata[8] hold     +1.06 ns (slow)      +1.24 ns (slow)
-   rsp_rdata[9] hold     +0.93 ns (slow)      +1.32 ns (slow)
+   endpoint              release 1.3   Metal2-3    Metal2-5    release 1.4
+   rsp_rdata[8] setup    +0.78 ns      +0.08 ns    +0.21 ns    +0.18 ns
+   rsp_rdata[9] setup    +0.66 ns      -0.02 ns    +0.15 ns    +0.10 ns
+   rsp_rdata[8] hold     +1.06 ns      +1.24 ns    +1.23 ns    +1.20 ns  (slow)
+   rsp_rdata[9] hold     +0.93 ns      +1.32 ns    +1.31 ns    +1.32 ns  (slow)
 
 Both worst paths start at ``access_addr[1]`` and run through the read
 decode that the address buffers (``place15104`` to ``place15109``) feed.
-On bit 9 the path grew by 0.68 ns::
+On bit 9::
 
-   release 1.3:  _53728_/Y o21ai_1  7.35   _53731_/Y a21oi_1  7.57 (D)
-   release 1.4:  _53728_/Y o21ai_1  7.51   _53731_/Y a21oi_1  7.93   spare_g32_mux/X  8.25 (D)
+   release 1.3:  Q 2.87   _53728_/Y o21ai_1  7.35   _53731_/Y a21oi_1  7.57 (D)
+   Metal2-3:     Q 2.96   _53728_/Y o21ai_1  7.51   _53731_/Y a21oi_1  7.93   spare_g32_mux/X  8.25 (D)
+   release 1.4:  Q 2.89   _53728_/Y o21ai_1  7.41   _53731_/Y a21oi_1  7.82   spare_g32_mux/X  8.13 (D)
 
-Of that, 0.16 ns comes before the read decode: ``access_addr[1]``, rerouted
-on Metal2 and Metal3 with one more load, drives 0.12 pF where it drove
-0.10 pF. The rest is the a21oi_1 that drove the flop's data pin (0.22 ns)
-now driving the wire to spare_g32's multiplexer (0.43 ns), and the
-multiplexer itself with the wire back (0.32 ns). Bit 8's NOR path costs
-0.70 ns as well and keeps +0.08 ns. The specification's target of
-+0.05 ns is missed on bit 9 by 0.066 ns, and setup misses by 0.016 ns
-(section 4). Hold is met with more margin than before, since both data
-pins now come later.
-
-The first trial database (before the patch fault of section 2) read
-+0.083 ns on the same endpoint. The reroute after the fix gave the wires
-of the exchange other tracks, and that difference decided the sign.
+Rerouted in full on Metal2 and Metal3, ``access_addr[1]`` drove 0.12 pF
+where it drove 0.10 pF, and the path lost 0.16 ns before the read decode.
+With its old wire kept and a branch of about 25 um, it drives 0.10 pF, and
+the register's output comes 0.02 ns later than in release 1.3. The rest of
+the cost is the a21oi_1 that drove the flop's data pin (0.22 ns) now
+driving the wire to spare_g32's multiplexer (0.41 ns), and the multiplexer
+itself with the wire back (0.32 ns). The specification's target of
++0.05 ns is met on both bits. Hold is met with more margin than before,
+since both data pins now come later.
 
 4 Sign-off
 ==========
 
-``make signoff`` (eight threads) ran on commit 98501aa in the build folder of
-release 1.3's last run, not from an empty folder. A first invocation found
-``flow/config.mk`` changed since that folder was built (a comment edited in
-43a32d1, after the release commit fab3d6d), reran synthesis and was stopped
-at the floorplan. The second invocation kept synthesis and rebuilt the main
-flow from the floorplan to GDS (1,923 s). The ECO's stamps hold a hash of
-the main flow's final database, which came out identical to release 1.3's,
-so the ECO was kept; the revision's stages were kept from the invocations
-of ``make revision`` earlier that day with the same scripts. The revision's
-views were built (94 s), and the two sign-off runs went side by side. The
-specification and design review of 6eaca07 were committed while it ran.
+Three ``make signoff`` runs (eight threads) built the revision.
+
+- 98501aa, in the build folder of release 1.3's last run, with the changed
+  nets rerouted in full on Metal2 and Metal3. Release 1.3 passed with the
+  figures of its own release run, and the revision failed ``slack`` alone:
+  setup -0.016041 ns at ``u_responder.rsp_rdata[9]``. The first trial
+  database of that method, before the patch fault of section 2, had read
+  +0.083 ns there; the reroute after the fix gave the exchange's wires
+  other tracks, and that difference decided the sign.
+- 21703c1, from an empty build folder, with the changed nets on Metal2 to
+  Metal5: ``signoff.sh: 53 passed, 0 failed`` in 118 minutes, SIGNOFF PASS
+  on both configurations (revision setup +0.147 ns, 45.658 mW). Metal4 and
+  Via3 changed on 15 nets, and Via4 and Metal5 by the removal of
+  ``access_addr[1]``'s old upper segments.
+- 48577dc, the release run, in a clean clone with its build link pointing
+  at an empty folder: the main flow from synthesis (2,607 s), the ECO,
+  release 1.3's views, the patched copy and its synthesis, the revision
+  (385 s) and its views, both sign-off runs side by side, and every
+  project check of both layouts with its bad case.
 
 .. code-block:: text
 
    signoff run signoff/glaze_brx.toml -D variant=eco
      SIGNOFF PASS glaze_brx: 31 passed; not applicable: rebuilt, levels, faults
    signoff run signoff/glaze_brx_revision.toml -D base_variant=eco
-     FAIL  slack        41 of 42 items passed
-       fail setup/func/slow_1p08V_125C: -0.016041 ns (at least 0),
-       u_responder.access_addr[1]$_DFF_P_/Q to u_responder.rsp_rdata[9]$_SDFF_PN0_/D;
-       1 of 13334 endpoints miss
-     SIGNOFF FAIL glaze_brx_revision (not signed off): 30 passed; failed: slack
-   signoff.sh: 32 passed, 2 failed (signoff-revision, and the revision's
-   checks, which the script skips once the revision fails)
+     SIGNOFF PASS glaze_brx_revision: 31 passed; not applicable: rebuilt, levels, faults
+   signoff.sh: 53 passed, 0 failed   (128 minutes)
 
-Release 1.3, rebuilt here, gave the figures of its own release run to the
-last digit (setup +0.404494 ns, hold +0.082885 ns, 45.659 mW). Every check
-of the revision passed but ``slack``: equiv 6 of 6 and rtl 6 of 6 against
-the patched copy, gate simulation 24 of 24, bench 16 of 16, coverage
-99.44% lines and 98.49% branches, mutants 28 of 30 and control 20 of 20,
-frozen 9 of 9, goals 8 of 8 (cells added, removed, resized and moved 0,
-nets rerouted 33 against 34), routing, antenna, DRC (0 markers), LVS, IR
-(0.084% VDD), power 45.660 mW, clocks (102 ps clock pin slew, port skew
-0.124 and 0.272 ns), electrical and record 17 of 17.
+Release 1.3, rebuilt here, gave the figures of its own release run (setup
++0.404494 ns, hold +0.082885 ns, 45.659 mW). The revision passed equiv 6 of
+6 and rtl 6 of 6 against the patched copy, gate simulation 24 of 24, bench
+16 of 16, coverage 99.44% lines and 98.49% branches, mutants 28 of 30 and
+control 20 of 20, frozen 13 of 13, goals 8 of 8 (cells added, removed,
+resized and moved 0, nets rerouted 32 against 34), routing (no open or
+short), antenna, DRC (0 markers; density and the kit's extra rules not
+run), LVS, IR (0.084% VDD), power 45.660 mW, clocks 16 of 16 (102 ps clock
+pin slew, port skew 0.124 and 0.271 ns at the slow corner), electrical 19 of
+19, slack 42 of 42 (setup +0.102902 ns, hold +0.082877 ns) and record 17 of
+17. Its project checks passed with their bad cases: scan shift through all
+eight chains, insertion, four-state, used and unused spares, the ID read
+both ways (section 5), the models, abstract, pins, abutment and row timing
+checks on its views, the power breakdown and the pin table.
 
-The setup miss stands in ``signoff/pending`` with its figure and cause, so
-``signoff run --only slack`` on the same database ends with SIGNOFF
-PARTIAL, ``open: slack``. ``signoff run --release`` was not run on the
-revision, since a pending row fails it. The revision's project checks,
-which the script had skipped, were run by hand afterwards on the same
-databases with the same commands (``scripts/signoff.sh``, section "Project
-checks of the revision"):
-
-All of them passed. The revision was then routed again with Metal2 to
-Metal5 allowed (``make revision REVISION_VARIANT=revision_m5
-REVISION_LAYER=Metal5``), since Via3 to Metal5 change anyway: the same
-change list, two released nets, and ``signoff run
-signoff/glaze_brx_revision.toml -D variant=revision_m5`` passed every
-check (setup +0.147 ns). Its views and every project check of the
-revision, with their bad cases, passed by hand. ``REVISION_LAYER`` now
-defaults to Metal5; no ``make signoff`` has run with that default.
+On the same databases ``signoff run signoff/glaze_brx_revision.toml
+--release`` ended with SIGNOFF PASS (31 passed, nothing open), and a run
+with ``--record`` wrote the revision's figures to ``runs/signoff.csv``.
+There is no pending row.
 
 5 Bad cases
 ===========
@@ -256,12 +280,16 @@ release's final netlist, and ``scripts/id_read_bad.py`` passes only when
 the synthesized netlist passes every run and every error of the final
 netlist is the ID read (``make revision-id-read-bad``).
 
-Both bad cases passed: ``make revision-id-read-bad`` (gate simulation) and ``make revision-cases-bad`` (RTL); each failing run failed at the ID read alone.
+In the release run ``make revision-id-read-bad`` passed: each failing run
+failed at the ID read alone. ``make revision-cases-bad`` (the RTL bench with
+each release's cases on the other release's RTL), which ``make signoff``
+does not run, was run by hand in the release run's clone afterwards and
+passed: each failing run failed at the ID read alone.
 
 6 Before and after
 ==================
 
-Release 1.3 against release 1.4, from the run of section 4.
+Release 1.3 against release 1.4, from the release run of section 4.
 
 .. code-block:: text
 
@@ -269,34 +297,29 @@ Release 1.3 against release 1.4, from the run of section 4.
    ID [15:8]                       0x01                 0x02
    cells added, removed, resized   -                    0, 0, 0, moved 0
    spare gates used                0                    13 in 2 clusters
-   nets rerouted                   -                    33
-   masks changed                   -                    Metal1 to Metal5, Via1 to Via4
-   setup, slow (ns)                +0.404               -0.016 (rsp_rdata[9])
-   rsp_rdata[8] / [9] setup (ns)   +0.78 / +0.66        +0.08 / -0.02
+   nets rerouted                   -                    32
+   masks changed                   -                    Metal1 to Metal3, Via1 and Via2
+   setup, slow (ns)                +0.404               +0.103 (rsp_rdata[9])
+   rsp_rdata[8] / [9] setup (ns)   +0.78 / +0.66        +0.18 / +0.10
    hold, fast (ns)                 +0.083               +0.083
    power, typical workload (mW)    45.659               45.660
    wire length (m)                 2.7360               2.7375
    IR drop VDD                     0.084%               0.084%
-   port skew rx_clk / cfg_clk (ns) 0.124 / 0.264        0.124 / 0.272
+   port skew rx_clk / cfg_clk (ns) 0.124 / 0.264        0.124 / 0.271
    clock pin slew (ps)             102.0                102.0
    DRC, LVS                        pass                 pass
 
 7 Open, and not checked
 =======================
 
-- Setup misses by 0.016 ns at the slow corner on ``rsp_rdata[9]``, and the
-  target of +0.05 ns on the new paths by 0.066 ns (section 3). The
-  revision is not signed off.
-- No ``make signoff`` ran from an empty build folder. The main flow was
-  rebuilt from the floorplan in the run of section 4, and the ECO and the
-  revision were kept by their stamps.
-- Metal4, Via3, Metal5 and Via4 change, by the removal of
-  ``access_addr[1]``'s old upper segments (section 2). A branch added to
-  that net's old wire, which would hold them, was not tried.
 - The scratch route must release held nets whose wires block a used pin
-  (two here); the goal allows three. The released nets are rerouted on
-  Metal2 and Metal3 and are counted as rerouted.
-- ``signoff run --release`` was not run on the revision.
+  (one here, the clock leaf net over the decode cluster); the goal allows
+  three. The released net is rerouted on Metal2 and Metal3 and counted as
+  rerouted. The clock tree's cells are unchanged (frozen clock_tree: 0
+  changes), but that leaf net's wire is new.
+- The kept-wire method holds only a net that gains loads. A net that
+  loses a pin is rerouted in full, and the branch always starts at the old
+  pin nearest to the new loads, not at the nearest point of the old wire.
 - The density rules, the kit's extra DRC rules and the stricter antenna
   deck were not run.
 - The bench patch adds a ``+cases`` plusarg because sign-off runs every
@@ -307,3 +330,6 @@ Release 1.3 against release 1.4, from the run of section 4.
   netlist (its register port stops at the watchdog on release 1.3's own
   synthesized netlist), so it gives the RTL-level bad cases only
   (``make revision-cases-bad``).
+- The two mutant survivors of release 1.3 (18, ``slot_start1`` never
+  reset; 29, ``iss_first`` never reset) survive on the revision as well
+  (28 of 30 caught).

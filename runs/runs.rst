@@ -12,8 +12,10 @@ router.
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
 Netlist         Stage   WNS (ns)  TNS (ns)     Hold    Overflow  DRC  Area (um2)     Record
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
+8293c03, ID 02  final   +0.103    0.000        +0.083  0         0    n/a            release_1_4.rst, section 4
+8293c03, ID 02  final   +0.147    0.000        +0.083  0         0    n/a            release_1_4.rst, section 4
 8293c03, ID 02  final   -0.016    -0.016       +0.083  0         0    n/a            release_1_4.rst, section 4
-8293c03, ID 02  trial   +0.083    0.000        +0.083  0         0    n/a            release_1_4.rst, section 2
+8293c03, ID 02  trial   +0.083    0.000        +0.083  0         0    n/a            release_1_4.rst, section 4
 8293c03         final   +0.404    0.000        +0.083  0         0    n/a            release_1_4.rst, section 4
 8293c03         final   +0.404    0.000        +0.083  0         0    n/a            release_1_3.rst, section 4
 8293c03         eco     +0.404    0.000        +0.083  0         0    n/a            release_1_3.rst, section 4

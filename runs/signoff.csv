@@ -20,12 +20,12 @@ glaze_brx_revision,core_area_um2,1.99775e+06
 glaze_brx_revision,die_area_um2,2.01976e+06
 glaze_brx_revision,excepted_endpoints,1088
 glaze_brx_revision,exceptions,10
-glaze_brx_revision,hold_slack_ns,0.082882
+glaze_brx_revision,hold_slack_ns,0.082877
 glaze_brx_revision,max_delays_ns,6.975
 glaze_brx_revision,multicycles,3
 glaze_brx_revision,period_ns,6.975
-glaze_brx_revision,power_mw,45.6596
-glaze_brx_revision,setup_slack_ns,0.082882
+glaze_brx_revision,power_mw,45.66
+glaze_brx_revision,setup_slack_ns,0.102902
 glaze_brx_revision,synth_cells,53518
 glaze_brx_revision,timed_endpoints,32117
-glaze_brx_revision,wire_length_um,2.7375e+06
+glaze_brx_revision,wire_length_um,2.73746e+06

@@ -18,7 +18,7 @@ release 1.3 (`make revision-picture` on the run of section 4 of run record
 "Release 1.4, metal revision of release 1.3"): the L-shaped die with the
 notch outside it, the memory strips on the south and north edges, the
 Metal5 and TopMetal1 straps, the 1,075 spare cells left in red, and the 13
-used spares with the 33 rerouted nets in yellow, between the address
+used spares with the 31 changed nets in yellow, between the address
 register and the response register. `doc/images/glaze_brx_6_final.png`
 shows release 1.3's final database, and
 `doc/images/glaze_brx_units_8293c03_3_place.png` its placement coloured by
@@ -26,20 +26,18 @@ RTL unit.
 
 ## Status
 
-Release 1.4, the metal revision of release 1.3 that sets the ID register's
-revision field to 0x02, passes every check of its sign-off configuration
-(SIGNOFF PASS, setup +0.147 ns) on the database routed with Metal2 to
-Metal5 allowed (`REVISION_LAYER=Metal5`, variant `revision_m5`, run by
-hand); the `make signoff` run with Metal2 and Metal3 alone missed setup by
-0.016 ns on `rsp_rdata[9]`. No `make signoff` has run with the landed
-default yet, so the release is not signed off by one invocation. The change is made on release 1.3's final database in
-13 spare gates of two clusters and wiring alone: no cell added, removed,
-resized or moved, 33 nets rerouted, TopVia1 and TopMetal1 unchanged. Every
-other check of its sign-off configuration passes, equivalence and the RTL
-check against the patched RTL included, and so do its project checks with
-their bad cases (run record "Release 1.4, metal revision of release 1.3").
-Its `make signoff` run kept the ECO and the revision from earlier
-invocations by their stamps, so it did not start from an empty folder.
+Release 1.4 is **signed off**. It is the metal revision of release 1.3
+that sets the ID register's revision field to 0x02, made on release 1.3's
+final database in 13 spare gates of two clusters and wiring alone: no
+cell added, removed, resized or moved, 32 nets rerouted on Metal2 and
+Metal3, and only Metal1 to Metal3, Via1 and Via2 changed; `access_addr[1]`,
+which gains a load, keeps its Metal4 and Metal5 wire and gains a branch.
+One `make signoff` of commit 48577dc, from an empty build folder, built
+release 1.3 and the revision and ended with SIGNOFF PASS on both
+configurations (revision setup +0.103 ns at `rsp_rdata[9]`) and every
+project check passing with its bad case; `signoff run --release` passed on
+the revision's databases (run record "Release 1.4, metal revision of
+release 1.3", section 4).
 
 Release 1.3 is **signed off**. It is netlist 8293c03, the netlist of release
 1.2, laid out on the outline that the specification's 53% starting
@@ -76,14 +74,14 @@ sections 2 to 5). Rows that the revision leaves as they were in release
 |---|---|---|---|
 | ID register | [15:8] reads 0x02 | 0x02 in the bench, gate simulation and equivalence against the patched RTL; release 1.3's cases fail on the revision's netlist at the ID read and the revision's cases on release 1.3's | release_1_4.rst, sections 4 and 5 |
 | Cells added, removed, resized, moved | 0 each | 0, 0, 0, 0 | signoff goals |
-| Nets rerouted | the change list's 31, and the held nets that the route must release (at most 34) | 33 (31 and two released) | signoff goals |
-| Masks changed | aim at Metal1 to Metal3 and Via1 to Via2; TopVia1 and TopMetal1 held | Metal1 to Metal3 and Via1 to Via2, and Via3, Metal4, Via4 and Metal5 by the removal of `access_addr[1]`'s old upper segments; TopVia1 and TopMetal1 held | release_1_4.rst, section 2 |
-| Setup, new paths | at least +0.05 ns at the slow corner | +0.147 ns worst with Metal2 to Metal5 (`revision_m5`); -0.016 ns on `rsp_rdata[9]` with Metal2 and Metal3 alone (release 1.3: +0.66 ns) | release_1_4.rst, section 3 |
+| Nets rerouted | the change list's 31, and the held nets that the route must release (at most 34) | 32 (31 and one released clock leaf net) | signoff goals |
+| Masks changed | aim at Metal1 to Metal3 and Via1 to Via2; TopVia1 and TopMetal1 held | Metal1 to Metal3, Via1 and Via2; Via3 to TopMetal1 held (frozen check, 13 of 13 items with 0 changes) | release_1_4.rst, section 2 |
+| Setup, new paths | at least +0.05 ns at the slow corner | +0.103 ns on `rsp_rdata[9]`, +0.18 ns on `rsp_rdata[8]` (release 1.3: +0.66 and +0.78 ns) | release_1_4.rst, section 3 |
 | Hold | every corner | +0.083 ns (fast) | release_1_4.rst, section 4 |
 | Clock tree | unchanged, insertion at most 2.7 ns | frozen check: 0 changes; check-insertion passes on the revision | make check-insertion |
 | Power, IR, DRC, LVS, antenna | 50 mW; 3%; clean | 45.66 mW; 0.084%; 0 markers; pass; pass | release_1_4.rst, section 4 |
 | Scan and four-state | all eight chains shift; no unknown control output | all eight chains shift, bad case fails; four-state passes | make scan-sim, make fourstate |
-| Views | pin match, abutment, row timing, models, abstract, pin table | models, abstract, pins, abutment and row timing pass with their bad cases on the views of `revision_m5` | release_1_4.rst, section 4 |
+| Views | pin match, abutment, row timing, models, abstract, pin table | models, abstract, pins, abutment and row timing pass with their bad cases on the revision's views; pin table written | release_1_4.rst, section 4 |
 
 ## Release 1.3 targets and results
 
@@ -124,18 +122,13 @@ unless a row names another run. Timing is at the slow corner (1.08 V,
 
 ## Open items
 
-- Release 1.4 routed on Metal2 and Metal3 alone missed setup by 0.016 ns
-  on `rsp_rdata[9]`; with Metal2 to Metal5 (the landed default) it reads
-  +0.147 ns, from runs by hand that a `make signoff` must repeat. The exchange multiplexer lies in the nearest cluster,
-  66 um from the flop, and its wires and the multiplexer add about 0.5 ns;
-  `access_addr[1]`, rerouted on Metal2 and Metal3 with one more load, adds
-  0.16 ns (run record "Release 1.4, metal revision of release 1.3",
-  section 3).
-- Release 1.4 changes Metal4, Via3, Metal5 and Via4 as well as Metal1 to
-  Metal3: `access_addr[1]` loses its old upper segments when it is routed
-  again. A branch added to the old wire was not tried.
-- Release 1.4's `make signoff` did not run from an empty folder, and
-  `signoff run --release` was not run on it.
+- Release 1.4's scratch route releases held nets whose wires block a used
+  spare pin: one clock leaf net here, whose wire is new though the tree's
+  cells are unchanged. The kept-wire method holds only nets that gain
+  loads, and its branch starts at the nearest old pin (run record
+  "Release 1.4, metal revision of release 1.3", section 7).
+- Release 1.4's density rules, the kit's extra DRC rules and the strict
+  antenna deck were not run.
 - Setup is met by +0.404 ns at the slow corner, on MAC lane 1's combine
   term (`u_lane1.high_qq[4]` to `term_i[25]`). Global route still read
   -0.078 ns at the end of its repair, against +0.092 ns on release 1.2;
@@ -260,21 +253,22 @@ The following table lists the releases.
 
 | Release | Commit | Netlist | Sign-off | Run |
 |---|---|---|---|---|
-| 1.4 | landing commit | 8293c03 with the ID patch | SIGNOFF PASS by hand on `revision_m5`; `make signoff` of 98501aa (Metal3 routing) missed setup by 0.016 ns; metal revision of 1.3 | release_1_4.rst, section 4 |
+| 1.4 | 48577dc | 8293c03 with the ID patch | Signed off: SIGNOFF PASS from one `make signoff` on an empty build folder, and `--release` SIGNOFF PASS; metal revision of 1.3 in 13 spare gates, Metal1 to Metal3 and Via1 and Via2 changed | release_1_4.rst, section 4 |
 | 1.3 | fab3d6d | 8293c03 | Signed off: SIGNOFF PASS, and `--release` SIGNOFF PASS; 1740.48 x 1160.46 um at 53.1% starting utilization, 68 spare clusters, 45.66 mW | release_1_3.rst, section 5 |
 | 1.2 | b9dbd92 | 8293c03 | Signed off: SIGNOFF PASS, and `--release` SIGNOFF PASS; 42.08 mW | power_recovery.rst, section 5 |
 | 1.1 | 3ce104d | 8293c03 | Signed off: SIGNOFF PASS, and `--release` SIGNOFF PASS | release_1_1.rst, section 4 |
 | 1.0 | 822b6d9 | 06f3107 | Not signed off: setup -0.090 ns, clock pin slew 159.03 ps; `--release` SIGNOFF FAIL on slack and clocks | fifth_route.rst, section 6 |
 
-Release 1.4 was built by `make signoff` of commit 98501aa in the build
-folder of release 1.3's last run: the main flow was rebuilt from the
-floorplan and came out identical to release 1.3's, the ECO and the
-revision were kept by their stamps, and both sign-off runs and the release
-1.3 checks ran; the revision's checks, which the script skips after its
-sign-off failure, were run by hand on the same databases (run record
-"Release 1.4, metal revision of release 1.3", section 4). The revision's
-hand-off views are in `build/views-revision/`. Release 1.3 stays buildable
-from fab3d6d, and `make signoff` of any later commit rebuilds it first.
+Release 1.4 was built by one `make signoff` of commit 48577dc in a clean
+clone with its build link pointing at an empty folder, on eight threads:
+it built release 1.3 from synthesis (SIGNOFF PASS, with the figures of
+release 1.3's own run), the patched copy, the revision and both views,
+ran both sign-offs and every project check of both layouts with their bad
+cases, and ended with `signoff.sh: 53 passed, 0 failed` in
+128 minutes (run record "Release 1.4, metal revision of release
+1.3", section 4). The revision's hand-off views are in
+`build/views-revision/`. Release 1.3 stays buildable from fab3d6d, and
+`make signoff` of any later commit rebuilds it first.
 
 Release 1.3 was built in a clean clone with its build link pointing at an
 empty folder, on eight threads, by successive `make signoff` runs in that
