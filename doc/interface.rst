@@ -159,14 +159,21 @@ B+3        AVGINIT     RW      see      [15:0] initial A_P, [31:16] initial A_V
 =========  ==========  ======  =======  =============================================
 
 The ID register's bits [15:8] give the layout revision, so that software can
-tell a metal revision from the base layout, as in the following table.
+tell a metal revision from the base layout, and one base layout from
+another, as in the following table.
 
 =========  ===========================  ===============
 Release    Layout                       ID [15:8]
 =========  ===========================  ===============
 up to 1.3  base layouts                 0x01
 1.4        metal revision of 1.3        0x02
+1.5        base layout                  0x03
 =========  ===========================  ===============
+
+Release 1.5 is the next base layout. Its RTL carries release 1.4's change
+as a constant and reads 0x03. That RTL is the design's current RTL, from
+which no layout has been built yet, and the row stands for it until release
+1.5 is signed off. Release 1.4 is the signed-off release.
 
 The reset values are CTRL 0x0003_4482 (M = 2, step 8, shift_P 4, shift_V 4,
 both enables set), GUARD 0x0004_0004, THRESH 0x0000_3040 (thr_P 4.0, thr_V

@@ -11,7 +11,7 @@ from dataclasses import dataclass, field
 
 DEFAULT_TAPS = 16
 ID_MAGIC = 0x4252
-ID_VERSION = 0x01
+ID_VERSION = 0x03
 
 ADDR_ID = 0x00
 ADDR_STATUS = 0x01

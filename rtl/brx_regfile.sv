@@ -71,7 +71,7 @@ module brx_regfile #(
   // Address decode
   // --------------------------------------------------------------------------
 
-  localparam logic [31:0] ID_VALUE = {16'h4252, 8'h01, 8'(TAPS)};
+  localparam logic [31:0] ID_VALUE = {16'h4252, 8'h03, 8'(TAPS)};
 
   logic       is_id;
   logic       is_status;

@@ -252,7 +252,7 @@ module glaze_brx_row_tb;
     bit          error;
     logic [31:0] rdata;
     transfer(hop, 1'b0, ADDR_ID, 32'd0, 1'b0, got, error, rdata);
-    if (!got || error || rdata[31:8] !== 24'h4252_01 || rdata[7:0] < 8'd16 || rdata[7:0] > 8'd28) begin
+    if (!got || error || rdata[31:8] !== 24'h4252_03 || rdata[7:0] < 8'd16 || rdata[7:0] > 8'd28) begin
       fail($sformatf("instance %0d ID %b %b %08h", hop, got, error, rdata));
     end
   endtask
