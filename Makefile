@@ -19,7 +19,6 @@ all: ci
 -include flow/abutment.mk
 -include flow/row_timing.mk
 -include flow/spares.mk
--include flow/revision_rtl.mk
 -include flow/revision.mk
 
 # ----------------------------------------------------------------------------
@@ -49,7 +48,7 @@ NET_ODB  ?= build/flow/results/ihp-sg13g2/glaze_brx/base/6_final.odb
 NET_SPEF ?= build/signoff/base-timing/parasitics/slow_1p08V_125C.spef
 NET_WORK ?= build/net_correlation
 
-.PHONY: unit-picture net-correlation path-picture
+.PHONY: unit-picture net-correlation path-picture endpoint-paths
 
 unit-picture:
 	PICTURE_ODB=$(UNIT_PICTURE_ODB) PICTURE_PNG=doc/images/glaze_brx_units_$(UNIT_PICTURE_STAGE).png \
@@ -77,6 +76,29 @@ path-picture:
 	  openroad -python -no_init -exit flow/scripts/path_wires.py > $(PATH_WORK)/path_wires.log 2>&1 \
 	  || { tail -20 $(PATH_WORK)/path_wires.log; exit 1; }
 	cat $(PATH_WORK)/thin_paths.txt $(PATH_WORK)/thin_paths.txt.wires
+
+# The worst setup and hold path to the data pin of each register of
+# ENDPOINT_REGISTERS, at the slow corner, on a named final database with
+# sign-off's slow extraction of it. Release 1.4's new paths were read on
+# its revision database (variant revision of make signoff of 48577dc) with
+# ENDPOINT_SPEF=build/signoff/glaze_brx_revision/parasitics/slow_1p08V_125C.spef.
+ENDPOINT_VARIANT   ?= eco
+ENDPOINT_ODB       ?= build/flow/results/ihp-sg13g2/glaze_brx/$(ENDPOINT_VARIANT)/6_final.odb
+ENDPOINT_SPEF      ?= build/signoff/glaze_brx/parasitics/slow_1p08V_125C.spef
+ENDPOINT_REGISTERS ?= u_responder.rsp_rdata[8] u_responder.rsp_rdata[9]
+ENDPOINT_WORK      ?= build/endpoints/$(ENDPOINT_VARIANT)
+
+
+endpoint-paths:
+	mkdir -p $(ENDPOINT_WORK)
+	test -f $(ENDPOINT_ODB) -a -f $(ENDPOINT_SPEF) || { echo "endpoint paths: no $(ENDPOINT_ODB) or $(ENDPOINT_SPEF)"; exit 1; }
+	ENDPOINT_ODB=$(ENDPOINT_ODB) ENDPOINT_SPEF=$(ENDPOINT_SPEF) ENDPOINT_REGISTERS='$(ENDPOINT_REGISTERS)' \
+	ENDPOINT_LIBS="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib" \
+	ENDPOINT_REPORT=$(ENDPOINT_WORK)/paths.txt \
+	  openroad -threads 2 -no_init -exit flow/scripts/endpoint_paths.tcl > $(ENDPOINT_WORK)/paths.log 2>&1 \
+	  || { tail -20 $(ENDPOINT_WORK)/paths.log; exit 1; }
+	grep -q '^endpoint paths: .* registers written' $(ENDPOINT_WORK)/paths.log
+	cat $(ENDPOINT_WORK)/paths.txt
 
 net-correlation:
 	mkdir -p $(NET_WORK)

@@ -521,7 +521,8 @@ are those of release 1.3.
 
 The hand-off views of release 1.4 (GDS, LEF abstract, final netlist, SPEF at
 each corner, SDC by mode and Liberty models) are made by ``make views`` from
-the revision's final database. The pins, the outline and the clock tree
+the revision's final database, in ``make signoff`` of release 1.4's
+commit, 48577dc. The pins, the outline and the clock tree
 are those of release 1.3. The views of release 1.3 do not serve release 1.4.
 
 The change uses 13 spare gates in two clusters, as in the following table.
@@ -554,10 +555,11 @@ nor2          136    4     132   256.2
 xor2          68     0     68    153.5
 ============  =====  ====  ====  ==========
 
-The list of used spares is ``eco/used_spares.txt``, and ``make check-spares``
-with ``SPARE_USED`` set to it fails on a listed spare that is still tied and
-on an unlisted spare that is wired. A later revision adds its spares to that
-list.
+The list of release 1.4's used spares is ``eco/used_spares.txt`` of its
+release commit, 48577dc, and ``make check-spares`` with ``SPARE_USED`` set
+to it fails on a listed spare that is still tied and on an unlisted spare
+that is wired. A later metal revision of release 1.4 starts from that list
+and adds its own spares.
 
 12 Timing Models
 ================
@@ -648,12 +650,20 @@ antenna check counts only the metal on its own side of each pin.
 15 Verification Status
 ======================
 
-Release 1.4 is not signed off. Its sign-off run passed every check but
-setup, which misses by 0.016 ns at the slow corner on ``rsp_rdata[9]``, a
-path inside the macro that the revision lengthened (run record "Release
-1.4, metal revision of release 1.3", sections 3 and 4). The ports, their
-budgets and the models' port arcs are not affected by that path. The rest
-of this section gives release 1.3, whose layout release 1.4 keeps.
+Release 1.4 is signed off. One ``make signoff`` of its release commit,
+48577dc, from an empty build folder, built release 1.3 and the revision and
+ended with SIGNOFF PASS on both (revision setup +0.103 ns at the slow
+corner on ``rsp_rdata[9]``, hold +0.083 ns, 45.66 mW), and every project
+check of both layouts passed with its bad case; ``signoff run --release``
+passed on the revision's databases (run record "Release 1.4, metal
+revision of release 1.3", section 4). The ports, their budgets and the
+models' port arcs are those of release 1.3. The rest of this section gives
+release 1.3, whose layout release 1.4 keeps.
+
+The design's current RTL reads 0x03 in the ID register's revision field
+for release 1.5, the next base layout (Glaze-BRX Interface Specification,
+section 4.2). No layout has been built from it, and nothing in this
+document describes it.
 
 The hand-off views are those of release 1.3, netlist 8293c03 on the outline
 of section 1, with 68 spare clusters and the clock tree of section 5. The

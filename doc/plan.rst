@@ -644,9 +644,10 @@ sized from netlist 8293c03.
 
 Release 1.4 is a metal revision of release 1.3. The ID register's revision
 field, bits [15:8], reads 0x02 in place of 0x01. The RTL of the revision is
-release 1.3's RTL with ``ID_VALUE`` changed, kept as a patch in ``eco/``,
-and the layout is release 1.3's final database with spare gates wired in.
-Cells, placement, clock tree, pins and base layers are unchanged.
+release 1.3's RTL with ``ID_VALUE`` changed, kept as a patch in ``eco/`` of
+the release commit, and the layout is release 1.3's final database with
+spare gates wired in. Cells, placement, clock tree, pins and base layers are
+unchanged.
 
 The change exchanges response bits 8 and 9 at the data inputs of the
 response register while the access address is 0x00 and no coefficient read
@@ -665,3 +666,23 @@ register's bit 1 gains a load, and its old wire runs on Metal4 and Metal5.
 It keeps that wire and gains a branch on Metal2 and Metal3 from its nearest
 old pin, so Via3 and every layer above are unchanged. Routed again in full
 on Metal2 and Metal3, it missed setup at the exchange by 0.016 ns.
+
+10 Fold-back
+============
+
+Release 1.5 is the next base layout. Its RTL carries release 1.4's change
+as a constant: ``ID_VALUE`` gives the revision field 0x03, so that software
+and production test can tell it from release 1.3 (0x01) and release 1.4
+(0x02). No other RTL changes with it. The reference model's revision, the
+two cases that read the ID (``coef`` and ``cfgreset``, generated again from
+the model) and the row testbench's expected ID change with it, and the
+main testbench stays as it is.
+
+Release 1.4's patches applied only to release 1.3's RTL, so the revision's
+stages left ``make signoff``, which builds the base layout and its checks
+again. Release 1.4 is built by ``make signoff`` of its own commit, 48577dc,
+and release 1.3 by that of fab3d6d. The metal-revision stages stay for a
+later revision: the connect step with its spare selection, which sources
+the revision's change list, the scratch route and splice, and the
+used-spare check with its bad cases. Release 1.4's change list is kept as a
+test case of those stages (``tests/cases/revision_change_1_4.tcl``).

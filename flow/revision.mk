@@ -1,12 +1,19 @@
 # ==============================================================================
 # revision.mk
-# Metal revision of release 1.3 in spare cells
+# Metal revision of a final database in spare cells
 # ==============================================================================
 
-# The changed nets are routed on Metal2 and Metal3. access_addr[1], whose
-# old wire runs on Metal4 and Metal5, keeps that wire and gains a branch,
-# so Via3 and above stay as they are. Routed again in full on Metal2 and
-# Metal3, it took setup at rsp_rdata[9] to -0.016 ns.
+# A metal-only change on a frozen final database: the change list
+# (REVISION_CHANGE, a Tcl file that flow/scripts/revision.tcl sources) wires
+# spare gates by query, the changed nets are routed in a scratch database on
+# Metal2 to REVISION_LAYER and spliced back, and fill, final report and GDS
+# follow as variant REVISION_VARIANT. A touched net that only gains loads and
+# whose old wire runs above REVISION_LAYER keeps that wire and gains a branch.
+# make signoff does not run these stages: release 1.4, the one revision made
+# with them, is built by make signoff of its own commit, 48577dc.
+# tests/cases/revision_change_1_4.tcl is its change list; on release 1.3's
+# final database it gives release 1.4's change again.
+REVISION_CHANGE  ?=
 REVISION_BASE    ?= eco
 REVISION_ODB     ?= $(FLOW_WORK)/results/ihp-sg13g2/glaze_brx/$(REVISION_BASE)/6_final.odb
 REVISION_VARIANT ?= revision
@@ -27,18 +34,18 @@ REVISION_ORFS_ARGS = -f $(FLOW_HOME)/Makefile \
 REVISION_ORFS = $(MAKE) --no-print-directory $(REVISION_ORFS_ARGS)
 
 REVISION_RUN = REVISION_ODB=$(abspath $(REVISION_ODB)) REVISION_TOP_LAYER=$(REVISION_LAYER) \
-	$(REVISION_ORFS) run
+	REVISION_CHANGE=$(abspath $(REVISION_CHANGE)) $(REVISION_ORFS) run
 
 # The start database may belong to another build folder, so the stamps
-# hold a hash of that database itself.
+# hold a hash of that database itself, and of the change list.
 REVISION_STAMP = python3 scripts/stage_stamp.py --orfs '$(REVISION_ORFS_ARGS)' \
 	--stamps $(FLOW_WORK)/stamps/$(REVISION_VARIANT) \
 	--folder $(REVISION_RESULTS) --folder $(REVISION_LOGS) --folder $(REVISION_REPORTS) \
 	--setting REVISION_THREADS=$(REVISION_THREADS) --setting REVISION_LAYER=$(REVISION_LAYER) \
-	--database $(REVISION_ODB)
+	--database $(REVISION_ODB) --database $(REVISION_CHANGE)
 
 .PHONY: revision revision-connect revision-route revision-splice revision-fill
-.PHONY: revision-finish revision-final-views revision-gds revision-id-read-bad revision-picture
+.PHONY: revision-finish revision-final-views revision-gds revision-picture
 
 revision: revision-gds
 
@@ -47,6 +54,7 @@ revision: revision-gds
 # ------------------------------------------------------------------------------
 
 revision-connect:
+	test -n "$(REVISION_CHANGE)" -a -f "$(REVISION_CHANGE)" || { echo "revision: REVISION_CHANGE must name a change list"; exit 1; }
 	$(REVISION_STAMP) run revision-connect -- env REVISION_STEP=connect $(REVISION_RUN) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/revision.tcl RUN_LOG_NAME_STEM=6_revision_1_connect
 
@@ -80,27 +88,13 @@ revision-gds: revision-final-views
 	$(REVISION_STAMP) run revision-gds -- $(REVISION_ORFS) do-gds
 
 # ------------------------------------------------------------------------------
-# The change in effect
+# Layout picture
 # ------------------------------------------------------------------------------
 
-# The revision's cases on release 1.3's final netlist, and release 1.3's
-# cases on the revision's final netlist: each gate simulation must fail at
-# the ID read and nowhere else, while each synthesized netlist passes.
-REVISION_JOBS ?= 4
-
-revision-id-read-bad:
-	signoff run signoff/glaze_brx_revision.toml -j $(REVISION_JOBS) --only gatesim \
-	  -D variant=$(REVISION_BASE) --out build/signoff/revision-cases-on-release > /dev/null || true
-	python3 scripts/id_read_bad.py build/signoff/revision-cases-on-release/report.json 42520110 42520210
-	signoff run signoff/glaze_brx.toml -j $(REVISION_JOBS) --only gatesim \
-	  -D variant=$(REVISION_VARIANT) --out build/signoff/release-cases-on-revision > /dev/null || true
-	python3 scripts/id_read_bad.py build/signoff/release-cases-on-revision/report.json 42520210 42520110
-
-# ------------------------------------------------------------------------------
-# Layout picture for the README
-# ------------------------------------------------------------------------------
+# The used spares are those that the connect step listed.
+REVISION_PICTURE ?= doc/images/glaze_brx_$(REVISION_VARIANT)_6_final.png
 
 revision-picture:
-	PICTURE_ODB=$(REVISION_RESULTS)/6_final.odb PICTURE_USED=eco/used_spares.txt \
-	PICTURE_NETS=$(REVISION_RESULTS)/6_revision_nets.txt PICTURE_PNG=doc/images/glaze_brx_revision_6_final.png \
+	PICTURE_ODB=$(REVISION_RESULTS)/6_final.odb PICTURE_USED=$(REVISION_RESULTS)/6_revision_spares.txt \
+	PICTURE_NETS=$(REVISION_RESULTS)/6_revision_nets.txt PICTURE_PNG=$(REVISION_PICTURE) \
 	QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_init -exit flow/scripts/revision_picture.tcl

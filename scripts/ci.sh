@@ -30,9 +30,6 @@ step() {
 # function
 step signoff-function signoff run signoff/glaze_brx.toml -j "$jobs" \
   --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
-step revision-copy make revision-copy
-step revision-function signoff run signoff/glaze_brx_revision.toml -j "$jobs" \
-  --only design,bench --out build/signoff/ci-revision
 step row-bench make row-bench
 step four-state make fourstate
 step memory-check-bad make memory-check-bad

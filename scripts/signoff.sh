@@ -96,54 +96,10 @@ build views python3 scripts/stage_stamp.py --stamps build/views/stamps --folder 
   run views -- make views VIEWS_RESULTS="$(dirname "$final")"
 
 # ----------------------------------------------------------------------------
-# Sign-off of release 1.3, beside the revision's layout
+# Sign-off
 # ----------------------------------------------------------------------------
 
-# The main sign-off runs in the background while the revision is built on
-# its final database; its log follows once it ends.
-mkdir -p build/logs
-echo "=== signoff (background, build/logs/signoff.log)"
-signoff_start=$SECONDS
-signoff run signoff/glaze_brx.toml -j "$jobs" -D variant="$variant" > build/logs/signoff.log 2>&1 &
-signoff_pid=$!
-
-# ----------------------------------------------------------------------------
-# Release 1.4: metal revision of the final database in spare cells
-# ----------------------------------------------------------------------------
-
-# The revision's steps stop at the first failure, and the checks of
-# release 1.3 still run.
-revision=1
-revision_step() {
-  if [ "$revision" -eq 1 ]; then
-    step "$@"
-    if [ "$failed" -ne 0 ] && [ "${failures[-1]}" = "$1" ]; then
-      revision=0
-      echo "signoff.sh: the revision stops after $1"
-    fi
-  fi
-}
-revision_results=$results/revision
-revision_step revision-copy make revision-copy
-revision_step revision-synth make revision-synth
-revision_step revision make revision REVISION_BASE="$variant"
-revision_step revision-views python3 scripts/stage_stamp.py --stamps build/views-revision/stamps \
-  --folder build/views-revision --database "$revision_results/6_final.odb" \
-  --database "$revision_results/6_final.gds" \
-  run views -- make views VIEWS_RESULTS="$revision_results" VIEWS_OUT=build/views-revision
-revision_step signoff-revision signoff run signoff/glaze_brx_revision.toml -j "$jobs" -D base_variant="$variant"
-
-wait "$signoff_pid"
-signoff_status=$?
-cat build/logs/signoff.log
-if [ "$signoff_status" -eq 0 ]; then
-  passed=$((passed + 1))
-  echo "=== signoff: pass ($((SECONDS - signoff_start)) s)"
-else
-  failed=$((failed + 1))
-  failures+=(signoff)
-  echo "=== signoff: FAIL ($((SECONDS - signoff_start)) s)"
-fi
+step signoff signoff run signoff/glaze_brx.toml -j "$jobs" -D variant="$variant"
 
 # ----------------------------------------------------------------------------
 # Project checks, each with its bad case
@@ -182,37 +138,6 @@ step power-breakdown-bad make power-breakdown-bad
 
 # Pin table of the integration notes, read from the final database
 step pin-table make pin-table VIEWS_RESULTS="$(dirname "$final")"
-
-# ----------------------------------------------------------------------------
-# Project checks of the revision
-# ----------------------------------------------------------------------------
-
-if [ "$revision" -eq 1 ]; then
-  revision_final=$revision_results/6_final.odb
-  revision_views="VIEWS_RESULTS=$revision_results VIEWS_OUT=build/views-revision"
-  step revision-scan-sim make scan-sim SCAN_ODB="$revision_final" SCAN_BUILD=build/scan-revision
-  step revision-scan-sim-bad make scan-sim-bad SCAN_ODB="$revision_final" SCAN_BUILD=build/scan-revision
-  step revision-insertion make check-insertion INSERTION_ODB="$revision_final" SCAN_BUILD=build/scan-revision
-  step revision-insertion-bad make check-insertion-bad INSERTION_ODB="$revision_final" SCAN_BUILD=build/scan-revision
-  step revision-four-state make fourstate BENCH_BUILD=build/tb-revision \
-    DESIGN_FILES="$(python3 -c 'import json; print(" ".join(json.load(open("build/revision/design.json"))["files"]))')"
-  step revision-spares make check-spares SPARE_ODBS="$revision_final" SPARE_USED=eco/used_spares.txt \
-    SPARE_WORK=build/spares-revision
-  step revision-spares-used-bad make check-spares-used-bad SPARE_ODBS="$revision_final" \
-    SPARE_USED=eco/used_spares.txt SPARE_WORK=build/spares-revision
-  step revision-id-read-bad make revision-id-read-bad REVISION_JOBS="$jobs"
-  for check in models abstract pins abutment row-timing; do
-    step "revision-$check" make "check-$check" $revision_views
-    step "revision-$check-bad" make "check-$check-bad" $revision_views
-  done
-  step revision-power-breakdown make power-breakdown POWER_SIGNOFF=build/signoff/glaze_brx_revision \
-    POWER_WORK=build/power-revision
-  step revision-pin-table make pin-table $revision_views
-else
-  failed=$((failed + 1))
-  failures+=(revision-checks)
-  echo "=== revision checks: FAIL (the revision was not built)"
-fi
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -3,6 +3,15 @@
 # Metal revision: spare gates wired on the frozen database
 # ==============================================================================
 
+# A revision's change list is a Tcl file named by REVISION_CHANGE, which
+# the connect step sources after the incremental global route has started.
+# It finds the registers and nets of the change by query and wires spare
+# gates with the procedures below: revision_cluster_cell takes a spare of a
+# cluster into use, revision_connect moves one of its inputs from its tie
+# net to a signal net, revision_output gives its output a new net, and a
+# net whose pins change is named to revision_touch, and also to
+# revision_lose when it loses a pin.
+
 set results $::env(RESULTS_DIR)
 set step    $::env(REVISION_STEP)
 
@@ -72,6 +81,21 @@ proc revision_clusters {x y skip} {
     }
   }
   return [lsort -real -index 1 $clusters]
+}
+
+# A spare of a cluster taken into use, by its cell name in the cluster
+# (nor0, mux, ...). It is free for the change list's edits and is marked
+# don't-touch again once the list has run.
+proc revision_cluster_cell {cluster name} {
+  set inst [[ord::get_db_block] findInst ${cluster}_$name]
+  if {$inst eq "NULL"} {
+    error "revision: no spare ${cluster}_$name"
+  }
+  if {[lsearch -exact $::revision_used $inst] < 0} {
+    $inst setDoNotTouch 0
+    lappend ::revision_used $inst
+  }
+  return $inst
 }
 
 # Moves a spare's input from its tie net to a signal net
@@ -146,6 +170,9 @@ proc revision_output {inst pin name} {
 # ------------------------------------------------------------------------------
 
 if {$step eq "connect"} {
+  if {![info exists ::env(REVISION_CHANGE)] || ![file readable $::env(REVISION_CHANGE)]} {
+    error "revision: REVISION_CHANGE must name the revision's change list"
+  }
   revision_load $::env(REVISION_ODB)
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -157,134 +184,12 @@ if {$step eq "connect"} {
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
 
-  # Registers of the change, by their RTL names
-  set rdata8 [revision_flop {u_responder.rsp_rdata[8]}]
-  set rdata9 [revision_flop {u_responder.rsp_rdata[9]}]
-  set pending [revision_flop u_regfile.coef_pending]
-  set address {}
-  for {set bit 0} {$bit < 8} {incr bit} {
-    set flop [revision_flop "u_responder.access_addr\[$bit\]"]
-    lappend address [revision_pin_net $flop Q]
-    lappend address_flops $flop
+  # The change list: spares wired and nets cut, by query, with the
+  # procedures above
+  source $::env(REVISION_CHANGE)
+  if {[llength $::revision_used] == 0} {
+    error "revision: the change list $::env(REVISION_CHANGE) uses no spare"
   }
-  set data8 [revision_pin_net $rdata8 D]
-  set data9 [revision_pin_net $rdata9 D]
-  # The select needs coef_pending low. The netlist's own inverter of it
-  # gives that on a short net: the register's output net runs on Metal4,
-  # which a new load would reroute.
-  set pending_n {}
-  foreach iterm [[revision_pin_net $pending Q] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match sg13g2_inv_* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
-      lappend pending_n [revision_pin_net $inst Y]
-    }
-  }
-  if {[llength $pending_n] != 1} {
-    error "revision: [llength $pending_n] inverters on u_regfile.coef_pending"
-  }
-  set pending_n [lindex $pending_n 0]
-
-  # Clusters: the exchange beside the two response bits, the address
-  # decode beside the address register
-  lassign [revision_centre [list $rdata8 $rdata9]] x y
-  set exchange [lindex [revision_clusters $x $y {}] 0 0]
-  lassign [revision_centre $address_flops] x y
-  set decode [lindex [revision_clusters $x $y [list $exchange]] 0 0]
-  puts "revision: exchange cluster $exchange, decode cluster $decode"
-  foreach cluster [list $exchange $decode] {
-    foreach inst [$block getInsts] {
-      if {[string match ${cluster}_* [$inst getName]]} {
-        dict set cells $cluster [string range [$inst getName] [string length ${cluster}_] end] $inst
-      }
-    }
-  }
-  proc cell {cluster name} {
-    upvar cells cells
-    set inst [dict get $cells $cluster $name]
-    $inst setDoNotTouch 0
-    lappend ::revision_used $inst
-    return $inst
-  }
-  set decode_high [[[dict get $cells $decode tiehi] findITerm L_HI] getNet]
-
-  # Address zero, in the decode cluster
-  # Each pair of address bits is NORed, by the two NOR gates, the AOI with
-  # one AND input tied high, and the multiplexer selecting a tied low when
-  # its select is high (with the inverted bit 7 otherwise). The two NAND
-  # gates then give the low-active halves, y0 and y1.
-  lassign $address a0 a1 a2 a3 a4 a5 a6 a7
-  set gate [cell $decode nor0]
-  revision_connect $gate A $a0
-  revision_connect $gate B $a1
-  set zero01 [revision_output $gate Y revision_addr_zero01]
-  set gate [cell $decode nor1]
-  revision_connect $gate A $a2
-  revision_connect $gate B $a3
-  set zero23 [revision_output $gate Y revision_addr_zero23]
-  set gate [cell $decode aoi]
-  revision_connect $gate A1 $a4
-  revision_connect $gate A2 $decode_high
-  revision_connect $gate B1 $a5
-  set zero45 [revision_output $gate Y revision_addr_zero45]
-  set gate [cell $decode inv0]
-  revision_connect $gate A $a7
-  set high7 [revision_output $gate Y revision_addr7_n]
-  set gate [cell $decode mux]
-  revision_connect $gate S $a6
-  revision_connect $gate A0 $high7
-  set zero67 [revision_output $gate X revision_addr_zero67]
-  set gate [cell $decode nand0]
-  revision_connect $gate A $zero01
-  revision_connect $gate B $zero23
-  set low0 [revision_output $gate Y revision_addr_low_n]
-  set gate [cell $decode nand1]
-  revision_connect $gate A $zero45
-  revision_connect $gate B $zero67
-  set low1 [revision_output $gate Y revision_addr_high_n]
-
-  # Exchange select, in the exchange cluster
-  # swap = (access_addr == 0) and not coef_pending. A coefficient read
-  # returns its data while the address register still holds its own
-  # address, so the select must not depend on the address alone.
-  set gate [cell $exchange nor0]
-  revision_connect $gate A $low0
-  revision_connect $gate B $low1
-  set zero [revision_output $gate Y revision_addr_zero]
-  set gate [cell $exchange nand0]
-  revision_connect $gate A $zero
-  revision_connect $gate B $pending_n
-  set swap_n [revision_output $gate Y revision_id_swap_n]
-  set gate [cell $exchange inv0]
-  revision_connect $gate A $swap_n
-  set swap [revision_output $gate Y revision_id_swap]
-
-  # Response bits 8 and 9
-  # Bit 9 takes bit 8's read data through the multiplexer while swap is
-  # high. Bit 8 is forced low then: the old ID read drives bit 9 low, so the
-  # exchange gives bit 8 a 0, and a NOR of the inverted data with swap needs
-  # no second multiplexer, which only lies in the next cluster 200 um away.
-  set gate [cell $exchange inv1]
-  revision_connect $gate A $data8
-  set data8_n [revision_output $gate Y revision_rdata8_n]
-  set gate [cell $exchange nor1]
-  revision_connect $gate A $data8_n
-  revision_connect $gate B $swap
-  [$rdata8 findITerm D] disconnect
-  [$gate findITerm Y] connect [odb::dbNet_create $block revision_rdata8]
-  [$rdata8 findITerm D] connect [$block findNet revision_rdata8]
-  revision_touch [$block findNet revision_rdata8]
-  set gate [cell $exchange mux]
-  revision_connect $gate S $swap
-  revision_connect $gate A0 $data9
-  revision_connect $gate A1 $data8
-  [$rdata9 findITerm D] disconnect
-  [$gate findITerm X] connect [odb::dbNet_create $block revision_rdata9]
-  [$rdata9 findITerm D] connect [$block findNet revision_rdata9]
-  revision_touch [$block findNet revision_rdata9]
-  revision_touch $data8
-  revision_touch $data9
-  revision_lose $data8
-  revision_lose $data9
 
   # Used spares stay as they are from here on
   foreach inst $::revision_used {
@@ -295,7 +200,7 @@ if {$step eq "connect"} {
   # A net that only gains loads and whose old wire runs above the
   # revision's top routing layer keeps that wire: the scratch route takes
   # it again from the start database and adds a branch to it, and the
-  # layers above stay as they are. On release 1.3 this is access_addr[1],
+  # layers above stay as they are. In release 1.4 this was access_addr[1],
   # whose wire runs on Metal4 and Metal5. Every other touched net is
   # routed again in full. The wires go here in either case, since
   # global_route -end_incremental removes a changed net's wire itself.

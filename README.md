@@ -14,8 +14,8 @@ the symbols and the bytes.
 ![Routed glaze_brx, release 1.4](doc/images/glaze_brx_revision_6_final.png)
 
 The picture shows the final database of release 1.4, the metal revision of
-release 1.3 (`make revision-picture` on the run of section 4 of run record
-"Release 1.4, metal revision of release 1.3"): the L-shaped die with the
+release 1.3 (`make revision-picture` of commit 48577dc on the run of section
+4 of run record "Release 1.4, metal revision of release 1.3"): the L-shaped die with the
 notch outside it, the memory strips on the south and north edges, the
 Metal5 and TopMetal1 straps, the 1,075 spare cells left in red, and the 13
 used spares with the 31 changed nets in yellow, between the address
@@ -26,7 +26,19 @@ RTL unit.
 
 ## Status
 
-Release 1.4 is **signed off**. It is the metal revision of release 1.3
+Release 1.4 is **signed off**, and it is the current release. Head carries
+the fold-back RTL of release 1.5, the next base layout: release 1.4's change
+as a constant, so the ID register's revision field reads 0x03 (0x01 in
+release 1.3, 0x02 in release 1.4). No layout has been built from that RTL
+yet, and the tables below give releases 1.4 and 1.3. On head the bench
+passes all twelve runs with the model and cases at 0x03, the row testbench
+reads 0x03 from its three instances, and the function checks give what
+they gave for release 1.4 (coverage 99.44% lines and 98.49% branches,
+mutants 28 of 30, control 20 of 20). `make signoff` of head builds the
+base layout and its checks only; release 1.4 is built by `make signoff` of
+its own commit (Releases, below).
+
+Release 1.4 It is the metal revision of release 1.3
 that sets the ID register's revision field to 0x02, made on release 1.3's
 final database in 13 spare gates of two clusters and wiring alone: no
 cell added, removed, resized or moved, 32 nets rerouted on Metal2 and
@@ -160,7 +172,8 @@ unless a row names another run. Timing is at the slow corner (1.08 V,
   estimated 165 um. A metal-only change should budget about twice that in
   added wire on a path through a spare. The four cfg_clk spare flops sit
   beside the chained pins only. Release 1.4 is the first metal-only change
-  with them, and lists the spares that it uses in `eco/used_spares.txt`.
+  with them, and lists the spares that it uses in `eco/used_spares.txt` of
+  its commit, 48577dc.
 - Repair cannot split a net that has a don't-touch load (RSZ-3006), so each
   spare flop's scan input has a delay cell of its own (`scan_hold_*`) and
   each cluster's scan enables a buffer (`scan_enable_*`). These 204 cells
@@ -253,6 +266,7 @@ The following table lists the releases.
 
 | Release | Commit | Netlist | Sign-off | Run |
 |---|---|---|---|---|
+| 1.5 | head | RTL with ID revision 0x03 | Not built: the fold-back RTL, from which no layout has been built | - |
 | 1.4 | 48577dc | 8293c03 with the ID patch | Signed off: SIGNOFF PASS from one `make signoff` on an empty build folder, and `--release` SIGNOFF PASS; metal revision of 1.3 in 13 spare gates, Metal1 to Metal3 and Via1 and Via2 changed | release_1_4.rst, section 4 |
 | 1.3 | fab3d6d | 8293c03 | Signed off: SIGNOFF PASS, and `--release` SIGNOFF PASS; 1740.48 x 1160.46 um at 53.1% starting utilization, 68 spare clusters, 45.66 mW | release_1_3.rst, section 5 |
 | 1.2 | b9dbd92 | 8293c03 | Signed off: SIGNOFF PASS, and `--release` SIGNOFF PASS; 42.08 mW | power_recovery.rst, section 5 |
@@ -267,8 +281,10 @@ ran both sign-offs and every project check of both layouts with their bad
 cases, and ended with `signoff.sh: 53 passed, 0 failed` in
 128 minutes (run record "Release 1.4, metal revision of release
 1.3", section 4). The revision's hand-off views are in
-`build/views-revision/`. Release 1.3 stays buildable from fab3d6d, and
-`make signoff` of any later commit rebuilds it first.
+`build/views-revision/`. Release 1.4 stays buildable from 48577dc only:
+its patches apply to release 1.3's RTL alone, so later commits leave the
+revision out of `make signoff`. Release 1.3 stays buildable from fab3d6d,
+and `make signoff` of 48577dc rebuilds it first.
 
 Release 1.3 was built in a clean clone with its build link pointing at an
 empty folder, on eight threads, by successive `make signoff` runs in that
@@ -318,8 +334,7 @@ checks of `signoff` (lock, design, bench, coverage, mutants), the row
 testbench, the four-state check, the memory port check's bad case, the
 flow through placement with its
 constraint checks, `signoff run --early` on the placed database, the
-floorplan check, the spare report with its bad case, and the revision's
-patched copy with `signoff run --only design,bench` of its configuration.
+floorplan check, and the spare report with its bad case.
 
 | Command | What it does |
 |---|---|
@@ -343,11 +358,10 @@ patched copy with `signoff run --only design,bench` of its configuration.
 | `make cts-trial` | Trial clock tree with insertion delay and memory hold |
 | `make place-report`, `cts-report` | Cells, area, slack and the worst paths of a stage |
 | `make check-floorplan` | Floorplan and scan targets on the placed database |
-| `make revision-copy`, `revision-synth` | Release 1.4's patches of `eco/` applied to a copy in `build/revision`, its cases generated again, and the copy synthesized with the flow's settings |
-| `make revision` | The metal revision on release 1.3's final database: spare gates wired by query, the changed nets routed in a scratch database and spliced back, fill, final report and GDS (variant `revision`) |
-| `make revision-id-read-bad`, `revision-cases-bad` | Each release's cases on the other release's netlist (gate simulation in sign-off) and RTL (Verilator): each must fail at the ID read alone |
-| `make revision-picture` | The layout picture above, with the used spares and changed nets |
-| `make check-spares SPARE_ODBS=... [SPARE_USED=eco/used_spares.txt]` | The spare cells of each database by kind and clock, their reach over the rows, ties, supplies and status; with a used list, every listed spare must be wired and every other whole (`check-spares-used-bad` fails on the list with one spare dropped and with one unused spare added) |
+| `make revision REVISION_CHANGE=... REVISION_ODB=...` | A metal revision of a final database, not run by `make signoff`: the change list's spare gates wired by query, the changed nets routed in a scratch database and spliced back, fill, final report and GDS (variant `revision`); `tests/cases/revision_change_1_4.tcl` is release 1.4's change list |
+| `make revision-picture` | A revision's final database with its used spares and changed nets, as in the picture above |
+| `make check-spares SPARE_ODBS=... [SPARE_USED=...]` | The spare cells of each database by kind and clock, their reach over the rows, ties, supplies and status; with a used list, every listed spare must be wired and every other whole (`check-spares-used-bad` fails on the list with one spare dropped and with one unused spare added) |
+| `make endpoint-paths ENDPOINT_ODB=... ENDPOINT_SPEF=...` | The worst setup and hold path at the slow corner to the data pin of each register of `ENDPOINT_REGISTERS` (by default the response register's bits 8 and 9), on a final database with sign-off's slow extraction of it |
 | `make scan-sim` | Shift simulation through all eight scan chains of a stage's netlist |
 | `make check-insertion` | rx_clk insertion delay against the 2.7 ns cap |
 | `make picture`, `unit-picture` | The layout picture above, and the placement coloured by RTL unit |
@@ -396,9 +410,8 @@ synthesis. Deleting a stamp forces its stage.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Testbench, row testbench, and the memory model with its port check |
 | `model/` | Reference model and the generator of `tests/cases/` |
-| `eco/` | Release 1.4's patches of the RTL, model and bench, and its list of used spares |
 | `flow/` | Flow settings, constraints by mode, the flow's Tcl hooks, the ECO stage and the hand-off views |
-| `signoff/` | Sign-off configurations of release 1.3 and of the revision, locked limits, and the pending list |
+| `signoff/` | Sign-off configuration of the macro and the locked limits |
 | `scripts/` | CI and sign-off scripts, stage stamps, floorplan check, four-state check, scan shift simulation, insertion check |
 | `doc/` | Specification, interface, integration notes, design review |
 | `runs/` | Table of runs and the record of each run that decided something; `runs/signoff.csv` is written by `signoff run signoff/glaze_brx.toml -D variant=eco --record` on the final database, and the `record` check compares each run with it |
