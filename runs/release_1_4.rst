@@ -13,6 +13,14 @@ copy's netlist (``make revision-synth``, the flow's own synthesis settings)
 is the one that the revision is proved against. The revision has its own
 sign-off configuration, ``signoff/glaze_brx_revision.toml``.
 
+The files and make targets that this record names are those of the release
+commit, 48577dc. Later commits carry the ID change in the RTL (revision
+field 0x03, for release 1.5), so the patches, the revision's configuration
+and its targets that apply them left ``make signoff`` and the tree; release
+1.4 is built by ``make signoff`` of 48577dc. The change list of section 1
+is kept in later commits as ``tests/cases/revision_change_1_4.tcl``, a case
+for the metal-revision stages.
+
 1 Change list
 =============
 
@@ -193,7 +201,26 @@ run's sign-off extraction (``slow_1p08V_125C.spef``), by OpenSTA on the
 final database with ``func.sdc``. The columns are release 1.3, the
 revision rerouted in full on Metal2 and Metal3 (make signoff of 98501aa),
 on Metal2 to Metal5 (make signoff of 21703c1), and release 1.4 with the
-kept wire and its branch:
+kept wire and its branch.
+
+These figures were first read with a script that was not committed. They
+are now given by ``make endpoint-paths`` (``flow/scripts/endpoint_paths.tcl``
+in later commits), which prints the worst setup and hold path to each
+register's data pin from a named database and SPEF
+(``ENDPOINT_ODB``, ``ENDPOINT_SPEF``). It was run on the databases of a
+second ``make signoff`` of 48577dc in a clean clone from an empty build
+folder (eight threads): release 1.3 is its ``eco`` variant with the SPEF
+of ``signoff run signoff/glaze_brx.toml``, and release 1.4 its
+``revision`` variant with that of ``signoff/glaze_brx_revision.toml``.
+The two middle columns come from the revision stages of 98501aa and of
+21703c1 (``make revision``, four threads, each in a clean clone of its
+commit) on that run's release 1.3 database, each extracted by
+``signoff run signoff/glaze_brx_revision.toml --only parasitics,slack`` of
+its commit. Those runs gave setup -0.016041 ns and +0.14705 ns, as the
+``make signoff`` runs of those commits had (section 4). Every figure below,
+the arrivals of the three paths that follow and the loads of
+``access_addr[1]`` (0.097, 0.119 and 0.103 pF) come out of these four
+readings as the record had first given them.
 
 .. code-block:: text
 

@@ -14,10 +14,10 @@ the symbols and the bytes.
 ![Routed glaze_brx, release 1.4](doc/images/glaze_brx_revision_6_final.png)
 
 The picture shows the final database of release 1.4, the metal revision of
-release 1.3 (`make revision-picture` of commit 48577dc on the run of section
-4 of run record "Release 1.4, metal revision of release 1.3"): the L-shaped die with the
-notch outside it, the memory strips on the south and north edges, the
-Metal5 and TopMetal1 straps, the 1,075 spare cells left in red, and the 13
+release 1.3 (`make revision-picture` of commit 48577dc on the run of
+section 4 of run record "Release 1.4, metal revision of release 1.3"): the
+L-shaped die with the notch outside it, the memory strips on the south
+and north edges, the Metal5 and TopMetal1 straps, the 1,075 spare cells left in red, and the 13
 used spares with the 31 changed nets in yellow, between the address
 register and the response register. `doc/images/glaze_brx_6_final.png`
 shows release 1.3's final database, and
@@ -33,12 +33,14 @@ release 1.3, 0x02 in release 1.4). No layout has been built from that RTL
 yet, and the tables below give releases 1.4 and 1.3. On head the bench
 passes all twelve runs with the model and cases at 0x03, the row testbench
 reads 0x03 from its three instances, and the function checks give what
-they gave for release 1.4 (coverage 99.44% lines and 98.49% branches,
-mutants 28 of 30, control 20 of 20). `make signoff` of head builds the
+they gave for release 1.4 (`signoff run --only
+lock,design,bench,coverage,mutants` on the fold-back RTL of commit
+c93a321: coverage 99.44% lines and 98.49% branches, mutants 28 of 30,
+control 20 of 20). `make signoff` of head builds the
 base layout and its checks only; release 1.4 is built by `make signoff` of
 its own commit (Releases, below).
 
-Release 1.4 It is the metal revision of release 1.3
+Release 1.4 is the metal revision of release 1.3
 that sets the ID register's revision field to 0x02, made on release 1.3's
 final database in 13 spare gates of two clusters and wiring alone: no
 cell added, removed, resized or moved, 32 nets rerouted on Metal2 and
