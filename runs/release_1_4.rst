@@ -251,7 +251,7 @@ since both data pins now come later.
 4 Sign-off
 ==========
 
-Three ``make signoff`` runs (eight threads) built the revision.
+Four ``make signoff`` runs (eight threads) built the revision.
 
 - 98501aa, in the build folder of release 1.3's last run, with the changed
   nets rerouted in full on Metal2 and Metal3. Release 1.3 passed with the
@@ -270,6 +270,14 @@ Three ``make signoff`` runs (eight threads) built the revision.
   release 1.3's views, the patched copy and its synthesis, the revision
   (385 s) and its views, both sign-off runs side by side, and every
   project check of both layouts with its bad case.
+- 48577dc again, later, in a clean clone from an empty build folder
+  (eight threads, with other runs beside it), to rebuild the databases of
+  section 3: ``signoff.sh: 53 passed, 0 failed`` in about 260 minutes,
+  SIGNOFF PASS on both configurations with the figures of the release run
+  (release 1.3 setup +0.40449 ns, hold +0.082885 ns, 45.659 mW; revision
+  setup +0.1029 ns, hold +0.082877 ns, 45.66 mW). Later commits' revision
+  stages with ``tests/cases/revision_change_1_4.tcl`` on its release 1.3
+  database gave a ``6_final.def`` identical to its revision's.
 
 .. code-block:: text
 

@@ -12,6 +12,8 @@ router.
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
 Netlist         Stage   WNS (ns)  TNS (ns)     Hold    Overflow  DRC  Area (um2)     Record
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
+8293c03, ID 02  final   +0.103    0.000        +0.083  0         0    n/a            release_1_4.rst, section 3
+8293c03         final   +0.404    0.000        +0.083  0         0    n/a            release_1_4.rst, section 3
 8293c03, ID 02  final   +0.147    0.000        +0.083  n/a       n/a  n/a            release_1_4.rst, section 3
 8293c03, ID 02  final   -0.016    -0.016       +0.083  n/a       n/a  n/a            release_1_4.rst, section 3
 8293c03, ID 02  final   +0.103    0.000        +0.083  0         0    n/a            release_1_4.rst, section 4

@@ -283,7 +283,10 @@ ran both sign-offs and every project check of both layouts with their bad
 cases, and ended with `signoff.sh: 53 passed, 0 failed` in
 128 minutes (run record "Release 1.4, metal revision of release
 1.3", section 4). The revision's hand-off views are in
-`build/views-revision/`. Release 1.4 stays buildable from 48577dc only:
+`build/views-revision/`. A second `make signoff` of 48577dc from an empty
+build folder, run to rebuild the databases of the record's new-path
+figures, again passed 53 of 53 steps with SIGNOFF PASS on both and the same
+figures (same record, sections 3 and 4). Release 1.4 stays buildable from 48577dc only:
 its patches apply to release 1.3's RTL alone, so later commits leave the
 revision out of `make signoff`. Release 1.3 stays buildable from fab3d6d,
 and `make signoff` of 48577dc rebuilds it first.
