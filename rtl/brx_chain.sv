@@ -130,9 +130,11 @@ module brx_chain (
     end
   end
 
+  // The gates stay open during reset, as the request and response fields
+  // followed their sources there before the test enable became scan_en.
   brx_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (accept | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (request_clk)
   );
@@ -146,7 +148,7 @@ module brx_chain (
   // response data, captured once the acknowledge is seen
   brx_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (capture),
+    .enable      (capture | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (response_clk)
   );

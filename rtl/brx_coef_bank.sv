@@ -22,13 +22,15 @@ module brx_coef_bank #(
   localparam logic [31:0] UNITY      = 32'h0000_4000;
   localparam int          RESET_MAIN = 2;
 
-  // One gate per tap pair, because both lanes write a pair in the same cycle
+  // One gate per tap pair, because both lanes write a pair in the same
+  // cycle. Each gate is also open during reset, since a reset that is
+  // already low when simulation starts has no falling edge to act on.
   for (genvar j = 0; j < PAIRS; j++) begin : g_pair
     logic gated_clk;
 
     brx_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_pair[j]),
+      .enable      (write_pair[j] | ~rst_n),
       .test_enable (test_enable),
       .gated_clk   (gated_clk)
     );

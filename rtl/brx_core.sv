@@ -205,6 +205,7 @@ module brx_core #(
   brx_detector u_detector0 (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (test_enable),
     .burst_start    (iss0_valid & iss0_first),
     .enable_p       (brst0_enable_p),
     .enable_v       (brst0_enable_v),
@@ -237,6 +238,7 @@ module brx_core #(
   brx_detector u_detector1 (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (test_enable),
     .burst_start    (iss1_valid & iss1_first),
     .enable_p       (brst1_enable_p),
     .enable_v       (brst1_enable_v),

@@ -17,12 +17,13 @@ module brx_delay_line #(
 
   // Each entry is {valid, q, i}. A burst start clears only the valid bits,
   // and readers mask a sample whose valid bit is low, which saves clearing
-  // the data flops.
+  // the data flops. The gate is also open during reset, so that the valid
+  // bits clear when the reset is already low at the start of simulation.
   logic gated_clk;
 
   brx_clock_gate u_gate (
     .clk         (clk),
-    .enable      (shift),
+    .enable      (shift | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (gated_clk)
   );

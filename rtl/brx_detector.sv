@@ -6,6 +6,7 @@
 module brx_detector (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // burst settings, loaded at the first issue
   input  logic        burst_start,
@@ -226,11 +227,20 @@ module brx_detector (
   assign next_p = AVG_P_BITS'(signed'(DELTA_P_BITS'(average_p)) - step_p);
   assign next_v = AVG_V_BITS'(signed'(DELTA_V_BITS'(average_v)) - step_v);
 
-  always_ff @(posedge clk) begin
+  logic average_clk;
+
+  brx_clock_gate u_average_gate (
+    .clk         (clk),
+    .enable      (burst_start | step_valid),
+    .test_enable (test_enable),
+    .gated_clk   (average_clk)
+  );
+
+  always_ff @(posedge average_clk) begin
     if (burst_start) begin
       average_p <= (init_p[15:4] == '0) ? AVG_P_BITS'(FLOOR) : AVG_P_BITS'(init_p);
       average_v <= (init_v[15:4] == '0) ? AVG_V_BITS'(FLOOR) : init_v;
-    end else if (step_valid) begin
+    end else begin
       average_p <= (next_p[AVG_P_BITS-1:4] == '0) ? AVG_P_BITS'(FLOOR) : next_p;
       average_v <= (next_v[AVG_V_BITS-1:4] == '0) ? AVG_V_BITS'(FLOOR) : next_v;
     end

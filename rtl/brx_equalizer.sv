@@ -182,20 +182,29 @@ module brx_equalizer #(
   // --------------------------------------------------------------------------
   logic [1:0] context_first;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      context_first <= '0;
-      out_discard   <= '0;
-      out_flush     <= '0;
-      out_last      <= '0;
-    end else begin
-      for (int c = 0; c < 2; c++) begin
-        if (iss_valid[c]) begin
-          context_first[c] <= iss_first[c];
-          out_discard[c]   <= iss_discard[c];
-          out_flush[c]     <= iss_flush[c];
-          out_last[c]      <= iss_last[c];
-        end
+  // The gate stays open during reset, so that a reset already low at the
+  // start of simulation still clears these flops.
+  for (genvar c = 0; c < 2; c++) begin : g_context
+    logic context_clk;
+
+    brx_clock_gate u_context_gate (
+      .clk         (clk),
+      .enable      (iss_valid[c] | ~rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (context_clk)
+    );
+
+    always_ff @(posedge context_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        context_first[c] <= 1'b0;
+        out_discard[c]   <= 1'b0;
+        out_flush[c]     <= 1'b0;
+        out_last[c]      <= 1'b0;
+      end else begin
+        context_first[c] <= iss_first[c];
+        out_discard[c]   <= iss_discard[c];
+        out_flush[c]     <= iss_flush[c];
+        out_last[c]      <= iss_last[c];
       end
     end
   end
@@ -615,43 +624,90 @@ module brx_equalizer #(
     assign read_word[b] = |(group_column & group_pick[b / 16]);
   end
 
-  always_ff @(posedge clk) begin
+  // request capture
+  logic request_clk;
+
+  brx_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (coef_rd_valid | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_channel <= 1'b0;
+      request_tap     <= '0;
+      request_select  <= '0;
+    end else begin
+      request_channel <= coef_rd_channel;
+      request_tap     <= coef_rd_tap;
+      for (int g = 0; g < GROUPS; g++) begin
+        request_select[0][g] <= coef_rd_channel ? 4'd0 : 4'(1) << coef_rd_tap[1:0];
+        request_select[1][g] <= coef_rd_channel ? 4'(1) << coef_rd_tap[1:0] : 4'd0;
+      end
+    end
+  end
+
+  // Group words and pick load on request_take, which passes through the
+  // write decode and is too deep for a gate enable. Their gate opens while
+  // a request is pending and request_take stays on the hold multiplexers.
+  logic group_clk;
+
+  brx_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (request_pending | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
     if (request_take) begin
       group_held <= group_word;
     end
   end
 
+  always_ff @(posedge group_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_pick <= '0;
+    end else if (request_take) begin
+      for (int h = 0; h < 2; h++) begin
+        group_pick[h] <= GROUPS'(1) << request_tap[4:2];
+      end
+    end
+  end
+
+  // readback data
+  logic data_clk;
+
+  brx_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (group_valid | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_rd_data <= '0;
+    end else begin
+      coef_rd_data <= read_word;
+    end
+  end
+
+  // request state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_pending <= 1'b0;
-      request_channel <= 1'b0;
-      request_tap     <= '0;
-      request_select  <= '0;
       group_valid     <= 1'b0;
-      group_pick      <= '0;
       coef_rd_done    <= 1'b0;
-      coef_rd_data    <= '0;
     end else begin
       group_valid  <= request_take;
       coef_rd_done <= group_valid;
       if (coef_rd_valid) begin
         request_pending <= 1'b1;
-        request_channel <= coef_rd_channel;
-        request_tap     <= coef_rd_tap;
-        for (int g = 0; g < GROUPS; g++) begin
-          request_select[0][g] <= coef_rd_channel ? 4'd0 : 4'(1) << coef_rd_tap[1:0];
-          request_select[1][g] <= coef_rd_channel ? 4'(1) << coef_rd_tap[1:0] : 4'd0;
-        end
       end else if (request_take) begin
         request_pending <= 1'b0;
-      end
-      if (request_take) begin
-        for (int h = 0; h < 2; h++) begin
-          group_pick[h] <= GROUPS'(1) << request_tap[4:2];
-        end
-      end
-      if (group_valid) begin
-        coef_rd_data <= read_word;
       end
     end
   end

@@ -66,7 +66,18 @@ module brx_output_stage (
   assign credit       = ({1'b0, fifo_count} + {2'd0, read_delayed} + {2'd0, read_captured}) < 3'd2;
   assign read_request = half_complete[read_half] & ~fetched[read_half] & credit;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clk;
+
+  // The grant is too deep for a gate enable. The gate opens while either
+  // half is complete, and the grant stays on the hold multiplexer.
+  brx_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      ((half_complete != 2'b00) | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_half <= 1'b0;
       read_word <= 7'd0;
@@ -176,25 +187,43 @@ module brx_output_stage (
   // ==========================================================================
 
   logic output_half;
+  logic byte_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      byte_valid    <= 1'b0;
-      byte_data     <= 8'd0;
-      byte_erasure  <= 1'b0;
-      byte_cw_start <= 1'b0;
-      byte_cw_end   <= 1'b0;
-      output_half   <= 1'b0;
+      byte_valid <= 1'b0;
+    end else if (load) begin
+      byte_valid <= 1'b1;
+    end else if (byte_ready) begin
+      byte_valid <= 1'b0;
+    end
+  end
+
+  // The load contains byte_ready, which must not reach a gate enable: it
+  // would be captured at the gate about 0.7 ns ahead of the other port
+  // flops. The gate opens while a word waits in the slots, and byte_ready
+  // stays on the hold multiplexer, so the port timing is unchanged.
+  brx_clock_gate u_byte_gate (
+    .clk         (clk),
+    .enable      ((fifo_count != 2'd0) | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (byte_clk)
+  );
+
+  always_ff @(posedge byte_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_data      <= 8'd0;
+      byte_erasure   <= 1'b0;
+      byte_cw_start  <= 1'b0;
+      byte_cw_end    <= 1'b0;
+      output_half    <= 1'b0;
       byte_timestamp <= 24'd0;
     end else if (load) begin
-      byte_valid    <= 1'b1;
       {byte_erasure, byte_data} <= lane ? head.upper : head.lower;
-      byte_cw_start <= head.first & ~lane;
-      byte_cw_end   <= head.last & (lane | head.single);
-      output_half   <= head.half;
+      byte_cw_start  <= head.first & ~lane;
+      byte_cw_end    <= head.last & (lane | head.single);
+      output_half    <= head.half;
       byte_timestamp <= head.half ? half1_timestamp : half0_timestamp;
-    end else if (byte_ready) begin
-      byte_valid    <= 1'b0;
     end
   end
 

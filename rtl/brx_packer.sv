@@ -125,6 +125,26 @@ module brx_packer (
   assign burst_done  = drain_step & burst_end & (bit_count == 4'd0) & ~cw_open;
   assign close_full  = write_grant & (cw_count == burst_cw_length - 8'd1);
 
+  // Word and burst end loads take the memory data and the drain decode, too
+  // deep for an enable. Both gates below open on a registered superset, and
+  // the exact conditions stay on the hold multiplexers.
+  logic bits_clk;
+  logic count_clk;
+
+  brx_clock_gate u_bits_gate (
+    .clk         (clk),
+    .enable      (word_valid | burst_end | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (bits_clk)
+  );
+
+  brx_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      ((state == DRAIN) | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= FETCH;
@@ -151,7 +171,7 @@ module brx_packer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bits_clk or negedge rst_n) begin
     if (!rst_n) begin
       expect_header <= 1'b1;
       burst_end     <= 1'b0;
@@ -168,7 +188,7 @@ module brx_packer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bits_clk or negedge rst_n) begin
     if (!rst_n) begin
       bit_buffer     <= 14'd0;
       bit_count      <= 4'd0;
@@ -191,27 +211,31 @@ module brx_packer (
   // A truncated burst erases its partial byte and fills the open codeword.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      byte_pending    <= 1'b0;
-      pending_data    <= 8'd0;
-      pending_erasure <= 1'b0;
-    end else if (is_symbol && byte_ready) begin
-      byte_pending    <= 1'b1;
-      pending_data    <= merged_buffer[13:6];
-      pending_erasure <= merged_erasure;
-    end else if (pad_step) begin
-      byte_pending    <= 1'b1;
-      pending_data    <= bit_buffer[13:6];
-      pending_erasure <= buffer_erasure | truncated;
-    end else if (fill_step) begin
-      byte_pending    <= 1'b1;
-      pending_data    <= 8'd0;
-      pending_erasure <= 1'b1;
+      byte_pending <= 1'b0;
+    end else if ((is_symbol && byte_ready) || pad_step || fill_step) begin
+      byte_pending <= 1'b1;
     end else if (write_grant) begin
-      byte_pending    <= 1'b0;
+      byte_pending <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bits_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_data    <= 8'd0;
+      pending_erasure <= 1'b0;
+    end else if (is_symbol && byte_ready) begin
+      pending_data    <= merged_buffer[13:6];
+      pending_erasure <= merged_erasure;
+    end else if (pad_step) begin
+      pending_data    <= bit_buffer[13:6];
+      pending_erasure <= buffer_erasure | truncated;
+    end else if (fill_step) begin
+      pending_data    <= 8'd0;
+      pending_erasure <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       cw_open   <= 1'b0;
       cw_count  <= 8'd0;
@@ -253,19 +277,20 @@ module brx_packer (
 
   brx_clock_gate u_half0_gate (
     .clk         (clk),
-    .enable      ((close_full | close_short) & ~fill_half),
+    .enable      (((close_full | close_short) & ~fill_half) | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (half0_clk)
   );
 
   brx_clock_gate u_half1_gate (
     .clk         (clk),
-    .enable      ((close_full | close_short) & fill_half),
+    .enable      (((close_full | close_short) & fill_half) | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (half1_clk)
   );
 
-  // reset so that byte_timestamp is known before the first codeword
+  // Reset so that byte_timestamp is known before the first codeword. The
+  // reset term holds the gates open for a reset that is low from power-up.
   always_ff @(posedge half0_clk or negedge rst_n) begin
     if (!rst_n) begin
       half0_length    <= 8'd0;

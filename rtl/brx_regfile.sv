@@ -105,11 +105,12 @@ module brx_regfile #(
   // Clock gates
   // --------------------------------------------------------------------------
 
-  // The gated clocks run during reset, so that the registers behind them take
-  // their reset values in a simulation that starts with reset already low.
-  logic gate_force;
+  // Every enable here carries ~rst_n, so that the gated clocks run during
+  // reset and the registers take their reset values in a simulation that
+  // starts with reset already low.
+  logic in_reset;
 
-  assign gate_force = test_enable | ~rst_n;
+  assign in_reset = ~rst_n;
 
   // --------------------------------------------------------------------------
   // Write clamps
@@ -151,8 +152,8 @@ module brx_regfile #(
 
   brx_clock_gate u_scratch_gate (
     .clk         (clk),
-    .enable      (write & is_scratch),
-    .test_enable (gate_force),
+    .enable      ((write & is_scratch) | in_reset),
+    .test_enable (test_enable),
     .gated_clk   (scratch_clk)
   );
 
@@ -192,8 +193,8 @@ module brx_regfile #(
     // CTRL
     brx_clock_gate u_ctrl_gate (
       .clk         (clk),
-      .enable      (word_write[0]),
-      .test_enable (gate_force),
+      .enable      (word_write[0] | in_reset),
+      .test_enable (test_enable),
       .gated_clk   (ctrl_clk)
     );
 
@@ -208,8 +209,8 @@ module brx_regfile #(
     // GUARD
     brx_clock_gate u_guard_gate (
       .clk         (clk),
-      .enable      (word_write[1]),
-      .test_enable (gate_force),
+      .enable      (word_write[1] | in_reset),
+      .test_enable (test_enable),
       .gated_clk   (guard_clk)
     );
 
@@ -224,8 +225,8 @@ module brx_regfile #(
     // THRESH
     brx_clock_gate u_thresh_gate (
       .clk         (clk),
-      .enable      (word_write[2]),
-      .test_enable (gate_force),
+      .enable      (word_write[2] | in_reset),
+      .test_enable (test_enable),
       .gated_clk   (thresh_clk)
     );
 
@@ -240,8 +241,8 @@ module brx_regfile #(
     // AVGINIT
     brx_clock_gate u_avginit_gate (
       .clk         (clk),
-      .enable      (word_write[3]),
-      .test_enable (gate_force),
+      .enable      (word_write[3] | in_reset),
+      .test_enable (test_enable),
       .gated_clk   (avginit_clk)
     );
 
@@ -298,8 +299,8 @@ module brx_regfile #(
 
     brx_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (write & is_profile & (access_addr[3:0] == 4'(p))),
-      .test_enable (gate_force),
+      .enable      ((write & is_profile & (access_addr[3:0] == 4'(p))) | in_reset),
+      .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
 
@@ -326,20 +327,34 @@ module brx_regfile #(
   // The equalizer answers once, with data held until the next request, so
   // one pending flag is enough.
   logic coef_pending;
+  logic coef_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      coef_rd_valid   <= 1'b0;
-      coef_rd_channel <= 1'b0;
-      coef_rd_tap     <= 5'd0;
-      coef_pending    <= 1'b0;
+      coef_rd_valid <= 1'b0;
+      coef_pending  <= 1'b0;
     end else begin
       coef_rd_valid <= coef_start;
-      if (coef_start) begin
-        coef_rd_channel <= access_addr[5];
-        coef_rd_tap     <= access_addr[4:0];
-      end
-      coef_pending <= coef_start | (coef_pending & ~coef_rd_done);
+      coef_pending  <= coef_start | (coef_pending & ~coef_rd_done);
+    end
+  end
+
+  // The full decode of coef_start is too deep for a gate enable, so the tap
+  // select is gated on access_valid and keeps its own load condition.
+  brx_clock_gate u_coef_gate (
+    .clk         (clk),
+    .enable      (access_valid | in_reset),
+    .test_enable (test_enable),
+    .gated_clk   (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_rd_channel <= 1'b0;
+      coef_rd_tap     <= 5'd0;
+    end else if (coef_start) begin
+      coef_rd_channel <= access_addr[5];
+      coef_rd_tap     <= access_addr[4:0];
     end
   end
 

@@ -6,6 +6,7 @@
 module brx_staging (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        slot_start,
 
   // sample stream
@@ -199,7 +200,21 @@ module brx_staging (
   // Issue strobe
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The strobe fields fall back to zero in the cycle after an issue, and an
+  // issue needs slot_start. The gate therefore opens on slot_start and on
+  // iss_valid, and holding is the same as loading zero in every other cycle.
+  // Every gate in this unit also opens on ~rst_n, so that a simulation that
+  // starts with reset already low still clocks in the reset values.
+  logic issue_clk;
+
+  brx_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (slot_start | iss_valid | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
       iss_valid   <= 1'b0;
       iss_i       <= 12'd0;
@@ -224,7 +239,17 @@ module brx_staging (
   // Burst snapshot
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic snapshot_clk;
+  logic timestamp_clk;
+
+  brx_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (begin_burst | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
     if (!rst_n) begin
       brst_main_tap   <= 3'd0;
       brst_step       <= 4'd0;
@@ -240,7 +265,7 @@ module brx_staging (
       brst_init_v     <= 16'd0;
       brst_modulation <= 3'd0;
       brst_cw_length  <= 8'd0;
-    end else if (begin_burst) begin
+    end else begin
       brst_main_tap   <= cfg_main_tap;
       brst_step       <= cfg_step;
       brst_shift_p    <= cfg_shift_p;
@@ -260,10 +285,17 @@ module brx_staging (
 
   // The burst timestamp is the value in the issue cycle itself, one cycle
   // after the rest of the snapshot. Its only reader is the symbol store.
-  always_ff @(posedge clk or negedge rst_n) begin
+  brx_clock_gate u_timestamp_gate (
+    .clk         (clk),
+    .enable      ((iss_valid & iss_first) | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (timestamp_clk)
+  );
+
+  always_ff @(posedge timestamp_clk or negedge rst_n) begin
     if (!rst_n) begin
       brst_timestamp <= 24'd0;
-    end else if (iss_valid && iss_first) begin
+    end else begin
       brst_timestamp <= timestamp;
     end
   end

@@ -60,13 +60,21 @@ module brx_symbol_store (
   logic [5:0]   pending_bits;
   logic         pending_hit;
   logic         pending_last;
+  logic         pending_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  brx_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (sym_valid | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_bits <= 6'd0;
       pending_hit  <= 1'b0;
       pending_last <= 1'b0;
-    end else if (sym_valid) begin
+    end else begin
       pending_bits <= sym_bits;
       pending_hit  <= sym_hit;
       pending_last <= sym_last;
@@ -128,6 +136,18 @@ module brx_symbol_store (
   assign erased    = pending_hit | (trail_left != 8'd0);
   assign lead_span = (symbol_index < burst_lead) ? symbol_index : burst_lead;
 
+  // Every write-side load falls in a header or symbol step, but the exact
+  // conditions take the room compare. The gate opens outside IDLE, and the
+  // exact conditions stay on the hold multiplexers.
+  logic write_clk;
+
+  brx_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      ((state != IDLE) | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -142,7 +162,7 @@ module brx_symbol_store (
 
   // A symbol outside an open burst is dropped. The burst closes at its last
   // symbol or its marker, and a header without room never opens it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       burst_open <= 1'b0;
     end else if (header_step) begin
@@ -161,7 +181,7 @@ module brx_symbol_store (
   end
 
   // position in the burst, saturating above every guard
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_index <= 8'd0;
       trail_left   <= 8'd0;
@@ -187,15 +207,21 @@ module brx_symbol_store (
   // the erasure register.
   assign read_grant = word_request & (read_pointer != release_pointer) & (state == IDLE) & port_free & ~marking;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 8'd0;
-      read_pointer  <= 8'd0;
-      stored        <= 8'd0;
+    end else if (mem_write) begin
+      write_pointer <= write_pointer + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= 8'd0;
+      stored       <= 8'd0;
     end else begin
-      if (write_header || write_symbol || write_marker) begin
-        write_pointer <= write_pointer + 8'd1;
-        stored        <= stored + 8'd1;
+      if (mem_write) begin
+        stored <= stored + 8'd1;
       end else if (read_grant) begin
         stored <= stored - 8'd1;
       end
@@ -207,7 +233,7 @@ module brx_symbol_store (
 
   // Symbol i is released once symbol i + L is stored, and a whole burst once
   // it has ended. A header releases everything before it and itself.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       release_pointer <= 8'd0;
     end else if (write_header || write_marker || (write_symbol && pending_last)) begin
@@ -249,6 +275,10 @@ module brx_symbol_store (
   logic [15:0]  below_mask;
   logic [15:0]  to_mask;
   logic         masks_wrap;
+  logic         points_stale;
+  logic         masks_stale;
+  logic         points_clk;
+  logic         masks_clk;
 
   // The borrow is set exactly when the range wraps past address 0.
   assign lead_difference = {1'b0, write_pointer} - {1'b0, lead_span};
@@ -264,8 +294,37 @@ module brx_symbol_store (
     end
   end
 
+  // The end points follow the write pointer, the burst index and the lead
+  // setting, and the masks follow the end points. Each bank is clocked only
+  // in the cycle after its inputs can have moved, so it holds the same value
+  // as a bank loaded on every cycle. Both flags reset to 1 because a test
+  // mode reset moves the pointers without a clock edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      points_stale <= 1'b1;
+      masks_stale  <= 1'b1;
+    end else begin
+      points_stale <= mem_write | header_step | (sym_valid & sym_first);
+      masks_stale  <= points_stale;
+    end
+  end
+
+  brx_clock_gate u_points_gate (
+    .clk         (clk),
+    .enable      (points_stale | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (points_clk)
+  );
+
+  brx_clock_gate u_masks_gate (
+    .clk         (clk),
+    .enable      (masks_stale | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (masks_clk)
+  );
+
   // end points
-  always_ff @(posedge clk) begin
+  always_ff @(posedge points_clk) begin
     range_first <= lead_difference[7:0];
     range_last  <= write_pointer;
     range_wraps <= lead_difference[8];
@@ -278,7 +337,7 @@ module brx_symbol_store (
   // row exactly when row 1 is above it, and row 14 is below the last row
   // exactly when row 15 equals it, so each of those two pairs shares one
   // register.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge masks_clk) begin
     for (int n = 0; n < 16; n++) begin
       last_row_equal[n] <= n[3:0] == range_last[7:4];
     end

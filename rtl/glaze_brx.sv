@@ -86,8 +86,6 @@ module glaze_brx #(
   logic cfg_rst_early_n;
   logic cfg_rst_sync_n;
   logic test_enable;
-  logic rx_gate_force;
-  logic cfg_gate_force;
 
   brx_reset_sync u_rx_reset (
     .clk         (rx_clk),
@@ -105,13 +103,9 @@ module glaze_brx #(
     .rst_n       (cfg_rst_sync_n)
   );
 
-  assign test_enable = scan_en | test_mode;
-
-  // Clock gates open during reset, so that gated banks with an asynchronous
-  // reset also see clock edges while the reset is held. A reset that is
-  // already low when simulation starts has no falling edge to act on.
-  assign rx_gate_force  = test_enable | ~rx_rst_sync_n;
-  assign cfg_gate_force = test_enable | ~cfg_rst_sync_n;
+  // Clock gates pass every edge in shift alone. Capture runs on the
+  // functional enables, so that scan can observe faults on them.
+  assign test_enable = scan_en;
 
   // Scan chains are stitched by the flow, which rewires scan_out.
   assign scan_out = 8'h00;
@@ -154,7 +148,7 @@ module glaze_brx #(
     .clk         (cfg_clk),
     .rst_early_n (cfg_rst_early_n),
     .rst_n       (cfg_rst_sync_n),
-    .test_enable (cfg_gate_force),
+    .test_enable (test_enable),
     .w_req_valid (w_req_valid),
     .w_req_write (w_req_write),
     .w_req_hop   (w_req_hop),
@@ -342,6 +336,7 @@ module glaze_brx #(
   brx_staging u_staging0 (
     .clk             (rx_clk),
     .rst_n           (rx_rst_sync_n),
+    .test_enable     (test_enable),
     .slot_start      (slot_start0),
     .smp_valid       (smp0_valid),
     .smp_ready       (smp0_ready),
@@ -421,6 +416,7 @@ module glaze_brx #(
   brx_staging u_staging1 (
     .clk             (rx_clk),
     .rst_n           (rx_rst_sync_n),
+    .test_enable     (test_enable),
     .slot_start      (slot_start1),
     .smp_valid       (smp1_valid),
     .smp_ready       (smp1_ready),
@@ -478,7 +474,7 @@ module glaze_brx #(
   ) u_core (
     .clk              (rx_clk),
     .rst_n            (rx_rst_sync_n),
-    .test_enable      (rx_gate_force),
+    .test_enable      (test_enable),
     .slot_start0      (slot_start0),
     .slot_start1      (slot_start1),
     .iss0_valid       (iss0_valid),
@@ -556,7 +552,7 @@ module glaze_brx #(
   brx_byte_path u_byte_path0 (
     .clk             (rx_clk),
     .rst_n           (rx_rst_sync_n),
-    .test_enable     (rx_gate_force),
+    .test_enable     (test_enable),
     .sym_valid       (sym0_valid),
     .sym_bits        (sym0_bits),
     .sym_hit         (sym0_hit),
@@ -629,7 +625,7 @@ module glaze_brx #(
   brx_byte_path u_byte_path1 (
     .clk             (rx_clk),
     .rst_n           (rx_rst_sync_n),
-    .test_enable     (rx_gate_force),
+    .test_enable     (test_enable),
     .sym_valid       (sym1_valid),
     .sym_bits        (sym1_bits),
     .sym_hit         (sym1_hit),
