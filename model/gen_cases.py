@@ -980,8 +980,56 @@ def run_adapt(taps, coef_store):
     return s
 
 
+def run_readyflow(taps, coef_store):
+    s = Scenario("readyflow", 1414, taps, "byte ready low for one cycle, for runs and on alternate cycles")
+    s.set_profile(0, 4, 255)
+    s.set_profile(1, 4, 16)
+    for channel in (0, 1):
+        s.configure(channel, ctrl=ctrl_word(main_tap=2 + channel, step=8), guard=guard_word(4, 4),
+                    thresh=thresh_word(200, 100), avginit=avginit_word(1500, 4000))
+
+    # Each round holds ready low over one burst per channel, so its bytes
+    # wait in the byte memory, and then drains them under its steps of
+    # (cfg_clk edges before the step, mode, density). A mode op acts on a
+    # cfg_clk edge, about three rx_clk cycles apart, so one-cycle lows and
+    # alternate-cycle toggling come from the random mode at density 128, and
+    # the pulse rounds give low runs of about three, six and nine cycles.
+    def pulses(widths):
+        steps = [(60, READY_HIGH, 0)]
+        for width in widths:
+            steps += [(3, READY_LOW, 0), (width, READY_HIGH, 0)]
+        return steps
+
+    rounds = [
+        (0, 600, [(60, READY_RANDOM, 128)]),
+        (0, 160, [(60, READY_RANDOM, 232)]),
+        (0, 200, pulses((1, 2, 3, 1, 2, 1, 3, 1, 1, 2, 1, 3))),
+        (0, 160, [(60, READY_RANDOM, 48)]),
+        (1, 200, [(60, READY_RANDOM, 128)]),
+        (0, 200, pulses((3, 1, 1, 2, 2, 1, 1, 3, 2, 1, 2, 1))),
+        (0, 600, [(60, READY_RANDOM, 128)]),
+    ]
+    echoes = [EchoChannel(s.rng, 2 + channel, 0.04, 6.0) for channel in (0, 1)]
+    last = [None, None]
+    for profile, count, steps in rounds:
+        lows = []
+        for channel in (0, 1):
+            trig = ("done", channel, last[channel][0]) if last[channel] else ("prev",)
+            lows.append(s.ready(channel, READY_LOW, trig=trig))
+        for channel in (0, 1):
+            burst_id, base = s.burst(channel, count, profile, echoes[channel],
+                                     impulses={s.rng.randrange(count): 1800}, wait=lows[1])
+            last[channel] = (burst_id, base + count - 1)
+        for index, (delay, mode, density) in enumerate(steps):
+            trig = ("smp", 0, last[0][1], delay) if index == 0 else ("prev", delay)
+            s.ready(0, mode, density, trig=trig)
+            s.ready(1, mode, density)
+    return s
+
+
 RUNS = [run_workload, run_profiles, run_erasure, run_detector, run_midwrite,
-        run_coef, run_rxreset, run_cfgreset, run_overflow, run_stall, run_guards, run_adapt]
+        run_coef, run_rxreset, run_cfgreset, run_overflow, run_stall, run_guards, run_adapt,
+        run_readyflow]
 
 
 def main():
