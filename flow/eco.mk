@@ -71,3 +71,22 @@ eco-final-views: eco-finish
 
 eco-gds: eco-final-views
 	$(ECO_STAMP) run eco-gds -- $(ECO_ORFS) do-gds
+
+# ------------------------------------------------------------------------------
+# Memory pins
+# ------------------------------------------------------------------------------
+
+# The constraints and the tree stage hold the memory pins to their limits in
+# the main flow, so the ECO's repair step must find no memory pin to buffer.
+# The bad case is the two lines of release 1.3's ECO, which buffered nine
+# memory inputs.
+ECO_MEMORY_LOG ?= $(ECO_LOGS)/6_eco_1_repair.log
+
+.PHONY: check-memory-buffers check-memory-buffers-bad
+
+check-memory-buffers:
+	grep '^ECO memory \(inputs\|outputs\) buffered:' $(ECO_MEMORY_LOG)
+	test "$$(grep -c '^ECO memory \(inputs\|outputs\) buffered: 0 *$$' $(ECO_MEMORY_LOG))" -eq 2
+
+check-memory-buffers-bad:
+	! $(MAKE) --no-print-directory check-memory-buffers ECO_MEMORY_LOG=tests/cases/eco_memory_buffered.txt

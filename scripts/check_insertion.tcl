@@ -90,6 +90,95 @@ puts [format "%-40s %8.3f  latest rx_clk flop" {*}$latest]
 puts ""
 
 # ------------------------------------------------------------------------------
+# Gated branches
+# ------------------------------------------------------------------------------
+
+# Each rx_clk flop behind a clock gate is traced up the tree through clock
+# buffers to its gate. A gate's branch is listed with its latest flop, and
+# those later than the branch mark (2.6 ns, 0.1 ns under the cap) are
+# flagged, since a gated group there goes back to its hold multiplexer.
+set branch_mark [expr {[info exists ::env(INSERTION_BRANCH)] ? $::env(INSERTION_BRANCH) : 2.6}]
+set branches [dict create]
+foreach sink $rx_flops {
+  lassign $sink name arrival
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set gate ""
+  while {$gate eq ""} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getInst] getMaster]
+    if {[$master getName] eq "sg13g2_slgcp_1"} {
+      set gate [[$driver getInst] getName]
+    } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
+      set iterm [[$driver getInst] findITerm A]
+    } else {
+      break
+    }
+  }
+  if {$gate eq ""} {
+    continue
+  }
+  if {![dict exists $branches $gate] || [lindex [dict get $branches $gate] 1] < $arrival} {
+    dict set branches $gate [list $name $arrival [expr {[dict exists $branches $gate] ? [lindex [dict get $branches $gate] 2] + 1 : 1}]]
+  } else {
+    dict set branches $gate [lreplace [dict get $branches $gate] 2 2 [expr {[lindex [dict get $branches $gate] 2] + 1}]]
+  }
+}
+puts "Gated branches: [dict size $branches] clock gates, latest flop of each in ns"
+set flagged 0
+foreach gate [lsort [dict keys $branches]] {
+  lassign [dict get $branches $gate] name arrival count
+  set mark [expr {$arrival > $branch_mark ? "over $branch_mark" : ""}]
+  if {$mark ne ""} {
+    incr flagged
+  }
+  puts [format "  %-56s %5d %8.3f  %s" $gate $count $arrival $mark]
+}
+puts "Gated branches over $branch_mark ns: $flagged"
+puts ""
+
+# Clock buffers by size, on both trees and below every gate
+set counts [dict create]
+set pending {}
+foreach port {rx_clk cfg_clk} {
+  lappend pending [[[ord::get_db_block] findBTerm $port] getNet]
+}
+set seen [dict create]
+while {[llength $pending] > 0} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set buffer [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}]
+    if {$buffer} {
+      dict incr counts $master
+    }
+    if {$buffer || $master eq "sg13g2_slgcp_1"} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+}
+puts "Clock buffers by size:"
+foreach master [lsort [dict keys $counts]] {
+  puts [format "  %-16s %6d" $master [dict get $counts $master]]
+}
+puts ""
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 

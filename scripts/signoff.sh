@@ -107,6 +107,8 @@ step signoff signoff run signoff/glaze_brx.toml -j "$jobs" -D variant="$variant"
 
 step scan-sim make scan-sim SCAN_ODB="$final"
 step scan-sim-bad make scan-sim-bad SCAN_ODB="$final"
+step scan-capture make scan-capture SCAN_ODB="$final"
+step scan-capture-bad make scan-capture-bad SCAN_ODB="$final"
 step insertion make check-insertion INSERTION_ODB="$final"
 step insertion-bad make check-insertion-bad INSERTION_ODB="$final"
 step four-state make fourstate
@@ -131,6 +133,9 @@ step abutment-bad make check-abutment-bad VIEWS_RESULTS="$(dirname "$final")"
 step row-timing make check-row-timing
 step row-timing-bad make check-row-timing-bad
 step memory-check-bad make memory-check-bad
+# The main flow's final database left no memory pin for the ECO to buffer
+step memory-buffers make check-memory-buffers
+step memory-buffers-bad make check-memory-buffers-bad
 
 # Workload power by unit and kind, from sign-off's power check
 step power-breakdown make power-breakdown

@@ -84,3 +84,13 @@ reason = "request fields held on the cfg_clk side until the acknowledge returns,
 scheme = "qualified"
 from   = ["u_responder.rsp_rdata", "u_responder.rsp_error"]
 reason = "response held by the responder while its acknowledge is high, captured under the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# Release 1.5 recovers power with clock gates on registers that load rarely,
+# from 45.66 mW of release 1.3 at the typical corner on the workload.
+[[goal]]
+figure = "power_mw"
+max    = 40.0

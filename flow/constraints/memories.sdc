@@ -15,3 +15,11 @@ set memory_outputs [get_pins -of_objects $memories -filter "direction == output"
 set_multicycle_path -setup 2 -through $memory_outputs
 # Hold stays on the launching edge for the two-cycle read.
 set_multicycle_path -hold 1 -through $memory_outputs
+
+# Memory pin limits
+# The memories' Liberty puts the 64 fF limit of A_DOUT on the bus and not on
+# its pins, so neither the timer nor repair sees it. Each output pin is held
+# here to that limit less the flow's 20% capacitance margin, the figure at
+# which the post-route ECO buffers a memory output. Repair then aims 20%
+# lower again, which leaves room for the routed wire.
+set_max_capacitance 0.0512 $memory_outputs

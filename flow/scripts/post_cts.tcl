@@ -53,6 +53,46 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 
+# Memory inputs
+# Repair holds each memory input to its 0.5952 ns Liberty limit less the
+# slew margin on estimated wires, and routing and extraction then add up to
+# about 40%. The ECO of release 1.3 buffered nine A_DIN pins that its final
+# database put over 0.476 ns, and the placement estimate of its global-route
+# database had read 0.348 to 0.464 ns on them. Every memory input over
+# 0.30 ns here gets a buffer at its pin, so the routed wire to the pin is a
+# few micrometres. The SDC cannot carry this limit, since OpenSTA takes
+# set_max_transition only on clocks, the design and ports.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set memory_inputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin slew_max] > 0.30} {
+      lappend memory_inputs $iterm
+    }
+  }
+}
+set index 0
+foreach iterm $memory_inputs {
+  set name_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -buffer_name memory_input_$index \
+    -net_name memory_input_net_$index -load_pins [sta::find_pin $name_pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  puts "Memory input buffered: $name_pin"
+  incr index
+}
+puts "Memory inputs buffered: $index"
+estimate_parasitics -placement
+
 repair_timing_helper
 
 # Rebuffer chains
