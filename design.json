@@ -36,7 +36,7 @@
   "bench": {"top": "glaze_brx_tb", "files": ["tb/glaze_brx_tb.sv"], "inc": [], "data": ["tests/cases"],
             "seconds": 30, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=profiles", "+test=erasure", "+test=detector", "+test=midwrite", "+test=coef", "+test=rxreset", "+test=cfgreset", "+test=overflow", "+test=stall",
-                         "+test=guards", "+test=adapt", "+test=readyflow"]},
+                         "+test=guards", "+test=adapt"]},
   "spec": "doc/plan.rst",
   "model": "model/brx_model.py",
   "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist"],

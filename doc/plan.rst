@@ -686,3 +686,118 @@ later revision: the connect step with its spare selection, which sources
 the revision's change list, the scratch route and splice, and the
 used-spare check with its bad cases. Release 1.4's change list is kept as a
 test case of those stages (``tests/cases/revision_change_1_4.tcl``).
+
+11 Clock Gates
+==============
+
+11.1 Gated groups
+-----------------
+
+Release 1.5 clocks the registers that load rarely through their own clock
+gates. Release 1.3 clocked 276 register groups (1,583 bits) on every cycle
+whose outputs changed on fewer than 5% of the workload's cycles, and they
+drew 8.39 mW at the typical corner with their clock pins. A group of four
+or more bits that loads under one condition has one ``brx_clock_gate``
+(``sg13g2_slgcp_1``), and the group loads on every edge of the gated clock.
+The design holds 93 gates, 63 of them from release 1.3 and the 30 new ones
+given in the following table. Bits are the flops of the synthesized
+netlist, per instance.
+
+==========================  =======================  ====  ===================================================
+Unit                        Gate                     Bits  Enable
+==========================  =======================  ====  ===================================================
+staging (each channel)      ``u_snapshot_gate``        92  ``begin_burst``
+staging (each channel)      ``u_timestamp_gate``       24  ``iss_valid & iss_first``
+staging (each channel)      ``u_issue_gate``           29  ``slot_start | iss_valid`` (1)
+equalizer (each channel)    ``u_context_gate``          4  ``iss_valid[c]``
+equalizer                   ``u_request_gate``         36  ``coef_rd_valid``
+equalizer                   ``u_group_gate``          136  ``request_pending`` (2)
+equalizer                   ``u_data_gate``            32  ``group_valid``
+detector (each channel)     ``u_average_gate``         38  ``burst_start | step_valid``
+symbol store (each)         ``u_pending_gate``          8  ``sym_valid``
+symbol store (each)         ``u_write_gate``           33  ``state != IDLE`` (2)
+symbol store (each)         ``u_points_gate``          17  ``points_stale`` (3)
+symbol store (each)         ``u_masks_gate``           91  ``masks_stale`` (3)
+packer (each)               ``u_bits_gate``            30  ``word_valid | burst_end`` (2)
+packer (each)               ``u_count_gate``           10  ``state == DRAIN`` (2)
+output stage (each)         ``u_read_gate``             8  ``half_complete != 0`` (2)
+output stage (each)         ``u_byte_gate``            36  ``fifo_count != 0`` (2)
+register file               ``u_coef_gate``             6  ``access_valid`` (2)
+==========================  =======================  ====  ===================================================
+
+Every enable is a register or one gate after registers, because the
+enable is captured at the gate's clock pin, 0.3 to 0.7 ns earlier in the
+tree than the registers behind it. A register with a reset has the reset
+term (``~rst_n`` of its domain) in its gate's enable as well, so that a
+reset that is already low at power-up still reaches it. The notes are as
+follows.
+
+1. The issue strobes load every cycle. Every strobe field is zero while
+   ``iss_valid`` is low, so holding them then gives the value that a load
+   would.
+2. The exact load condition is deeper than one gate, or contains an input
+   port. The gate opens on a registered superset of it and the exact
+   condition stays on the group's hold multiplexers. The output stage's byte
+   registers load on a transfer, whose condition contains ``byteN_ready``.
+   On a gate enable the port would be captured about 0.7 ns ahead of the
+   other port registers, so the gate opens while a word waits
+   (``fifo_count != 0``) and ``byteN_ready`` stays on the multiplexers.
+3. The end points and row masks of the symbol store are loaded every cycle
+   from the write pointer, the burst index and the lead guard. A flag
+   register (``points_stale``) is set in the cycle after any of these can
+   move, and a second one a cycle later (``masks_stale``), so each bank is
+   clocked only when its inputs have moved. Both flags reset to 1, because
+   a test-mode reset moves the pointers without a clock edge.
+
+The candidates left on the free-running clock are given in the following
+table.
+
+====================================================  =====  =============================================
+Register                                               Bits  Reason
+====================================================  =====  =============================================
+staging ``head``, ``tail``                               56  skid entries, whose load contains
+                                                             ``smpN_valid``, and no registered superset
+                                                             is idle often
+staging ``state``, ``issue_count``, ``flush_left``        3  fewer than four bits each
+detector ``square``, ``square_prev``, ``clamp_p``        62  loaded every cycle with no load condition,
+                                                             held only because the slicer holds its
+                                                             outputs
+detector ``freeze_count``                                 8  condition contains the limit compare,
+                                                             several gates deep
+chain ``in_*``, ``e_req_*``, ``e_rsp_*``               3-32  loaded from the west chain ports on every
+                                                             cfg_clk edge or under ``w_rsp_valid``
+flags of every unit                                     1-3  fewer than four bits
+====================================================  =====  =============================================
+
+11.2 Test enable
+----------------
+
+The test enable of every gate is ``scan_en`` alone. In shift every gate
+passes every edge. In a test-mode capture (``test_mode`` high, ``scan_en``
+low) each gate follows its functional enable, so scan can observe a fault
+on an enable or on a reset term. ``make scan-capture`` shifts a state into
+the chains that holds up to four gates' enables low, captures once and
+checks that the flops behind them held, then captures with the enables
+high and checks that they loaded. Its bad case ties the chosen gates'
+scan enable high.
+
+11.3 Memory pins
+----------------
+
+The memories' Liberty gives the 64 fF limit of ``A_DOUT`` to the bus and
+not to its pins, so the SDC of every mode holds each memory output to
+51.2 fF, the limit less the flow's 20% capacitance margin. Memory inputs
+have a 0.5952 ns slew limit, which OpenSTA cannot take on a pin from the
+SDC. The tree stage buffers every memory input whose estimated slew is
+over 0.30 ns at the pin, because routing and extraction add up to about
+40% to the estimate. The post-route ECO keeps its memory buffering as a
+backstop, and ``make check-memory-buffers`` requires it to find no pin.
+
+11.4 Outline
+------------
+
+Removing the hold multiplexers took 4,797 um2 (0.6%) from the floorplan
+stage's cell area, 751,205 um2 against 756,002 um2 for netlist 8293c03. On
+the outline of section 6.2 the starting utilization is 52.8%, within the
+0.5 point tolerance of 53%, so release 1.3's outline, pins and row pitch of
+1740.48 um stay.

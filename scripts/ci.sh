@@ -30,6 +30,7 @@ step() {
 # function
 step signoff-function signoff run signoff/glaze_brx.toml -j "$jobs" \
   --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step bench-extra make bench-extra
 step row-bench make row-bench
 step four-state make fourstate
 step memory-check-bad make memory-check-bad

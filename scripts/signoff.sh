@@ -112,6 +112,7 @@ step scan-capture-bad make scan-capture-bad SCAN_ODB="$final"
 step insertion make check-insertion INSERTION_ODB="$final"
 step insertion-bad make check-insertion-bad INSERTION_ODB="$final"
 step four-state make fourstate
+step bench-extra make bench-extra
 step row-bench make row-bench
 step floorplan make check-floorplan
 step floorplan-bad make check-floorplan-bad

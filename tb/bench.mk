@@ -49,6 +49,21 @@ bench: bench-build
 $(BENCH_BUILD):
 	mkdir -p $@
 
+# Byte ready low for one cycle, in runs and alternating, on both channels.
+# Sign-off's bench takes at most twelve runs, so this case runs here.
+BENCH_EXTRA := +test=readyflow
+
+.PHONY: bench-extra
+
+bench-extra: bench-build
+	@status=0; for run in $(BENCH_EXTRA); do \
+	    name=$$(echo $$run | tr -d '+' | tr '=' '-'); \
+	    $(BENCH_BUILD)/top/Vglaze_brx_tb $$run +period_ns=$(RX_PERIOD) > $(BENCH_BUILD)/$$name.log 2>&1; \
+	    last=$$(grep -v '^- \|^$$' $(BENCH_BUILD)/$$name.log | tail -1); \
+	    printf '%-28s %s\n' "$$run" "$$last"; \
+	    case "$$last" in "BENCH PASS") ;; *) status=1 ;; esac; \
+	done; exit $$status
+
 # ----------------------------------------------------------------------------
 # Memory check bad case
 # ----------------------------------------------------------------------------
