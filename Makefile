@@ -20,6 +20,7 @@ all: ci
 -include flow/row_timing.mk
 -include flow/spares.mk
 -include flow/revision.mk
+-include flow/antenna.mk
 
 # ----------------------------------------------------------------------------
 # Test cases

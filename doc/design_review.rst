@@ -148,3 +148,33 @@ R23   The router leaves a routed net as it is   high      The branch is routed f
       access taken                                        the old wire has in the same place is left
                                                           out
 ====  ========================================  ========  ===========================================  ==========================
+
+6 Power Recovery Review
+=======================
+
+The clock gating of release 1.5 was reviewed against release 1.3's design
+before its RTL was written, and the cases found are given in the following
+table.
+
+====  ========================================  ========  ===========================================  ==========================
+Case  Failing case                              Severity  Fix                                          Covered by
+====  ========================================  ========  ===========================================  ==========================
+R24   A load condition that contains an input   medium    Such a group is gated on a registered        make bench-extra
+      port cannot be a gate enable: registered            superset (a word waits) with the port term   (test=readyflow), setup of
+      first it loads a cycle late, and on the             on its hold multiplexers, or left ungated    the port budgets in both
+      enable it captures the port about 0.7 ns            (skid entries of staging)                    modes
+      ahead of the other port registers
+R25   Release 1.3 held insertion 0.226 ns       high      A trial tree on a placement of the gated     make check-insertion on the
+      under the 2.7 ns cap, and a gate with               netlist decides the gate list, and a group   trial tree-stage database
+      its buffer takes about 0.45 ns, so a new            on a branch over 2.6 ns stays on its         and on the final database
+      gate on the longest branches could                  multiplexers                                 (gated branches)
+      break the cap
+R26   Gates held open in capture by             medium    The test enable of every gate is scan_en     make scan-capture with its
+      scan_en | test_mode hide every fault on             alone                                        bad case, make scan-sim
+      their enables from scan
+R27   Keeping release 1.3's pin offsets on a    medium    The outline is derived again by the          make check-floorplan,
+      new outline breaks the pin match or the             existing scripts when the starting           check-pins and
+      chained pin band                                    utilization leaves 53% by more than half a   check-abutment on the final
+                                                          point; otherwise release 1.3's outline and   database
+                                                          pins stay
+====  ========================================  ========  ===========================================  ==========================

@@ -766,6 +766,11 @@ detector ``freeze_count``                                 8  condition contains 
                                                              several gates deep
 chain ``in_*``, ``e_req_*``, ``e_rsp_*``               3-32  loaded from the west chain ports on every
                                                              cfg_clk edge or under ``w_rsp_valid``
+symbol store ``stored``, ``read_pointer``                16  the read grant takes the pointer compare, and
+                                                             its one registered superset is high most of
+                                                             the time
+output stage ``tag_delayed``, ``tag_captured``            8  loaded every cycle from the packer's half
+                                                             lengths, for 0.05 mW in all
 flags of every unit                                     1-3  fewer than four bits
 ====================================================  =====  =============================================
 
