@@ -5,6 +5,7 @@
 # ==============================================================================
 
 import collections
+import re
 import sys
 import xml.etree.ElementTree as ElementTree
 
@@ -17,11 +18,22 @@ if root.tag != "report-database":
 
 rules = [category.findtext("name") for category in root.iter("category")]
 counts = collections.Counter()
+places = collections.defaultdict(set)
 for item in root.iter("item"):
     name = (item.findtext("category") or "").strip("'")
     counts[name] += 1
+    texts = [value.text or "" for value in item.iter("value")]
+    shape = next((text for text in texts if text.startswith(("polygon:", "box:"))), "")
+    point = re.search(r"\(([-\d.]+),([-\d.]+)", shape)
+    sums = [float(text.split()[-1]) for text in texts if text.startswith("[#sum_")]
+    where = "(%s, %s)" % point.groups() if point else "(no shape)"
+    places[where].add((name, max(sums) if sums else None))
 
 print("rules in the deck: %d" % len(rules))
 for name, count in sorted(counts.items()):
     print("%-40s %6d" % (name, count))
-print("markers: %d" % sum(counts.values()))
+print("markers: %d at %d places" % (sum(counts.values()), len(places)))
+for where, found in sorted(places.items()):
+    ratios = [ratio for name, ratio in found if ratio is not None]
+    largest = " largest cumulative ratio %.1f" % max(ratios) if ratios else ""
+    print("  %s %s%s" % (where, " ".join(sorted(name for name, ratio in found)), largest))

@@ -1,0 +1,166 @@
+================================================================================
+Release 1.5, power recovery
+================================================================================
+
+Release 1.5 is the next base layout after release 1.3. Its RTL carries
+release 1.4's ID change as a constant (revision field 0x03) and clocks the
+registers that load rarely through clock gates of their own, so that the
+workload power falls from release 1.3's 45.66 mW towards the 40.0 mW goal.
+The testbench, the row testbench and every case are those of the fold-back
+(89972ac). This record covers the gate list, the test enable, the trial
+trees, the memory pins, the outline and the ``make signoff`` run of the
+release.
+
+1 Gate list
+===========
+
+Release 1.3's power breakdown listed 276 register groups (1,583 bits,
+8.39 mW with their clock pins) that were clocked on every cycle and whose
+outputs changed on fewer than 5% of the workload's cycles. Each group's
+load condition was read in the RTL. The 30 new gates and the candidates
+left on the free-running clock, each with its reason, are in section 11.1
+of the specification. In summary:
+
+.. code-block:: text
+
+   unit                 new gates   flops behind them   release 1.3 mW of the groups
+   staging                      6                 290                          1.70
+   equalizer                    5                 212                          1.31
+   detectors                    2                  76                          0.41
+   symbol stores                8                 298                          1.56
+   packers                      4                  80                          0.43
+   output stages                4                  88                          0.45
+   register file                1                   6                          0.04
+
+Twelve of the new gates open on a registered superset of the load
+condition and keep the exact condition on the hold multiplexers, because
+the exact condition is more than one gate deep or, for the output stage's
+byte registers, contains ``byteN_ready``. Two gates (the symbol store's end
+points and masks) clock banks that were loaded on every cycle from slowly
+changing registers: a flag set in the cycle after any of their inputs can
+move opens the gate, so each bank still holds the value that a load on
+every cycle would give. The staging issue strobes also load every cycle,
+and they are zero whenever ``iss_valid`` is low, so the issue gate opens
+on ``slot_start | iss_valid``.
+
+The 63 gates of release 1.3 had their reset term in the test enable
+(``scan_en | test_mode | ~rst_n``). Every gate's test enable is now
+``scan_en`` alone, and the reset term moved into the enable of each gate
+whose registers have a reset. The registers without a reset behind the
+slicer, the symbol store's burst and erasure banks and the output stage's
+word slots no longer load during reset. Nothing reaches an output from
+them before a load, and the four-state simulation after reset passes, but
+a comparison with release 1.4 would see them differ during reset.
+
+The removed multiplexers took 4,797 um2 (0.6%) from the floorplan stage's
+cell area, where the plan had expected about 2%: most hold multiplexers of
+release 1.3 were already absorbed into the logic in front of the flops.
+
+On the RTL, ``make bench`` passed its twelve runs with ``symbol_cycles``
+27.97, ``make bench-extra`` passed ``test=readyflow``, ``make fourstate``
+and ``make row-bench`` passed, and the function checks gave (``signoff run
+--only lock,design,bench,coverage,mutants`` on ac1e840):
+
+.. code-block:: text
+
+   lines      99.562% (909 of 913)      release 1.4: 99.44%
+   branches   98.526% (401 of 407)      release 1.4: 98.49%
+   mutants    29 of 30, control 20 of 20 (survivor: slot_start1 never reset)
+                                        release 1.4: 28 of 30, 20 of 20
+
+2 Ready on the byte stream
+==========================
+
+A new case, ``test=readyflow``, drains bursts of bytes on both channels
+while ``byteN_ready`` is driven at random densities of 128, 232 and 48 of
+256 and in pulses of one to three cfg_clk periods, and every byte is
+compared with the model. Sign-off's bench takes at most twelve runs, so
+the case runs in ``make bench-extra`` (CI and ``make signoff``). The
+locked testbench changes ``ready`` only through operations on cfg_clk
+edges, so a low of exactly one cycle and steady toggling come from the
+random mode and were counted on a run with a logging copy of the
+testbench: 278 and 259 one-cycle lows while a byte waited, 380 and 348
+runs of two or more low cycles (longest 26 and 19), and alternation of up
+to 10 and 11 cycles on channels 0 and 1. Wrappers that delay ``ready`` by
+a cycle, drop the first cycle of a low run, or add a stall cycle after a
+one-cycle low or after a run all failed the case.
+
+3 Test enable and scan capture
+==============================
+
+``make scan-capture`` writes the scan netlist of a database, picks up to
+four clock gates (one per unit, each with at least four flops behind it
+and an enable cone of scan flops and held ports), and finds by evaluating
+the cone two states that differ in one flop and give the enable 0 and 1.
+The testbench shifts the first state into all eight chains in test mode,
+captures once, shifts out and requires every gated flop to hold, then
+does the same with the second state and requires every flop to take its
+computed D. The bad case ties the chosen gates' scan enable high. On
+release 1.3's tree-stage database, whose test enable holds every gate open
+in capture, the test failed every enable-low check, as it must. On the
+first trial tree of release 1.5 it passed::
+
+   gate 1   rx_clk  92   flops  u_staging0.u_snapshot_gate.u_cell
+     enable low     92 of   92 flops held, 71 with D different   pass
+     enable high    92 of   92 flops took D, 71 changed   pass
+   CAPTURE PASS 8 checks on 4 clock gates
+
+The capture build gives every flop output 0.1 ns in the cell models.
+Without it, Verilator's zero-delay evaluation let a flop behind a clock
+gate sample the new value of an ungated flop on the same edge. Each run
+takes about ten minutes.
+
+4 Trial trees
+=============
+
+The gate list was judged by the tree stage of a placement of the gated
+netlist on release 1.3's outline, with release 1.3's buffer list, before it
+was final. ``make check-insertion`` now also lists each gate's latest flop
+and the clock buffers by size. Trial 1 is the first gate list, in a build
+folder of its own. Trial 2 is the final gate list (the symbol store's
+flags reset to 1), which is the tree stage of the release run itself.
+
+.. code-block:: text
+
+   figure (slow corner, estimated wires)    release 1.3    trial 1        trial 2
+   latest rx_clk flop (ns)                  2.474          2.481          2.304
+   clock gates on rx_clk                    61             91             91
+   gated branches over 2.6 ns               0              0              0
+   sg13g2_buf_16 / _8 / _4 / _2             758/176/39/871 994/206/16/730 971/222/30/705
+   clock buffers                            1,844          1,946          1,928
+   power, workload, tree stage (mW)         46.9           38.52          38.62
+
+The latest flop of trial 1 was a staging snapshot register behind its new
+gate (``u_staging0.brst_main_tap[1]``), and of trial 2 a symbol store mask
+register (``u_byte_path0.u_store.last_row_below[2]``). No branch came near
+2.6 ns, so every group stayed gated, and release 1.3's buffer list stayed,
+since no smaller list was tried. The power figures are ``make power-stage``
+with the activity of a sign-off power run on each tree-stage netlist
+(section 2 of run record "Power recovery and release 1.2, netlist
+8293c03" gives the method's offset from sign-off).
+
+5 Memory pins
+=============
+
+The SDC of every mode now holds the memory outputs to 51.2 fF, the bus's
+64 fF less the 20% capacitance margin. OpenSTA takes ``set_max_transition``
+only on clocks, the design and ports, so the inputs' 0.5952 ns slew limit
+cannot be given per pin. The tree stage therefore buffers, at the pin,
+every memory input whose estimated slew is over 0.30 ns. The nine pins
+that release 1.3's ECO had buffered read 0.348 to 0.464 ns in the
+placement estimate of its global-route database, and about 40% more once
+routed and extracted. The release run's tree stage buffered 85 inputs
+(40 ``A_DIN``, 30 ``A_BM``, 9 ``A_ADDR`` and 6 enables). ``make check-memory-buffers`` requires the ECO's repair step
+to find no memory pin to buffer, and fails on release 1.3's two ECO lines.
+
+6 Outline
+=========
+
+The floorplan stage of the gated netlist holds 751,205 um2 counted as the
+floorplan check counts, against 756,002 um2 for netlist 8293c03. On
+release 1.3's outline the starting utilization is 52.8%, within the half
+point of 53%, so the outline, the pins and the row pitch of 1740.48 um
+stay and no script recomputed them::
+
+     starting utilization 52.8%, placed 57.2% of 1830073 um2
+   pass utilization
