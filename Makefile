@@ -33,11 +33,13 @@ cases:
 # Layout picture for the README
 # ----------------------------------------------------------------------------
 
-PICTURE_STAGE ?= 6_final
+PICTURE_STAGE   ?= 6_final
+PICTURE_VARIANT ?= base
+PICTURE_PNG     ?= doc/images/glaze_brx_$(PICTURE_STAGE).png
 
 picture:
-	PICTURE_ODB=build/flow/results/ihp-sg13g2/glaze_brx/base/$(PICTURE_STAGE).odb \
-	PICTURE_PNG=doc/images/glaze_brx_$(PICTURE_STAGE).png QT_QPA_PLATFORM=offscreen \
+	PICTURE_ODB=build/flow/results/ihp-sg13g2/glaze_brx/$(PICTURE_VARIANT)/$(PICTURE_STAGE).odb \
+	PICTURE_PNG=$(PICTURE_PNG) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/scripts/picture.tcl
 
 # Placement by RTL unit, and the readback nets' parasitics against sign-off.

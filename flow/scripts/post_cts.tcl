@@ -93,6 +93,46 @@ foreach iterm $memory_inputs {
 puts "Memory inputs buffered: $index"
 estimate_parasitics -placement
 
+# Memory outputs
+# repair_design leaves the nets that a memory drives as they are, so the
+# SDC's 51.2 fF on each A_DOUT pin is met here. The first release 1.5 run
+# left eleven A_DOUT nets over it once routed and extracted, each of them
+# at 41.8 to 49.4 fF in this estimate, and the ECO buffered them. Every
+# memory output whose net is over 35 fF here gets a buffer at its pin.
+set memory_outputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    sta::redirect_string_begin
+    report_net -corner slow -digits 5 [$net getName]
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance: ([0-9.eE+-]+)(?:-([0-9.eE+-]+))?} $text -> low high]} {
+      error "post_cts: no total capacitance for net [$net getName]"
+    }
+    if {($high eq "" ? $low : max($low, $high)) > 0.035} {
+      lappend memory_outputs $iterm
+    }
+  }
+}
+set index 0
+foreach iterm $memory_outputs {
+  set name_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -buffer_name memory_output_$index \
+    -net_name memory_output_net_$index -net [sta::find_net [[$iterm getNet] getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  puts "Memory output buffered: $name_pin"
+  incr index
+}
+puts "Memory outputs buffered: $index"
+estimate_parasitics -placement
+
 repair_timing_helper
 
 # Rebuffer chains
