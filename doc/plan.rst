@@ -791,12 +791,15 @@ scan enable high.
 
 The memories' Liberty gives the 64 fF limit of ``A_DOUT`` to the bus and
 not to its pins, so the SDC of every mode holds each memory output to
-51.2 fF, the limit less the flow's 20% capacitance margin. Memory inputs
-have a 0.5952 ns slew limit, which OpenSTA cannot take on a pin from the
-SDC. The tree stage buffers every memory input whose estimated slew is
-over 0.30 ns at the pin, because routing and extraction add up to about
-40% to the estimate. The post-route ECO keeps its memory buffering as a
-backstop, and ``make check-memory-buffers`` requires it to find no pin.
+51.2 fF, the limit less the flow's 20% capacitance margin. Repair leaves
+the nets that a memory drives as they are, so the tree stage buffers at
+the pin every memory output whose estimated load is over 35 fF. Memory
+inputs have a 0.5952 ns slew limit, which OpenSTA cannot take on a pin
+from the SDC. The tree stage buffers every memory input whose estimated
+slew is over 0.30 ns at the pin, because routing and extraction add up to
+about 40% to the estimate. The post-route ECO keeps its memory buffering
+as a backstop, and ``make check-memory-buffers`` requires it to find no
+pin.
 
 11.4 Outline
 ------------
