@@ -662,8 +662,8 @@ release 1.3, whose layout release 1.4 keeps.
 
 The design's current RTL reads 0x03 in the ID register's revision field
 for release 1.5, the next base layout (Glaze-BRX Interface Specification,
-section 4.2). No layout has been built from it, and nothing in this
-document describes it.
+section 4.2). Section 16 gives what its first layout measured. The rest of
+this document describes release 1.3's views.
 
 The hand-off views are those of release 1.3, netlist 8293c03 on the outline
 of section 1, with 68 spare clusters and the clock tree of section 5. The
@@ -730,3 +730,45 @@ The following is open or was not run:
 - The model check compares the models with the macro's own timing only.
 - The spare report checks the presence, ties and placement of the spares.
   No change through a spare has been built or timed.
+
+16 Release 1.5
+==============
+
+Release 1.5 is a new base layout of the same ports, with clock gates on the
+registers that load rarely. It is not yet signed off, and its views will
+be those of its release run. The figures below are from its first ``make
+signoff`` run (commit ac1e840, final database ``eco``, run record "Release
+1.5, power recovery", sections 7 and 8), and the release run must repeat
+them within 2%.
+
+The ID register reads 0x03 in its revision field (0x4252_03 in bits 31 to
+8). Software can tell release 1.5 from release 1.3 (0x01) and release 1.4
+(0x02) by that field alone.
+
+The outline, the pins and the row are those of release 1.3, because the
+gated netlist starts at 52.8% utilization on that outline, within the
+specification's half point of 53%. The row pitch stays 1740.48 um and the
+row 10,442.88 um wide and 1160.46 um tall (section 2).
+
+The rx_clk insertion delay changed. The following table gives the clock
+arrivals of the first run's views, measured as in section 5.
+
+=================  ======================  ================  ======================
+Corner             rx_clk flops (ns)       Memories (ns)     cfg_clk flops (ns)
+                   min, mean, max          min to max        min, mean, max
+=================  ======================  ================  ======================
+slow 1.08 V 125 C  1.506, 1.851, 2.030     1.146 to 1.348    0.899, 1.038, 1.301
+typ 1.20 V 25 C    0.981, 1.191, 1.308     0.757 to 0.877    0.620, 0.699, 0.865
+fast 1.32 V -40 C  0.669, 0.816, 0.887     0.536 to 0.613    0.448, 0.500, 0.612
+=================  ======================  ================  ======================
+
+The project's insertion check read a latest rx_clk flop arrival of
+2.304 ns at the slow corner, against 2.474 ns in release 1.3. The chip
+balances the row against the release run's figures, since the mean rx_clk
+arrival moved by about 0.09 ns at the slow corner.
+
+The first run measured 38.32 mW at the typical corner on the sustained
+workload (31.9 mA), against 45.66 mW for release 1.3, with 11.72 mW in the
+clock buffers and 0.22 mW in the 93 clock gates. The grid and its supply
+pins are those of section 4.
+

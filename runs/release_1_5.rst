@@ -164,3 +164,90 @@ stay and no script recomputed them::
 
      starting utilization 52.8%, placed 57.2% of 1830073 um2
    pass utilization
+
+7 First sign-off run
+====================
+
+``make signoff`` of ac1e840 ran in a clean clone with its build link on an
+empty folder, on eight threads. The first start of the gate list's commit
+(cf1c6e9) was stopped during synthesis, because the thirteenth bench run
+failed sign-off's design check (at most twelve runs), and ``readyflow``
+moved to ``make bench-extra``.
+
+The flow passed in 5,102 s. Global route ended with no overflow and its
+repair at +0.090 ns of setup (it aims at the 0.3 ns margin), and detailed
+routing ended with no violation and no antenna violation after two rounds
+of antenna repair (4 and then 1 net). The ECO
+found no memory input to buffer, but eleven ``A_DOUT`` pins over 51.2 fF,
+three of them over 64 fF::
+
+   ECO before  setup WNS   0.427 ns  TNS     0.000 ns  hold WNS   0.067 ns  slew    0  cap    4
+   ECO memory inputs buffered: 0
+   ECO memory outputs buffered: 11 {u_byte1.u_macro/A_DOUT[2]} {u_byte0.u_macro/A_DOUT[0]} ...
+   ECO after   setup WNS   0.428 ns  TNS     0.000 ns  hold WNS   0.068 ns  slew    0  cap    0
+   ECO accepted
+
+The SDC's 51.2 fF on the memory outputs did not reach those nets, because
+``repair_design`` leaves a net that a memory drives as it is. The eleven
+nets read 41.8 to 49.4 fF in the tree stage's estimate, so the tree stage
+now also buffers every memory output over 35 fF at its pin (4f1e06f, 48 of
+128 outputs on this run's tree stage). That change is not in this run, so
+``make check-memory-buffers`` fails on it. No setup round ran, and the
+final database is ``eco``.
+
+The sign-off figures of the run, from ``signoff run --record --only
+bench,size,placement,routing,power,slack,constrained,exceptions`` on its
+databases, which also renewed ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   setup (slow, func)            +0.428 ns     hold (fast, func)    +0.068 ns
+   power (typical, workload)     38.323 mW
+   cells                         cell area 932,215 um2, synthesis 52,916 cells
+   wire                          2.725 m, 0 router violations
+   timed endpoints               32,128, 10 exceptions on 1,088 endpoints
+   rx_clk insertion              2.304 ns (make check-insertion, latest flop
+                                 u_byte_path0.u_store.last_row_below[2])
+
+The whole sign-off run of ``make signoff`` compared these figures with
+release 1.3's record and could not pass ``record``. That file now holds
+this run's figures. The release needs one ``make signoff`` of a commit
+with the memory output buffers, from an empty build folder, whose figures
+must lie within 2% of them.
+
+8 Power before and after
+========================
+
+The power of each kind of cell, release 1.3 against this run, from ``make
+power-breakdown`` on each sign-off power run (typical corner, workload):
+
+.. code-block:: text
+
+   kind                                release 1.3           release 1.5, ac1e840
+                                       cells      mW         cells      mW
+   clock buffers and inverters          1,844   13.295        1,928   11.718
+   clock gates                             63    0.142           93    0.217
+   registers behind a gate              3,374    2.573        4,424    2.804
+   registers clocked every cycle        3,210   20.708        2,162   14.843
+   combinational logic                 51,028    8.090       50,693    7.889
+   memories                                 4    0.851            4    0.851
+   total                                        45.659                38.323
+
+The units that took gates fell as follows, and the MAC lanes, which took
+none, rose by 0.3 and 0.4 mW with their share of the larger clock buffers
+(the tree has 971 sg13g2_buf_16 against 758).
+
+.. code-block:: text
+
+   unit                               release 1.3 (mW)   release 1.5 (mW)
+   staging 0 / 1                       2.069 / 2.110      0.921 / 0.914
+   symbol store 0 / 1                  1.879 / 1.900      0.759 / 0.796
+   equalizer control and select        4.864              3.012
+   output stage 0 / 1                  0.654 / 0.629      0.304 / 0.307
+   packer 0 / 1                        0.554 / 0.524      0.219 / 0.216
+   detector 0 / 1                      2.324 / 2.358      2.215 / 2.270
+   register file                       0.645              0.472
+   equalizer MAC lane 0 / 1            9.424 / 9.258      9.727 / 9.646
+
+The 7.34 mW saved is at the upper end of the plan's 7 to 9 mW less about
+1 mW for the groups left on the free clock.

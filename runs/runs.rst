@@ -12,6 +12,10 @@ router.
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
 Netlist         Stage   WNS (ns)  TNS (ns)     Hold    Overflow  DRC  Area (um2)     Record
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
+RTL ac1e840     final   +0.428    0.000        +0.068  0         0    n/a            release_1_5.rst, section 7
+RTL ac1e840     grt     +0.090    n/a          n/a     0         n/a  n/a            release_1_5.rst, section 7
+RTL ac1e840     cts     +0.320    n/a          +0.100  n/a       n/a  n/a            release_1_5.rst, section 4
+RTL, trial 1    cts     +0.303    n/a          +0.100  n/a       n/a  n/a            release_1_5.rst, section 4
 8293c03, ID 02  final   +0.103    0.000        +0.083  0         0    n/a            release_1_4.rst, section 3
 8293c03         final   +0.404    0.000        +0.083  0         0    n/a            release_1_4.rst, section 3
 8293c03, ID 02  final   +0.147    0.000        +0.083  n/a       n/a  n/a            release_1_4.rst, section 3

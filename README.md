@@ -11,34 +11,34 @@ register port on its own 50 MHz clock and a 24-bit mini-slot timestamp are
 chained west to east through a row of six macros. Four 256x32 SRAMs hold
 the symbols and the bytes.
 
-![Routed glaze_brx, release 1.4](doc/images/glaze_brx_revision_6_final.png)
+![Routed glaze_brx, first release 1.5 run](doc/images/glaze_brx_release_1_5.png)
 
-The picture shows the final database of release 1.4, the metal revision of
-release 1.3 (`make revision-picture` of commit 48577dc on the run of
-section 4 of run record "Release 1.4, metal revision of release 1.3"): the
-L-shaped die with the notch outside it, the memory strips on the south
-and north edges, the Metal5 and TopMetal1 straps, the 1,075 spare cells left in red, and the 13
-used spares with the 31 changed nets in yellow, between the address
-register and the response register. `doc/images/glaze_brx_6_final.png`
-shows release 1.3's final database, and
-`doc/images/glaze_brx_units_8293c03_3_place.png` its placement coloured by
-RTL unit.
+The picture shows the final database of the first release 1.5 run
+(`make picture PICTURE_VARIANT=eco PICTURE_PNG=doc/images/glaze_brx_release_1_5.png`
+on the `make signoff` run of ac1e840, run record "Release 1.5, power
+recovery", section 7): the L-shaped die with the notch outside it, the
+memory strips on the south and north edges, the Metal5 and TopMetal1
+straps and the 68 spare clusters in red. `doc/images/glaze_brx_revision_6_final.png`
+shows release 1.4's final database with its used spares,
+`doc/images/glaze_brx_6_final.png` release 1.3's, and
+`doc/images/glaze_brx_units_8293c03_3_place.png` release 1.3's placement
+coloured by RTL unit.
 
 ## Status
 
-Release 1.4 is **signed off**, and it is the current release. Head carries
-the fold-back RTL of release 1.5, the next base layout: release 1.4's change
-as a constant, so the ID register's revision field reads 0x03 (0x01 in
-release 1.3, 0x02 in release 1.4). No layout has been built from that RTL
-yet, and the tables below give releases 1.4 and 1.3. On head the bench
-passes all twelve runs with the model and cases at 0x03, the row testbench
-reads 0x03 from its three instances, and the function checks give what
-they gave for release 1.4 (`signoff run --only
-lock,design,bench,coverage,mutants` on the fold-back RTL of commit
-c93a321: coverage 99.44% lines and 98.49% branches, mutants 28 of 30,
-control 20 of 20). `make signoff` of head builds the
-base layout and its checks only; release 1.4 is built by `make signoff` of
-its own commit (Releases, below).
+Release 1.4 is **signed off**, and it is the current release. Release 1.5,
+the next base layout, is **not yet signed off**. Head holds its RTL: the
+ID register's revision field reads 0x03 (0x01 in release 1.3, 0x02 in
+release 1.4), and 30 new clock gates, 93 in all, clock the registers that
+load rarely, with `scan_en` alone as every gate's test enable. One `make
+signoff` of ac1e840 from an empty build folder built the layout on release
+1.3's outline (52.8% starting utilization) and measured 38.32 mW on the
+workload (release 1.3: 45.66 mW; goal at most 40.0 mW), setup +0.428 ns,
+hold +0.068 ns and an rx_clk insertion of 2.304 ns (run record "Release
+1.5, power recovery", sections 7 and 8). Its ECO still buffered eleven
+memory outputs, which the tree stage now buffers at the pin (4f1e06f), and
+its figures renewed `runs/signoff.csv`. Release 1.5 is signed off by one
+`make signoff` of head from an empty build folder, which has not been run.
 
 Release 1.4 is the metal revision of release 1.3
 that sets the ID register's revision field to 0x02, made on release 1.3's
@@ -76,6 +76,26 @@ timing-driven, which took global route's repair from -0.509 to -0.078 ns
 on the MAC lanes' step update. Setup at the slow corner is +0.404 ns
 (release 1.2: +0.092 ns), hold +0.083 ns, and power 45.66 mW against the
 grid's 50 mW (release 1.2: 42.08 mW).
+
+## Release 1.5 targets and results
+
+The following table compares the targets of release 1.5 with the first
+`make signoff` run of its RTL (ac1e840, final database `eco`; run record
+"Release 1.5, power recovery"), which is not the release run. Timing is at
+the slow corner with sign-off's extraction.
+
+| Target | Goal | Measured | Run |
+|---|---|---|---|
+| Power | at most 40.0 mW at typical on the workload | 38.32 mW (release 1.3: 45.66 mW); clock buffers 11.72, clock gates 0.22, registers behind a gate 2.80, registers clocked every cycle 14.84, combinational 7.89, memories 0.85 mW | release_1_5.rst, section 8 |
+| rx_clk setup | met, aim at +0.1 ns | +0.428 ns | release_1_5.rst, section 7 |
+| Hold | every corner | +0.068 ns (fast) | release_1_5.rst, section 7 |
+| rx_clk insertion | at most 2.7 ns, aim at 2.6 ns | 2.304 ns on the tree stage and the final database; no gated branch over 2.6 ns (release 1.3: 2.474 ns) | make check-insertion; release_1_5.rst, section 4 |
+| Memory pins in the main flow | ECO buffers no memory pin | inputs: none; outputs: eleven `A_DOUT` pins over 51.2 fF, now buffered by the tree stage (4f1e06f, not yet run through) | make check-memory-buffers; release_1_5.rst, section 7 |
+| Starting utilization | 53% within 0.5 point | 52.8% on release 1.3's outline, which stays with its pins and pitch | make check-floorplan; release_1_5.rst, section 6 |
+| Function | coverage and mutants no worse than release 1.4 | 99.56% lines, 98.53% branches, mutants 29 of 30, control 20 of 20 (release 1.4: 99.44%, 98.49%, 28 of 30) | release_1_5.rst, section 1 |
+| Ready on the byte stream (R18) | one-cycle lows, runs and toggling against the model | test=readyflow passes; 537 one-cycle lows and 728 runs of two or more while a byte waited, alternation up to 11 cycles | make bench-extra; release_1_5.rst, section 2 |
+| Scan capture (R20) | a gate's enable low holds its flops, high loads them | CAPTURE PASS on four gates of the trial tree; the bad case fails; release 1.3's netlist fails | make scan-capture; release_1_5.rst, section 3 |
+| Extra DRC rules, strict antenna deck | run once on the final GDS | see below | release_1_5.rst, section 9 |
 
 ## Release 1.4 targets and results
 
@@ -149,17 +169,26 @@ unless a row names another run. Timing is at the slow corner (1.08 V,
   extraction then gave +0.398 ns. The lanes' step update was the worst
   path there, and without timing-driven placement it held global route at
   -0.509 ns (run record "Release 1.3, outline and spare cells", section 3).
-- Power is 45.66 mW on the workload, within the grid's 50 mW, 3.58 mW over
-  release 1.2: the sg13g2_buf_16 root and sg13g2_buf_8 H-trees that the
-  larger outline needed, the 136 clocked spare flops and longer wires.
-  Registers clocked every cycle are the largest part (20.71 mW), and 276
-  of them (1,583 bits, 8.50 mW in release 1.1, clock pins included)
-  change on fewer than 5% of the cycles: the staging units' burst fields,
-  the equalizer's request select and readback data, the detectors, the
-  symbol stores, packers and output stages. Clock gates on them through
-  `brx_clock_gate` would act on that part; it is an RTL change and was
-  not made (run record "Power recovery and release 1.2, netlist 8293c03",
-  section 2.2).
+- Release 1.5 is not signed off. Its first `make signoff` (ac1e840) could
+  not pass sign-off's `record`, whose figures were release 1.3's; they are
+  now that run's. The memory output buffers of the tree stage (4f1e06f)
+  change the layout after that run, so the release run's figures must
+  still fall within 2% of the renewed record.
+- Release 1.5's gates that open on a registered superset of their load
+  condition keep the hold multiplexers (twelve of the 30), and two gates
+  depend on invariants of the RTL: the symbol store's end points and masks
+  follow their inputs a cycle after a flag, and the staging issue strobes
+  are zero while `iss_valid` is low. The bench, equivalence against the new
+  RTL and the scan capture test cover them; no check compares the gated
+  RTL with release 1.4's cycle by cycle.
+- Registers without a reset behind the gates of the slicer, the symbol
+  store's burst and erasure banks and the output stage's word slots no
+  longer load during reset, since the gates are no longer forced open
+  then. Nothing reaches an output from them before a load, and the
+  four-state simulation after reset passes.
+- The detectors' `square`, `square_prev` and `clamp_p` (about 0.36 mW per
+  detector) and the staging skid entries stay on the free-running clock
+  (specification, section 11.1).
 - The clock tree leans on two edits of the tree stage. The tree builder
   pads the register tree and every gated subtree with about twice the
   delay buffers needed, and its `-delay_buffer_derate` did not change
@@ -167,8 +196,9 @@ unless a row names another run. Timing is at the slow corner (1.08 V,
   group behind buffers that it shares with groups already at the target
   stays late. `clock_leaf_fill` gives the registers that the builder hangs
   straight on a branch buffer (81 on this placement) a leaf of their own.
-  The rx_clk insertion is 2.474 ns against its 2.7 ns cap, and the flop
-  arrivals spread over 0.43 ns at the slow corner.
+  The rx_clk insertion is 2.474 ns against its 2.7 ns cap in release 1.3,
+  where the flop arrivals spread over 0.43 ns at the slow corner, and
+  2.304 ns in the first release 1.5 run.
 - The spares reach every row within 145 to 157 um of Manhattan route,
   measured from row centre lines sampled every 10 um; the plan had
   estimated 165 um. A metal-only change should budget about twice that in
@@ -180,12 +210,10 @@ unless a row names another run. Timing is at the slow corner (1.08 V,
   spare flop's scan input has a delay cell of its own (`scan_hold_*`) and
   each cluster's scan enables a buffer (`scan_enable_*`). These 204 cells
   are not spares and may be resized by repair.
-- The main flow does not meet the memories' input slew limit reliably: its
-  final database of release 1.3 had u_sym0's `A_DIN[5]` at 0.606 ns
-  against 0.595 ns, and the ECO's `repair_design` first made six pins
-  worse after the reroute. The ECO now buffers each memory input over the
-  limit less the slew margin at the pin (nine pins), so only the ECO
-  databases are clean.
+- OpenSTA cannot take a slew limit on a pin from the SDC, so the memory
+  inputs' 0.5952 ns is met by buffers that the tree stage puts at every
+  memory input over 0.30 ns of estimated slew (85 in the first release
+  1.5 run, whose ECO then found none to buffer).
 - The ECO's `repair_design` times a net that it creates without wire,
   since it reads the sign-off extraction's SPEF, which has no such net: on
   netlist 8293c03 it left a sg13g2_buf_1 on 0.30 pF (1.9 ns slew). The
@@ -193,23 +221,23 @@ unless a row names another run. Timing is at the slow corner (1.08 V,
   while any slew or capacitance miss remains; placement estimates beside
   the SPEF stopped `repair_design` with EST-0104. The ECO's check at fill
   counts misses, not their size, so it accepted that result.
-- The main flow does not see the memories' output capacitance limit: the
-  Liberty gives 64 fF on the A_DOUT bus, not on its pins, and OpenSTA and
-  repair_design apply no limit there. The main flow's final database of
-  netlist 8293c03 had one memory output over 64 fF at the ECO's reading
-  (65 fF); the ECO and its rounds buffer every memory output over 51.2 fF
-  (the limit less the 20% capacitance margin), so only the ECO databases
-  are clean.
+- The SDC holds each memory output to 51.2 fF, but `repair_design` leaves
+  memory-driven nets as they are, so the first release 1.5 run's ECO still
+  buffered eleven `A_DOUT` pins. The tree stage now buffers every memory
+  output over 35 fF of estimated load (4f1e06f); no run has been made with
+  it yet.
 - The `rtl` check did not match a merged register reliably: on netlist
   ea02d20 it reported registers fed by one as different without a
   counterexample, and its verdict changed between databases that `equiv`
   proves equal (run record "Eighth routing, netlist 8293c03", section 1).
   The RTL now holds no constant or duplicate register in that logic; an
   RTL change that brings one back may meet this again.
-- Two mutants survive (28 of 30 caught), neither showing at any output
-  under stimulus that the interface allows: `slot_start1` and
-  `u_staging0.iss_first` without reset (each loads its reset value on the
-  first clocked cycle of a reset). The test-mode reset that catches the
+- One mutant survives on release 1.5's RTL (29 of 30 caught), not
+  showing at any output under stimulus that the interface allows:
+  `slot_start1` without reset (it loads its reset value on the first
+  clocked cycle of a reset). Release 1.4's second survivor,
+  `u_staging0.iss_first` without reset, is caught now that the issue
+  strobes sit behind a gate. The test-mode reset that catches the
   coefficient flop without reset stops rx_clk, which the specification
   does not state as allowed. The mutant that held A_REN high on the
   channel 1 symbol memory is caught by the memory port check in the
@@ -268,7 +296,7 @@ The following table lists the releases.
 
 | Release | Commit | Netlist | Sign-off | Run |
 |---|---|---|---|---|
-| 1.5 | head | RTL with ID revision 0x03 | Not built: the fold-back RTL, from which no layout has been built | - |
+| 1.5 | head | RTL with ID revision 0x03 and 93 clock gates | Not signed off: the first `make signoff` (ac1e840, 38.32 mW) is not the release run; the release needs one `make signoff` of head from an empty build folder | release_1_5.rst, section 7 |
 | 1.4 | 48577dc | 8293c03 with the ID patch | Signed off: SIGNOFF PASS from one `make signoff` on an empty build folder, and `--release` SIGNOFF PASS; metal revision of 1.3 in 13 spare gates, Metal1 to Metal3 and Via1 and Via2 changed | release_1_4.rst, section 4 |
 | 1.3 | fab3d6d | 8293c03 | Signed off: SIGNOFF PASS, and `--release` SIGNOFF PASS; 1740.48 x 1160.46 um at 53.1% starting utilization, 68 spare clusters, 45.66 mW | release_1_3.rst, section 5 |
 | 1.2 | b9dbd92 | 8293c03 | Signed off: SIGNOFF PASS, and `--release` SIGNOFF PASS; 42.08 mW | power_recovery.rst, section 5 |
