@@ -62,6 +62,12 @@ estimate_parasitics -placement
 # 0.30 ns here gets a buffer at its pin, so the routed wire to the pin is a
 # few micrometres. The SDC cannot carry this limit, since OpenSTA takes
 # set_max_transition only on clocks, the design and ports.
+#
+# Every address input gets its buffer as well. The kit's strict antenna
+# deck put gates of u_sym0's address decoder at a cumulative ratio of 235
+# (limit 200) on the first release 1.5 run and 246 on release 1.3, where
+# the routed address wire runs up to the pin. With a buffer at the pin, the
+# net that the memory's gates see is a few micrometres long.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set memory_inputs {}
@@ -75,7 +81,7 @@ foreach inst [$block getInsts] {
       continue
     }
     set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-    if {[get_property $pin slew_max] > 0.30} {
+    if {[get_property $pin slew_max] > 0.30 || [string match A_ADDR* [[$iterm getMTerm] getName]]} {
       lappend memory_inputs $iterm
     }
   }
