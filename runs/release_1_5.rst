@@ -251,3 +251,26 @@ none, rose by 0.3 and 0.4 mW with their share of the larger clock buffers
 
 The 7.34 mW saved is at the upper end of the plan's 7 to 9 mW less about
 1 mW for the groups left on the free clock.
+
+9 Strict antenna deck and extra DRC rules
+=========================================
+
+``make antenna-strict`` builds the strict copy of the kit's antenna deck
+and runs it on a GDS (about 18 minutes here). On the first run's final GDS
+it found 18 markers at four places, all gates inside u_sym0, under its
+address pins (``A_ADDR[2]`` to ``A_ADDR[7]``, 40 um below the pin edge)::
+
+   markers: 18 at 4 places
+     (194.665, 81.085) Ant.b_Metal3 ... Ant.b_TopMetal2 largest cumulative ratio 224.4
+     (194.665, 83.11)  Ant.b_Metal3 ... Ant.b_TopMetal2 largest cumulative ratio 224.4
+     (217.615, 76.85)  Ant.b_Metal4 ... Ant.b_TopMetal2 largest cumulative ratio 235.3
+     (217.615, 78.45)  Ant.b_Metal4 ... Ant.b_TopMetal2 largest cumulative ratio 235.3
+
+The limit is 200. On release 1.3's final GDS (the build of 48577dc) the
+same deck found the same two places in u_sym0 at 246.0 and two in another
+memory at 200.2. The kit's main deck and ``check_antennas`` pass both,
+because the memory's abstract carries no antenna data and the main deck
+counts any diode on the net. The address wires run from the address
+registers up to the pins, so the tree stage now buffers every memory
+address input at its pin (ae6b30d). That change is not in the first run,
+and these markers stand on it.

@@ -276,3 +276,56 @@ proc clock_edit_driver_name {net_name} {
   }
   return [[$source getInst] getName]
 }
+
+# Clock nets over the fanout limit. The builder gave the gated subtrees of
+# about 90 flops in a small region (u_store.masks_clk, u_equalizer.group_clk
+# on the first release 1.5 run) one buffer that drove 16 branch buffers,
+# over the Liberty fanout limit of 8 that holds on clocks too. Every net of
+# the clock trees with more than limit loads hands its loads, in groups of
+# limit taken in order of x, to new buffers at their centres. Returns the
+# number of buffers added.
+proc clock_fanout_fill {limit cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pending {}
+  foreach port {rx_clk cfg_clk} {
+    lappend pending [[$block findBTerm $port] getNet]
+  }
+  set seen [dict create]
+  set over {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || $master eq "sg13g2_slgcp_1"} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      }
+    }
+    if {[llength $loads] > $limit && [$net getFirstOutput] ne "NULL"} {
+      lappend over [list [$net getName] $loads]
+    }
+  }
+  set count 0
+  foreach entry $over {
+    lassign $entry net_name loads
+    set sorted [lsort -real -index 1 $loads]
+    for {set first 0} {$first < [llength $sorted]} {incr first $limit} {
+      clock_edit_split $net_name [lrange $sorted $first [expr {$first + $limit - 1}]] $cell clkfan_$count
+      incr count
+    }
+  }
+  return $count
+}

@@ -32,6 +32,10 @@ estimate_parasitics -placement
 puts "Far clock sink buffers: [clock_far_sinks 300.0 100.0 sg13g2_buf_8]"
 estimate_parasitics -placement
 
+# Clock nets within the fanout limit of 8 (reason in clock_edits.tcl)
+puts "Clock fanout buffers: [clock_fanout_fill 8 sg13g2_buf_8]"
+estimate_parasitics -placement
+
 # Spare flops are clocked by now and stay as they are through every repair.
 set spare_flops [spare_flops]
 foreach inst $spare_flops {
