@@ -797,7 +797,9 @@ the pin every memory output whose estimated load is over 35 fF. Memory
 inputs have a 0.5952 ns slew limit, which OpenSTA cannot take on a pin
 from the SDC. The tree stage buffers every memory input whose estimated
 slew is over 0.30 ns at the pin, because routing and extraction add up to
-about 40% to the estimate. The post-route ECO keeps its memory buffering
+about 40% to the estimate, and every address input, so that the memories'
+address decoder gates see a net of a few micrometres and stay within the
+kit's antenna ratio. The post-route ECO keeps its memory buffering
 as a backstop, and ``make check-memory-buffers`` requires it to find no
 pin.
 

@@ -209,11 +209,26 @@ databases, which also renewed ``runs/signoff.csv``:
    rx_clk insertion              2.304 ns (make check-insertion, latest flop
                                  u_byte_path0.u_store.last_row_below[2])
 
-The whole sign-off run of ``make signoff`` compared these figures with
-release 1.3's record and could not pass ``record``. That file now holds
-this run's figures. The release needs one ``make signoff`` of a commit
-with the memory output buffers, from an empty build folder, whose figures
-must lie within 2% of them.
+The whole sign-off run of ``make signoff`` (3,398 s) failed two checks::
+
+   FAIL  electrical   13 of 19 items passed
+         fail fanout/func/slow_1p08V_125C: 4 pins over; worst clkbuf_0_u_byte_path0.u_store.masks_clk/X 16 (at most 8), ...
+   FAIL  record       16 of 17 items passed
+         fail power_mw: 38.323, recorded as 45.659 (within 0.913)
+   SIGNOFF FAIL glaze_brx (not signed off): 29 passed; failed: electrical, record; not applicable: rebuilt, levels, faults
+
+Every other check passed, among them ``equiv`` and ``rtl`` (6 of 6 each)
+on the gated netlist, ``gatesim`` (24 of 24), ``clocks`` (16 of 16),
+``slack`` (42 of 42), ``drc``, ``lvs``, ``ir`` and ``goals`` (4 of 4, the
+40.0 mW goal among them). The four buffers over the fanout limit of 8 are
+the roots of the gated subtrees of the symbol stores' masks and a level of
+the equalizer's group words: the tree builder gave each 16 branch buffers.
+The tree stage now splits every clock net over 8 loads
+(``clock_fanout_fill``, 2b9db60); on this run's tree-stage database it
+added 8 buffers and left no violator. ``record`` compared with release
+1.3's figures, and the file now holds this run's. The release needs one
+``make signoff`` of a commit with these fixes, from an empty build folder,
+whose figures must lie within 2% of them.
 
 8 Power before and after
 ========================

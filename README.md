@@ -35,10 +35,15 @@ signoff` of ac1e840 from an empty build folder built the layout on release
 1.3's outline (52.8% starting utilization) and measured 38.32 mW on the
 workload (release 1.3: 45.66 mW; goal at most 40.0 mW), setup +0.428 ns,
 hold +0.068 ns and an rx_clk insertion of 2.304 ns (run record "Release
-1.5, power recovery", sections 7 and 8). Its ECO still buffered eleven
-memory outputs, which the tree stage now buffers at the pin (4f1e06f), and
-its figures renewed `runs/signoff.csv`. Release 1.5 is signed off by one
-`make signoff` of head from an empty build folder, which has not been run.
+1.5, power recovery", sections 7 and 8). Its sign-off failed
+`electrical` on four clock buffers with 16 loads and `record`, whose
+figures were release 1.3's, and passed every other check. Its ECO still
+buffered eleven memory outputs, and the strict antenna deck found gates
+of a memory's address decoder over the ratio. The tree stage now buffers
+memory outputs and address inputs at the pin and splits clock nets over 8
+loads (4f1e06f, ae6b30d, 2b9db60), and the run's figures renewed
+`runs/signoff.csv`. Release 1.5 is signed off by one `make signoff` of
+head from an empty build folder, which has not been run.
 
 Release 1.4 is the metal revision of release 1.3
 that sets the ID register's revision field to 0x02, made on release 1.3's
@@ -95,7 +100,9 @@ the slow corner with sign-off's extraction.
 | Function | coverage and mutants no worse than release 1.4 | 99.56% lines, 98.53% branches, mutants 29 of 30, control 20 of 20 (release 1.4: 99.44%, 98.49%, 28 of 30) | release_1_5.rst, section 1 |
 | Ready on the byte stream (R18) | one-cycle lows, runs and toggling against the model | test=readyflow passes; 537 one-cycle lows and 728 runs of two or more while a byte waited, alternation up to 11 cycles | make bench-extra; release_1_5.rst, section 2 |
 | Scan capture (R20) | a gate's enable low holds its flops, high loads them | CAPTURE PASS on four gates of the trial tree; the bad case fails; release 1.3's netlist fails | make scan-capture; release_1_5.rst, section 3 |
-| Extra DRC rules, strict antenna deck | run once on the final GDS | see below | release_1_5.rst, section 9 |
+| Electrical | 19 of 19 | 13 of 19: four clock buffers with 16 loads under the gated subtrees of the masks and group words; the tree stage now splits every clock net over 8 loads (2b9db60), which left no violator on that run's tree stage | release_1_5.rst, section 7 |
+| Strict antenna deck | run once on the final GDS; findings listed with their cause | 18 markers at four gate places inside u_sym0 under its address pins, cumulative ratio 224.4 and 235.3 against 200 (release 1.3: 246.0 there); the address wires reach the pins, so the tree stage now buffers every memory address input at its pin (ae6b30d, not yet run through) | make antenna-strict; release_1_5.rst, section 9 |
+| Extra DRC rules | run once on the final GDS | see run record section 9 | release_1_5.rst, section 9 |
 
 ## Release 1.4 targets and results
 
@@ -162,7 +169,10 @@ unless a row names another run. Timing is at the slow corner (1.08 V,
   loads, and its branch starts at the nearest old pin (run record
   "Release 1.4, metal revision of release 1.3", section 7).
 - Release 1.4's density rules, the kit's extra DRC rules and the strict
-  antenna deck were not run.
+  antenna deck were not run. On the first release 1.5 run's GDS the strict
+  antenna deck found gates inside u_sym0 over the ratio (235.3 against
+  200), and release 1.3's GDS has the same places (246.0) and two inside
+  another memory (200.2). Density rules were run on neither.
 - Setup is met by +0.404 ns at the slow corner, on MAC lane 1's combine
   term (`u_lane1.high_qq[4]` to `term_i[25]`). Global route still read
   -0.078 ns at the end of its repair, against +0.092 ns on release 1.2;
@@ -172,15 +182,18 @@ unless a row names another run. Timing is at the slow corner (1.08 V,
 - Release 1.5 is not signed off. Its first `make signoff` (ac1e840) could
   not pass sign-off's `record`, whose figures were release 1.3's; they are
   now that run's. The memory output buffers of the tree stage (4f1e06f)
-  change the layout after that run, so the release run's figures must
-  still fall within 2% of the renewed record.
+  change the layout after that run, and so do the address input buffers
+  (ae6b30d) and the clock fanout split (2b9db60), so the release run's
+  figures must still fall within 2% of the renewed record. That run's
+  sign-off also failed `electrical` on four clock buffers with 16 loads.
 - Release 1.5's gates that open on a registered superset of their load
   condition keep the hold multiplexers (twelve of the 30), and two gates
   depend on invariants of the RTL: the symbol store's end points and masks
   follow their inputs a cycle after a flag, and the staging issue strobes
-  are zero while `iss_valid` is low. The bench, equivalence against the new
-  RTL and the scan capture test cover them; no check compares the gated
-  RTL with release 1.4's cycle by cycle.
+  are zero while `iss_valid` is low. The bench, sign-off's `equiv` and
+  `rtl` against the gated RTL (6 of 6 each) and the scan capture test
+  cover them; no check compares the gated RTL with release 1.4's cycle by
+  cycle.
 - Registers without a reset behind the gates of the slicer, the symbol
   store's burst and erasure banks and the output stage's word slots no
   longer load during reset, since the gates are no longer forced open
