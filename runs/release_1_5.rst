@@ -105,6 +105,11 @@ first trial tree of release 1.5 it passed::
      enable high    92 of   92 flops took D, 71 changed   pass
    CAPTURE PASS 8 checks on 4 clock gates
 
+In the first run's ``make signoff`` (section 7) it passed on the final
+database with the same four gates (the equalizer's delay line, a staging
+snapshot, a symbol store's masks and the responder's request), and the
+bad case failed every enable-low check, as it must.
+
 The capture build gives every flop output 0.1 ns in the cell models.
 Without it, Verilator's zero-delay evaluation let a flop behind a clock
 gate sample the new value of an ungated flop on the same edge. Each run
@@ -289,3 +294,25 @@ counts any diode on the net. The address wires run from the address
 registers up to the pins, so the tree stage now buffers every memory
 address input at its pin (ae6b30d). That change is not in the first run,
 and these markers stand on it.
+
+10 Fixes taken to global route
+==============================
+
+The three tree-stage fixes (memory outputs over 35 fF, every address
+input, clock nets over 8 loads; 4f1e06f, ae6b30d, 2b9db60) were run on a
+copy of the first run's build folder, whose stamps kept synthesis,
+floorplan and placement and ran the tree stage and global route again on
+eight threads. The figures are close to the first run's, so the release
+run's should lie within the record's 2%.
+
+.. code-block:: text
+
+   figure (slow corner, estimated wires)    first run (ac1e840)   with the fixes (2b9db60)
+   memory inputs / outputs buffered         85 / 0                108 / 48
+   clock fanout buffers                     0                     8
+   latest rx_clk flop, tree stage (ns)      2.304                 2.384 (u_store.masks_wrap)
+   tree stage setup after repair (ns)       +0.320                +0.320
+   global route overflow                    0                     0
+   global route setup after repair (ns)     +0.090                +0.091
+
+Detailed routing, the ECO and sign-off were not run with the fixes.
