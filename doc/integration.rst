@@ -746,7 +746,7 @@ The ID register reads 0x03 in its revision field (0x4252_03 in bits 31 to
 (0x02) by that field alone.
 
 The outline, the pins and the row are those of release 1.3, because the
-gated netlist starts at 52.8% utilization on that outline, within the
+gated netlist starts at 52.9% utilization on that outline, within the
 specification's half point of 53%. The row pitch stays 1740.48 um and the
 row 10,442.88 um wide and 1160.46 um tall (section 2).
 

@@ -807,7 +807,7 @@ pin.
 ------------
 
 Removing the hold multiplexers took 4,797 um2 (0.6%) from the floorplan
-stage's cell area, 751,205 um2 against 756,002 um2 for netlist 8293c03. On
-the outline of section 6.2 the starting utilization is 52.8%, within the
+stage's cell area on the first trial, 751,205 um2 against 756,002 um2 for netlist 8293c03. On
+the outline of section 6.2 the starting utilization is 52.8% on the first trial and 52.9% on the first run, within the
 0.5 point tolerance of 53%, so release 1.3's outline, pins and row pitch of
 1740.48 um stay.

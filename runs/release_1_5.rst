@@ -163,11 +163,12 @@ to find no memory pin to buffer, and fails on release 1.3's two ECO lines.
 
 The floorplan stage of the gated netlist holds 751,205 um2 counted as the
 floorplan check counts, against 756,002 um2 for netlist 8293c03. On
-release 1.3's outline the starting utilization is 52.8%, within the half
+release 1.3's outline the starting utilization is 52.8% to 52.9%, within the half
 point of 53%, so the outline, the pins and the row pitch of 1740.48 um
-stay and no script recomputed them::
+stay and no script recomputed them. Trial 1's placement read 52.8%, and
+the first run's, on the final gate list, 52.9%::
 
-     starting utilization 52.8%, placed 57.2% of 1830073 um2
+     starting utilization 52.9%, placed 57.2% of 1830073 um2
    pass utilization
 
 7 First sign-off run
@@ -234,6 +235,16 @@ added 8 buffers and left no violator. ``record`` compared with release
 1.3's figures, and the file now holds this run's. The release needs one
 ``make signoff`` of a commit with these fixes, from an empty build folder,
 whose figures must lie within 2% of them.
+
+``make signoff`` ended with ``signoff.sh: 31 passed, 2 failed`` in 216
+minutes, the two being sign-off and ``memory-buffers``. Every other project
+check passed with its bad case: the scan shift and capture on the final
+netlist, the insertion check (2.304 ns), the four-state simulation,
+``readyflow``, the row testbench, the floorplan check (52.9%), the spares
+on every stage, the models (2,172 arcs a corner, worst difference 6.0 ps
+slow, 5.4 ps typical, 6.2 ps fast), the abstract, the pin match (103 of
+103), the abutment at the 1740.48 um pitch (no marker, 103 of 103 pairs
+touching), the row timing, the memory port check and the power breakdown.
 
 8 Power before and after
 ========================

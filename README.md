@@ -32,7 +32,7 @@ ID register's revision field reads 0x03 (0x01 in release 1.3, 0x02 in
 release 1.4), and 30 new clock gates, 93 in all, clock the registers that
 load rarely, with `scan_en` alone as every gate's test enable. One `make
 signoff` of ac1e840 from an empty build folder built the layout on release
-1.3's outline (52.8% starting utilization) and measured 38.32 mW on the
+1.3's outline (52.9% starting utilization) and measured 38.32 mW on the
 workload (release 1.3: 45.66 mW; goal at most 40.0 mW), setup +0.428 ns,
 hold +0.068 ns and an rx_clk insertion of 2.304 ns (run record "Release
 1.5, power recovery", sections 7 and 8). Its sign-off failed
@@ -96,13 +96,14 @@ the slow corner with sign-off's extraction.
 | Hold | every corner | +0.068 ns (fast) | release_1_5.rst, section 7 |
 | rx_clk insertion | at most 2.7 ns, aim at 2.6 ns | 2.304 ns on the tree stage and the final database; no gated branch over 2.6 ns (release 1.3: 2.474 ns) | make check-insertion; release_1_5.rst, section 4 |
 | Memory pins in the main flow | ECO buffers no memory pin | inputs: none; outputs: eleven `A_DOUT` pins over 51.2 fF, now buffered by the tree stage (4f1e06f, not yet run through) | make check-memory-buffers; release_1_5.rst, section 7 |
-| Starting utilization | 53% within 0.5 point | 52.8% on release 1.3's outline, which stays with its pins and pitch | make check-floorplan; release_1_5.rst, section 6 |
+| Starting utilization | 53% within 0.5 point | 52.9% on release 1.3's outline, which stays with its pins and pitch | make check-floorplan; release_1_5.rst, section 6 |
 | Function | coverage and mutants no worse than release 1.4 | 99.56% lines, 98.53% branches, mutants 29 of 30, control 20 of 20 (release 1.4: 99.44%, 98.49%, 28 of 30) | release_1_5.rst, section 1 |
 | Ready on the byte stream (R18) | one-cycle lows, runs and toggling against the model | test=readyflow passes; 537 one-cycle lows and 728 runs of two or more while a byte waited, alternation up to 11 cycles | make bench-extra; release_1_5.rst, section 2 |
 | Scan capture (R20) | a gate's enable low holds its flops, high loads them | CAPTURE PASS on four gates of the trial tree; the bad case fails; release 1.3's netlist fails | make scan-capture; release_1_5.rst, section 3 |
 | Electrical | 19 of 19 | 13 of 19: four clock buffers with 16 loads under the gated subtrees of the masks and group words; the tree stage now splits every clock net over 8 loads (2b9db60), which left no violator on that run's tree stage | release_1_5.rst, section 7 |
 | Strict antenna deck | run once on the final GDS; findings listed with their cause | 18 markers at four gate places inside u_sym0 under its address pins, cumulative ratio 224.4 and 235.3 against 200 (release 1.3: 246.0 there); the address wires reach the pins, so the tree stage now buffers every memory address input at its pin (ae6b30d, not yet run through) | make antenna-strict; release_1_5.rst, section 9 |
 | Extra DRC rules | run once on the final GDS | see run record section 9 | release_1_5.rst, section 9 |
+| Project checks | each passes with its bad case | 31 of 33 steps of `make signoff` passed: scan shift and capture, insertion, four-state, readyflow, row bench, floorplan, spares, models (worst 6.2 ps), abstract, pins (103 of 103), abutment, row timing, power breakdown; sign-off and `memory-buffers` failed | release_1_5.rst, section 7 |
 
 ## Release 1.4 targets and results
 
