@@ -327,3 +327,8 @@ run's should lie within the record's 2%.
    global route setup after repair (ns)     +0.090                +0.091
 
 Detailed routing, the ECO and sign-off were not run with the fixes.
+
+The kit's DRC deck with its extra rules ran on the first run's final GDS
+through ``signoff/glaze_brx_extra.toml`` (``signoff run ... --only drc``,
+7,103 s on two threads) and passed, 3 of 3 items, with no marker. The
+density rules were not run.

@@ -102,7 +102,7 @@ the slow corner with sign-off's extraction.
 | Scan capture (R20) | a gate's enable low holds its flops, high loads them | CAPTURE PASS on four gates of the trial tree; the bad case fails; release 1.3's netlist fails | make scan-capture; release_1_5.rst, section 3 |
 | Electrical | 19 of 19 | 13 of 19: four clock buffers with 16 loads under the gated subtrees of the masks and group words; the tree stage now splits every clock net over 8 loads (2b9db60), which left no violator on that run's tree stage | release_1_5.rst, section 7 |
 | Strict antenna deck | run once on the final GDS; findings listed with their cause | 18 markers at four gate places inside u_sym0 under its address pins, cumulative ratio 224.4 and 235.3 against 200 (release 1.3: 246.0 there); the address wires reach the pins, so the tree stage now buffers every memory address input at its pin (ae6b30d, not yet run through) | make antenna-strict; release_1_5.rst, section 9 |
-| Extra DRC rules | run once on the final GDS | see run record section 9 | release_1_5.rst, section 9 |
+| Extra DRC rules | run once on the final GDS | passed with no marker on the first run's final GDS (`signoff/glaze_brx_extra.toml`, drc alone, 7,103 s); density rules not run | release_1_5.rst, section 9 |
 | Project checks | each passes with its bad case | 31 of 33 steps of `make signoff` passed: scan shift and capture, insertion, four-state, readyflow, row bench, floorplan, spares, models (worst 6.2 ps), abstract, pins (103 of 103), abutment, row timing, power breakdown; sign-off and `memory-buffers` failed | release_1_5.rst, section 7 |
 
 ## Release 1.4 targets and results
