@@ -420,9 +420,9 @@ spare cells", section 4).
 
 Shift runs with ``scan_en`` and ``test_mode`` at 1 and both clocks at 40 ns.
 Both reset pins must be held high, because ``test_mode`` gives every flop its
-reset straight from its pin. Either of ``scan_en`` and ``test_mode`` forces
-the clock gates open, and with ``test_mode`` at 1 and ``scan_en`` at 0 the
-flops take their functional inputs. In functional operation both pins are held
+reset straight from its pin. ``scan_en`` forces the clock gates open. With
+``test_mode`` at 1 and ``scan_en`` at 0, each gate follows its functional
+enable and the flops take their functional inputs. In functional operation both pins are held
 at 0. The memories are outside the chains, and their BIST ports are tied off
 inside the macro. The chip cannot test them through the macro's ports.
 

@@ -17,7 +17,7 @@ cfg_clk             in     1      Register chain clock, 50 MHz
 rx_rst_n            in     1      rx_clk domain reset, active low
 cfg_rst_n           in     1      cfg_clk domain reset, active low
 scan_en             in     1      Scan shift enable
-test_mode           in     1      Test mode: clock gates open, resets from pins
+test_mode           in     1      Test mode: resets from pins
 scan_in             in     8      Scan chain inputs
 scan_out            out    8      Scan chain outputs
 smpN_valid          in     1      Sample valid (N = 0, 1)
@@ -46,6 +46,9 @@ w_ts                in     24     Mini-slot timestamp from the west
 e_ts                out    24     Timestamp to the east
 ==================  =====  =====  =====================================================
 
+Both clocks run without stopping in functional operation, each within 0.1%
+of the rate in the table.
+
 2 Sample Streams
 ================
 
@@ -57,8 +60,17 @@ symbol period. ``smpN_ready`` is low while the buffer is full, which happens
 only when samples arrive faster than one per symbol period, or during the M
 flush slots after a burst end. A front end that delivers at most one sample
 per symbol period and leaves M symbol periods between bursts therefore never
-sees ``smpN_ready`` low outside reset. A sample without ``start`` outside a
-burst is accepted and discarded. A ``start`` inside an open burst is ignored.
+sees ``smpN_ready`` low outside reset. The front end may lower
+``smpN_valid`` or change the sample in any cycle without a transfer. A
+sample without ``start`` outside a burst is accepted and discarded once it
+is the oldest sample held and no burst is open or in its flush, without
+using a slot. A ``start`` inside an open burst is ignored.
+
+Channel 0 issues at the fifth rx_clk edge that samples ``rx_rst_n`` high and
+at every 28th edge after it, and channel 1 fourteen edges after channel 0. A
+sample is issued at the first issue edge of its channel after the edge that
+accepted it, once the samples ahead of it and the previous burst's flush are
+done.
 
 Apart from the MAC lanes, which they use in fixed slots, and the register
 port, the two channels share no state that traffic can change. Both channels
@@ -83,18 +95,19 @@ codeword, for example when a packer write to the byte memory takes the cycle
 of a read, so a receiver must not expect a codeword's bytes in consecutive
 cycles.
 
-The burst timestamp is the value of ``e_ts`` in the cycle in which the
-burst's first sample is issued. That cycle lies between the sample's
-acceptance and the end of the channel's next slot after the previous burst's
-flush, so a testbench that keeps ``w_ts`` steady over that window knows the
-value exactly.
+The burst timestamp is ``w_ts`` as sampled at the edge that issues the
+burst's first sample, which is the value ``e_ts`` takes at that edge. For
+example, with ``rx_rst_n`` sampled high from edge 1, a burst's start sample
+accepted at edges 5 to 32 on channel 0 with nothing ahead of it is issued at
+edge 33, and its bytes carry the ``w_ts`` value sampled at edge 33.
 
 When a burst overflows the symbol store (section 6.4), the stream carries a
 prefix of the burst's bytes, and the codeword that was open when symbols were
 dropped is completed to its full length with erased bytes. The bytes packed
-before the drop keep their own erasure flags. If every bit packed before the
-drop already lies in a complete codeword, no codeword is open, and the
-burst's bytes end with that codeword. How many symbols precede the drop
+before the drop keep their own erasure flags. A hit on a dropped symbol
+erases no stored symbol. If every bit packed before the drop already lies
+in a complete codeword, no codeword is open, and the burst's bytes end with
+that codeword. How many symbols precede the drop
 depends on when ``byteN_ready`` was low.
 
 4 Register Chain
@@ -120,13 +133,14 @@ timeout.
 A taken request is answered after the clock crossing, and its response leaves
 on ``e_rsp_`` within 16 cfg_clk cycles of the edge at which the request was
 sampled on ``w_req_``. A request taken while this instance's cfg_clk logic is
-in reset or still busy with an earlier request is answered at once with
-``error`` set, and has no effect. A request that reaches the registers while
-the rx_clk domain is in reset, or is about to enter it, is answered with
-``error`` set and has no effect. An access to an unmapped address, a write to
-a read-only register and a read of a coefficient beyond TAPS are answered with
-``error`` set and have no effect. Read data of an erroneous response, and of
-every write response, is 0.
+in reset or still busy with an earlier request is answered with ``error``
+set on ``e_rsp_`` two cfg_clk cycles after the request was sampled, or later
+behind passing responses, and has no effect. A request that reaches the
+registers while the rx_clk domain is in reset, or is about to enter it, is
+answered with ``error`` set and has no effect. An access to an unmapped
+address, a write to a read-only register and a read of a coefficient beyond
+TAPS are answered with ``error`` set and have no effect. Read data of an
+erroneous response, and of every write response, is 0.
 
 A request that arrives while the acknowledge of the previous one is still
 returning to idle is held and performed once the handshake is idle, not
@@ -223,11 +237,11 @@ design update that meet on one register are resolved as given in sections
 
 A controller that sends a request before the previous response has arrived
 breaks this rule. The chain still forwards every request unchanged. An
-instance that is still busy answers a request for it at once with
-``error`` set, and that answer can leave before the answer to the earlier
-request. Two refusals that wait in one instance behind a passing response
-can merge into one. The number and order of the responses are then not
-specified.
+instance that is still busy refuses a request for it with ``error`` set as
+given in section 4.1, and that answer can leave before the answer to the
+earlier request. Two refusals that wait in one instance behind a passing
+response can merge into one. The number and order of the responses are then
+not specified.
 
 5 Timestamp Chain
 =================
@@ -262,12 +276,13 @@ the registers while the domain was still in reset.
 
 A request for this instance that is sampled on ``w_req_`` at any cfg_clk
 edge from the second edge that samples ``cfg_rst_n`` low up to the third
-edge that samples it high is answered at once with ``error`` set and has no
-effect. A request taken before that and not yet answered is abandoned
-without a response, and its access may or may not have taken effect, so the
-controller's timeout covers it. Throughout the reset the chain keeps
-forwarding requests and responses. The registers and the datapath are not
-affected. From the fourth edge that samples the pin high, the instance takes
+edge that samples it high is refused with ``error`` set as given in section
+4.1 and has no effect. A request taken before that and not yet answered is
+abandoned without a response, and its access may or may not have taken
+effect, so the controller's timeout covers it. Its access can take effect
+even after an rx_clk reset that follows it. Throughout the reset the chain
+keeps forwarding requests and responses. The registers and the datapath are
+not affected. From the fourth edge that samples the pin high, the instance takes
 requests again once any handshake in flight has returned to idle.
 
 6.3 Both resets

@@ -100,9 +100,9 @@ exactly N + M issues are made. The output of issue p belongs to symbol
 p - M. Outputs with p < M are discarded, so exactly N symbols are decided.
 The next burst's first sample waits in staging during the flush.
 
-A sample accepted outside a burst without ``start`` is discarded. A
-``start`` flag on a sample inside an open burst is ignored, and that sample
-belongs to the open burst.
+A sample without ``start`` outside a burst is discarded as given in the
+Glaze-BRX Interface Specification, section 2. A ``start`` flag on a sample
+inside an open burst is ignored, and that sample belongs to the open burst.
 
 3.3 Equalizer arithmetic
 ------------------------

@@ -142,7 +142,7 @@ unless a row names another run. Timing is at the slow corner (1.08 V,
 | Routing | clean | 0 router violations, 0 opens and shorts of 59,091 signal nets, no antenna violation | release_1_3.rst, section 4 |
 | rx_clk insertion delay | at most 2.7 ns | 2.474 ns latest flop (release 1.2: 2.626 ns; release 1.2's tree on this outline: 3.029 ns at the tree stage), with the 5% late derate; the bad case (a 1.0 ns cap) fails | make check-insertion in make signoff; release_1_3.rst, section 2 |
 | Scan | 8 chains, full scan | 8 chains of 911 (six), 906 and 212 flops, 6,584 scan flops with the 136 spare flops, shift correctly; the bad case (one flop bypassed) fails | make scan-sim in make signoff |
-| Throughput | at most 28 cycles per symbol | 27.97 cycles (bench run test=workload) | make bench |
+| Throughput | at most 28 cycles per symbol | one sample per 28 cycles per channel, sustained; the bench's figure of 27.97 cycles (bench run test=workload) is the mean interval between a channel's first and last acceptance, which the two-sample buffer pulls below 28 | make bench |
 | Size | about 30,000 cells | 44,694 cells (buffers and ties aside), 6,448 registers, and 1,088 spare cells | release_1_3.rst, section 4 |
 | Utilization | 53% at the start | 53.1% at the start (the floorplan check allows 0.5 points; release 1.2: 55.8% on its outline, which the check now fails), 57.5% placed, 56.2% final (release 1.2: 61.4% and 59.1%) | make check-floorplan in make signoff; release_1_3.rst, section 1 |
 | Outline | 3:2, notch W/4 x H/3, sized at 53% | 1740.48 x 1160.46 um, notch 434.88 x 385.56 um, from 773,399 um2 of standard and spare cells (release 1.2: 1683.84 x 1122.66 um) | doc/plan.rst, section 6.2 |
