@@ -62,8 +62,22 @@ figure() {
 misses() {
   sed -n 's/.*slew \([0-9]*\) cap \([0-9]*\).*/\1 \2/p' "$1" | awk 'NF == 2 {print $1 + $2}'
 }
+#
+# When the ECO itself is rejected, its database is the main flow's routed
+# database unchanged, and a round would start from that database again and
+# repeat the ECO. The final layout is then the main flow's (variant base),
+# judged without a [frozen] table (signoff/glaze_brx_no_eco.toml), since no
+# ECO change is in it.
 variant=eco
-for round in 1 2 3; do
+eco_config=eco
+rounds="1 2 3"
+if grep -q '^ECO rejected' "build/flow/logs/ihp-sg13g2/glaze_brx/eco/6_eco_3_fill.log"; then
+  echo "signoff.sh: ECO rejected, the main flow's routed database is final"
+  variant=base
+  eco_config=no_eco
+  rounds=""
+fi
+for round in $rounds; do
   wns=$(figure "$results/$variant/6_eco_after.figures")
   count=$(misses "$results/$variant/6_eco_after.figures")
   [ -n "$wns" ] && [ -n "$count" ] || { echo "signoff.sh: no setup or electrical figure for $variant"; exit 1; }
@@ -99,7 +113,7 @@ build views python3 scripts/stage_stamp.py --stamps build/views/stamps --folder 
 # Sign-off
 # ----------------------------------------------------------------------------
 
-step signoff signoff run signoff/glaze_brx.toml -j "$jobs" -D variant="$variant"
+step signoff signoff run signoff/glaze_brx.toml -j "$jobs" -D variant="$variant" -D eco="$eco_config"
 
 # ----------------------------------------------------------------------------
 # Project checks, each with its bad case

@@ -3,7 +3,7 @@
 # Sign-off configuration of the glaze_brx macro
 # ============================================================================
 
-include = "signoff/glaze_brx.limits.toml"
+include = ["signoff/glaze_brx.limits.toml", "signoff/glaze_brx_$eco.toml"]
 design  = "design.json"
 patience = 4
 
@@ -11,26 +11,19 @@ patience = 4
 # for release 1.2 the routed ECO database itself (eco), since its setup
 # slack left no round to run. -D variant=eco_setup1 judges a setup round
 # after it, and -D variant=base -D stage=4_cts an earlier database of the
-# main flow.
+# main flow. eco names the file that states what the ECO keeps:
+# glaze_brx_eco.toml for an ECO database, and glaze_brx_no_eco.toml when
+# make signoff judges the main flow's routed database itself, because the
+# ECO was rejected and handed that database on unchanged.
 [vars]
 variant = "eco"
 stage   = "6_final"
+eco     = "eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/glaze_brx/base/1_2_yosys.v"
 odb   = "build/flow/results/ihp-sg13g2/glaze_brx/$variant/$stage.odb"
 gds   = "build/flow/results/ihp-sg13g2/glaze_brx/$variant/6_final.gds"
-
-# ----------------------------------------------------------------------------
-# ECO
-# ----------------------------------------------------------------------------
-
-# The post-route ECO only sizes cells, adds or removes buffers and reroutes
-# the nets that it touched, on the main flow's routed database.
-[frozen]
-start  = "build/flow/results/ihp-sg13g2/glaze_brx/base/6_final.odb"
-keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-reason = "post-route ECO of timing and electrical repair"
 
 # ----------------------------------------------------------------------------
 # Modes
