@@ -662,8 +662,8 @@ release 1.3, whose layout release 1.4 keeps.
 
 The design's current RTL reads 0x03 in the ID register's revision field
 for release 1.5, the next base layout (Glaze-BRX Interface Specification,
-section 4.2). Section 16 gives what its first layout measured. The rest of
-this document describes release 1.3's views.
+section 4.2). Section 16 gives what its layout measured. The rest of this
+document describes release 1.3's views.
 
 The hand-off views are those of release 1.3, netlist 8293c03 on the outline
 of section 1, with 68 spare clusters and the clock tree of section 5. The
@@ -735,11 +735,15 @@ The following is open or was not run:
 ==============
 
 Release 1.5 is a new base layout of the same ports, with clock gates on the
-registers that load rarely. It is not yet signed off, and its views will
-be those of its release run. The figures below are from its first ``make
-signoff`` run (commit ac1e840, final database ``eco``, run record "Release
-1.5, power recovery", sections 7 and 8), and the release run must repeat
-them within 2%.
+registers that load rarely. Its layout was built from an empty build folder
+by ``make signoff`` of 530f544, and ``make signoff`` of 37d2d84 in the same
+folder judged it with SIGNOFF PASS, and ``signoff run --release`` passed on
+it (final database: the main flow's routed database, since the ECO found
+nothing to repair and was rejected; run record "Release 1.5, power
+recovery", sections 11 and 12). Release 1.5 is not yet declared signed off,
+because no single ``make signoff`` of the release commit has run from an
+empty folder. The figures below are from that layout unless a sentence
+names the first run (ac1e840).
 
 The ID register reads 0x03 in its revision field (0x4252_03 in bits 31 to
 8). Software can tell release 1.5 from release 1.3 (0x01) and release 1.4
@@ -751,21 +755,23 @@ specification's half point of 53%. The row pitch stays 1740.48 um and the
 row 10,442.88 um wide and 1160.46 um tall (section 2).
 
 The rx_clk insertion delay changed. The following table gives the clock
-arrivals of the first run's views, measured as in section 5.
+arrivals of the views of that layout, measured as in section 5
+(``glaze_brx_insertion.txt``).
 
 =================  ======================  ================  ======================
 Corner             rx_clk flops (ns)       Memories (ns)     cfg_clk flops (ns)
                    min, mean, max          min to max        min, mean, max
 =================  ======================  ================  ======================
-slow 1.08 V 125 C  1.506, 1.851, 2.030     1.146 to 1.348    0.899, 1.038, 1.301
-typ 1.20 V 25 C    0.981, 1.191, 1.308     0.757 to 0.877    0.620, 0.699, 0.865
-fast 1.32 V -40 C  0.669, 0.816, 0.887     0.536 to 0.613    0.448, 0.500, 0.612
+slow 1.08 V 125 C  1.492, 1.833, 2.011     1.126 to 1.331    0.876, 1.016, 1.282
+typ 1.20 V 25 C    0.971, 1.178, 1.298     0.744 to 0.866    0.601, 0.680, 0.848
+fast 1.32 V -40 C  0.662, 0.805, 0.895     0.526 to 0.606    0.432, 0.484, 0.597
 =================  ======================  ================  ======================
 
 The project's insertion check read a latest rx_clk flop arrival of
-2.304 ns at the slow corner, against 2.474 ns in release 1.3. The chip
-balances the row against the release run's figures, since the mean rx_clk
-arrival moved by about 0.09 ns at the slow corner.
+2.384 ns at the slow corner, with the 5% late derate, against 2.474 ns in
+release 1.3. The mean rx_clk flop arrival of the views is 0.109 ns
+earlier at the slow corner than release 1.3's (1.833 against 1.942 ns,
+section 5), so the chip balances the row against the figures above.
 
 The first run measured 38.32 mW at the typical corner on the sustained
 workload (31.9 mA), against 45.66 mW for release 1.3, with 11.72 mW in the

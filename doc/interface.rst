@@ -185,9 +185,8 @@ up to 1.3  base layouts                 0x01
 =========  ===========================  ===============
 
 Release 1.5 is the next base layout. Its RTL carries release 1.4's change
-as a constant and reads 0x03. That RTL is the design's current RTL, from
-which no layout has been built yet, and the row stands for it until release
-1.5 is signed off. Release 1.4 is the signed-off release.
+as a constant and reads 0x03. That RTL is the design's current RTL. Release
+1.4 is the signed-off release until release 1.5 is signed off.
 
 The reset values are CTRL 0x0003_4482 (M = 2, step 8, shift_P 4, shift_V 4,
 both enables set), GUARD 0x0004_0004, THRESH 0x0000_3040 (thr_P 4.0, thr_V

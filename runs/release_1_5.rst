@@ -332,3 +332,90 @@ The kit's DRC deck with its extra rules ran on the first run's final GDS
 through ``signoff/glaze_brx_extra.toml`` (``signoff run ... --only drc``,
 7,103 s on two threads) and passed, 3 of 3 items, with no marker. The
 density rules were not run.
+
+11 Release run of 530f544
+=========================
+
+``make signoff`` of 530f544, which holds the three tree-stage fixes of
+section 10, ran in a clean clone with its build link on an empty folder, on
+eight threads. The flow passed in 4,234 s. Global route ended with no
+overflow and its repair at +0.091 ns of setup, as on the copy of section
+10, and the tree stage buffered 48 memory outputs at the pin. The
+main flow's routed database needed nothing, by the ECO's own extraction::
+
+   ECO before  setup WNS 0.408 ns  TNS 0.000 ns  hold WNS 0.068 ns  slew 0  cap 0
+   ECO memory inputs buffered: 0
+   ECO memory outputs buffered: 0
+
+The ECO's ``repair_design``, which works on estimated wires, still found
+25 slew and 3 fanout violations, resized 23 cells and inserted 3 buffers.
+After rerouting and extraction nine pins on one net missed the slew limit
+(worst ``place15056/A``, 1.167 ns against 1.046 ns), so the ECO was
+rejected and handed its start database on unchanged::
+
+   ECO after   setup WNS 0.407 ns  TNS 0.000 ns  hold WNS 0.069 ns  slew 9  cap 0
+   ECO rejected, the start database goes on: slew 0 -> 9
+
+``signoff.sh`` read the rejected ECO's figures, ran setup round 1 from the
+same database (1,316 s), which repeated the ECO and was rejected the same
+way, and judged the ``eco`` variant. Sign-off (2,601 s) failed one check::
+
+   ERROR frozen       0 of 1 items passed
+           error run: frozen.start is the final layout itself
+   SIGNOFF FAIL glaze_brx (not signed off): 30 passed; failed: frozen; not applicable: rebuilt, levels, faults
+
+The [frozen] table holds the ECO's database against the main flow's, and
+with the ECO rejected the two are the same file (same MD5). Every other
+check passed, ``record`` 17 of 17 against the file renewed from the first
+run. The run was stopped after ``scan-sim`` had passed, since the second
+invocation below ran every project check again.
+
+12 Rejected ECO
+===============
+
+When the ECO is rejected, its database is the main flow's routed database,
+and a round started from it repeats the ECO. Commit 37d2d84 therefore makes
+``signoff.sh`` judge the main flow's database (variant ``base``) in that
+case, with no round, and moves the [frozen] table to
+``signoff/glaze_brx_eco.toml``, which ``glaze_brx.toml`` includes through
+the variable ``eco``. ``signoff/glaze_brx_no_eco.toml``, which holds no
+table, stands in when no ECO change is in the layout. The limits file and
+every other setting are unchanged.
+
+``make signoff`` of 37d2d84 then ran in the same clone and build folder. Its
+stamps kept the flow (17 s) and the ECO (8 s), since none of their inputs
+had changed, so this invocation did not run from an empty folder. It took
+the main flow's routed database as final, rebuilt the views (192 s) and
+passed sign-off in 3,337 s::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS glaze_brx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. code-block:: text
+
+   setup (slow, func)          +0.408 ns, u_responder.access_addr[0] to rsp_rdata[14]
+   hold (fast, func)           +0.068 ns, u_packer.pending_data[6] to u_byte0 A_DIN[6]
+   power (typical, workload)   38.294 mW (record 38.323 mW; goal at most 40.0 mW)
+   cells                       cell area 933,260 um2, synthesis 52,916 cells,
+                               44,359 cells with buffers and ties aside
+   wire                        2.725 m, 0 router violations, 0 of 58,951 nets open
+   electrical                  worst slew u_sym1 A_DIN[11] 0.308 ns (limit 0.595),
+                               worst memory output 35.3 fF (limit 64), fanout 8 of 8
+   clock pin slew (typical)    100.9 ps (limit 150)
+   port skew (slow)            0.160 ns rx_clk, 0.267 ns cfg_clk
+   static IR drop              0.062% VDD, 0.064% VSS
+   LVS                         134,622 instances, 59,633 nets, 368 ports compared
+
+The memory inputs reach their pins with at most 0.308 ns of slew and the
+outputs drive at most 35.3 fF, so ``make check-memory-buffers`` finds no
+pin that the ECO buffered. The strict antenna deck (``make antenna-strict
+ANTENNA_VARIANT=base``) found no marker on this GDS, where the first run's
+had 18 under u_sym0's address pins (section 9): the address buffers at the
+pin removed them.

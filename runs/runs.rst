@@ -12,6 +12,8 @@ router.
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
 Netlist         Stage   WNS (ns)  TNS (ns)     Hold    Overflow  DRC  Area (um2)     Record
 ==============  ======  ========  ===========  ======  ========  ===  =============  ==============================
+RTL 530f544     final   +0.408    0.000        +0.068  0         0    n/a            release_1_5.rst, section 12
+RTL 530f544     grt     +0.091    n/a          n/a     0         n/a  n/a            release_1_5.rst, section 11
 RTL ac1e840     final   +0.428    0.000        +0.068  0         0    n/a            release_1_5.rst, section 7
 RTL ac1e840     grt     +0.090    n/a          n/a     0         n/a  n/a            release_1_5.rst, section 7
 RTL ac1e840     cts     +0.320    n/a          +0.100  n/a       n/a  n/a            release_1_5.rst, section 4

@@ -1,19 +1,19 @@
 name,figure,value
 glaze_brx,bench_symbol_cycles,27.97
-glaze_brx,cell_area_um2,932215
+glaze_brx,cell_area_um2,933262
 glaze_brx,core_area_um2,1.99775e+06
 glaze_brx,die_area_um2,2.01976e+06
 glaze_brx,excepted_endpoints,1088
 glaze_brx,exceptions,10
-glaze_brx,hold_slack_ns,0.067606
+glaze_brx,hold_slack_ns,0.067511
 glaze_brx,max_delays_ns,6.975
 glaze_brx,multicycles,3
 glaze_brx,period_ns,6.975
-glaze_brx,power_mw,38.3227
-glaze_brx,setup_slack_ns,0.427584
+glaze_brx,power_mw,38.2936
+glaze_brx,setup_slack_ns,0.408344
 glaze_brx,synth_cells,52916
 glaze_brx,timed_endpoints,32128
-glaze_brx,wire_length_um,2.72503e+06
+glaze_brx,wire_length_um,2.72476e+06
 glaze_brx_revision,bench_symbol_cycles,27.97
 glaze_brx_revision,cell_area_um2,924168
 glaze_brx_revision,core_area_um2,1.99775e+06

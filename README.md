@@ -11,12 +11,12 @@ register port on its own 50 MHz clock and a 24-bit mini-slot timestamp are
 chained west to east through a row of six macros. Four 256x32 SRAMs hold
 the symbols and the bytes.
 
-![Routed glaze_brx, first release 1.5 run](doc/images/glaze_brx_release_1_5.png)
+![Routed glaze_brx, release 1.5 RTL](doc/images/glaze_brx_release_1_5.png)
 
-The picture shows the final database of the first release 1.5 run
-(`make picture PICTURE_VARIANT=eco PICTURE_PNG=doc/images/glaze_brx_release_1_5.png`
-on the `make signoff` run of ac1e840, run record "Release 1.5, power
-recovery", section 7): the L-shaped die with the notch outside it, the
+The picture shows the final database of release 1.5's RTL, the main flow's
+routed database of the `make signoff` run of 530f544
+(`make picture PICTURE_VARIANT=base PICTURE_PNG=doc/images/glaze_brx_release_1_5.png`,
+run record "Release 1.5, power recovery", sections 11 and 12): the L-shaped die with the notch outside it, the
 memory strips on the south and north edges, the Metal5 and TopMetal1
 straps and the 68 spare clusters in red. `doc/images/glaze_brx_revision_6_final.png`
 shows release 1.4's final database with its used spares,
@@ -42,8 +42,20 @@ buffered eleven memory outputs, and the strict antenna deck found gates
 of a memory's address decoder over the ratio. The tree stage now buffers
 memory outputs and address inputs at the pin and splits clock nets over 8
 loads (4f1e06f, ae6b30d, 2b9db60), and the run's figures renewed
-`runs/signoff.csv`. Release 1.5 is signed off by one `make signoff` of
-head from an empty build folder, which has not been run.
+`runs/signoff.csv`.
+
+`make signoff` of 530f544, which holds those fixes, built the layout from
+an empty build folder. Its ECO was rejected, since on the main flow's
+clean database it made nine slew misses, so the final layout is that
+database itself, and sign-off failed only `frozen`, whose start was then
+the final layout. `signoff.sh` now judges the main flow's database when
+the ECO is rejected, with no [frozen] table (37d2d84). `make signoff` of
+37d2d84 in the same folder kept the flow and the ECO by their stamps and
+ended with SIGNOFF PASS: 38.29 mW, setup +0.408 ns, hold +0.068 ns, 19 of
+19 electrical items, `record` 17 of 17 (run record "Release 1.5, power
+recovery", sections 11 and 12). RELEASE_CHECKS_PLACEHOLDER Release 1.5 is
+not declared signed off, because no single `make signoff` of the release
+commit has run from an empty build folder.
 
 Release 1.4 is the metal revision of release 1.3
 that sets the ID register's revision field to 0x02, made on release 1.3's
@@ -84,24 +96,27 @@ grid's 50 mW (release 1.2: 42.08 mW).
 
 ## Release 1.5 targets and results
 
-The following table compares the targets of release 1.5 with the first
-`make signoff` run of its RTL (ac1e840, final database `eco`; run record
-"Release 1.5, power recovery"), which is not the release run. Timing is at
-the slow corner with sign-off's extraction.
+The following table compares the targets of release 1.5 with the layout
+that `make signoff` of 530f544 built from an empty build folder and `make
+signoff` of 37d2d84 judged in the same folder (final database: the main
+flow's routed database `base`; run record "Release 1.5, power recovery",
+sections 11 and 12). Timing is at the slow corner with sign-off's
+extraction. Where a row names the first run (ac1e840), that run alone
+measured it.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
 | Power | at most 40.0 mW at typical on the workload | 38.32 mW (release 1.3: 45.66 mW); clock buffers 11.72, clock gates 0.22, registers behind a gate 2.80, registers clocked every cycle 14.84, combinational 7.89, memories 0.85 mW | release_1_5.rst, section 8 |
-| rx_clk setup | met, aim at +0.1 ns | +0.428 ns | release_1_5.rst, section 7 |
-| Hold | every corner | +0.068 ns (fast) | release_1_5.rst, section 7 |
-| rx_clk insertion | at most 2.7 ns, aim at 2.6 ns | 2.304 ns on the tree stage and the final database; no gated branch over 2.6 ns (release 1.3: 2.474 ns) | make check-insertion; release_1_5.rst, section 4 |
+| rx_clk setup | met, aim at +0.1 ns | +0.408 ns (`u_responder.access_addr[0]` to `rsp_rdata[14]`); first run +0.428 ns | release_1_5.rst, section 12 |
+| Hold | every corner | +0.068 ns (fast) | release_1_5.rst, section 12 |
+| rx_clk insertion | at most 2.7 ns, aim at 2.6 ns | 2.384 ns latest flop (`u_byte_path0.u_store.masks_wrap`), no gated branch over 2.6 ns; first run 2.304 ns, release 1.3 2.474 ns | make check-insertion; release_1_5.rst, sections 4 and 12 |
 | Memory pins in the main flow | ECO buffers no memory pin | inputs: none; outputs: eleven `A_DOUT` pins over 51.2 fF, now buffered by the tree stage (4f1e06f, not yet run through) | make check-memory-buffers; release_1_5.rst, section 7 |
 | Starting utilization | 53% within 0.5 point | 52.9% on release 1.3's outline, which stays with its pins and pitch | make check-floorplan; release_1_5.rst, section 6 |
 | Function | coverage and mutants no worse than release 1.4 | 99.56% lines, 98.53% branches, mutants 29 of 30, control 20 of 20 (release 1.4: 99.44%, 98.49%, 28 of 30) | release_1_5.rst, section 1 |
 | Ready on the byte stream (R18) | one-cycle lows, runs and toggling against the model | test=readyflow passes; 537 one-cycle lows and 728 runs of two or more while a byte waited, alternation up to 11 cycles | make bench-extra; release_1_5.rst, section 2 |
 | Scan capture (R20) | a gate's enable low holds its flops, high loads them | CAPTURE PASS on four gates of the trial tree; the bad case fails; release 1.3's netlist fails | make scan-capture; release_1_5.rst, section 3 |
-| Electrical | 19 of 19 | 13 of 19: four clock buffers with 16 loads under the gated subtrees of the masks and group words; the tree stage now splits every clock net over 8 loads (2b9db60), which left no violator on that run's tree stage | release_1_5.rst, section 7 |
-| Strict antenna deck | run once on the final GDS; findings listed with their cause | 18 markers at four gate places inside u_sym0 under its address pins, cumulative ratio 224.4 and 235.3 against 200 (release 1.3: 246.0 there); the address wires reach the pins, so the tree stage now buffers every memory address input at its pin (ae6b30d, not yet run through) | make antenna-strict; release_1_5.rst, section 9 |
+| Electrical | 19 of 19 | 19 of 19; worst fanout 8 of 8, slew 0.308 ns at a memory input (limit 0.595 ns), memory output 35.3 fF (limit 64 fF); the first run had four clock buffers with 16 loads, which the tree stage's fanout split (2b9db60) removed | release_1_5.rst, section 12 |
+| Strict antenna deck | run once on the final GDS; findings listed with their cause | no marker (31 rules); the first run's GDS had 18 markers at four gate places inside u_sym0 under its address pins, ratio up to 235.3 against 200, which the address buffers at the pin (ae6b30d) removed | make antenna-strict ANTENNA_VARIANT=base; release_1_5.rst, sections 9 and 12 |
 | Extra DRC rules | run once on the final GDS | passed with no marker on the first run's final GDS (`signoff/glaze_brx_extra.toml`, drc alone, 7,103 s); density rules not run | release_1_5.rst, section 9 |
 | Project checks | each passes with its bad case | 31 of 33 steps of `make signoff` passed: scan shift and capture, insertion, four-state, readyflow, row bench, floorplan, spares, models (worst 6.2 ps), abstract, pins (103 of 103), abutment, row timing, power breakdown; sign-off and `memory-buffers` failed | release_1_5.rst, section 7 |
 
@@ -170,23 +185,23 @@ unless a row names another run. Timing is at the slow corner (1.08 V,
   loads, and its branch starts at the nearest old pin (run record
   "Release 1.4, metal revision of release 1.3", section 7).
 - Release 1.4's density rules, the kit's extra DRC rules and the strict
-  antenna deck were not run. On the first release 1.5 run's GDS the strict
-  antenna deck found gates inside u_sym0 over the ratio (235.3 against
-  200), and release 1.3's GDS has the same places (246.0) and two inside
-  another memory (200.2). Density rules were run on neither.
+  antenna deck were not run. Release 1.3's GDS has gates inside u_sym0
+  over the strict deck's ratio (246.0 against 200) and two inside another
+  memory (200.2). Release 1.5's layout has no marker of that deck, since
+  the tree stage buffers every memory address input at its pin. Density
+  rules were run on no release.
 - Setup is met by +0.404 ns at the slow corner, on MAC lane 1's combine
   term (`u_lane1.high_qq[4]` to `term_i[25]`). Global route still read
   -0.078 ns at the end of its repair, against +0.092 ns on release 1.2;
   extraction then gave +0.398 ns. The lanes' step update was the worst
   path there, and without timing-driven placement it held global route at
   -0.509 ns (run record "Release 1.3, outline and spare cells", section 3).
-- Release 1.5 is not signed off. Its first `make signoff` (ac1e840) could
-  not pass sign-off's `record`, whose figures were release 1.3's; they are
-  now that run's. The memory output buffers of the tree stage (4f1e06f)
-  change the layout after that run, and so do the address input buffers
-  (ae6b30d) and the clock fanout split (2b9db60), so the release run's
-  figures must still fall within 2% of the renewed record. That run's
-  sign-off also failed `electrical` on four clock buffers with 16 loads.
+- Release 1.5 is not declared signed off. Its layout passed sign-off and
+  `--release`, but it was built from an empty folder by `make signoff` of
+  530f544, whose sign-off failed `frozen`, and judged by `make signoff` of
+  37d2d84 in the same folder. One `make signoff` of the release commit
+  from an empty build folder has not been run; it takes about 3.5 hours
+  on eight threads.
 - Release 1.5's gates that open on a registered superset of their load
   condition keep the hold multiplexers (twelve of the 30), and two gates
   depend on invariants of the RTL: the symbol store's end points and masks
@@ -212,7 +227,7 @@ unless a row names another run. Timing is at the slow corner (1.08 V,
   straight on a branch buffer (81 on this placement) a leaf of their own.
   The rx_clk insertion is 2.474 ns against its 2.7 ns cap in release 1.3,
   where the flop arrivals spread over 0.43 ns at the slow corner, and
-  2.304 ns in the first release 1.5 run.
+  2.384 ns in release 1.5's layout (run of 530f544).
 - The spares reach every row within 145 to 157 um of Manhattan route,
   measured from row centre lines sampled every 10 um; the plan had
   estimated 165 um. A metal-only change should budget about twice that in
@@ -226,20 +241,23 @@ unless a row names another run. Timing is at the slow corner (1.08 V,
   are not spares and may be resized by repair.
 - OpenSTA cannot take a slew limit on a pin from the SDC, so the memory
   inputs' 0.5952 ns is met by buffers that the tree stage puts at every
-  memory input over 0.30 ns of estimated slew (85 in the first release
-  1.5 run, whose ECO then found none to buffer).
+  memory input over 0.30 ns of estimated slew and at every address input
+  (108 in the run of 530f544, whose ECO then found none to buffer).
 - The ECO's `repair_design` times a net that it creates without wire,
   since it reads the sign-off extraction's SPEF, which has no such net: on
   netlist 8293c03 it left a sg13g2_buf_1 on 0.30 pF (1.9 ns slew). The
   rounds after the ECO read that net extracted and repair it, and now run
   while any slew or capacitance miss remains; placement estimates beside
   the SPEF stopped `repair_design` with EST-0104. The ECO's check at fill
-  counts misses, not their size, so it accepted that result.
+  counts misses, not their size, so it accepted that result. On RTL
+  530f544 the ECO found 25 slew misses on its estimated wires where the
+  extraction found none, and came out with nine; the check rejected it,
+  and `make signoff` then judges the main flow's routed database.
 - The SDC holds each memory output to 51.2 fF, but `repair_design` leaves
   memory-driven nets as they are, so the first release 1.5 run's ECO still
   buffered eleven `A_DOUT` pins. The tree stage now buffers every memory
-  output over 35 fF of estimated load (4f1e06f); no run has been made with
-  it yet.
+  output over 35 fF of estimated load (48 in the run of 530f544, whose
+  final outputs drive at most 35.3 fF).
 - The `rtl` check did not match a merged register reliably: on netlist
   ea02d20 it reported registers fed by one as different without a
   counterexample, and its verdict changed between databases that `equiv`
@@ -310,7 +328,7 @@ The following table lists the releases.
 
 | Release | Commit | Netlist | Sign-off | Run |
 |---|---|---|---|---|
-| 1.5 | head | RTL with ID revision 0x03 and 93 clock gates | Not signed off: the first `make signoff` (ac1e840, 38.32 mW) is not the release run; the release needs one `make signoff` of head from an empty build folder | release_1_5.rst, section 7 |
+| 1.5 | head | RTL with ID revision 0x03 and 93 clock gates | Not declared signed off: SIGNOFF PASS and `--release` SIGNOFF PASS (38.29 mW) on the layout that `make signoff` of 530f544 built from an empty folder, judged by `make signoff` of 37d2d84 in the same folder; one `make signoff` of the release commit from an empty folder is still to run | release_1_5.rst, sections 11 and 12 |
 | 1.4 | 48577dc | 8293c03 with the ID patch | Signed off: SIGNOFF PASS from one `make signoff` on an empty build folder, and `--release` SIGNOFF PASS; metal revision of 1.3 in 13 spare gates, Metal1 to Metal3 and Via1 and Via2 changed | release_1_4.rst, section 4 |
 | 1.3 | fab3d6d | 8293c03 | Signed off: SIGNOFF PASS, and `--release` SIGNOFF PASS; 1740.48 x 1160.46 um at 53.1% starting utilization, 68 spare clusters, 45.66 mW | release_1_3.rst, section 5 |
 | 1.2 | b9dbd92 | 8293c03 | Signed off: SIGNOFF PASS, and `--release` SIGNOFF PASS; 42.08 mW | power_recovery.rst, section 5 |
