@@ -773,8 +773,8 @@ release 1.3. The mean rx_clk flop arrival of the views is 0.109 ns
 earlier at the slow corner than release 1.3's (1.833 against 1.942 ns,
 section 5), so the chip balances the row against the figures above.
 
-The first run measured 38.32 mW at the typical corner on the sustained
-workload (31.9 mA), against 45.66 mW for release 1.3, with 11.72 mW in the
-clock buffers and 0.22 mW in the 93 clock gates. The grid and its supply
+Sign-off measured 38.29 mW at the typical corner on the sustained workload
+(31.9 mA), against 45.66 mW for release 1.3, with 11.69 mW in the clock
+buffers and 0.22 mW in the 93 clock gates (``make power-breakdown``). The grid and its supply
 pins are those of section 4.
 

@@ -419,3 +419,42 @@ pin that the ECO buffered. The strict antenna deck (``make antenna-strict
 ANTENNA_VARIANT=base``) found no marker on this GDS, where the first run's
 had 18 under u_sym0's address pins (section 9): the address buffers at the
 pin removed them.
+
+``make signoff`` of 37d2d84 ended with ``signoff.sh: 33 passed, 0 failed``.
+Every project check passed with its bad case:
+
+.. code-block:: text
+
+   scan shift          8 chains, 6,586 scan flops, each shifts (bad case fails)
+   scan capture        CAPTURE PASS, 8 checks on 4 gates of 425, 92, 91 and 41 flops
+   insertion           latest rx_clk flop 2.384 ns (u_byte_path0.u_store.masks_wrap),
+                       no gated branch over 2.6 ns, memories 1.539 to 1.665 ns
+   models              2,172 arcs a corner, worst difference 5.8 ps slow,
+                       5.2 ps typical, 4.6 ps fast
+   pins, abutment      103 of 103 pairs match; no DRC marker across the shared
+                       edge, 103 of 103 pairs touch on Metal3
+   row timing          worst +0.343 ns (response hold, fast corner)
+   memory buffers      the ECO buffered no memory pin
+   power breakdown     38.294 mW: clock buffers 11.692, clock gates 0.217,
+                       registers behind a gate 2.804, registers clocked every
+                       cycle 14.844, combinational 7.885, memories 0.851
+
+The four-state simulation, ``readyflow``, the row testbench, the floorplan
+check, the spares on every stage's database, the abstract check, the
+memory port check and the pin table passed as well; the pin table left the
+integration notes unchanged.
+
+On the same databases ``signoff run signoff/glaze_brx.toml --release -D
+variant=base -D eco=no_eco`` ended with SIGNOFF PASS (30 passed; not
+applicable: frozen, rebuilt, levels, faults; nothing open), in 1,257 s on
+six threads. As above 10,000 cells, it ran the kit's main DRC rules and
+not its extra rules. ``signoff run --record`` with the same variables
+renewed ``runs/signoff.csv`` (power 38.2936 mW, setup 0.408344 ns, hold
+0.067511 ns, cell area 933,262 um2, wire 2.72476e6 um), and ``signoff
+lock`` passed with no pending row.
+
+Release 1.5 is still not declared signed off: the layout was built by the
+``make signoff`` of 530f544 and judged by that of 37d2d84, and no single
+``make signoff`` of the release commit has run from an empty build folder.
+At a fixed eight threads the flow is expected to build the same databases
+again; that run has not been made.

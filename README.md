@@ -53,8 +53,10 @@ the ECO is rejected, with no [frozen] table (37d2d84). `make signoff` of
 37d2d84 in the same folder kept the flow and the ECO by their stamps and
 ended with SIGNOFF PASS: 38.29 mW, setup +0.408 ns, hold +0.068 ns, 19 of
 19 electrical items, `record` 17 of 17 (run record "Release 1.5, power
-recovery", sections 11 and 12). RELEASE_CHECKS_PLACEHOLDER Release 1.5 is
-not declared signed off, because no single `make signoff` of the release
+recovery", sections 11 and 12). Every project check of that invocation
+passed with its bad case (33 of 33 steps), `signoff run --release` ended
+with SIGNOFF PASS, `--record` renewed `runs/signoff.csv` and `signoff
+lock` passes. Release 1.5 is not declared signed off, because no single `make signoff` of the release
 commit has run from an empty build folder.
 
 Release 1.4 is the metal revision of release 1.3
@@ -106,19 +108,19 @@ measured it.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Power | at most 40.0 mW at typical on the workload | 38.32 mW (release 1.3: 45.66 mW); clock buffers 11.72, clock gates 0.22, registers behind a gate 2.80, registers clocked every cycle 14.84, combinational 7.89, memories 0.85 mW | release_1_5.rst, section 8 |
+| Power | at most 40.0 mW at typical on the workload | 38.29 mW (release 1.3: 45.66 mW; first run 38.32 mW); clock buffers 11.69, clock gates 0.22, registers behind a gate 2.80, registers clocked every cycle 14.84, combinational 7.89, memories 0.85 mW | make power-breakdown; release_1_5.rst, sections 8 and 12 |
 | rx_clk setup | met, aim at +0.1 ns | +0.408 ns (`u_responder.access_addr[0]` to `rsp_rdata[14]`); first run +0.428 ns | release_1_5.rst, section 12 |
 | Hold | every corner | +0.068 ns (fast) | release_1_5.rst, section 12 |
 | rx_clk insertion | at most 2.7 ns, aim at 2.6 ns | 2.384 ns latest flop (`u_byte_path0.u_store.masks_wrap`), no gated branch over 2.6 ns; first run 2.304 ns, release 1.3 2.474 ns | make check-insertion; release_1_5.rst, sections 4 and 12 |
-| Memory pins in the main flow | ECO buffers no memory pin | inputs: none; outputs: eleven `A_DOUT` pins over 51.2 fF, now buffered by the tree stage (4f1e06f, not yet run through) | make check-memory-buffers; release_1_5.rst, section 7 |
+| Memory pins in the main flow | ECO buffers no memory pin | none: the tree stage buffered 108 inputs and 48 outputs at the pin, and the ECO found no memory pin to buffer (first run: eleven `A_DOUT` pins) | make check-memory-buffers; release_1_5.rst, sections 7 and 12 |
 | Starting utilization | 53% within 0.5 point | 52.9% on release 1.3's outline, which stays with its pins and pitch | make check-floorplan; release_1_5.rst, section 6 |
 | Function | coverage and mutants no worse than release 1.4 | 99.56% lines, 98.53% branches, mutants 29 of 30, control 20 of 20 (release 1.4: 99.44%, 98.49%, 28 of 30) | release_1_5.rst, section 1 |
 | Ready on the byte stream (R18) | one-cycle lows, runs and toggling against the model | test=readyflow passes; 537 one-cycle lows and 728 runs of two or more while a byte waited, alternation up to 11 cycles | make bench-extra; release_1_5.rst, section 2 |
-| Scan capture (R20) | a gate's enable low holds its flops, high loads them | CAPTURE PASS on four gates of the trial tree; the bad case fails; release 1.3's netlist fails | make scan-capture; release_1_5.rst, section 3 |
+| Scan capture (R20) | a gate's enable low holds its flops, high loads them | CAPTURE PASS, 8 checks on four gates (425, 92, 91 and 41 flops) of the final netlist; the bad case fails; release 1.3's netlist fails | make scan-capture; release_1_5.rst, sections 3 and 12 |
 | Electrical | 19 of 19 | 19 of 19; worst fanout 8 of 8, slew 0.308 ns at a memory input (limit 0.595 ns), memory output 35.3 fF (limit 64 fF); the first run had four clock buffers with 16 loads, which the tree stage's fanout split (2b9db60) removed | release_1_5.rst, section 12 |
 | Strict antenna deck | run once on the final GDS; findings listed with their cause | no marker (31 rules); the first run's GDS had 18 markers at four gate places inside u_sym0 under its address pins, ratio up to 235.3 against 200, which the address buffers at the pin (ae6b30d) removed | make antenna-strict ANTENNA_VARIANT=base; release_1_5.rst, sections 9 and 12 |
 | Extra DRC rules | run once on the final GDS | passed with no marker on the first run's final GDS (`signoff/glaze_brx_extra.toml`, drc alone, 7,103 s); density rules not run | release_1_5.rst, section 9 |
-| Project checks | each passes with its bad case | 31 of 33 steps of `make signoff` passed: scan shift and capture, insertion, four-state, readyflow, row bench, floorplan, spares, models (worst 6.2 ps), abstract, pins (103 of 103), abutment, row timing, power breakdown; sign-off and `memory-buffers` failed | release_1_5.rst, section 7 |
+| Project checks | each passes with its bad case | 33 of 33 steps of `make signoff` of 37d2d84 passed: sign-off, scan shift and capture, insertion, four-state, readyflow, row bench, floorplan, spares, models (worst 5.8 ps), abstract, pins (103 of 103), abutment (no marker, 103 of 103 pairs touch), row timing, memory port and memory buffers, power breakdown, pin table; the first run passed 31 of 33 | release_1_5.rst, sections 7 and 12 |
 
 ## Release 1.4 targets and results
 
