@@ -453,6 +453,11 @@ renewed ``runs/signoff.csv`` (power 38.2936 mW, setup 0.408344 ns, hold
 0.067511 ns, cell area 933,262 um2, wire 2.72476e6 um), and ``signoff
 lock`` passed with no pending row.
 
+The kit's DRC deck with its extra rules (``signoff run
+signoff/glaze_brx_extra.toml --only drc -D variant=base -D eco=no_eco``,
+two threads) passed on this GDS, 3 of 3 items, 862 rules, no marker, in
+7,744 s. The memories are black boxes to it, and density was not checked.
+
 Release 1.5 is still not declared signed off: the layout was built by the
 ``make signoff`` of 530f544 and judged by that of 37d2d84, and no single
 ``make signoff`` of the release commit has run from an empty build folder.
