@@ -458,6 +458,15 @@ signoff/glaze_brx_extra.toml --only drc -D variant=base -D eco=no_eco``,
 two threads) passed on this GDS, 3 of 3 items, 862 rules, no marker, in
 7,744 s. The memories are black boxes to it, and density was not checked.
 
+The kit's density rules were run once on the same GDS by hand, outside
+``make signoff``: ``run_drc.py --density_only --density_thr=6`` from the
+kit's KLayout folder, 581 s. They fail, 13 of 62 rules with 42 markers,
+because the flow draws no metal or active fill: the whole-layout minimum
+density of Metal1 to Metal5, TopMetal1 and TopMetal2 (``M1.j`` to
+``M5.j``, ``TM1.c``, ``TM2.c``), the active fill rule ``AFil.g``, and the
+windowed density rules ``M1Fil.h`` to ``M5Fil.h`` in 8 windows. No fill
+step exists in the flow, and the project has no command for this run.
+
 Release 1.5 is still not declared signed off: the layout was built by the
 ``make signoff`` of 530f544 and judged by that of 37d2d84, and no single
 ``make signoff`` of the release commit has run from an empty build folder.

@@ -119,7 +119,7 @@ measured it.
 | Scan capture (R20) | a gate's enable low holds its flops, high loads them | CAPTURE PASS, 8 checks on four gates (425, 92, 91 and 41 flops) of the final netlist; the bad case fails; release 1.3's netlist fails | make scan-capture; release_1_5.rst, sections 3 and 12 |
 | Electrical | 19 of 19 | 19 of 19; worst fanout 8 of 8, slew 0.308 ns at a memory input (limit 0.595 ns), memory output 35.3 fF (limit 64 fF); the first run had four clock buffers with 16 loads, which the tree stage's fanout split (2b9db60) removed | release_1_5.rst, section 12 |
 | Strict antenna deck | run once on the final GDS; findings listed with their cause | no marker (31 rules); the first run's GDS had 18 markers at four gate places inside u_sym0 under its address pins, ratio up to 235.3 against 200, which the address buffers at the pin (ae6b30d) removed | make antenna-strict ANTENNA_VARIANT=base; release_1_5.rst, sections 9 and 12 |
-| Extra DRC rules | run once on the final GDS | passed with no marker on the final GDS of the run of 530f544 (`signoff/glaze_brx_extra.toml -D variant=base -D eco=no_eco`, drc alone, 862 rules, 7,744 s), as on the first run's; the memories are black boxes to it; density rules not run | release_1_5.rst, sections 9 and 12 |
+| Extra DRC rules | run once on the final GDS | passed with no marker on the final GDS of the run of 530f544 (`signoff/glaze_brx_extra.toml -D variant=base -D eco=no_eco`, drc alone, 862 rules, 7,744 s), as on the first run's; the memories are black boxes to it; the density rules, run by hand apart from it, fail for want of fill (13 of 62 rules) | release_1_5.rst, sections 9 and 12 |
 | Project checks | each passes with its bad case | 33 of 33 steps of `make signoff` of 37d2d84 passed: sign-off, scan shift and capture, insertion, four-state, readyflow, row bench, floorplan, spares, models (worst 5.8 ps), abstract, pins (103 of 103), abutment (no marker, 103 of 103 pairs touch), row timing, memory port and memory buffers, power breakdown, pin table; the first run passed 31 of 33 | release_1_5.rst, sections 7 and 12 |
 
 ## Release 1.4 targets and results
@@ -190,8 +190,11 @@ unless a row names another run. Timing is at the slow corner (1.08 V,
   antenna deck were not run. Release 1.3's GDS has gates inside u_sym0
   over the strict deck's ratio (246.0 against 200) and two inside another
   memory (200.2). Release 1.5's layout has no marker of that deck, since
-  the tree stage buffers every memory address input at its pin. Density
-  rules were run on no release.
+  the tree stage buffers every memory address input at its pin.
+- The flow draws no metal or active fill. The kit's density rules, run
+  once by hand on release 1.5's GDS, fail 13 of 62 rules (minimum density
+  of Metal1 to TopMetal2 and the fill windows; run record "Release 1.5,
+  power recovery", section 12). They were run on no earlier release.
 - Setup is met by +0.404 ns at the slow corner, on MAC lane 1's combine
   term (`u_lane1.high_qq[4]` to `term_i[25]`). Global route still read
   -0.078 ns at the end of its repair, against +0.092 ns on release 1.2;
